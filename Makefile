@@ -48,10 +48,13 @@ GRT_INPUTS = $(COMMON_INPUTS) flow/route.mk $(STAMPS)/cts flow/global_route_setu
   flow/post_global_route.tcl
 ROUTE_INPUTS = $(COMMON_INPUTS) flow/route.mk $(STAMPS)/grt
 FINAL_INPUTS = $(COMMON_INPUTS) flow/final.mk $(STAMPS)/route flow/final_timing.tcl
-GDS_INPUTS = $(STAMPS)/final flow/gds.mk flow/active_fill.py
+ECO_INPUTS = $(COMMON_INPUTS) $(STAMPS)/final flow/eco.tcl flow/eco_extract.tcl flow/global_route_setup.tcl $(SDC_FILES)
+ECO_FINAL_INPUTS = $(COMMON_INPUTS) flow/final.mk $(STAMPS)/eco flow/final_timing.tcl
+ECO_RESULTS = $(BUILD)/results/ihp-sg13g2/nardoo/eco
+GDS_INPUTS = $(STAMPS)/eco_final flow/gds.mk flow/active_fill.py
 
-.PHONY: synth floorplan place check_place image core_size size_check floorplan_check ci clean \
-  cts grt route final gds clock_check route_image congestion_image
+.PHONY: synth floorplan place check_place image core_size size_check floorplan_check ci signoff handoff clean \
+  cts grt route final eco eco_final gds clock_check route_image congestion_image
 
 synth: $(SRAM_LIBS)
 	@$(STAMP) $(STAMPS)/synth --inputs $(SYNTH_INPUTS) --values "$(RTL_FILES)" "$(FLOW_SDC)" \
@@ -99,11 +102,24 @@ final: route
 	  --outputs $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v \
 	  -- $(ORFS) do-final
 
-# GDS streamed from the final database, then seal ring and metal fill
-gds: final
+# ECO round on the routed database: clock balance and hold repair on
+# extracted parasitics, incremental routing (flow variant eco)
+eco: final
+	@$(STAMP) $(STAMPS)/eco --inputs $(ECO_INPUTS) \
+	  --outputs $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc \
+	  -- $(ORFS) FLOW_VARIANT=eco do-eco
+
+# Final database, extracted timing and netlist of the ECO variant
+eco_final: eco
+	@$(STAMP) $(STAMPS)/eco_final --inputs $(ECO_FINAL_INPUTS) \
+	  --outputs $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v \
+	  -- $(ORFS) FLOW_VARIANT=eco do-eco_final
+
+# GDS streamed from the ECO's final database, then seal ring and metal fill
+gds: eco_final
 	@$(STAMP) $(STAMPS)/gds --inputs $(GDS_INPUTS) --values "METAL_FILL=$(METAL_FILL)" \
-	  --outputs $(RESULTS)/6_final.gds \
-	  -- $(ORFS) do-gds do-seal_fill METAL_FILL=$(METAL_FILL)
+	  --outputs $(ECO_RESULTS)/6_final.gds \
+	  -- $(ORFS) FLOW_VARIANT=eco do-gds do-seal_fill METAL_FILL=$(METAL_FILL)
 
 # Routed chip picture for the run record
 route_image: final
@@ -122,8 +138,8 @@ congestion_image: grt
 # Core clock insertion and skew: the tree database, and the final one with its extracted parasitics
 clock_check: cts
 	$(PYTHON) scripts/clock_check.py $(RESULTS)/4_cts.odb --build $(BUILD)
-	@if [ -f $(RESULTS)/6_final.odb ]; then \
-	  $(PYTHON) scripts/clock_check.py $(RESULTS)/6_final.odb --build $(BUILD) --spef $(RESULTS)/6_final.spef; \
+	@if [ -f $(ECO_RESULTS)/6_final.odb ]; then \
+	  $(PYTHON) scripts/clock_check.py $(ECO_RESULTS)/6_final.odb --build $(BUILD) --spef $(ECO_RESULTS)/6_final.spef; \
 	else \
 	  echo "clock_check: no final database yet, the tree database alone was measured"; \
 	fi
@@ -143,6 +159,26 @@ size_check: synth
 
 floorplan_check: place
 	openroad -no_init -exit -python scripts/floorplan_check.py $(RESULTS)/3_place.odb flow
+
+# Hand-off views of the final chip: GDS, abstract LEF, a Liberty timing model
+# for each corner, netlist, SPEF and the constraints. Each timing model is
+# written in a session with only its own corner loaded, since with several
+# corners loaded the fast view takes the slow corner's delays.
+HANDOFF = $(BUILD)/handoff
+handoff: gds
+	@for corner in slow typ fast; do \
+	  $(ORFS) FLOW_VARIANT=eco CORNERS=$$corner do-generate_abstract > $(BUILD)/handoff_$$corner.log 2>&1 \
+	    || { tail -20 $(BUILD)/handoff_$$corner.log; exit 1; }; \
+	done
+	mkdir -p $(HANDOFF)
+	cp $(addprefix $(ECO_RESULTS)/,6_final.gds 6_final.v 6_final.spef 6_final.sdc nardoo_chip.lef \
+	  nardoo_chip_slow.lib nardoo_chip_typ.lib nardoo_chip_fast.lib) $(SDC_FILES) $(HANDOFF)/
+	ls -l $(HANDOFF)
+
+# Sign-off: the signoff command with every group, and our own checks on the
+# final routed netlist and database (RECORD=1 adds the figures to runs/signoff.csv)
+signoff: gds
+	BUILD=$(BUILD) bash scripts/signoff.sh
 
 # Landing checks (the README's test command)
 ci:
