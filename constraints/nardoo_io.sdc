@@ -7,11 +7,6 @@ set pixel_inputs [get_ports {pix_data[*] pix_line pix_frame}]
 set_input_delay -clock pix_clk -max 9.0 $pixel_inputs
 set_input_delay -clock pix_clk -min 0.0 $pixel_inputs
 
-# Chain k of the scan enters on pix_data[k] at a flop's SCD pin, behind delay
-# cells that hold it in the shift mode. scan_en is 0 in these modes, so SCD is
-# never selected and its setup against the pix_clk to clk bound is false.
-set_false_path -setup -from [get_ports {pix_data[*]}] -to [get_pins -hierarchical */SCD]
-
 # Event link
 set event_outputs [get_ports {evt_data[*] evt_valid evt_sop}]
 set_output_delay -clock evt_clk -max 10.0 $event_outputs

@@ -36,17 +36,17 @@ proc eco_report { title } {
   report_checks -path_delay min -group_path_count 10 -format end -scenes fast
 }
 
-# Arrival of the rising clk edge at a clock pin, at the slow corner. The
-# event link registers take the falling edge and are left out of the balance.
-proc eco_latency { pin } {
+# Arrival of a clk edge at a pin, at the slow corner, counted from that edge
+proc eco_latency { pin { edge "^" } } {
   set vertex [lindex [$pin vertices] 0]
+  set offset [expr { $edge eq "v" ? [get_property [get_clocks clk] period] / 2.0 : 0.0 }]
   set latency ""
   foreach transition {rise fall} {
     set paths [$vertex path_iterator $transition max]
     while { [$paths has_next] } {
       set path [$paths next]
-      if { [regexp {^\S+ \S+ \S+ clk \^ \(clock prop\)} [$path tag]] } {
-        set arrival [expr { [$path arrival] * 1e9 }]
+      if { [regexp {^\S+ \S+ \S+ clk (\^|v) \(clock prop\)} [$path tag] -> tag_edge] && $tag_edge eq $edge } {
+        set arrival [expr { [$path arrival] * 1e9 - $offset }]
         if { $latency eq "" || $arrival > $latency } { set latency $arrival }
       }
     }
@@ -272,27 +272,155 @@ utl::info FLW 1054 "ECO: $widened clock drivers of leaf nets over 150 um upsized
 # Slew and capacitance on the extracted nets
 repair_design -slew_margin 10 -cap_margin 10
 
-# Clock balance
+# Clock arrival at every register and macro clock pin, by leaf net. The
+# event link registers take the falling edge and are measured apart.
+proc eco_measure { } {
+  report_worst_slack -max -digits 3   ;# full arrival search before the paths are read
+  set measured {}
+  foreach leaf [eco_leaf_nets] {
+    lassign $leaf net sinks
+    set found {}
+    foreach iterm $sinks {
+      set pin [sta::find_pin [$iterm getName]]
+      if { $pin eq "NULL" || $pin eq "" } { utl::error FLW 1043 "No timing pin for [$iterm getName]" }
+      if { [regexp {^u_core\.u_event_tx/evt_.*\$_DFF_NN} [[$iterm getInst] getName]] } continue
+      set latency [eco_latency $pin]
+      if { $latency ne "" } { lappend found [list $pin $iterm $latency] }
+    }
+    if { [llength $found] > 0 } { lappend measured $found }
+  }
+  if { [llength $measured] == 0 } { utl::error FLW 1044 "No clock pin has a propagated clk arrival" }
+  return $measured
+}
+
 # The limits hold in functional mode; with test_mode free, clk also reaches
 # the pixel and TCK registers through the test clock muxes.
 set_case_analysis 0 [get_ports test_mode]
-report_worst_slack -max -digits 3   ;# full arrival search before the paths are read
-set measured {}
+
+# Feed a subtree's head from an earlier net of the tree through a new
+# buffer, at least shift ns earlier. Returns 1 if it did.
+proc eco_tap { head pin_name edge shift } {
+  global block db eco_round eco_step tap_count
+  if { $shift < 0.1 } { return 0 }
+  set input [$head findITerm $pin_name]
+  set here [eco_latency [sta::find_pin [$input getName]] $edge]
+  if { $here eq "" } { return 0 }
+  set source [$input getNet]
+  while { 1 } {
+    set driver [$source getFirstOutput]
+    if { $driver eq "NULL" } break
+    set driver_inst [$driver getInst]
+    if { ![regexp {^sg13g2_buf_} [[$driver_inst getMaster] getName]] } break
+    set driver_input [$driver_inst findITerm A]
+    set source [$driver_input getNet]
+    set there [eco_latency [sta::find_pin [$driver_input getName]] $edge]
+    if { $there ne "" && $here - $there >= $shift + $eco_step } break
+  }
+  if { $source eq [$input getNet] } { return 0 }
+  set location [$head getLocation]
+  set tap_name eco${eco_round}_clktap_[incr tap_count]
+  set tap [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] $tap_name]
+  $tap setLocation [lindex $location 0] [lindex $location 1]
+  $tap setPlacementStatus PLACED
+  set tap_net [odb::dbNet_create $block ${tap_name}_net]
+  $tap_net setSigType CLOCK
+  [$tap findITerm A] connect $source
+  [$tap findITerm X] connect $tap_net
+  $input disconnect
+  $input connect $tap_net
+  return 1
+}
+set tap_count 0
+
+# Late subtrees
+# The event link registers take the falling clk edge, which leaves the clk
+# pad 0.6 ns after the rising one at the slow corner, and the gated registers
+# of the motion estimator sit deeper than the rest. The inverter or clock gate
+# at the head of each is fed from an earlier net of the tree, through a new
+# buffer, so that its registers are clocked with the rest.
+set latencies [dict create]
+set values {}
+foreach found [eco_measure] {
+  foreach sink $found {
+    lassign $sink pin iterm latency
+    dict set latencies [$iterm getName] $latency
+    lappend values $latency
+  }
+}
+set values [lsort -real $values]
+set target [lindex $values [expr { [llength $values] / 2 }]]
+set heads [dict create]
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if { [regexp {^u_core\.u_event_tx/evt_.*\$_DFF_NN} [$inst getName]] } {
+    set clock_iterm [$inst findITerm CLK]
+    set driver [[$clock_iterm getNet] getFirstOutput]
+    if { $driver eq "NULL" } continue
+    set head [$driver getInst]
+    if { ![string match sg13g2_inv_* [[$head getMaster] getName]] } continue
+    set latency [eco_latency [sta::find_pin [$clock_iterm getName]] v]
+    set edge v
+  } elseif { [regexp {^sg13g2_s?lgcp_} $master_name] } {
+    set head $inst
+    set latency ""
+    set nets [list [[$inst findITerm GCLK] getNet]]
+    while { [llength $nets] > 0 } {
+      set nets [lassign $nets net]
+      if { $net eq "NULL" } continue
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isInputSignal] } continue
+        if { [dict exists $latencies [$iterm getName]] } {
+          set value [dict get $latencies [$iterm getName]]
+          if { $latency eq "" || $value > $latency } { set latency $value }
+        } elseif { [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]] } {
+          lappend nets [[[$iterm getInst] findITerm X] getNet]
+        }
+      }
+    }
+    set edge "^"
+  } else {
+    continue
+  }
+  if { $latency eq "" } continue
+  set name [$head getName]
+  if { ![dict exists $heads $name] || [lindex [dict get $heads $name] 0] < $latency } {
+    dict set heads $name [list $latency $edge]
+  }
+}
+set tapped 0
+dict for {name entry} $heads {
+  lassign $entry latency edge
+  set head [$block findInst $name]
+  set pin_name [expr { [string match sg13g2_inv_* [[$head getMaster] getName]] ? "A" : "CLK" }]
+  incr tapped [eco_tap $head $pin_name $edge [expr { $latency - $target }]]
+}
+
+# Leaf nets that are still late get the same treatment at their driver
+foreach found [eco_measure] {
+  set latency ""
+  foreach sink $found {
+    set value [lindex $sink 2]
+    if { $latency eq "" || $value > $latency } { set latency $value }
+  }
+  set shift [expr { $latency - $target }]
+  if { $shift < 0.15 } continue
+  set driver [[[lindex [lindex $found 0] 1] getNet] getFirstOutput]
+  if { $driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } continue
+  incr tapped [eco_tap [$driver getInst] A "^" $shift]
+}
+global_connect
+utl::info FLW 1055 "ECO: $tapped late subtrees fed from earlier tree nets, aiming at [format %.3f $target] ns"
+
+# Clock balance
+# Pins more than the window before the latest get a short chain of buffers.
+set measured [eco_measure]
 set latest ""
-foreach leaf [eco_leaf_nets] {
-  lassign $leaf net sinks
-  set found {}
-  foreach iterm $sinks {
-    set pin [sta::find_pin [$iterm getName]]
-    if { $pin eq "NULL" || $pin eq "" } { utl::error FLW 1043 "No timing pin for [$iterm getName]" }
-    set latency [eco_latency $pin]
-    if { $latency eq "" || [regexp {^u_core\.u_event_tx/evt_.*\$_DFF_NN} [[$iterm getInst] getName]] } continue
-    lappend found [list $pin $iterm $latency]
+foreach found $measured {
+  foreach sink $found {
+    set latency [lindex $sink 2]
     if { $latest eq "" || $latency > $latest } { set latest $latency }
   }
-  if { [llength $found] > 0 } { lappend measured $found }
 }
-if { $latest eq "" } { utl::error FLW 1044 "No clock pin has a propagated clk arrival" }
 set floor [expr { $latest - $eco_window }]
 set raised 0
 set added 0
@@ -324,7 +452,7 @@ foreach found $measured {
   }
   set count [llength $pins]
   set location [list [expr { $x / $count / $dbu }] [expr { $y / $count / $dbu }]]
-  set cell $eco_cell
+  set cell [expr { [llength $iterms] > 3 ? "sg13g2_buf_4" : $eco_cell }]
   foreach iterm $iterms {
     if { [[[$iterm getInst] getMaster] isBlock] } { set cell $eco_macro_cell }
   }

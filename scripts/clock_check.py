@@ -45,22 +45,23 @@ if { $spef ne "" } {
   puts "PARASITICS placement estimate"
 }
 
-# Latency of the rising edge of clk at a pin: the latest path tagged with
-# that clock edge, whichever way the pin itself switches
+# Latency of clk at a clock pin, for the edge that the pin acts on. Every
+# register and macro is a rising-edge cell, with an inverter ahead of the
+# falling-edge registers, so the rising transition at the pin is the active
+# one. A path from the falling clk edge counts from that edge.
 proc clk_latency { pin } {
   set vertex [lindex [$pin vertices] 0]
+  set half [expr { [get_property [get_clocks clk] period] / 2.0 }]
   set latency ""
-  foreach transition {rise fall} {
-    set paths [$vertex path_iterator $transition max]
-    while { [$paths has_next] } {
-      set path [$paths next]
-      if { [regexp {^\S+ \S+ \S+ clk \^ \(clock prop\)} [$path tag]] } {
-        set arrival [expr { [$path arrival] * 1e9 }]
-        if { $latency eq "" || $arrival > $latency } { set latency $arrival }
-      }
+  set paths [$vertex path_iterator rise max]
+  while { [$paths has_next] } {
+    set path [$paths next]
+    if { [regexp {^\S+ \S+ \S+ clk (\^|v) \(clock prop\)} [$path tag] -> edge] } {
+      set arrival [expr { [$path arrival] * 1e9 - ($edge eq "v" ? $half : 0.0) }]
+      if { $latency eq "" || $arrival > $latency } { set latency $arrival }
     }
-    $paths finish
   }
+  $paths finish
   return $latency
 }
 

@@ -24,19 +24,19 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 # Modes
 [[mode]]
 name = "func"
-sdc = ["constraints/nardoo_clocks.sdc", "constraints/nardoo_derate.sdc", "constraints/nardoo_func.sdc",
+sdc = ["constraints/nardoo_clocks.sdc", "constraints/nardoo_derate.sdc", "constraints/nardoo_func.sdc", "constraints/nardoo_scan_data.sdc",
        "constraints/nardoo_board.sdc", "constraints/nardoo_io.sdc", "constraints/nardoo_async.sdc",
        "constraints/nardoo_resets.sdc", "constraints/nardoo_memory.sdc"]
 
 [[mode]]
 name = "bist"
-sdc = ["constraints/nardoo_clocks.sdc", "constraints/nardoo_derate.sdc", "constraints/nardoo_bist.sdc",
+sdc = ["constraints/nardoo_clocks.sdc", "constraints/nardoo_derate.sdc", "constraints/nardoo_bist.sdc", "constraints/nardoo_scan_data.sdc",
        "constraints/nardoo_board.sdc", "constraints/nardoo_io.sdc", "constraints/nardoo_async.sdc",
        "constraints/nardoo_resets.sdc", "constraints/nardoo_memory.sdc"]
 
 [[mode]]
 name = "tap"
-sdc = ["constraints/nardoo_clocks.sdc", "constraints/nardoo_derate.sdc", "constraints/nardoo_tap.sdc",
+sdc = ["constraints/nardoo_clocks.sdc", "constraints/nardoo_derate.sdc", "constraints/nardoo_tap.sdc", "constraints/nardoo_scan_data.sdc",
        "constraints/nardoo_board.sdc", "constraints/nardoo_io.sdc", "constraints/nardoo_async.sdc",
        "constraints/nardoo_resets.sdc", "constraints/nardoo_memory.sdc"]
 
