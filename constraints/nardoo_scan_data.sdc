@@ -5,13 +5,13 @@
 # crossing. The pins are found by tracing each pixel pin through its pad and
 # buffers.
 
-set scan_data_pins {}
+set scan_data_cells {}
 set pins [get_pins -of_objects [get_nets {pix_data[*]}]]
 while { [llength $pins] > 0 } {
   set pins [lassign $pins pin]
   if { [get_property $pin direction] ne "input" } continue
   if { [regexp {/SCD$} [get_full_name $pin]] } {
-    lappend scan_data_pins $pin
+    lappend scan_data_cells [get_cells -of_objects $pin]
     continue
   }
   set cell [get_cells -of_objects $pin]
@@ -21,4 +21,4 @@ while { [llength $pins] > 0 } {
   }
 }
 # scan_en is 0 in these modes, so these SCD pins are never selected.
-set_disable_timing $scan_data_pins
+set_disable_timing -from CLK -to SCD $scan_data_cells

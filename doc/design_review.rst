@@ -11,8 +11,8 @@ more cases (rows S1 to S4), which were worked on paper and not run. Every
 case held, and each was fixed in the specification except where a reason for
 no change is given. A later change to the architecture gets the same review
 and a row here. Row M1 came from the reference model's long runs, and its
-change to the background update and the offset update has not yet had that
-independent review.
+change to the background update and the offset update was then reviewed
+independently. That review is summarised after the table.
 
 The last column names the test or run that covers each case. Bench runs are
 ``tb/nardoo_tb.sv`` with ``+test=NAME``. Model checks are in
@@ -193,3 +193,39 @@ recorded in ``runs/`` and the README.
      - ``drift_long_run`` in ``model/findings.py`` (160 frames at alpha 4
        and 6). Bench cases ``edges16p``, ``edges16n``, ``drift_limits`` and
        ``edgeflag_*``, which fail on the earlier rules.
+
+Independent review of M1
+========================
+
+The review read the specification, the model and the RTL of the change and
+compared the RTL with the model in unit benches of its own, which are not in
+the repository: the offset update of ``frame_ctrl`` over every error from
+-511 to 511, alpha 0 to 7 and saturating drifts (409,600 vectors), the clamp
+of ``bg_store`` at all four borders for eight row counts (789,504 vectors),
+and the background write of ``diff_stage`` (121,133 vectors). All three
+agree with the model bit for bit. The single mismatch is at e = -512, where
+the 9-bit magnitude in ``frame_ctrl`` wraps. The solver clips e to
+-511..511, so the case cannot occur, but ``frame_ctrl`` does not state that
+bound. No bench run, netlist simulation or timing report was part of the
+review.
+
+It also ran the model over 160 frames in more scenes than
+``drift_long_run`` covers. These points stay open:
+
+- A clamped pixel that is an event keeps its stale edge tap, which its
+  neighbours interpolate. With a bright cloud of sharp rim entering at the
+  leading border at alpha 6, this gave about 70,000 false events in a band
+  along the border. Writing p16 for every clamped pixel gave about 10,500,
+  none at the border. No check or bench case covers a clamped event pixel
+  over several frames.
+- ``drift_long_run`` covers one scene (+x drift, one seed, R = 32). At alpha
+  6 the model leaves the 1/32 pixel target in every +y scene tried (4 of 4
+  seeds, up to 3/32 pixel) and in one further +x scene (up to 6/32 pixel).
+  At alpha 4 every axis direction over four seeds stayed on target.
+- The truncated lead does not by itself fix the drift loop; the p16 write
+  does. Over 16 runs the truncated lead missed in fewer runs than the
+  floored one (7 against 13) but for more frames (216 against 174), and
+  once it held a swing of 6/32 pixel.
+- The specification should state that the event rule takes precedence over
+  the clamp rule, and the bench uses alpha 2, 4 and 6 only.
+

@@ -21,6 +21,11 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
+# The kit's extra rules are left out, as at a release of over 10,000 cells:
+# on this die they take over two hours
+[decks]
+extra_rules = false
+
 # Modes
 [[mode]]
 name = "func"

@@ -1,0 +1,128 @@
+ECO on the routed chip
+======================
+
+The routed database of ``route.rst`` missed hold at the macro address pins
+and the core clock skew, and the first full sign-off run on it
+(``signoff.rst``, run 1) added more. The macro clock pins and some clock
+gates' subtrees hung on long leaf nets behind two-drive balance buffers, the
+roots of the gated and TCK subtrees drove 16 to 32 buffers, the
+falling-edge event link registers were the latest sinks, and the pad straps'
+TopVia2 arrays overlapped pdngen's arrays at the core ring. ``make eco``
+mends these on the routed database in flow variant ``eco``, and ``make
+eco_final`` and ``make gds`` continue from its result. All runs below used
+eight threads in ``build/route`` (``BUILD=build/route``).
+
+Each round reads parasitics that ``flow/eco_extract.tcl`` extracts from its
+input in a session of its own, with the kit's rules and via resistances, the
+capacitance scaled by 1.12 for the slow corner and 0.88 for the fast one as
+sign-off does. Its timing before the ECO matched sign-off's to the
+picosecond (-0.547 ns of hold at the slow corner on the same path).
+
+Steps of a round
+----------------
+
+``flow/eco.tcl`` removes the filler cells, starts an incremental global
+route and, in the first round (``ECO_CLOCK=1``):
+
+- copies the root buffer of every clock net with more than eight loads, each
+  copy driven from the root's own input, so no stage is added;
+- takes out the 29 balance buffers ahead of the event link registers;
+- gives each macro a buffer of its own at its clock pins and upsizes the
+  leaf drivers of macro clock nets to ``sg13g2_buf_16``, and those of leaf
+  nets over 150 um to ``sg13g2_buf_8``;
+- repairs slew and capacitance with 10% margins;
+- feeds every late subtree (the event link inverters, clock gates whose
+  registers are late, and late leaf drivers) from an earlier net of the tree
+  through a new buffer, aiming at the median clock arrival, and climbing
+  further where the chosen net already has eight loads;
+- balances what is still early, as the flow's own balance did, on extracted
+  parasitics.
+
+Every round then repairs setup in functional mode (scan_en and test_mode at
+0), hold at both corners with 0.05 ns of margin and the test inputs free,
+slew and capacitance again with 20% margins, and hold once more. Only new
+and resized cells are legalised. Nets whose pins changed or moved lose their
+wiring and their non-default rule, the pad straps' TopVia2 cuts within 1.2 um
+of a ring array are removed, and the incremental global route, detailed
+route, antenna repair and filler cells follow. The second round
+(``ECO_CLOCK=0``) repairs timing alone on the first round's extracted
+result.
+
+What failed on the way
+----------------------
+
+- Extraction in the same session as the detailed route left diagonal wire
+  segments in the database, and the router stopped::
+
+     [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(445.22, 1106.63) end=(445.44, 1106.7), layer Metal3
+
+  Extraction now runs in ``flow/eco_extract.tcl`` alone.
+- Measured at their active (falling) edge, the event link registers were
+  the latest sinks at 3.36 ns, and the balance raised 4,147 pins with 1,743
+  buffers to meet them. That run was stopped. They are now measured apart
+  and moved earlier instead.
+- A second round on the first round's output stopped in the router's
+  connectivity check on 62 clock nets, every one of them with the
+  double-width rule of the tree::
+
+     Error: checkConnectivity break, net clknet_6_11_0_clk_core_regs
+     [ERROR DRT-0206] checkConnectivity error.
+
+  Sign-off's routing check on that first-round database found 95 open
+  clock nets, 175 minimum-area faults and shorts at the ``clk`` and
+  ``pix_clk`` pads, all on rerouted nets with the rule. A rerouted net now
+  keeps the default rule.
+
+Results
+-------
+
+Figures are from ``flow/eco_extract.tcl`` with the flow SDC, in which scan_en
+and test_mode are free. The setup misses there are scan enable paths to SCE
+pins, which the flow SDC times at the core period and the sign-off modes at
+50 ns or not at all.
+
+============================================  ===========  ===========  ===========
+Flow SDC, extracted (ns)                      Before       Round 1      Round 2
+============================================  ===========  ===========  ===========
+Hold, clk, slow corner                        -0.55        +0.06        +0.25
+Hold, clk, fast corner                        -0.24        -0.12        +0.05
+Hold, evt_clk outputs, fast corner            +0.81        -0.06        -0.07
+Setup, clk (scan enable paths), slow corner   -0.39        -0.60        -0.65
+Clock insertion, slow, nominal RC             3.463        3.451        3.451
+Clock skew over all sinks, slow, nominal RC   1.196        0.902        0.910
+============================================  ===========  ===========  ===========
+
+The clock figures come from ``scripts/clock_check.py``, which now measures
+each sink at the edge it acts on, so the falling-edge event link registers
+count at their real latency (3.463 ns before the ECO). In round 1 the
+script made 15 copies of root buffers, took out 29 balance buffers, added 10
+macro clock buffers, upsized 25 clock drivers, fed 38 late subtrees from
+earlier nets and added 285 balance buffers::
+
+   [INFO FLW-1055] ECO: 38 late subtrees fed from earlier tree nets, aiming at 2.776 ns
+   [INFO FLW-1045] ECO clock balance: latest pin 2.923 ns, 522 pins below 2.473 ns on 205 leaf nets, 285 buffers
+   [INFO FLW-1056] ECO: 299 clock trunk nets rerouted without their rule
+   [INFO FLW-1057] ECO: 264 pad strap TopVia2 cuts removed beside the ring's arrays
+
+Repair added 159 buffers for slew and capacitance and 28 hold buffers, and
+1,216 nets were rerouted. Round 2 added 71 buffers and 21 hold buffers and
+rerouted 220 nets. Each detailed route converged to no marker, with two or
+three antenna rounds. Round 1 took 17 minutes and round 2 22 minutes.
+
+Sign-off's routing check passed on the round 1 database, where the earlier
+trial with the rule kept had 95 open clock nets.
+
+Not met or not checked
+----------------------
+
+- The skew stays at 0.91 ns against the 0.6 ns limit. Routed without their
+  double-width rule, the 299 trunk nets are slower, and the latest sinks (the
+  bank 7 read registers) now arrive at 3.45 ns. The estimates that placed the
+  taps and balance buffers had no parasitics on the new nets, so they were
+  off by a few tenths of a nanosecond. A tree built as the planned trunk,
+  with its rule kept, is the fix, and it needs the flow from the tree on.
+- Three event link outputs miss hold by up to 0.07 ns at the fast corner in
+  the flow SDC. Hold repair does not buffer outputs timed against the
+  forwarded clock.
+- The ECO's own timing uses the flow SDC. The sign-off modes are judged in
+  ``signoff.rst``.
