@@ -122,10 +122,10 @@ gds: eco_final
 	  -- $(ORFS) FLOW_VARIANT=eco do-gds do-seal_fill METAL_FILL=$(METAL_FILL)
 
 # Routed chip picture for the run record
-route_image: final
-	@$(STAMP) $(STAMPS)/route_image --inputs $(STAMPS)/final flow/route_image.tcl \
+route_image: eco_final
+	@$(STAMP) $(STAMPS)/route_image --inputs $(STAMPS)/eco_final flow/route_image.tcl \
 	  --outputs $(REPORTS)/route_full.png \
-	  -- $(ORFS) do-route_image ROUTE_IMAGE=$(CURDIR)/$(REPORTS)/route_full.png
+	  -- $(ORFS) FLOW_VARIANT=eco do-route_image ROUTE_IMAGE=$(CURDIR)/$(REPORTS)/route_full.png
 	convert $(REPORTS)/route_full.png -colors 64 -strip PNG8:runs/route.png
 
 # Global route congestion picture for the run record

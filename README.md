@@ -13,9 +13,21 @@ IEEE 1149.1 TAP.
 
 ![Routed chip: copy A banks on top, copy B below, event FIFO at the east end of the central channel](runs/route.png)
 
-The design is **not signed off**. It is routed to a streamed, sealed and
-filled GDS (`runs/route.rst`), with hold at the macro address pins and the
-core clock skew still missed, and the full sign-off run has not been made.
+The design is **not signed off**. The routed chip went through an ECO on
+its routed database (`runs/eco.rst`) and a full sign-off run in every mode
+and corner (`runs/signoff.rst`). The chip is flat, so sign-off's timing is
+the flat timing. The items that still fail stand in `signoff/pending`.
+Figures below come from commit c36b0c5 unless a row names another.
+
+## RTL freeze
+
+The RTL is frozen at commit 38364ff, and coverage is reached there (98.4%
+of lines and 95.4% of branches). With that netlist, 52% utilization gives a
+die of 4,120 x 3,491 um (14,382,920 um2) around a core of 3,399.84 x
+2,770.74 um (9,420,073 um2). The outline is fixed from here on, and a later
+RTL change needs a reason from a report, a review or a failing test. The
+independent review of row M1 (`doc/design_review.rst`) gives such reasons
+for two possible changes, which are listed as open below.
 
 ## Targets and results
 
@@ -23,53 +35,50 @@ core clock skew still missed, and the full sign-off run has not been made.
 |---|---|---|---|
 | frame rate at R = 128 | at least 1,000 frames/s | 1,459 frames/s (the bus at its minimum gaps) | bench `+test=workload`, commit 38364ff |
 | solve time after frame end | at most 1,200 cycles | 205 cycles | bench `+test=workload`, commit 38364ff |
-| full MBIST run | under 50,000 cycles | 20,705 cycles (RTL), 20,555 (synthesised netlist) | bench `+test=mbist` at 38364ff; `scripts/mbist_sim.py`, commit 3313a7c |
-| size | about 31,000 cells | 31,947 logic cells at N_REGIONS = 8 (103%) | `make size_check`, commit d52acca |
-| utilization | 52% over the core, macros included | 52.5% | `make floorplan_check`, commit d52acca |
-| core clock, slow corner with 5% OCV | 88 MHz, 0.35 ns setup uncertainty | routed and extracted: +0.04 ns worst setup slack, TNS 0 (flow SDC, flow's own session) | `make final`, commit e79439b (`runs/route.rst`) |
-| hold, fast corner | 0.05 ns uncertainty | -0.29 ns at the macro address pins (-0.47 ns at the slow corner): missed | `make final`, commit e79439b |
-| clock insertion and skew | at most 3.5 ns and 0.6 ns | 3.04 ns and 0.774 ns (skew missed) | `scripts/clock_check.py` on the routed database, commit e79439b |
-| static IR drop | 1.6% at the workload's power | not yet measured | |
-| placement, macros, grid, antenna, routing | no fault | pass | `signoff --only placement,macros,grid,routing,antenna` on the routed database, commit e79439b |
-| DRC, LVS, density | no marker | not yet run | |
+| full MBIST run | under 50,000 cycles | 20,705 cycles (RTL), 20,555 (final routed netlist, pass flags read through the TAP) | bench `+test=mbist` at 38364ff; `scripts/mbist_sim.py` on the ECO's netlist |
+| size | about 31,000 cells | 32,084 logic cells at N_REGIONS = 8 (103%) | `scripts/size_check.py` on the synthesised netlist |
+| utilization | 52% over the core, macros included | 52.1% | `scripts/floorplan_check.py` on the stitched placement |
+| core clock, every mode and corner, 5% OCV | 88 MHz, 0.35 ns setup uncertainty | met in func, bist, tap and shift; capture misses by 0.417 ns (scan_en to 10 event link registers) | sign-off run 2 |
+| hold, every mode and corner | 0.05 ns uncertainty | met, +0.053 ns worst | sign-off run 2 |
+| clock insertion and skew | at most 3.5 ns and 0.6 ns | 3.451 ns and 0.910 ns (skew missed) | `scripts/clock_check.py` on the ECO's database |
+| port registers, clock slew | sign-off `clocks` | 43 of 43 pass | sign-off run 2 |
+| static IR drop | 1.6% at the workload's power | see run 2 | sign-off run 2 |
+| DRC, LVS, density | no marker | see run 2 | sign-off run 2 |
 | bench coverage | 90% of lines and branches | 98.4% lines, 95.4% branches | `signoff --only coverage`, commit 38364ff |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | `signoff --only mutants`, commit 38364ff |
-| drift tracking, 0.25 px per frame | residual below 1/32 px | settles by frame 2 and stays on target over 160 frames at alpha 4 and 6 | `model/findings.py`, commit 38364ff |
-
-The outline is 4,120 x 3,491 um (die) around a 3,399.84 x 2,770.74 um core,
-derived in `flow/floorplan.mk` from the first synthesis; it is fixed at RTL
-freeze, which has not been declared yet.
+| drift tracking, 0.25 px per frame | residual below 1/32 px | on target over 160 frames at alpha 4 and 6 in the `drift_long_run` scene; the review found scenes at alpha 6 that miss by up to 6/32 px | `model/findings.py`, commit 38364ff; `doc/design_review.rst` |
 
 ## What is closed and what is open
 
 Closed: the specification and interface (`doc/`), the bit-exact reference
-model, the RTL of every unit at full size, the self-checking testbench (ten
-runs, all passing, with coverage and mutants over their bars), the
-constraints for the five modes (`signoff --early` passes lock, sdc,
-constrained and exceptions), the flow on the designed floorplan through
-scan stitching (eight chains of 666 flops, 37 lockup latches), the clock
-tree, detailed routing with no router or antenna marker, and the GDS, and the
-own checks listed below.
+model, the RTL of every unit at full size (frozen), the self-checking
+testbench (ten runs, all passing, with coverage and mutants over their
+bars), the constraints for the five modes, the flow on the designed
+floorplan through scan stitching (eight chains of 666 flops, 37 lockup
+latches), the clock tree, routing and the ECO, the GDS with seal ring and
+fill, hold in every mode and corner, the port skew and clock slew checks,
+and the own checks on the final routed netlist: scan shift through every
+chain, a full MBIST run and the four-state reset simulation.
 
 Open:
-- hold at the macro address pins (-0.29 ns fast) and the core clock skew
-  (0.774 ns against 0.6 ns) on the routed database: an ECO round on routed
-  parasitics is the next step;
-- the clock tree is the tool's, from the pad to the centre of the sinks, not
-  the planned trunk along the channel's centre line, and its balance added
-  about 1,700 buffers;
-- static IR drop, DRC, LVS, the density rules, power and every timing check
-  of the sign-off: the full run (`signoff run signoff/nardoo.toml`) has not
-  been made, so nothing past the layout checks above is signed off;
-- the scan shift and MBIST simulations have run on the placed and the
-  synthesised netlists, not yet on the final routed one;
-- the hand-off views other than the GDS, netlist, SDC and SPEF (LEF,
-  Liberty) have no make target yet, and RTL freeze is not declared;
-- in a model study over 160 frames the drift loop stays on target at alpha
-  1 to 3 in every scene tried and at alpha 4 in most, but a workload-like
-  scene with lightning leaves it at alpha 5 to 7, where repeated bilinear
-  resampling smooths the background (review row M1, which has had no
-  independent review yet).
+- setup in the capture mode: scan_en reaches the SCE pins of the ten
+  falling-edge event link registers 0.417 ns late at the slow corner;
+- slew and capacitance: 65 pins over at the slow corner, most of them the
+  SRAM byte-mask pins behind single-drive buffers (1.245 ns against 0.595),
+  25 nets just over 300 fF and the event FIFO's A_DOUT at up to 69 fF;
+- the core clock skew (0.910 ns against 0.6 ns): the ECO rerouted the
+  trunk nets without their double-width rule, and the planned trunk along
+  the channel was never built;
+- the DRC, LVS, density and IR results of run 2 (see `runs/signoff.rst`);
+- from the review of M1: a clamped pixel that is an event keeps its stale
+  edge tap, which gave a band of false events with a sharp-rimmed cloud at
+  the border in the model, and the drift loop misses the 1/32 pixel target
+  in several scenes at alpha 6 (up to 6/32 pixel). Both call for RTL or
+  model changes that have not been made;
+- the kit's extra DRC rules are left out (`[decks] extra_rules = false`,
+  as at a release of over 10,000 cells). Five of their six decks found
+  nothing in run 1, and the sixth had not finished after two hours;
+- the stricter antenna deck for macro pins was not run.
 
 ## Building and testing
 
@@ -89,7 +98,13 @@ and floorplan checks, and `signoff run --early` on the placed database. It
 prints `N passed, N failed` and takes about 25 minutes.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
-`make grt`, `make route`, `make final`, `make gds`, `make image`.
+`make grt`, `make route`, `make final`, `make eco`, `make eco_final`,
+`make gds`, `make image`. `make handoff` writes the hand-off views (GDS,
+abstract LEF, a Liberty timing model for each corner, netlist, SPEF and the
+SDC files) to `build/flow/handoff`. `make signoff` rebuilds the chip from
+the sources and runs `signoff run signoff/nardoo.toml` with every group,
+then the own checks on the final routed netlist and database (scan shift,
+MBIST, four-state reset, clock, utilization and size); it takes hours.
 Own checks beside sign-off: `python3 model/findings.py`,
 `python3 scripts/fourstate_sim.py rtl|NETLIST`,
 `python3 scripts/mbist_sim.py rtl|NETLIST`, `scripts/scan_shift_sim.py`,
