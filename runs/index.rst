@@ -80,3 +80,40 @@ standard-cell area after the stage, macros and pads aside.
      - 0
      - 0 router markers, 0 antenna
      - 784,548
+   * - ``signoff.rst``, run 1 (before the ECO)
+     - e79439b database, 91bfe46 configuration
+     - full sign-off, stopped in the extra DRC decks (out of memory)
+     - -3.278 (scan-in crossing)
+     - n/a
+     - -0.547 (slow corner)
+     - n/a
+     - 972 TV2 markers, 49 density windows
+     - n/a
+   * - ``eco.rst``, round 1 (tree mended and balanced)
+     - c36b0c5
+     - ECO on the routed database, rerouted
+     - -0.60 (scan enable, flow SDC)
+     - n/a
+     - -0.12
+     - 0
+     - 0 router markers, 0 antenna
+     - n/a
+   * - ``eco.rst``, round 2 (timing repair)
+     - c36b0c5
+     - ECO, rerouted, final report and GDS
+     - -0.65 (scan enable, flow SDC)
+     - -11.29 (flow SDC)
+     - +0.05
+     - 0
+     - 0 router markers, 0 antenna
+     - n/a
+   * - ``signoff.rst``, run 2 (after the ECO)
+     - c36b0c5
+     - full sign-off, every group; FAIL on drc, slack, electrical
+     - -0.417 (capture mode)
+     - n/a
+     - +0.053
+     - n/a
+     - density rules only (47 windows and global Activ); LVS passes
+     - 792,550
+

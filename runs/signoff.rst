@@ -55,4 +55,99 @@ pins formed pix_clk to clk crossings in the functional modes (fixed in
 ``constraints/nardoo_scan_data.sdc``), and the rest went to the ECO
 (``eco.rst``).
 
-.. RUN 2
+Run 2: after the ECO
+--------------------
+
+``signoff run signoff/nardoo.toml -j 8 --record`` on the ECO's final
+database and GDS (``eco.rst``), commit c36b0c5 with the route picture of the
+following commit, started alone on the machine. The kit's extra DRC rules are
+left out (``[decks] extra_rules = false``, as at a release of over 10,000
+cells). Its results:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 8 s
+   PASS  structure    7 of 7 items passed, 23 s
+   PASS  bench        15 of 15 items passed, 32 s
+   PASS  equiv        6 of 6 items passed, 62 s
+   PASS  antenna      1 of 1 items passed, 181 s
+   PASS  placement    3 of 3 items passed, 217 s
+   PASS  crossings    19 of 19 items passed, 220 s
+   PASS  coverage     3 of 3 items passed, 226 s
+   PASS  grid         11 of 11 items passed, 480 s
+   PASS  parasitics   3 of 3 items passed, 498 s
+   FAIL  electrical   21 of 46 items passed, 510 s
+           fail slew/func/slow_1p08V_125C: 65 pins over; worst u_core.u_bg_store/g_bank[0].u_sram/u_macro/A_BM[63] 1.245 ns (at most 0.5952), u_core.u_bg_store/g_bank[1].u_sram/u_macro/A_BM[48] 1.242 ns 
+           fail capacitance/func/slow_1p08V_125C: 25 pins over; worst place18632/X 316.6 fF (at most 300), place18756/X 315.9 fF (at most 300)
+           fail slew/func/typ_1p20V_25C: 15 pins over; worst u_core.u_bg_store/g_bank[0].u_sram/u_macro/A_BM[63] 0.7397 ns (at most 0.476), u_core.u_bg_store/g_bank[1].u_sram/u_macro/A_BM[48] 0.7361 ns (
+           fail capacitance/func/typ_1p20V_25C: 2 pins over; worst u_core.u_event_fifo/u_mem1/u_macro/A_DOUT[43] 69.31 fF (at most 64), u_core.u_event_fifo/u_mem0/u_macro/A_DOUT[45] 67.53 fF (at most 64)
+           fail slew/func/fast_1p32V_m40C: 6 pins over; worst u_core.u_bg_store/g_bank[0].u_sram/u_macro/A_BM[63] 0.4355 ns (at most 0.38), u_core.u_bg_store/g_bank[1].u_sram/u_macro/A_BM[48] 0.4305 ns (
+           fail slew/bist/slow_1p08V_125C: 65 pins over; worst u_core.u_bg_store/g_bank[0].u_sram/u_macro/A_BM[63] 1.245 ns (at most 0.5952), u_core.u_bg_store/g_bank[1].u_sram/u_macro/A_BM[48] 1.242 ns 
+           fail capacitance/bist/slow_1p08V_125C: 25 pins over; worst place18632/X 316.6 fF (at most 300), place18756/X 315.9 fF (at most 300)
+           fail slew/bist/typ_1p20V_25C: 15 pins over; worst u_core.u_bg_store/g_bank[0].u_sram/u_macro/A_BM[63] 0.7397 ns (at most 0.476), u_core.u_bg_store/g_bank[1].u_sram/u_macro/A_BM[48] 0.7361 ns (
+           fail capacitance/bist/typ_1p20V_25C: 2 pins over; worst u_core.u_event_fifo/u_mem1/u_macro/A_DOUT[43] 69.31 fF (at most 64), u_core.u_event_fifo/u_mem0/u_macro/A_DOUT[45] 67.53 fF (at most 64)
+           fail slew/bist/fast_1p32V_m40C: 6 pins over; worst u_core.u_bg_store/g_bank[0].u_sram/u_macro/A_BM[63] 0.4355 ns (at most 0.38), u_core.u_bg_store/g_bank[1].u_sram/u_macro/A_BM[48] 0.4305 ns (
+           fail slew/tap/slow_1p08V_125C: 65 pins over; worst u_core.u_bg_store/g_bank[0].u_sram/u_macro/A_BM[63] 1.245 ns (at most 0.5952), u_core.u_bg_store/g_bank[1].u_sram/u_macro/A_BM[48] 1.242 ns (
+           fail capacitance/tap/slow_1p08V_125C: 25 pins over; worst place18632/X 316.6 fF (at most 300), place18756/X 315.9 fF (at most 300)
+   FAIL  slack        98 of 99 items passed, 513 s
+           fail setup/capture/slow_1p08V_125C: -0.41661 ns (at least 0), scan_en to u_core.u_event_tx/evt_data[9]$_DFF_NN0_/SCE; 10 of 18151 endpoints miss, by 1.665 ns in all
+   PASS  corners      21 of 21 items passed, 514 s
+   PASS  routing      5 of 5 items passed, 1402 s
+   PASS  exceptions   3 of 3 items passed, 1407 s
+   PASS  constrained  40 of 40 items passed, 1408 s
+   PASS  clocks       43 of 43 items passed, 1410 s
+   PASS  power        5 of 5 items passed, 1412 s
+   PASS  sdc          54 of 54 items passed, 1416 s
+   PASS  macros       11 of 11 items passed, 1417 s
+   PASS  gatesim      20 of 20 items passed, 1522 s
+   PASS  ir           2 of 2 items passed, 1673 s
+   PASS  rtl          6 of 6 items passed, 2232 s
+   PASS  mutants      2 of 2 items passed, 2243 s
+   PASS  lvs          25 of 25 items passed, 2805 s
+   FAIL  drc          3 of 9 items passed, 5018 s
+           fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.' at (2060.00, 1745.50) in nardoo_chip
+           fail rule/M1Fil.h: 18 of '5.18. M1Fil.h: Min. Metal1 and Metal1:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' at (2000.00, 2400.00) in nardoo_chip, (2000.00, 1600.00) i
+           fail rule/M2Fil.h: 9 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' at (1600.00, 1200.00) in nardoo_chip, (1600.00, 1600.00) in
+           fail rule/M3Fil.h: 6 of '5.18. M3Fil.h: Min. Metal3 and Metal3:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' at (1600.00, 1600.00) in nardoo_chip, (2400.00, 2000.00) in
+           fail rule/M4Fil.h: 6 of '5.18. M4Fil.h: Min. Metal4 and Metal4:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' at (1600.00, 1600.00) in nardoo_chip, (2000.00, 1600.00) in
+           fail rule/M5Fil.h: 8 of '5.18. M5Fil.h: Min. Metal5 and Metal5:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' at (1600.00, 1200.00) in nardoo_chip, (1600.00, 1600.00) in
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   figures: bench_frame_rate_hz=1459 bench_solve_cycles=205 bench_bist_cycles=20705 synth_cells=34221 die_area_um2=1.4383e+07 core_area_um2=9.4201e+06 cell_area_um
+   SIGNOFF FAIL nardoo (not signed off): 26 passed; failed: drc, slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Against run 1, equivalence and the netlist simulations pass with the
+synthesised netlist the layout was built from, hold is met in every mode
+and corner (worst +0.053 ns), the port skew and clock-pin slew pass, and
+the routing check passes with the trunk nets rerouted. Power is 49.9 mW at
+the workload's activity, of which the drop analysis draws 42.9 mW from the
+core supply, and the static drop is 0.30% on VDD and 0.29% on VSS.
+
+LVS passes with the macros, pads and bond pads as black boxes. The main DRC
+deck now finds only the kit's bond-pad Pad.fR markers, which sign-off notes
+and does not count, so removing the 264 strap cuts cleared TV2.a and TV2.b.
+The front-end and well decks find nothing. The density deck fails as in run
+1: Metal1 to Metal5 stay under 25% in 47 windows of 800 um over the macro
+rows and the channel, and the global Activ density under 35%. The density
+deck alone took 56 minutes.
+
+The verdict is FAIL, since ``signoff/pending`` was written while the run was
+under way. It now lists every item that failed.
+
+What stays open:
+
+- Setup in the capture mode: scan_en reaches the SCE pins of ten
+  falling-edge event link registers 0.417 ns late at the slow corner. It has
+  5 ns from its 20 ns tester delay to their edge and comes through a long
+  buffer tree. The ECO repairs setup with scan_en held at 0 only.
+- Slew at 65 pins of the slow corner, most of them the SRAM byte-mask pins
+  A_BM, which single-drive buffers feed along the macro edge (1.245 ns
+  against 0.595 ns), and 25 nets just over 300 fF, with the event FIFO's
+  A_DOUT at up to 69.3 fF against 64 fF.
+- The own clock script's skew (``eco.rst``).

@@ -17,7 +17,9 @@ The design is **not signed off**. The routed chip went through an ECO on
 its routed database (`runs/eco.rst`) and a full sign-off run in every mode
 and corner (`runs/signoff.rst`). The chip is flat, so sign-off's timing is
 the flat timing. The items that still fail stand in `signoff/pending`.
-Figures below come from commit c36b0c5 unless a row names another.
+Figures below come from commit c36b0c5 unless a row names another; run 2's
+verdict is FAIL on drc, slack and electrical, each item listed in
+`signoff/pending`.
 
 ## RTL freeze
 
@@ -42,8 +44,8 @@ for two possible changes, which are listed as open below.
 | hold, every mode and corner | 0.05 ns uncertainty | met, +0.053 ns worst | sign-off run 2 |
 | clock insertion and skew | at most 3.5 ns and 0.6 ns | 3.451 ns and 0.910 ns (skew missed) | `scripts/clock_check.py` on the ECO's database |
 | port registers, clock slew | sign-off `clocks` | 43 of 43 pass | sign-off run 2 |
-| static IR drop | 1.6% at the workload's power | see run 2 | sign-off run 2 |
-| DRC, LVS, density | no marker | see run 2 | sign-off run 2 |
+| static IR drop | 1.6% at the workload's power | 0.30% on VDD, 0.29% on VSS (49.9 mW in all), fed at the pads | sign-off run 2 |
+| DRC, LVS, density | no marker | LVS passes; DRC passes the main, front-end and well decks (the kit's bond-pad Pad.fR markers aside), and fails the density rules (Metal1 to Metal5 in 47 windows of 800 um, global Activ) | sign-off run 2 |
 | bench coverage | 90% of lines and branches | 98.4% lines, 95.4% branches | `signoff --only coverage`, commit 38364ff |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | `signoff --only mutants`, commit 38364ff |
 | drift tracking, 0.25 px per frame | residual below 1/32 px | on target over 160 frames at alpha 4 and 6 in the `drift_long_run` scene; the review found scenes at alpha 6 that miss by up to 6/32 px | `model/findings.py`, commit 38364ff; `doc/design_review.rst` |
@@ -69,7 +71,9 @@ Open:
 - the core clock skew (0.910 ns against 0.6 ns): the ECO rerouted the
   trunk nets without their double-width rule, and the planned trunk along
   the channel was never built;
-- the DRC, LVS, density and IR results of run 2 (see `runs/signoff.rst`);
+- the density rules: Metal1 to Metal5 coverage under 25% in 800 um windows
+  over the macro rows and the channel, and the global Activ density under
+  35%;
 - from the review of M1: a clamped pixel that is an event keeps its stale
   edge tap, which gave a band of false events with a sharp-rimmed cloud at
   the border in the model, and the drift loop misses the 1/32 pixel target
