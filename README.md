@@ -82,7 +82,10 @@ Open:
 - the kit's extra DRC rules are left out (`[decks] extra_rules = false`,
   as at a release of over 10,000 cells). Five of their six decks found
   nothing in run 1, and the sixth had not finished after two hours;
-- the stricter antenna deck for macro pins was not run.
+- the stricter antenna deck for macro pins was not run;
+- `make signoff` and `make handoff` have not been run as targets from a
+  clean build. Their steps were run one by one on the ECO's database (the
+  own checks and the three timing models, each corner in its own session).
 
 ## Building and testing
 
