@@ -60,22 +60,36 @@ do-place_image:
 	mkdir -p $(REPORTS_DIR)
 	QT_QPA_PLATFORM=offscreen $(OPENROAD_CMD) -no_splash $(FLOW_DIR)place_image.tcl
 
-# ECO on the routed database (flow variant eco): a round of slew, setup and
-# hold repair on parasitics extracted from the routed database. The flow's
-# final report and GDS continue from 6_1_fill.odb.
+# ECO on the routed database (flow variant eco): two rounds of slew, setup
+# and hold repair, each on parasitics extracted from the database it starts
+# from. Round 1 works on the base route (eco0 extraction) and routes every
+# net again; round 2 works on round 1's own extraction (eco1), for what that
+# route moved. The flow's final report and GDS continue from 6_1_fill.odb.
 ECO_SOURCE ?= ../base/6_final
+ECO2_SOURCE ?= 6_1_eco1
 ECO_EXTRACT = $(OPENROAD_CMD) -no_splash $(FLOW_DIR)eco_extract.tcl
-.PHONY: do-eco do-eco_final
-do-eco:
+.PHONY: do-eco do-eco1 do-eco2 do-eco_final
+do-eco: do-eco1 do-eco2
+
+do-eco1:
 	mkdir -p $(RESULTS_DIR) $(LOG_DIR) $(REPORTS_DIR) $(OBJECTS_DIR)
 	EXTRACT_INPUT=$(ECO_SOURCE).odb EXTRACT_INPUT_SDC=$(ECO_SOURCE).sdc EXTRACT_TAG=eco0 \
 	  $(ECO_EXTRACT) > $(LOG_DIR)/6_0_eco0_extract.log 2>&1 || (tail -20 $(LOG_DIR)/6_0_eco0_extract.log; exit 1)
-	ECO_INPUT=$(ECO_SOURCE).odb ECO_INPUT_SDC=$(ECO_SOURCE).sdc ECO_PARASITICS=eco0 \
-	  ECO_OUTPUT=6_1_fill $(OPENROAD_CMD) -no_splash $(FLOW_DIR)eco.tcl > $(LOG_DIR)/6_0_eco.log 2>&1 \
+	ECO_ROUND=1 ECO_INPUT=$(ECO_SOURCE).odb ECO_INPUT_SDC=$(ECO_SOURCE).sdc ECO_PARASITICS=eco0 \
+	  ECO_OUTPUT=6_1_eco1 $(OPENROAD_CMD) -no_splash $(FLOW_DIR)eco.tcl > $(LOG_DIR)/6_0_eco.log 2>&1 \
 	  || (tail -20 $(LOG_DIR)/6_0_eco.log; exit 1)
-	EXTRACT_INPUT=6_1_fill.odb EXTRACT_INPUT_SDC=6_1_fill.sdc EXTRACT_TAG=eco1 \
-	  $(ECO_EXTRACT) > $(LOG_DIR)/6_0_eco1_extract.log 2>&1 || (tail -20 $(LOG_DIR)/6_0_eco1_extract.log; exit 1)
 	grep -h -E "FLW-10[45]" $(LOG_DIR)/6_0_eco.log
+
+do-eco2:
+	mkdir -p $(RESULTS_DIR) $(LOG_DIR) $(REPORTS_DIR) $(OBJECTS_DIR)
+	EXTRACT_INPUT=$(ECO2_SOURCE).odb EXTRACT_INPUT_SDC=$(ECO2_SOURCE).sdc EXTRACT_TAG=eco1 \
+	  $(ECO_EXTRACT) > $(LOG_DIR)/6_0_eco1_extract.log 2>&1 || (tail -20 $(LOG_DIR)/6_0_eco1_extract.log; exit 1)
+	ECO_ROUND=2 ECO_INPUT=$(ECO2_SOURCE).odb ECO_INPUT_SDC=$(ECO2_SOURCE).sdc ECO_PARASITICS=eco1 \
+	  ECO_OUTPUT=6_1_fill $(OPENROAD_CMD) -no_splash $(FLOW_DIR)eco.tcl > $(LOG_DIR)/6_0_eco2.log 2>&1 \
+	  || (tail -20 $(LOG_DIR)/6_0_eco2.log; exit 1)
+	EXTRACT_INPUT=6_1_fill.odb EXTRACT_INPUT_SDC=6_1_fill.sdc EXTRACT_TAG=eco2 \
+	  $(ECO_EXTRACT) > $(LOG_DIR)/6_0_eco2_extract.log 2>&1 || (tail -20 $(LOG_DIR)/6_0_eco2_extract.log; exit 1)
+	grep -h -E "FLW-10[45]" $(LOG_DIR)/6_0_eco2.log
 
 do-eco_final:
 	cp $(RESULTS_DIR)/6_1_fill.sdc $(RESULTS_DIR)/6_final.sdc

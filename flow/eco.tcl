@@ -12,7 +12,12 @@ set ::clock_tree_built 1
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-set eco_hold_margin 0.05
+# Hold margin: the first round repairs on estimates for every net it
+# changes, and its whole-chip route then moves clock and data wiring (run 5
+# read -0.116 ns at a scan input after a round with 0.05 ns). The second
+# round repairs on the first round's own extraction, with more margin for
+# what its route moves.
+set eco_hold_margin [expr { [info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) == 2 ? 0.1 : 0.05 }]
 
 proc eco_report { title } {
   utl::info FLW 1042 "Timing $title"
@@ -143,6 +148,24 @@ if { $eco_round == 1 } {
 # repair estimates them again
 if { $eco_round == 1 } { source $flow_dir/eco_clock.tcl }
 source $flow_dir/eco_pins.tcl
+# Antenna diodes off their nets through the repairs
+# The base route's antenna repair hung diodes on long nets. repair_design
+# counts them toward the fanout limit of 8, which sign-off applies without
+# them, and in run 5 it split 29 such nets with single-drive buffers on its
+# estimates (one of them then drove 604 fF over 1.8 mm). Each diode is taken
+# off its net here and put back on the same net after the repairs; the
+# antenna check after the detailed route judges them again.
+set eco_diodes {}
+foreach inst [$block getInsts] {
+  if { ![string match sg13g2_antennanp [[$inst getMaster] getName]] } continue
+  set iterm [$inst findITerm A]
+  set net [$iterm getNet]
+  if { $net eq "NULL" } continue
+  lappend eco_diodes [list $inst [$net getName]]
+  $iterm disconnect
+}
+utl::info FLW 1108 "ECO: [llength $eco_diodes] antenna diodes off their nets through the repairs"
+
 # The repairs below work on estimates, where these buffers look needless,
 # and setup repair could remove them again. The nets on both sides of each
 # are kept as they are until the repairs are done. (Kept instances would
@@ -177,6 +200,18 @@ repair_timing -hold -hold_margin $eco_hold_margin -verbose
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
 foreach net $eco_kept { $net setDoNotTouch 0 }
+set diodes_back 0
+foreach diode $eco_diodes {
+  lassign $diode inst net_name
+  set net [$block findNet $net_name]
+  if { $net eq "NULL" } {
+    odb::dbInst_destroy $inst
+    continue
+  }
+  [$inst findITerm A] connect $net
+  incr diodes_back
+}
+utl::info FLW 1109 "ECO: $diodes_back antenna diodes back on their nets, [expr { [llength $eco_diodes] - $diodes_back }] removed with their nets"
 eco_report "after hold repair, changed nets without parasitics"
 
 # Only new and resized cells move
@@ -212,9 +247,15 @@ foreach net [$block getNets] {
   set name [$net getName]
   if { ![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name] } { incr changed }
 }
+# ECO_REROUTE=changed (trial): only the changed nets and the rule nets lose
+# their wiring, and the rest stays as routed.
+set reroute_all [expr { ![info exists ::env(ECO_REROUTE)] || $::env(ECO_REROUTE) ne "changed" }]
 set rerouted 0
 foreach net [$block getNets] {
   if { [$net isSpecial] } continue
+  set name [$net getName]
+  if { !$reroute_all && [$net getNonDefaultRule] eq "NULL" && [dict exists $before $name]
+       && [dict get $before $name] eq [dict get $after $name] } continue
   if { [$net getWire] ne "NULL" } { odb::dbWire_destroy [$net getWire] }
   incr rerouted
 }

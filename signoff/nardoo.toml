@@ -3,10 +3,15 @@ include = "signoff/nardoo.limits.toml"
 design = "design.json"
 patience = 4                     # a flat top of 32,000 cells and ten SRAMs: longer tool time-outs
 
+# The flow variant whose final database is judged: eco, the flow's own;
+# another name judges a trial variant with --only (-D variant=NAME)
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/nardoo/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/nardoo/eco/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/nardoo/eco/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/nardoo/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/nardoo/$variant/6_final.gds"
 
 # Corners are the kit's, with the pad ring's Liberty beside the cells'
 [[corner]]
