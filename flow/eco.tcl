@@ -247,9 +247,15 @@ foreach net [$block getNets] {
   set name [$net getName]
   if { ![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name] } { incr changed }
 }
-# ECO_REROUTE=changed (trial): only the changed nets and the rule nets lose
-# their wiring, and the rest stays as routed.
-set reroute_all [expr { ![info exists ::env(ECO_REROUTE)] || $::env(ECO_REROUTE) ne "changed" }]
+# The second round reroutes only the nets whose pins changed and the nets
+# with the tree's double-width rule, which the incremental router would
+# otherwise rewrite with opens; the rest keeps the wiring that its
+# extraction read. On run 5's ECO result that routed 420 nets in 10 minutes,
+# and sign-off's routing check passed (trial t2, runs/eco.rst).
+# ECO_REROUTE=all or changed overrides the round's choice.
+set reroute_mode [expr { $eco_round == 2 ? "changed" : "all" }]
+if { [info exists ::env(ECO_REROUTE)] } { set reroute_mode $::env(ECO_REROUTE) }
+set reroute_all [expr { $reroute_mode ne "changed" }]
 set rerouted 0
 foreach net [$block getNets] {
   if { [$net isSpecial] } continue
@@ -266,9 +272,19 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_co
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 detailed_route {*}$route_args
+# Antenna repair and route again. Each reroute can break the rule on a net
+# that had passed, so the count falls slowly once few are left (trial t2:
+# 14, 3, 2, 1 and 1 after three rounds, and sign-off's antenna check failed
+# on that last net). The second round takes up to six rounds, and from its
+# fourth on each diode is placed for a ratio 20% under the limit.
+set antenna_rounds [expr { $eco_round == 2 ? 6 : 3 }]
 set rounds 0
-while { [check_antennas] && $rounds < 3 } {
-  repair_antennas
+while { [check_antennas] && $rounds < $antenna_rounds } {
+  if { $rounds >= 3 } {
+    repair_antennas -ratio_margin 20
+  } else {
+    repair_antennas
+  }
   detailed_route {*}$route_args
   incr rounds
 }
