@@ -223,3 +223,77 @@ the worst pin. The 59 drivers were repair buffers near their 600 fF (worst
 645 fF) and eight SRAM outputs ``A_DOUT``. The latest clock pins were the
 configuration registers, 3.45 ns; the earliest was one MBIST register that
 hangs directly on a trunk net, 2.80 ns.
+
+Two rounds, antenna diodes off the repairs (run 6)
+--------------------------------------------------
+
+Run 5 left hold at three scan inputs and slew and capacitance at 25 pins,
+every one of them made by the ECO itself (``electrical.rst``). Two changes
+(commits bb8cf2e and 84bd503):
+
+- The base route's antenna diodes are taken off their nets before the
+  ECO's ``repair_design`` and put back on the same nets after the hold
+  repair (``FLW-1108``, ``FLW-1109``). ``repair_design`` counted them
+  toward the fanout limit of 8 and split 29 nets with single-drive
+  buffers; sign-off counts diodes as capacitance, not as fanout.
+- ``do-eco`` runs two rounds. Round 1 is the former ECO and writes
+  ``6_1_eco1``; the chip is extracted again (``eco1``), and round 2 runs
+  the pin step and the repairs on that extraction, with 0.1 ns of hold
+  margin, skipping the falling-edge and clock steps. Round 2 takes the
+  wiring off only the nets whose pins changed and the nets with the
+  tree's double-width rule, and routes them incrementally, with up to
+  six antenna rounds. The rule nets are routed again from their guides,
+  since the incremental router rewrites a routed rule net with opens
+  (run 3 above); routed again, they passed sign-off's routing check.
+
+Two trials, by hand in flow variants of the build folder, at the flow's
+thread counts:
+
+- **t2**: round 2 alone on run 5's ECO result (six threads, the
+  incremental route of 420 nets with three antenna rounds). ``signoff run
+  --only routing,antenna,slack,electrical,clocks -D variant=t2``: routing
+  5 of 5, clocks 43 of 43, and slack and electrical failed only on the
+  pending rows under which nothing failed any more (worst setup +0.046 ns,
+  worst hold +0.055 ns); antenna failed on one net left after the third
+  antenna round (``net22788`` on Metal2, ratio 344 against 200). Hence
+  the six antenna rounds of round 2.
+- **t1**: both rounds on run 5's base route (eight threads), the code of
+  commit 84bd503, which is what ``make`` runs. Its base route is byte for
+  byte the one that the closing run rebuilt from an empty folder
+  (``6_final.def`` and ``6_final.v`` have the same MD5).
+
+From t1's logs::
+
+   round 1
+   [INFO FLW-1105] ECO: 38 drivers resized
+   [INFO FLW-1108] ECO: 396 antenna diodes off their nets through the repairs
+   [INFO RSZ-0034] Found 2 slew violations.
+   [INFO RSZ-0046] Found 10 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 7 hold buffers.
+   [INFO FLW-1046] ECO: 47272 nets rerouted
+   [INFO ANT-0002] Found 218 net violations.   (then 20, 1, 0)
+   round 2
+   [INFO FLW-1094] Pin limits: 44 input pins within 20% of their slew limit, 17 drivers within it of their capacitance limit
+   [INFO FLW-1095] Pin limits: 4 drivers to be resized, 13 drivers buffered at their pins, 26 buffers beside 44 input pins
+   [INFO FLW-1108] ECO: 1034 antenna diodes off their nets through the repairs
+   [INFO RSZ-0046] Found 37 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 25 hold buffers.
+   [INFO FLW-1090] ECO: 129 nets changed
+   [INFO FLW-1046] ECO: 357 nets rerouted
+   [INFO ANT-0002] Found 8 net violations.     (then 1, 0)
+
+Round 1 found no fanout violation (run 5: 29). Round 1 took 65 minutes,
+the second extraction 9 and round 2 40, with another run sharing the cores.
+
+============================================  ===========  ===========  ===========
+Flow SDC, extracted (ns), trial t1            Before       Round 1      Round 2
+============================================  ===========  ===========  ===========
+Setup, clk, slow corner                       +0.21        +0.46        +0.41
+Hold, clk, fast corner                        -0.07        +0.02        +0.05
+Hold, evt_clk outputs, fast corner            -0.04        +0.05        +0.02
+============================================  ===========  ===========  ===========
+
+(Each column is ``eco_extract.tcl`` on the database before the ECO, after
+round 1 and after round 2, with the flow SDC, in which ``scan_en`` and
+``test_mode`` are free; the hold at the event outputs is against the forwarded
+clock, which sign-off times in its own modes.)
