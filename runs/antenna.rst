@@ -30,3 +30,14 @@ Every ratio lies between 200 and 216, against the rule's 200. The sign-off help 
 kit, so no fix was made. The run on the ECO's database of the previous
 session stopped without a report (its report path pointed to a folder
 that no longer existed), so this is the first result of the deck.
+
+Run 6
+-----
+
+The deck ran on the GDS of trial t1 (``eco.rst``; its DEF and netlist equal
+run 6's) for 127 minutes and then stopped as it wrote its report: the
+script passed a relative report path, which klayout resolved from the
+GDS's folder (``Unable to open file: .../t1//build/antenna_t1/antenna_final.lyrdb``).
+No count came out of that run. ``scripts/antenna_strict.sh`` now passes
+absolute paths, and the deck was started again on run 6's own GDS; its
+result is not in this record.

@@ -237,3 +237,26 @@ pins, the cell area without its semicolon, 24 false-path arcs, the
 without a path in ``func``, among them the four ``evt_clk`` arcs, since in
 ``func`` ``evt_clk`` is a clock. The SPEF has 718 drivers without
 parasitics, all on port and bond-pad nets or without loads.
+
+Run 6: views of the closing run's database
+------------------------------------------
+
+``make view_check`` in the closing run's build (run 6, commit 6e1ba71,
+``signoff.rst``), after ``make signoff`` had built the GDS; every stage
+before the views printed "inputs unchanged, stage kept". The tool's last
+lines::
+
+   slow: 231 model values against the database under the model's constraints, worst difference 0.0 ps (tolerance 10 ps)
+   slow func: 124 model values against the mode, worst margin to the allowance 17.0 ps; 89 model arcs have no path in the mode
+   typ func: 124 model values against the mode, worst margin to the allowance 14.5 ps; 89 model arcs have no path in the mode
+   fast func: 124 model values against the mode, worst margin to the allowance 12.9 ps; 89 model arcs have no path in the mode
+   netlists: 47419 instances without supply pins, 47419 with them, 94966 supply connections
+   0 failures, 13 notes
+   VIEW CHECK PASS
+
+The notes are those of run 5 (the LEF has no antenna figures, the models
+list the supplies as plain pins, ``rst_n`` is stricter in the model than
+in the mode by up to 4.87 ns at the slow corner, and 89 hold arcs of the
+model have no path in the functional mode). ``make docs`` regenerated
+``doc/pinout.rst``, ``doc/scan.rst`` and ``doc/scan_chains.txt`` from the
+same database: eight chains of 666 flops and 37 lockup latches.

@@ -10,8 +10,10 @@
 # Prints the number of markers of each rule. A missing deck, GDS or report,
 # or a report that does not parse, fails.
 set -euo pipefail
-gds=$1
-out=$2
+# Absolute paths: klayout resolves a relative report path from the GDS's
+# folder, and a run that wrote its report there lost it (run 6, trial t1)
+gds=$(realpath -m "$1")
+out=$(realpath -m "$2")
 top=${3:-nardoo_chip}
 deck_dir=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 [ -f "$deck_dir/antenna.drc" ] || { echo "antenna_strict: no kit deck at $deck_dir/antenna.drc"; exit 1; }
