@@ -328,3 +328,105 @@ What it left open:
 - Slew and capacitance (``electrical.rst``): the single-drive ``fanout*``
   buffers that the ECO's ``repair_design`` added after the pin step, and
   pins that the reroute moved over the margin.
+
+Run 6: the closing run
+----------------------
+
+The ECO now keeps the base route's antenna diodes away from its repairs and
+runs a second round on its own extraction (``eco.rst``). Run 6 is
+``make signoff RECORD=1 NUM_CORES=8`` in a fresh clone with an empty build
+folder, started at 17:14 UTC at commit bb8cf2e. Before its ECO stage
+started, the clone was brought to commit 6e1ba71, which changed only
+``flow/eco.tcl`` (an input of the ECO stage alone) and
+``signoff/pending`` (not an input of any stage). ``make view_check``
+after the run printed "inputs unchanged, stage kept" for every stage from
+synthesis to the GDS, so each stage's inputs equal those of commit 6e1ba71.
+The base route equals run 5's byte for byte (``6_final.def`` and
+``6_final.v`` of the base variant have the same MD5), and the ECO's result
+equals that of trial t1 (``6_final.def`` and ``6_final.v`` of both have the
+same MD5; the GDS files differ in their headers only as far as was checked,
+by size, 143,295,452 bytes each).
+
+Trial t1: the same layout through every group
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/nardoo.toml -D variant=t1 -j 6`` on trial t1's final
+database and GDS (flow variant ``t1`` of the working build, commit 84bd503
+for the flow, 6e1ba71 for the configuration), 19:19 to 21:20 UTC::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  size         2 of 2 items passed, 19 s
+   PASS  structure    7 of 7 items passed, 56 s
+   PASS  bench        17 of 17 items passed, 102 s
+   PASS  equiv        6 of 6 items passed, 119 s
+   PASS  placement    3 of 3 items passed, 411 s
+   PASS  antenna      1 of 1 items passed, 476 s
+   PASS  crossings    19 of 19 items passed, 583 s
+   PASS  coverage     3 of 3 items passed, 653 s
+   PASS  grid         11 of 11 items passed, 836 s
+   PASS  parasitics   3 of 3 items passed, 1302 s
+   PASS  electrical   46 of 46 items passed, 1305 s
+   PASS  slack        99 of 99 items passed, 1313 s
+   PASS  corners      21 of 21 items passed, 1318 s
+   PASS  routing      5 of 5 items passed, 2746 s
+   PASS  macros       11 of 11 items passed, 2997 s
+   PASS  exceptions   3 of 3 items passed, 3001 s
+   PASS  constrained  40 of 40 items passed, 3002 s
+   PASS  clocks       43 of 43 items passed, 3003 s
+   PASS  sdc          54 of 54 items passed, 3013 s
+   PASS  power        5 of 5 items passed, 3304 s
+   PASS  gatesim      24 of 24 items passed, 4339 s
+   PASS  ir           2 of 2 items passed, 4441 s
+   PASS  rtl          6 of 6 items passed, 4692 s
+   PASS  mutants      2 of 2 items passed, 5083 s
+   PASS  lvs          25 of 25 items passed, 6145 s
+   PASS  drc          3 of 3 items passed, 6956 s
+           note: not counted: 1018 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+   PASS  goals        5 of 5 items passed, 0 s
+   FAIL  record       16 of 19 items passed, 0 s
+           fail excepted_endpoints: 5182, recorded as 5046 (within 0.02)
+           fail power_mw: 49.562, recorded as 48.289 (within 0.966)
+           fail wire_length_um: 3.8747e+06, recorded as 3.9556e+06 (within 7.91e+04)
+   SIGNOFF FAIL nardoo (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+Every group of the design passed, the density deck included (the drc
+group's three items). ``record`` compares a run's main figures with the
+last row of ``runs/signoff.csv``, which is still run 3's; the trial ran
+without ``--record``, and run 6 records its own row.
+
+Figures of t1 (sign-off's ``report.json``): setup +0.409 ns and hold
++0.045 ns at worst over all modes and corners; 49.6 mW and 0.28% static
+IR drop at the workload; 3.875 m of wire, 308,435 vias, no router marker;
+53.4% utilisation after the ECO; clock arrival 2.99 ns at the slow
+corner, 116 ps of clock-pin slew, 0.690 ns of port-register skew. The own
+checks on t1's netlist and database (``scripts/signoff.sh``'s steps, by
+hand)::
+
+   SCAN PASS: 8 chains of 666 to 666 flops, 2078 bits each
+   MBIST runs: 1 clean, 11 with faults, 1 clean after them
+   MBIST PASS          (20554 cycles from Update-DR to the Capture-DR that saw done)
+   FOURSTATE PASS
+   insertion from the clk pad: 3.355 ns (limit 3.5 ns), skew: 0.470 ns (limit 0.6 ns), clock_check: pass
+
+The worst path of each mode is in ``worst_paths.rst``, from run 6's own
+timing reports.
+
+Run 6 at the time of this record
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Stage times of run 6 (eight threads, with the trials sharing the cores):
+synthesis to placement 18 minutes, tree 10, global route 25, detailed
+route 58, ECO round 1 and round 2 with their extractions 108 (19:07 to
+20:55), final report and GDS 12; sign-off started at 21:07. The groups
+that had finished when this record was written (21:40 UTC)::
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  design, size, structure, bench, antenna, placement, equiv, crossings,
+         coverage, parasitics, grid, electrical (46 of 46), slack (99 of 99),
+         macros, corners, constrained, clocks (43 of 43), exceptions, sdc
+
+(``lock`` is not applicable in a clone outside the project's own folder;
+it passed in trial t1 and in CI.) The rest of run 6, the drc, lvs, rtl,
+gatesim, mutants, power and ir groups, its verdict line and its own
+checks, had not ended; they are not in this record.
