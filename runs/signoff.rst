@@ -352,7 +352,7 @@ Trial t1: the same layout through every group
 
 ``signoff run signoff/nardoo.toml -D variant=t1 -j 6`` on trial t1's final
 database and GDS (flow variant ``t1`` of the working build, commit 84bd503
-for the flow, 6e1ba71 for the configuration), 19:19 to 21:20 UTC::
+for the flow, 6e1ba71 for the configuration), 19:19 to 21:15 UTC::
 
    PASS  lock         2 of 2 items passed, 0 s
    PASS  design       14 of 14 items passed, 3 s
@@ -419,7 +419,7 @@ Stage times of run 6 (eight threads, with the trials sharing the cores):
 synthesis to placement 18 minutes, tree 10, global route 25, detailed
 route 58, ECO round 1 and round 2 with their extractions 108 (19:07 to
 20:55), final report and GDS 12; sign-off started at 21:07. The groups
-that had finished when this record was written (21:40 UTC)::
+that had finished when this record was written (21:31 UTC)::
 
    N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  design, size, structure, bench, antenna, placement, equiv, crossings,
