@@ -153,3 +153,29 @@ SRAM outputs over 64 fF, typical corner     2                     none (A_DOUT[6
                                                                   bank 4 is over at the
                                                                   slow corner only)
 ==========================================  ====================  ====================
+
+Run 6: diodes off the repairs, and a second round
+-------------------------------------------------
+
+The ECO now takes the antenna diodes off their nets through its repairs
+and runs a second round on its own extraction (``eco.rst``). In round 1,
+``repair_design`` found no fanout violation (29 in run 5) and added no
+``fanout*`` buffer. Round 2 read the first round's routed parasitics and
+mended 44 input pins and 17 drivers within 20% of their limits, and only
+the nets it changed and the tree's rule nets were routed again. Sign-off's
+``electrical`` group passed all 46 items in trial t1 and in run 6, both
+with the same layout (``signoff.rst``); the pending rows for slew and
+capacitance were removed before run 6.
+
+==========================================  ====================  ====================  ====================
+Slow corner unless named                    Run 4                 Run 5                 Run 6
+==========================================  ====================  ====================  ====================
+Pins over their slew limit                  53 (worst 1.154 ns    19 (worst 3.82 ns at  0
+                                            at an SRAM data pin)  MBIST gates behind one
+                                                                  fanout buffer)
+SRAM pins over their slew limit             not counted           7 (A_BM of bank 6,    0
+                                                                  A_BIST_DIN), 1.37 ns
+                                                                  worst
+Pins over their capacitance limit           10 (600 fF buffers)   6 (3 fanout buffers)  0
+SRAM outputs over 64 fF, typical corner     2                     none                  0
+==========================================  ====================  ====================  ====================

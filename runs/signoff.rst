@@ -344,8 +344,8 @@ synthesis to the GDS, so each stage's inputs equal those of commit 6e1ba71.
 The base route equals run 5's byte for byte (``6_final.def`` and
 ``6_final.v`` of the base variant have the same MD5), and the ECO's result
 equals that of trial t1 (``6_final.def`` and ``6_final.v`` of both have the
-same MD5; the GDS files differ in their headers only as far as was checked,
-by size, 143,295,452 bytes each).
+same MD5; the two final GDS files have the same size, 143,295,452 bytes,
+and different MD5 sums, and where they differ was not examined).
 
 Trial t1: the same layout through every group
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
