@@ -167,15 +167,15 @@ the nets it changed and the tree's rule nets were routed again. Sign-off's
 with the same layout (``signoff.rst``); the pending rows for slew and
 capacitance were removed before run 6.
 
-==========================================  ====================  ====================  ====================
-Slow corner unless named                    Run 4                 Run 5                 Run 6
-==========================================  ====================  ====================  ====================
-Pins over their slew limit                  53 (worst 1.154 ns    19 (worst 3.82 ns at  0
-                                            at an SRAM data pin)  MBIST gates behind one
-                                                                  fanout buffer)
-SRAM pins over their slew limit             not counted           7 (A_BM of bank 6,    0
-                                                                  A_BIST_DIN), 1.37 ns
-                                                                  worst
-Pins over their capacitance limit           10 (600 fF buffers)   6 (3 fanout buffers)  0
-SRAM outputs over 64 fF, typical corner     2                     none                  0
-==========================================  ====================  ====================  ====================
+==========================================  ======================  ========================  ========
+Slow corner unless named                    Run 4                   Run 5                     Run 6
+==========================================  ======================  ========================  ========
+Pins over their slew limit                  53 (worst 1.154 ns      19 (worst 3.82 ns at      0
+                                            at an SRAM data pin)    MBIST gates behind one
+                                                                    fanout buffer)
+SRAM pins over their slew limit             not counted             7 (A_BM of bank 6,        0
+                                                                    A_BIST_DIN), 1.37 ns
+                                                                    worst
+Pins over their capacitance limit           10 (600 fF buffers)     6 (3 fanout buffers)      0
+SRAM outputs over 64 fF, typical corner     2                       none                      0
+==========================================  ======================  ========================  ========

@@ -207,3 +207,30 @@ standard-cell area after the stage, macros and pads aside.
      - 0
      - main, front-end and well decks: bond-pad Pad.fR only
      - not recorded
+   * - ``eco.rst``, trial t2 (ECO round 2 alone on run 5's ECO result; ``--only`` routing, antenna, slack, electrical, clocks)
+     - bb8cf2e
+     - ECO round 2 with an incremental route of 420 nets; routing, clocks pass; slack and electrical fail only on stale pending rows; antenna fails on one net after three antenna rounds
+     - +0.046 (sign-off)
+     - 0
+     - +0.055 (sign-off)
+     - n/a
+     - router 0; DRC decks not run
+     - not recorded
+   * - ``eco.rst`` and ``signoff.rst``, trial t1 (both ECO rounds on run 5's base route, full sign-off)
+     - 84bd503 flow, 6e1ba71 configuration
+     - GDS and full sign-off: every design group passes, drc and lvs included; SIGNOFF FAIL on ``record`` only (figures against run 3's row)
+     - +0.409 (sign-off)
+     - 0
+     - +0.045 (sign-off)
+     - 0
+     - 0 (three decks pass)
+     - 797,968
+   * - ``signoff.rst``, run 6 (closing run, build started empty)
+     - bb8cf2e at the start, 6e1ba71 for every stage's inputs
+     - ``make signoff RECORD=1``: GDS equal in DEF and netlist to trial t1's; sign-off groups through sdc pass (electrical, slack, clocks among them); drc, lvs and the verdict not ended at the time of the record
+     - +0.409 (sign-off)
+     - 0
+     - +0.045 (sign-off)
+     - 0
+     - not ended at the time of the record
+     - 797,968
