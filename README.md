@@ -13,21 +13,21 @@ IEEE 1149.1 TAP.
 
 ![Routed chip: copy A banks on top, copy B below, event FIFO at the east end of the central channel](runs/route.png)
 
-The design is **not signed off**. The latest full run, run 5
-(`runs/signoff.rst`), built the chip in an empty build folder from commit
-9f78321 to commit da6119d (the global route and ECO fixes came in during the
-run, each stage rebuilt when its inputs changed). It was stopped in its
-last group, the DRC density deck, so it printed no verdict line. It fails
-the hold and electrical groups, which were not in `signoff/pending` when it
-started, so its verdict could only have been SIGNOFF FAIL. Every other group
-had finished.
-Setup is met in every mode and corner, and the RTL comparison, routing,
-LVS, parasitics, gate-level simulations, power and IR drop, the clock group and
-our own clock check (0.449 ns of skew) pass. Open are hold at three scan data pins
-(-0.116 ns at the fast corner) and slew and capacitance at 19 and 6 pins,
-both from the ECO's own repairs and its reroute after the steps that read
-the routed parasitics. Each open item is in `signoff/pending` with its
-figure and cause.
+The design is **not yet signed off**: no run has printed SIGNOFF PASS.
+Run 6 (`runs/signoff.rst`), the closing run, is `make signoff` in a fresh
+clone with an empty build folder; every stage's inputs are those of commit
+6e1ba71. Its layout is byte for byte that of trial t1 (the same DEF and
+netlist), which went through every sign-off group: all design groups
+passed, the three DRC decks (density included), LVS, routing, timing in
+every mode and corner, the electrical limits, clocks, the RTL comparison
+and the netlist simulations among them. Its verdict was SIGNOFF FAIL
+only because its figures were compared with run 3's row of
+`runs/signoff.csv` (`record`: wire length 2%, power 2.6% and excepted
+endpoints 2.7% apart), and a trial does not record its own. Run 6
+records its row; when this README was written its sign-off had passed
+every group up to `sdc`, and its drc, lvs, rtl, gatesim, mutants, power
+and ir groups, its verdict line and its own checks had not ended. The
+figures below are from trial t1 and run 6 (commit 6e1ba71).
 
 ## RTL freeze
 
@@ -42,73 +42,76 @@ fixed at the first freeze (commit 38364ff): die 4,120 x 3,491 um
 
 ## Targets and results
 
-Figures come from run 5 (`runs/signoff.rst`, layout of commit da6119d)
-unless a row names another run.
+Figures come from trial t1 (`runs/signoff.rst`), whose layout is run 6's
+(commit 6e1ba71, the same DEF and netlist), unless a row names another run.
+Run 6's own figures so far are the same where it has printed them.
 
 | target | specification | result | from |
 |---|---|---|---|
-| frame rate at R = 128 | at least 1,000 frames/s | 1,459 frames/s (the bus at its minimum gaps) | bench `+test=workload`, run 5 |
-| solve time after frame end | at most 1,200 cycles | 205 cycles | bench `+test=workload`, run 5 |
-| full MBIST run | under 50,000 cycles | 20,705 cycles (RTL); 20,555 on the routed netlist, with every macro's flag and first failing address right under injected faults | bench `+test=mbist`; `scripts/mbist_sim.py` on run 5's netlist |
-| size | about 31,000 cells | 32,200 logic cells at N_REGIONS = 8 (104%) | `scripts/size_check.py`, run 5 |
-| utilization | 52% over the core, macros included | 52.2% (placed database) | `scripts/floorplan_check.py`, run 5 |
-| setup, every mode and corner, 5% OCV | 88 MHz, 0.35 ns uncertainty | met in every mode and corner | sign-off `slack`, run 5 |
-| hold, every mode and corner | 0.05 ns uncertainty | missed at 3 scan data pins: -0.116 ns (fast), -0.029 ns (typical); met at the slow corner | sign-off `slack`, run 5 |
-| clock insertion and skew | at most 3.5 ns and 0.6 ns | 3.340 ns and 0.449 ns | `scripts/clock_check.py` on run 5's routed, extracted database |
-| port registers, clock slew | sign-off `clocks` | 43 of 43 | sign-off `clocks`, run 5 |
-| slew and capacitance | Liberty and SDC limits | 19 pins over their slew limit at the slow corner (worst 3.82 ns of 2.507 behind one fanout buffer; SRAM pins at 1.37 ns of 0.595), 6 over their capacitance limit | sign-off `electrical`, run 5 |
-| static IR drop | 1.6% at the workload's power | 0.28% on VDD and 0.27% on VSS (42.6 mW, the workload's activity), fed at the pads | sign-off `ir`, run 5 |
-| routing, LVS | no open, no short | routing passes (5 of 5); LVS passes (25 of 25; run 3 had failed it on the clock nets that its ECO left open) | sign-off `routing` and `lvs`, run 5 |
-| DRC and density | no marker | main, front-end and well decks: no marker but the kit's bond-pad Pad.fR markers, which sign-off does not count; the density deck not finished in run 5 (passed in run 3) | sign-off `drc`, run 5 |
-| equivalence, RTL to netlist | sign-off `rtl`, `equiv` | `equiv` passes; `rtl` passes (6 of 6), after 132 registers and 3 macro inputs in run 3 | sign-off, run 5 |
-| netlist simulations | sign-off `gatesim` | 24 of 24 | sign-off `gatesim`, run 5 |
-| bench coverage | 90% of lines and branches | passes (3 of 3); 98.4% of lines and 95.4% of branches in run 3 | sign-off `coverage`, run 5 |
-| mutants | 26 of 30, 14 of 20 in control | passes (2 of 2), survivors listed in the run's report | sign-off `mutants`, run 5 |
-| hand-off views | each view against the database | VIEW CHECK PASS (0 failures, 13 notes) | `make view_check`, run 5 (`runs/views.rst`) |
+| frame rate at R = 128 | at least 1,000 frames/s | 1,459 frames/s (the bus at its minimum gaps) | bench `+test=workload`, t1 |
+| solve time after frame end | at most 1,200 cycles | 205 cycles | bench `+test=workload`, t1 |
+| full MBIST run | under 50,000 cycles | 20,705 cycles (RTL); 20,554 on the routed netlist, with every macro's flag and first failing address right under 11 injected faults | bench `+test=mbist`; `scripts/mbist_sim.py` on t1's netlist |
+| size | about 31,000 cells | 32,200 logic cells at N_REGIONS = 8 (104%) | sign-off `size`, t1 |
+| utilization | 52% over the core, macros included | 52.2% placed (`scripts/floorplan_check.py`, run 5's placement, which run 6 rebuilt unchanged); 53.4% after the ECO | sign-off figure, t1 |
+| setup, every mode and corner, 5% OCV | 88 MHz, 0.35 ns uncertainty | met: +0.409 ns at worst (slow corner, func, bist and tap modes) | sign-off `slack`, t1 and run 6 |
+| hold, every mode and corner | 0.05 ns uncertainty | met: +0.045 ns at worst (fast corner) | sign-off `slack`, t1 and run 6 |
+| clock insertion and skew | at most 3.5 ns and 0.6 ns | 3.355 ns and 0.470 ns | `scripts/clock_check.py` on t1's routed, extracted database |
+| port registers, clock slew | sign-off `clocks` | 43 of 43 | sign-off `clocks`, t1 and run 6 |
+| slew and capacitance | Liberty and SDC limits | no pin over, every mode and corner (46 of 46) | sign-off `electrical`, t1 and run 6 |
+| static IR drop | 1.6% at the workload's power | 0.28% on VDD and 0.28% on VSS, fed at the pads; 49.6 mW on the workload at the typical corner | sign-off `ir` and `power`, t1 |
+| routing, LVS | no open, no short | routing passes (5 of 5); LVS passes (25 of 25) | sign-off `routing` and `lvs`, t1 |
+| DRC and density | no marker | main, front-end, well and density decks pass (3 of 3); the kit's bond-pad Pad.fR markers inside the pad cells are not counted by sign-off | sign-off `drc`, t1 |
+| antennas | the kit's rule | sign-off `antenna` passes; the stricter deck for macro and pad pins found ratios of 200.3 to 215.7 on run 3's GDS; its run on run 6's GDS had not ended at this commit | sign-off `antenna`, t1; `runs/antenna.rst` |
+| equivalence, RTL to netlist | sign-off `rtl`, `equiv` | both pass (6 of 6 each) | sign-off, t1 |
+| netlist simulations | sign-off `gatesim`; own scan, MBIST and four-state runs | 24 of 24; SCAN PASS (8 chains of 666 flops), MBIST PASS, FOURSTATE PASS | sign-off `gatesim`, own checks, t1 |
+| bench coverage | 90% of lines and branches | 98.4% of lines and 95.4% of branches | sign-off `coverage`, t1 |
+| mutants | 85% of all, 70% in control | 90% (27 of 30) and 90% (18 of 20), survivors listed in the run's report | sign-off `mutants`, t1 |
+| hand-off views | each view against the database | VIEW CHECK PASS (0 failures, 13 notes) | `make view_check`, run 6 (`runs/views.rst`) |
 | drift tracking, 0.25 px per frame | residual below 1/32 px | missed in 20 of 192 study runs at R = 32 (worst 6/32 px at alpha 7), none at R = 128 | `model/findings.py`, `drift_study` |
 
 ## What is closed and what is open
 
-Closed in this session, each with its record in `runs/`:
+Closed, each with its record in `runs/`:
 
-- the RTL comparison (`runs/synthesis.rst`): synthesis now maps unpacked
-  arrays of registers when the RTL is read, so that the registers keep the
-  RTL's names; the 132 "differing" registers had been misnamed, not wrong;
-- the clock skew and the clock-pin slew (`runs/clock.rst`): the ECO
-  balances the leaf nets and upsizes slow leaf drivers on the routed
-  database's parasitics; 0.449 ns of skew against 0.6 ns;
-- the routing, LVS and parasitics failures of run 3 (the ECO routes the
-  whole chip again, as in run 4; routing, LVS and parasitics pass in run 5);
-- a stop of the global route stage after repair (`runs/route.rst`);
-- the hand-off views' check (`runs/views.rst`): the timing models are now
-  written with `evt_clk` as an output timed from `clk`, and the check passes.
+- hold, slew and capacitance (`runs/eco.rst`, `runs/electrical.rst`): the
+  ECO takes the base route's antenna diodes off their nets through its
+  repairs (its `repair_design` had counted them toward the fanout limit of
+  8 and split long nets with single-drive buffers), and a second ECO round
+  repairs pins and hold on the first round's own extraction, with 0.1 ns
+  of hold margin, rerouting only the nets it changed and the tree's rule
+  nets. Sign-off's `slack` (99 of 99) and `electrical` (46 of 46) pass in
+  trial t1 and run 6, and their pending rows are gone;
+- the RTL comparison (`runs/synthesis.rst`), the clock skew and the
+  clock-pin slew (`runs/clock.rst`), routing, LVS and parasitics: all
+  pass in trial t1;
+- DRC with the density deck: the three decks pass in trial t1;
+- the hand-off views' check on run 6's database (`runs/views.rst`), and
+  the pin list and scan description regenerated from it.
 
-Open (each in `signoff/pending`):
+Open:
 
-- hold at three scan data pins, at the typical and fast corners in every
-  mode (-0.116 ns at worst), after the ECO's whole-chip reroute moved the
-  clock trunk's loads (`runs/signoff.rst`);
-- slew at 19 pins and capacitance at 6, behind single-drive fanout buffers
-  that the ECO's own repair added after the step that reads the routed
-  parasitics, and at pins that the reroute moved over its margin
-  (`runs/electrical.rst`). The ECO's repair counts the base route's antenna
-  diodes toward the fanout limit of 8, which sign-off applies without them.
-  A second ECO round on the ECO's own extraction was tried by hand on run
-  5's result and stopped unfinished, so it is not in the flow's chain;
-- the drift target at R = 32 (`drift_study`, `drift_long_run`);
-- the kit's extra DRC rules are left out (`[decks] extra_rules = false`, as
-  at a release of over 10,000 cells). The stricter antenna deck for macro and pad pins found five places at cumulative ratios of 200.3 to 215.7 against 200 on run 3's GDS, under the 220 that may stand on this kit (`runs/antenna.rst`); its run on run 5's GDS (`make antenna_strict`) was stopped unfinished.
+- the verdict of run 6. When this README was written its sign-off had not
+  ended (`runs/signoff.rst`), so no run has printed SIGNOFF PASS; trial t1,
+  with the same layout, failed only on the comparison with run 3's
+  recorded figures;
+- the planned clock trunk along the channel's centre line is not built:
+  the tree is the tool's, mended at the tree stage and by the ECO's clock
+  step on the routed parasitics (`runs/clock.rst`);
+- the drift target at R = 32 (`drift_study`, `drift_long_run` in
+  `signoff/pending`, rows of the project's own that sign-off does not
+  read);
+- the kit's extra DRC rules are left out (`[decks] extra_rules = false`,
+  as at a release of over 10,000 cells);
+- the stricter antenna deck for macro and pad pins found five places at
+  cumulative ratios of 200.3 to 215.7 against 200 on run 3's GDS, under the
+  220 that may stand on this kit (`runs/antenna.rst`); its run on trial
+  t1's GDS lost its report to a path fault in the script, and its run on
+  run 6's GDS had not ended at this commit.
 
-The flow at the head of the repository differs from run 5's in the ECO
-only: commit ef90cff adds a second-round switch (`ECO_ROUND=2`, not in the
-chain) and holds the pin step's buffers to eight pins. Neither has been
-through a sign-off run, and the next `make signoff` reruns the ECO.
-
-Release 1.0 was not made: the design is not signed off, and the
-clean-checkout run of `make signoff` followed by `signoff run --release`
-was not run. CI (`make ci`) passed in a fresh clone of commit da6119d with
-an empty HOME: 15 passed, 0 failed, on cores shared with the run-5 ECO
-(paused for part of the time, so its time was not measured).
+Release 1.0 was not made: run 6 has no verdict yet, and `signoff run
+signoff/nardoo.toml --release` was not run. CI (`make ci`) passed in a
+fresh clone of commit 6e1ba71 with an empty HOME: 15 passed, 0 failed, in
+3,711 s, niced beside two flow runs, so that time is not CI's own.
 
 ## Building and testing
 
@@ -135,7 +138,9 @@ stamped by the content of its inputs) and runs `signoff run
 signoff/nardoo.toml` with every group, then the own checks on the final
 routed netlist and database: scan shift through every chain, MBIST with and
 without injected macro faults, four-state reset, clock, utilization and
-size. It takes about four hours at eight threads. `make handoff` writes the
+size. Run 6 took 3 h 53 min from an empty folder to the GDS at eight
+threads, with other runs sharing the cores, and its sign-off about two
+hours more. `make handoff` writes the
 hand-off views to `build/flow/handoff`, `make view_check` compares them with
 the database, and `make docs` regenerates the pin list and the scan
 description from the final database. Stage targets: `make synth`,
@@ -146,8 +151,11 @@ Own checks beside sign-off: `python3 model/findings.py`,
 `python3 scripts/fourstate_sim.py rtl|NETLIST`,
 `python3 scripts/mbist_sim.py rtl|NETLIST`, `scripts/scan_shift_sim.py`,
 `scripts/clock_check.py`, `scripts/size_check.py`,
-`scripts/floorplan_check.py`, `scripts/pin_list.py`, `scripts/scan_report.py`
-and `scripts/view_check.py`.
+`scripts/floorplan_check.py`, `scripts/pin_list.py`, `scripts/scan_report.py`,
+`scripts/view_check.py` and `scripts/worst_paths.py` (the worst path of
+each mode from sign-off's timing reports, `runs/worst_paths.rst`).
+`signoff run signoff/nardoo.toml -D variant=NAME --only ...` judges a trial
+flow variant of the build folder.
 
 ## Layout of the repository
 
