@@ -157,8 +157,10 @@ A_BIST_EN and three to drain the read pipeline, which gives
    * - Update-DR to the first Capture-DR that reads done = 1, polling with
        one-bit scans every 6 TCK cycles
      - 20,555
-     - ``scripts/mbist_sim.py`` and ``scripts/tap_trace.py``, on the RTL and
-       on the ECO's final netlist ``6_final.v``
+     - ``scripts/mbist_sim.py`` and ``scripts/tap_trace.py`` on the RTL, and
+       ``scripts/mbist_sim.py`` on the final netlist ``6_final.v`` of trial
+       t1, which is run 6's netlist (20,554 in some of its runs with an
+       injected fault, by where the polling falls)
    * - the same, in the bench's ``+test=mbist`` run, which polls differently
      - 20,705
      - sign-off run 2 at commit c36b0c5, figure ``bench_bist_cycles``

@@ -405,7 +405,7 @@ hand)::
 
    SCAN PASS: 8 chains of 666 to 666 flops, 2078 bits each
    MBIST runs: 1 clean, 11 with faults, 1 clean after them
-   MBIST PASS          (20554 cycles from Update-DR to the Capture-DR that saw done)
+   MBIST PASS          (20555 cycles from Update-DR to the Capture-DR that saw done, clean run)
    FOURSTATE PASS
    insertion from the clk pad: 3.355 ns (limit 3.5 ns), skew: 0.470 ns (limit 0.6 ns), clock_check: pass
 

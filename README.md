@@ -50,7 +50,7 @@ Run 6's own figures so far are the same where it has printed them.
 |---|---|---|---|
 | frame rate at R = 128 | at least 1,000 frames/s | 1,459 frames/s (the bus at its minimum gaps) | bench `+test=workload`, t1 |
 | solve time after frame end | at most 1,200 cycles | 205 cycles | bench `+test=workload`, t1 |
-| full MBIST run | under 50,000 cycles | 20,705 cycles (RTL); 20,554 on the routed netlist, with every macro's flag and first failing address right under 11 injected faults | bench `+test=mbist`; `scripts/mbist_sim.py` on t1's netlist |
+| full MBIST run | under 50,000 cycles | 20,705 cycles (RTL bench); 20,555 on the routed netlist from Update-DR to the scan that reads done, with every macro's flag and first failing address right under 11 injected faults | bench `+test=mbist`; `scripts/mbist_sim.py` on t1's netlist |
 | size | about 31,000 cells | 32,200 logic cells at N_REGIONS = 8 (104%) | sign-off `size`, t1 |
 | utilization | 52% over the core, macros included | 52.2% placed (`scripts/floorplan_check.py`, run 5's placement, which run 6 rebuilt unchanged); 53.4% after the ECO | sign-off figure, t1 |
 | setup, every mode and corner, 5% OCV | 88 MHz, 0.35 ns uncertainty | met: +0.409 ns at worst (slow corner, func, bist and tap modes) | sign-off `slack`, t1 and run 6 |
