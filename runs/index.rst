@@ -227,10 +227,10 @@ standard-cell area after the stage, macros and pads aside.
      - 797,968
    * - ``signoff.rst``, run 6 (closing run, build started empty)
      - bb8cf2e at the start, 6e1ba71 for every stage's inputs
-     - ``make signoff RECORD=1``: GDS equal in DEF and netlist to trial t1's; sign-off groups through sdc pass (electrical, slack, clocks among them); drc, lvs and the verdict not ended at the time of the record
+     - ``make signoff RECORD=1``: GDS equal in DEF and netlist to trial t1's; SIGNOFF PASS (28 passed; lock, frozen, rebuilt, levels, faults, record not applicable); own checks 7 passed, 0 failed
      - +0.409 (sign-off)
      - 0
      - +0.045 (sign-off)
      - 0
-     - not ended at the time of the record
+     - 0 (three decks pass)
      - 797,968

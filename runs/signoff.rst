@@ -412,21 +412,64 @@ hand)::
 The worst path of each mode is in ``worst_paths.rst``, from run 6's own
 timing reports.
 
-Run 6 at the time of this record
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Run 6: verdict
+~~~~~~~~~~~~~~
 
 Stage times of run 6 (eight threads, with the trials sharing the cores):
 synthesis to placement 18 minutes, tree 10, global route 25, detailed
 route 58, ECO round 1 and round 2 with their extractions 108 (19:07 to
-20:55), final report and GDS 12; sign-off started at 21:07. The groups
-that had finished when this record was written (21:31 UTC)::
+20:55), final report and GDS 12; sign-off from 21:07 to 22:29, then the own
+checks; ``make signoff`` took 5 h 19 min in all (``/usr/bin/time``). The
+tool's lines::
 
    N/A   lock         there is no ../shared/lock, so nothing was compared
-   PASS  design, size, structure, bench, antenna, placement, equiv, crossings,
-         coverage, parasitics, grid, electrical (46 of 46), slack (99 of 99),
-         macros, corners, constrained, clocks (43 of 43), exceptions, sdc
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 14 s
+   PASS  structure    7 of 7 items passed, 37 s
+   PASS  bench        17 of 17 items passed, 60 s
+   PASS  antenna      1 of 1 items passed, 238 s
+   PASS  placement    3 of 3 items passed, 273 s
+   PASS  equiv        6 of 6 items passed, 292 s
+   PASS  crossings    19 of 19 items passed, 346 s
+   PASS  coverage     3 of 3 items passed, 367 s
+   PASS  parasitics   3 of 3 items passed, 407 s
+   PASS  grid         11 of 11 items passed, 414 s
+   PASS  electrical   46 of 46 items passed, 421 s
+   PASS  slack        99 of 99 items passed, 443 s
+   PASS  macros       11 of 11 items passed, 448 s
+   PASS  corners      21 of 21 items passed, 464 s
+   PASS  constrained  40 of 40 items passed, 809 s
+   PASS  clocks       43 of 43 items passed, 809 s
+   PASS  exceptions   3 of 3 items passed, 810 s
+   PASS  sdc          54 of 54 items passed, 814 s
+   PASS  routing      5 of 5 items passed, 1773 s
+   PASS  gatesim      24 of 24 items passed, 1808 s
+   PASS  power        5 of 5 items passed, 1957 s
+   PASS  ir           2 of 2 items passed, 2165 s
+   PASS  rtl          6 of 6 items passed, 2464 s
+   PASS  mutants      2 of 2 items passed, 2557 s
+   PASS  lvs          25 of 25 items passed, 3692 s
+   PASS  drc          3 of 3 items passed, 4929 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS nardoo: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-(``lock`` is not applicable in a clone outside the project's own folder;
-it passed in trial t1 and in CI.) The rest of run 6, the drc, lvs, rtl,
-gatesim, mutants, power and ir groups, its verdict line and its own
-checks, had not ended; they are not in this record.
+and of ``scripts/signoff.sh``'s own checks on run 6's final netlist and
+database::
+
+   SCAN PASS: 8 chains of 666 to 666 flops, 2078 bits each
+   MBIST PASS
+   FOURSTATE PASS
+   insertion from the clk pad: 3.355 ns ... (limit 3.5 ns)
+   skew: 0.470 ns (limit 0.6 ns)
+   failed steps: none
+   7 passed, 0 failed
+
+``lock`` is not applicable in a clone outside the project's own folder; it
+passed in trial t1 and in CI at the same commit. The figures that run 6
+wrote to ``runs/signoff.csv`` equal trial t1's (setup +0.409 ns, hold
++0.045 ns, 49.56 mW, 3.875 m of wire, 797,968 um2 of cells).
+``signoff/pending`` held only the project's two drift rows, which sign-off
+does not read.

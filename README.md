@@ -13,21 +13,20 @@ IEEE 1149.1 TAP.
 
 ![Routed chip: copy A banks on top, copy B below, event FIFO at the east end of the central channel](runs/route.png)
 
-The design is **not yet signed off**: no run has printed SIGNOFF PASS.
-Run 6 (`runs/signoff.rst`), the closing run, is `make signoff` in a fresh
-clone with an empty build folder; every stage's inputs are those of commit
-6e1ba71. Its layout is byte for byte that of trial t1 (the same DEF and
-netlist), which went through every sign-off group: all design groups
-passed, the three DRC decks (density included), LVS, routing, timing in
-every mode and corner, the electrical limits, clocks, the RTL comparison
-and the netlist simulations among them. Its verdict was SIGNOFF FAIL
-only because its figures were compared with run 3's row of
-`runs/signoff.csv` (`record`: wire length 2%, power 2.6% and excepted
-endpoints 2.7% apart), and a trial does not record its own. Run 6
-records its row; when this README was written its sign-off had passed
-every group up to `sdc`, and its drc, lvs, rtl, gatesim, mutants, power
-and ir groups, its verdict line and its own checks had not ended. The
-figures below are from trial t1 and run 6 (commit 6e1ba71).
+The design is **signed off** at the `nardoo` level: run 6
+(`runs/signoff.rst`), `make signoff` in a fresh clone with an empty build
+folder at commit 6e1ba71 (every stage's inputs are those of that commit),
+printed
+
+    SIGNOFF PASS nardoo: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+and its own checks on the final routed netlist and database (scan shift
+through every chain, MBIST with and without injected macro faults,
+four-state reset, clock, utilization, size) passed, 7 of 7. `lock` is not
+applicable in a clone outside the project's folder; it passed in trial t1
+and in CI at the same commit. Release 1.0 is not yet made (see below).
+The figures below are from run 6 and from trial t1, whose layout is run
+6's (the same DEF and netlist).
 
 ## RTL freeze
 
@@ -42,9 +41,10 @@ fixed at the first freeze (commit 38364ff): die 4,120 x 3,491 um
 
 ## Targets and results
 
-Figures come from trial t1 (`runs/signoff.rst`), whose layout is run 6's
-(commit 6e1ba71, the same DEF and netlist), unless a row names another run.
-Run 6's own figures so far are the same where it has printed them.
+Figures come from run 6 (`runs/signoff.rst`, commit 6e1ba71) and trial t1,
+whose layout is run 6's (the same DEF and netlist); where a row names t1,
+run 6 printed the same group's pass without the figure in its log, or the
+own check was run on t1's database.
 
 | target | specification | result | from |
 |---|---|---|---|
@@ -84,16 +84,13 @@ Closed, each with its record in `runs/`:
 - the RTL comparison (`runs/synthesis.rst`), the clock skew and the
   clock-pin slew (`runs/clock.rst`), routing, LVS and parasitics: all
   pass in trial t1;
-- DRC with the density deck: the three decks pass in trial t1;
+- DRC with the density deck: the three decks pass in trial t1 and run 6;
+- the sign-off verdict: SIGNOFF PASS in run 6;
 - the hand-off views' check on run 6's database (`runs/views.rst`), and
   the pin list and scan description regenerated from it.
 
 Open:
 
-- the verdict of run 6. When this README was written its sign-off had not
-  ended (`runs/signoff.rst`), so no run has printed SIGNOFF PASS; trial t1,
-  with the same layout, failed only on the comparison with run 3's
-  recorded figures;
 - the planned clock trunk along the channel's centre line is not built:
   the tree is the tool's, mended at the tree stage and by the ECO's clock
   step on the routed parasitics (`runs/clock.rst`);
@@ -108,8 +105,8 @@ Open:
   t1's GDS lost its report to a path fault in the script, and its run on
   run 6's GDS had not ended at this commit.
 
-Release 1.0 was not made: run 6 has no verdict yet, and `signoff run
-signoff/nardoo.toml --release` was not run. CI (`make ci`) passed in a
+Release 1.0 was not made: `signoff run signoff/nardoo.toml --release`
+after run 6 was not run, so there is no v1.0 tag. CI (`make ci`) passed in a
 fresh clone of commit 6e1ba71 with an empty HOME: 15 passed, 0 failed, in
 3,711 s, niced beside two flow runs, so that time is not CI's own.
 
@@ -138,9 +135,9 @@ stamped by the content of its inputs) and runs `signoff run
 signoff/nardoo.toml` with every group, then the own checks on the final
 routed netlist and database: scan shift through every chain, MBIST with and
 without injected macro faults, four-state reset, clock, utilization and
-size. Run 6 took 3 h 53 min from an empty folder to the GDS at eight
-threads, with other runs sharing the cores, and its sign-off about two
-hours more. `make handoff` writes the
+size. Run 6 took 5 h 19 min at eight threads, with other runs sharing the
+cores: 3 h 53 min from an empty folder to the GDS, then sign-off and the
+own checks. `make handoff` writes the
 hand-off views to `build/flow/handoff`, `make view_check` compares them with
 the database, and `make docs` regenerates the pin list and the scan
 description from the final database. Stage targets: `make synth`,
