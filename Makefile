@@ -2,7 +2,7 @@
 
 PYTHON ?= python3
 NUM_CORES ?= 8
-CLOCK_TRUNK ?= 0
+CLOCK_TRUNK ?= 1
 METAL_FILL ?= 1
 FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR := /tmp
@@ -45,13 +45,13 @@ PLACE_INPUTS = $(COMMON_INPUTS) flow/place.mk $(STAMPS)/floorplan flow/strip_mem
 CHECK_INPUTS = $(STAMPS)/place flow/check_place.tcl $(SDC_FILES)
 CTS_INPUTS = $(COMMON_INPUTS) flow/cts.mk $(STAMPS)/place flow/pre_cts.tcl flow/clock_layers.tcl flow/post_cts.tcl \
   flow/clock_root.tcl flow/clock_fanout.tcl flow/clock_macros_off.tcl flow/clock_macros_on.tcl flow/clock_taps.tcl \
-  flow/clock_balance.tcl flow/clock_trunk.tcl flow/input_hold.tcl \
+  flow/clock_balance.tcl flow/clock_groups.tcl flow/clock_trunk.tcl flow/input_hold.tcl \
   flow/strip_members.tcl $(SDC_FILES)
-GRT_INPUTS = $(COMMON_INPUTS) flow/route.mk $(STAMPS)/cts flow/global_route_setup.tcl \
+GRT_INPUTS = $(COMMON_INPUTS) flow/route.mk $(STAMPS)/cts flow/pre_global_route.tcl flow/global_route_setup.tcl flow/macro_diodes.tcl \
   flow/post_global_route.tcl
 ROUTE_INPUTS = $(COMMON_INPUTS) flow/route.mk $(STAMPS)/grt
 FINAL_INPUTS = $(COMMON_INPUTS) flow/final.mk $(STAMPS)/route flow/final_timing.tcl
-ECO_INPUTS = $(COMMON_INPUTS) $(STAMPS)/final flow/eco.tcl flow/eco_clock.tcl flow/eco_pins.tcl flow/eco_extract.tcl \
+ECO_INPUTS = $(COMMON_INPUTS) $(STAMPS)/final flow/eco.tcl flow/eco_clock.tcl flow/clock_groups.tcl flow/eco_pins.tcl flow/eco_extract.tcl \
   flow/global_route_setup.tcl $(SDC_FILES)
 ECO_FINAL_INPUTS = $(COMMON_INPUTS) flow/final.mk $(STAMPS)/eco flow/final_timing.tcl
 ECO_RESULTS = $(BUILD)/results/ihp-sg13g2/nardoo/eco

@@ -16,6 +16,7 @@ set balance_rounds 4
 set balance_cell sg13g2_buf_2
 set balance_step 0.14
 set balance_stages_per_round 2
+source [file join [file dirname [file normalize [info script]]] clock_groups.tcl]
 
 proc balance_latency { pin } {
   set vertex [lindex [$pin vertices] 0]
@@ -91,52 +92,58 @@ for { set round 1 } { $round <= $balance_rounds } { incr round } {
     utl::error FLW 1031 "No register or macro clock pin has a propagated clk arrival"
   }
 
-  # The early pins of each net go behind a chain of buffers that stays below the latest
+  # The early pins of each net, in groups by distance (clock_groups.tcl),
+  # go behind a chain of buffers that stays below the latest
   set floor [expr { $latest - $balance_window }]
   set raised 0
   set added 0
   foreach found $measured {
-    set pins {}
-    set iterms {}
-    set low ""
-    set high ""
+    set early {}
     foreach sink $found {
       lassign $sink pin iterm latency
-      if { $latency >= $floor } continue
-      lappend pins $pin
-      lappend iterms $iterm
-      if { $low eq "" || $latency < $low } { set low $latency }
-      if { $high eq "" || $latency > $high } { set high $latency }
+      if { $latency < $floor } { lappend early [list $iterm $pin $latency] }
     }
-    if { [llength $pins] == 0 } continue
-    set stages [expr { min(int(ceil(($floor - $low) / $balance_step)),
-                           int(floor(($latest - $high) / $balance_step)), $balance_stages_per_round) }]
-    if { $stages < 1 } continue
-    set x 0
-    set y 0
-    foreach iterm $iterms {
-      set box [$iterm getBBox]
-      set x [expr { $x + ([$box xMin] + [$box xMax]) / 2.0 }]
-      set y [expr { $y + ([$box yMin] + [$box yMax]) / 2.0 }]
+    foreach group [clock_groups $early] {
+      set pins {}
+      set iterms {}
+      set low ""
+      set high ""
+      foreach item $group {
+        lassign $item iterm pin latency
+        lappend pins $pin
+        lappend iterms $iterm
+        if { $low eq "" || $latency < $low } { set low $latency }
+        if { $high eq "" || $latency > $high } { set high $latency }
+      }
+      set stages [expr { min(int(ceil(($floor - $low) / $balance_step)),
+                             int(floor(($latest - $high) / $balance_step)), $balance_stages_per_round) }]
+      if { $stages < 1 } continue
+      set x 0
+      set y 0
+      foreach iterm $iterms {
+        set box [$iterm getBBox]
+        set x [expr { $x + ([$box xMin] + [$box xMax]) / 2.0 }]
+        set y [expr { $y + ([$box yMin] + [$box yMax]) / 2.0 }]
+      }
+      set count [llength $pins]
+      set location [list [expr { $x / $count / $dbu }] [expr { $y / $count / $dbu }]]
+      set cell $balance_cell
+      if { $count > 3 } { set cell sg13g2_buf_4 }
+      foreach iterm $iterms {
+        if { [[[$iterm getInst] getMaster] isBlock] } { set cell sg13g2_buf_8 }
+      }
+      for { set stage 0 } { $stage < $stages } { incr stage } {
+        set name clkbal_${round}_${raised}_$stage
+        insert_buffer -buffer_cell $cell -net [get_nets -of_objects [lindex $pins 0]] \
+          -load_pins $pins -location $location -buffer_name $name -net_name ${name}_net
+        [[lindex $iterms 0] getNet] setSigType CLOCK
+        incr added
+      }
+      incr raised
     }
-    set count [llength $pins]
-    set location [list [expr { $x / $count / $dbu }] [expr { $y / $count / $dbu }]]
-    set cell $balance_cell
-    if { $count > 3 } { set cell sg13g2_buf_4 }
-    foreach iterm $iterms {
-      if { [[[$iterm getInst] getMaster] isBlock] } { set cell sg13g2_buf_8 }
-    }
-    for { set stage 0 } { $stage < $stages } { incr stage } {
-      set name clkbal_${round}_${raised}_$stage
-      insert_buffer -buffer_cell $cell -net [get_nets -of_objects [lindex $pins 0]] \
-        -load_pins $pins -location $location -buffer_name $name -net_name ${name}_net
-      [[lindex $iterms 0] getNet] setSigType CLOCK
-      incr added
-    }
-    incr raised
   }
   utl::info FLW 1032 "Clock balance round $round: latest sink [format %.3f $latest] ns,\
-    $raised leaf nets below [format %.3f $floor] ns raised by $added buffers"
+    $raised pin groups below [format %.3f $floor] ns raised by $added buffers"
   incr inserted $added
   if { $raised == 0 } break
 }

@@ -126,28 +126,35 @@ puts "ECO clock: $count sinks, [join $spread {, }] ns"
 foreach sink [lrange $all_latencies end-9 end] { puts "ECO clock: late [format %.3f [lindex $sink 0]] ns at [lindex $sink 1]" }
 utl::info FLW 1098 "ECO clock: sinks from [format %.3f $earliest] ns ($earliest_pin) to [format %.3f $latest] ns ($latest_pin)"
 
+# The early pins of a leaf net, in groups by distance (clock_groups.tcl)
+source [file join [file dirname [file normalize [info script]]] clock_groups.tcl]
 set floor [expr { $latest - $eco_clock_window }]
 set plan {}
 set planned 0
 foreach found $measured {
-  set pins {}
-  set iterms {}
-  set low ""
-  set high ""
+  set early {}
   foreach sink $found {
     lassign $sink pin iterm latency
-    if { $latency >= $floor } continue
-    lappend pins $pin
-    lappend iterms $iterm
-    if { $low eq "" || $latency < $low } { set low $latency }
-    if { $high eq "" || $latency > $high } { set high $latency }
+    if { $latency < $floor } { lappend early [list $iterm $pin $latency] }
   }
-  if { [llength $pins] == 0 } continue
-  set stages [expr { min(int(ceil(($floor - $low) / $eco_clock_step)),
-                         int(floor(($latest - $high) / $eco_clock_step)), $eco_clock_max_stages) }]
-  if { $stages < 1 } continue
-  lappend plan [list $pins $iterms $stages]
-  incr planned $stages
+  foreach group [clock_groups $early] {
+    set pins {}
+    set iterms {}
+    set low ""
+    set high ""
+    foreach item $group {
+      lassign $item iterm pin latency
+      lappend pins $pin
+      lappend iterms $iterm
+      if { $low eq "" || $latency < $low } { set low $latency }
+      if { $high eq "" || $latency > $high } { set high $latency }
+    }
+    set stages [expr { min(int(ceil(($floor - $low) / $eco_clock_step)),
+                           int(floor(($latest - $high) / $eco_clock_step)), $eco_clock_max_stages) }]
+    if { $stages < 1 } continue
+    lappend plan [list $pins $iterms $stages]
+    incr planned $stages
+  }
 }
 
 # A tree whose spread needs more than eco_clock_max_buffers is not mended
@@ -183,4 +190,4 @@ foreach step $plan {
   incr raised
 }
 foreach pins $eco_clock_cases { unset_case_analysis $pins }
-utl::info FLW 1099 "ECO clock: $raised leaf nets below [format %.3f $floor] ns raised by $added buffers"
+utl::info FLW 1099 "ECO clock: $raised pin groups below [format %.3f $floor] ns raised by $added buffers"

@@ -2,7 +2,7 @@
 
 # Layer adjustments and clock layers are set here rather than in
 # FASTROUTE_TCL, which the placer also reads.
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)global_route_setup.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)post_global_route.tcl
 
 # Repair on global route parasitics. Without it the first global route

@@ -91,22 +91,26 @@ Closed, each with its record in `runs/`:
 Open:
 
 - the channel clock trunk (`doc/clock_trunk.rst`, review rows T1 to T5) is
-  not in the release: the release tree is the tool's, mended at the tree
-  stage and by the ECO's clock step on the routed parasitics. The trunk is
-  in the flow behind `CLOCK_TRUNK=1` (default 0). Its trial `trunk4`, on
-  run 6's placement through the ECO, reads 3.180 ns and 0.417 ns on the
-  final database, but only after the ECO's clock step raised 357 leaf nets
-  (74 on run 6's tree), so the tree stage does not yet meet its aims and
-  the clock round stays. Sign-off's `slack` (+0.566 and +0.072 ns),
-  `electrical` and `antenna` pass on it, and `clocks` fails on 10 clock
-  pins at up to 226.6 ps against 150 ps, behind an ECO balance buffer
-  whose loads span the bottom macro row; the other groups were not run
+  not in release 1.0, whose tree is the tool's, mended at the tree stage
+  and by the ECO's clock step on the routed parasitics. From commit
+  "Closing run 7 set-up" on, `CLOCK_TRUNK=1` is the flow's default (0
+  builds the release tree). Its trial `trunk4`, on run 6's placement
+  through the ECO, reads 3.180 ns and 0.417 ns on the final database, but
+  only after the ECO's clock step raised 357 leaf nets (74 on run 6's
+  tree), so the tree stage does not yet meet its aims and the clock round
+  stays. On `trunk4`, sign-off's `clocks` failed on 10 clock pins at up to
+  226.6 ps against 150 ps, behind an ECO balance buffer whose loads span
+  the bottom macro row; both balance steps now split a leaf net's early
+  pins into groups of at most 8 pins within 150 um (`flow/clock_groups.tcl`).
+  Closing run 7 builds this state from an empty folder; until its record
+  is in `runs/signoff.rst`, nothing here says it passed
   (`runs/clock.rst`, "Channel trunk trials");
 - the stricter antenna deck finds one gate above the ratio that may stand:
   226.5 at an address pin of the FIFO macro `u_mem1`, from 70 inside the
-  macro and about 150 um of Metal3 at the top (`runs/antenna.rst`). The fix
-  (a diode at each SRAM input pin whose net leaves on Metal3 or above)
-  needs a routed run and was not made;
+  macro and about 150 um of Metal3 at the top (`runs/antenna.rst`). The
+  flow now puts a diode beside each SRAM input pin whose net spans 60 um or
+  more (1,978 pins on run 6's tree database) before global routing
+  (`flow/macro_diodes.tcl`); the deck has not yet run on a GDS with them;
 - the drift target at R = 32 (`drift_study`, `drift_long_run` in
   `signoff/pending`, rows of the project's own that sign-off does not
   read);
@@ -155,8 +159,8 @@ routed netlist and database: scan shift through every chain, MBIST with and
 without injected macro faults, four-state reset, clock, utilization and
 size. Run 6 took 5 h 19 min at eight threads, with other runs sharing the
 cores: 3 h 53 min from an empty folder to the GDS, then sign-off and the
-own checks. `make signoff CLOCK_TRUNK=1` builds the channel trunk instead
-of the release tree. `make handoff` writes the
+own checks. `make signoff CLOCK_TRUNK=0` builds the tree of release 1.0
+instead of the channel trunk. `make handoff` writes the
 hand-off views to `build/flow/handoff`, `make view_check` compares them with
 the database, and `make docs` regenerates the pin list and the scan
 description from the final database. Stage targets: `make synth`,
