@@ -38,8 +38,8 @@ The other four stay survivors, for these reasons:
   the stale value reaches only ``full``, which is not used on that edge.
 - Survivor 102: with ``bist_ren`` held low in MARCH no macro is read, so
   no compare is made. With fault-free macros every port looks as after a
-  passing run. Only a faulty macro shows it, and sign-off's bench has
-  none. The own MBIST bench with injected faults (``tests/mbist``,
+  passing run. Only a faulty macro shows it, and sign-off's benches cannot
+  make one (see the section on survivor 102 below). The own MBIST bench with injected faults (``tests/mbist``,
   ``scripts/mbist_sim.py``) fails on a copy of ``mbist.sv`` with this
   change made by hand ("macro 0 faulty: fail flags 0000000000"); that bench
   is not part of sign-off's mutant count.
@@ -64,3 +64,84 @@ allows for all runs; the second was not. The netlist simulations
 (``gatesim``) have not yet run the new checks, and the control figure
 moved by more than the 2% that sign-off's ``record`` check allows, so the
 next full sign-off run records its figures again.
+
+Survivor 102 and a stuck-at cell in the bench
+=============================================
+
+We tried to catch survivor 102 with sign-off's own bench. Commit c4ea062
+added one more MBIST run at the end of the ``mbist`` run, with a stuck-at-1
+cell in macro 6 (background copy B, bank 2) at address 0x4D2, bit 45. The
+testbench wrote the cell into the memory array of the kit's SRAM model on
+every falling ``clk`` edge, as ``tests/mbist`` does, polled done with
+one-bit MBIST_STATUS scans, read the whole register as soon as done was set
+and expected exactly fail flag 6 with first failing address 0x4D2. It then
+cleared the cell.
+
+On the RTL the check works. The ``mbist`` run passed, and it failed on a
+copy of ``rtl/mbist.sv`` outside the repository in which ``bist_ren <=
+op_read`` in MARCH was replaced by ``bist_ren <= 1'b0``, which is the change
+of survivor 102::
+
+   BENCH FAIL at 4468658.30 ns: MBIST fail flags 0000000000 with macro 6 bit 45 stuck at 1 at address 0x4d2, expected 0001000000
+   BENCH FAIL: 2 failed checks in run mbist
+
+Sign-off cannot use it, though. Its design check does not allow a bench to
+reach inside ``dut``::
+
+   FAIL  design       13 of 14 items passed, 1 s
+           fail bench/inside: 2 places where the bench reaches inside the design: tb/nardoo_tb.sv:1718 dut.u_core, tb/nardoo_tb.sv:1766 dut.u_core
+
+The mutants group simulates each mutated design as a flattened Yosys
+netlist, in which the macro is named ``\u_core.u_bg_store.g_bank[6].u_sram.u_macro`` and there is no
+``u_core`` scope, so the bench no longer builds there::
+
+   ERROR mutants      0 of 1 items passed, 26 s
+           error run: the bench does not build: %Error: tb/nardoo_tb.sv:1718:11: Can't find definition of 'u_core' in dotted scope/variable: 'dut.u_core'
+
+The flat netlists that ``gatesim`` builds spell it
+``\u_u_core.u_bg_store.g_bank[6].u_sram.u_macro``. Verilator resolves a
+hierarchical name when it builds the bench, and sign-off passes no define
+that tells these builds apart, so the injection can neither be skipped on
+netlists at run time nor be written once for all three. We found no way to
+make the kit's SRAM model fail through the chip's pins alone, so we took the
+fault run out again, and survivor 102 stays. ``tests/mbist`` remains
+the check that catches it.
+
+================================  =======================  ========================
+Figure                            Before (2c728f5)         With the fault run
+================================  =======================  ========================
+``mutants``, all                  27 of 30 (90%)           not measured (ERROR)
+``mutants``, control              19 of 20 (95%)           not measured (ERROR)
+``design``                        PASS, 14 of 14           FAIL, ``bench/inside``
+``bench``                         12 runs pass             12 runs pass
+``coverage``, lines               98.42% (1123 of 1141)    98.69% (1126 of 1141)
+``coverage``, branches            95.41% (457 of 479)      95.62% (458 of 479)
+Bench time, all runs              47.0 s                   42.9 s
+``mbist`` run, simulated time     4,218.9 us               4,471.7 us
+``mbist`` run, CPU (best of 3)    4.93 s                   5.15 s
+================================  =======================  ========================
+
+The fault run added 253 us of simulated time and about 0.2 to 0.35 s of CPU
+time to the ``mbist`` run. The two totals come from runs taken while layout
+runs shared the machine, so their difference is noise, and both are over
+the 40 s that sign-off aims at for all runs. The newly covered branch is
+the fail record in ``rtl/mbist.sv`` (line 236).
+
+These were run, with ``nice -n 10`` and two jobs, on the tree of c4ea062
+and of its parent, which has the bench and RTL of 2c728f5::
+
+   signoff run signoff/nardoo.toml --only bench --out /var/cache/nardoo/mut_so/bench -j 2
+   signoff run signoff/nardoo.toml --only coverage --out /var/cache/nardoo/mut_so/coverage -j 2
+   signoff run signoff/nardoo.toml --only design --out /var/cache/nardoo/mut_so/design -j 2
+   signoff run signoff/nardoo.toml --only mutants --out /var/cache/nardoo/mut_so/mutants -j 2
+
+On the parent the output folders were ``bench_before``, ``coverage_before``
+and ``design_before``. ``--only mutants`` ran on c4ea062 alone, and the
+"before" figures are those recorded above for 2c728f5. The mutant
+counter-check was a Verilator build of the bench by hand, with the flags of
+sign-off's build, and the ``+test=mbist`` run alone. The ``mbist`` run times
+were taken by running each build's binary three times in turn. ``gatesim`` was not run,
+since this tree has no flow results. Instead the bench was checked with
+``verilator --lint-only`` against the synthesized flat netlist that sign-off
+wrote for release 1.0. It fails with the same error, and the bench without
+the fault run passes the same lint. ``tests/mbist`` was not run again.
