@@ -4,10 +4,9 @@ Core clock trunk along the channel
 
 The core clock of release 1.0 is the tree tool's tree from a root buffer at
 the ``clk`` pad, mended after the tree and again in the ECO
-(``runs/clock.rst``). This document gives the trunk that is to replace it.
-The flow builds it when ``CLOCK_TRUNK=1`` is set. It has been built through
-detailed routing and the ECO in trial builds (``runs/clock.rst``), and has
-not yet passed sign-off.
+(``runs/clock.rst``). This document gives the trunk that replaces it.
+The flow builds it by default (``CLOCK_TRUNK=1``). Its trial builds are
+recorded in ``runs/clock.rst``.
 
 Structure
 =========
@@ -49,26 +48,49 @@ TopMetal1 and TopMetal2 carry the power grid.
    * - Tap
      - (838, 1,803), (1,653, 1,803), (2,467, 1,803), (3,570, 1,803)
      - every clock load in its quarter of the macro rows' width
+   * - Strip feed
+     - (2,060, 1,795), beside the midpoint
+     - the strip tap
+   * - Strip tap
+     - (2,054, 412), under the gap between banks 5 and 6
+     - every clock load in the strip under the bottom macro row
 
 Each tap serves a quarter of the width of the macro rows over the full
 height of the core, and the end quarters run to the core's edges. Every
 load of the pad's net (registers, clock gates, lockup latches, the test
 clock multiplexers and the event link inverter) is moved onto the tap of
-its quarter. The tree tool then builds the branches from the four taps and
-from the nets below the clock gates and multiplexers only (``-clk_nets``),
-so it leaves the trunk as drawn.
+its quarter. The tree tool then builds the branches from the taps and from
+the nets below the clock gates and multiplexers only (``-clk_nets``), so it
+leaves the trunk as drawn.
+
+The configuration, SPI and MBIST registers in the strip under the bottom
+macro row (159 loads) have a tap of their own in the strip. Fed from a
+quarter tap on the centre line, their branch nets had to cross the macro
+row, where no track runs below Metal5, and once routed they were the latest
+sinks (``runs/clock.rst``, trial ``trunk4``). The strip tap is fed straight
+down the 40 um gap between two banks, so that only one net crosses the row.
+It hangs on a buffer of its own beside the midpoint, since a long net on
+the midpoint's output made every quarter tap later.
 
 The region, settings and solver clock gates each feed 64 registers or more,
 spread over up to 1.1 mm, and their enable logic had placed them together
 at x = 2,500 um. Each is moved to the centre of its registers before the
-tree is built, which shortens its subtree by a level.
+tree is built, which shortens its subtree by a level. The kit has the clock
+gate in one drive strength only, and its output took 0.5 ns into the first
+buffer of its subtree, so each of these gates drives a sixteen-drive buffer
+placed beside it, and the subtree is built from that buffer's net.
 
 The twenty SRAM clock pins are taken off the clock net before the branches
 are built. Each macro then gets an eight-drive buffer at its pins, fed from
-the branch net that brings it to the registers' median arrival. Register
-and macro pins that arrive more than 0.45 ns before the latest get short
-chains of balance buffers, and the falling-edge event link inverter is fed
-from an earlier net, as in the tree of release 1.0.
+the branch net that brings it to the registers' median arrival. The
+falling-edge event link registers are fed from an earlier net of their
+tap's branch, through a buffer shared by the registers within 100 um of
+each other, and never from the trunk itself, whose taps a load there made
+later. Register and macro pins, the falling-edge registers included with
+their falling-edge arrival less half a period, that arrive more than
+0.45 ns before the latest get short chains of balance buffers. The early
+pins of a leaf net are grouped first, at most 8 within 150 um, so that no
+balance buffer drives pins across a macro row.
 
 Budget
 ======
@@ -95,6 +117,8 @@ trunk's loads of 0.10 to 0.12 pF. The east taps are 0.15 to 0.3 ns later
 than the west ones, because the east split's arm to the last tap runs
 805 um past the FIFOs.
 The branches and the gated subtrees add 1.2 to 1.6 ns. We aim at 3.2 ns of
-insertion and 0.45 ns of skew among the rising-edge sinks on the tree
-database, and at the limits of 3.5 ns and 0.6 ns on the routed one. Once
-the routed tree meets them, the ECO's clock round is removed.
+insertion and 0.45 ns of skew on the tree database, and at the limits of
+3.5 ns and 0.6 ns on the routed one. Once the routed tree meets them, the
+ECO's clock round is removed. The estimate is about 0.35 ns slower than the
+routed trunk, so a tree that meets 3.2 ns on the estimate has that much
+more margin once routed.

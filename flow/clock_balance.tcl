@@ -9,7 +9,11 @@
 # where the tree put it. A group of more than three pins gets four-drive
 # buffers, and macro pins eight-drive ones, since two-drive buffers ahead of
 # registers 200 um apart broke the clock slew limit. The falling-edge event
-# registers act half a period away and are left out.
+# link registers count with their falling-edge arrival less half a period,
+# as the clock script counts them: the tree stage feeds them from an earlier
+# tree net (clock_taps.tcl), in steps of a tree level, which left them up to
+# 0.5 ns before the others on the trunk's tree; here they are raised into
+# the window with the rest.
 
 set balance_window 0.45
 set balance_rounds 4
@@ -18,15 +22,17 @@ set balance_step 0.14
 set balance_stages_per_round 2
 source [file join [file dirname [file normalize [info script]]] clock_groups.tcl]
 
-proc balance_latency { pin } {
+set ::balance_half_period [expr { [get_property [get_clocks clk] period] / 2.0 }]
+proc balance_latency { pin falling } {
   set vertex [lindex [$pin vertices] 0]
   set latency ""
+  set wanted [expr { $falling ? "v" : "^" }]
   foreach transition {rise fall} {
     set paths [$vertex path_iterator $transition max]
     while { [$paths has_next] } {
       set path [$paths next]
-      if { [regexp {^\S+ \S+ \S+ clk \^ \(clock prop\)} [$path tag]] } {
-        set arrival [expr { [$path arrival] * 1e9 }]
+      if { [regexp {^\S+ \S+ \S+ clk (\^|v) \(clock prop\)} [$path tag] -> edge] && $edge eq $wanted } {
+        set arrival [expr { [$path arrival] * 1e9 - ($falling ? $::balance_half_period : 0.0) }]
         if { $latency eq "" || $arrival > $latency } { set latency $arrival }
       }
     }
@@ -47,11 +53,10 @@ proc balance_leaf_nets { } {
       set master [[$iterm getInst] getMaster]
       set pin_name [[$iterm getMTerm] getName]
       if { [$master isBlock] && $pin_name in {A_CLK A_BIST_CLK} } {
-        lappend sinks $iterm
+        lappend sinks [list $iterm 0]
       } elseif { [$master isSequential] && $pin_name eq "CLK"
-                 && ![string match *lgcp* [$master getName]]
-                 && ![regexp {\$_DFFE?_N} [[$iterm getInst] getName]] } {
-        lappend sinks $iterm
+                 && ![string match *lgcp* [$master getName]] } {
+        lappend sinks [list $iterm [regexp {\$_DFFE?_N} [[$iterm getInst] getName]]]
       }
     }
     if { [llength $sinks] > 0 } { lappend leaves [list $net $sinks] }
@@ -76,12 +81,13 @@ for { set round 1 } { $round <= $balance_rounds } { incr round } {
   foreach leaf [balance_leaf_nets] {
     lassign $leaf net sinks
     set found {}
-    foreach iterm $sinks {
+    foreach sink $sinks {
+      lassign $sink iterm falling
       set pin [sta::find_pin [$iterm getName]]
       if { $pin eq "NULL" || $pin eq "" } {
         utl::error FLW 1034 "No timing pin for [$iterm getName]"
       }
-      set latency [balance_latency $pin]
+      set latency [balance_latency $pin $falling]
       if { $latency eq "" } continue
       lappend found [list $pin $iterm $latency]
       if { $latest eq "" || $latency > $latest } { set latest $latency }

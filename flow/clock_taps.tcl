@@ -4,7 +4,8 @@
 # after the rising one at the slow corner. The inverter ahead of each is fed
 # through a new buffer from the tree net upstream that arrives early enough
 # to bring its register to the median arrival. Uses tree_loads from
-# clock_macros_on.tcl.
+# clock_macros_on.tcl. On the channel trunk the climb stops at a tap's net,
+# since loads hung on the trunk itself made every tap behind them later.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set tap_buffer [$db findMaster sg13g2_buf_8]
@@ -83,6 +84,7 @@ foreach inst [$block getInsts] {
 
 # Climb the tree from each head until the arrival is early enough
 set tapped 0
+set feeds [dict create]
 foreach head $heads {
   lassign $head inst input edge shift
   set iterm [$inst findITerm $input]
@@ -94,6 +96,7 @@ foreach head $heads {
     if { $driver eq "NULL" } break
     set driver_inst [$driver getInst]
     if { ![regexp {^sg13g2_buf_} [[$driver_inst getMaster] getName]] } break
+    if { [regexp {^clk_(tap|trunk)_} [$driver_inst getName]] } break
     set driver_input [$driver_inst findITerm A]
     set source [$driver_input getNet]
     set there [edge_arrival [sta::find_pin [$driver_input getName]] $edge]
@@ -103,10 +106,28 @@ foreach head $heads {
   while { [tree_loads $source] >= 8 } {
     set driver [$source getFirstOutput]
     if { $driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]] } break
+    if { [regexp {^clk_(tap|trunk)_} [[$driver getInst] getName]] } break
     set source [[[$driver getInst] findITerm A] getNet]
   }
-  if { [tree_loads $source] >= 8 } continue
   set location [$inst getLocation]
+
+  # Share a feed buffer of the same source within 100 um, since the event
+  # link registers sit together and filled their tap's net
+  set shared ""
+  if { [dict exists $feeds [$source getName]] } {
+    foreach feed [dict get $feeds [$source getName]] {
+      set feed_location [[[$feed getFirstOutput] getInst] getLocation]
+      set distance [expr { abs([lindex $feed_location 0] - [lindex $location 0]) + abs([lindex $feed_location 1] - [lindex $location 1]) }]
+      if { [tree_loads $feed] < 8 && $distance < 100 * [$block getDbUnitsPerMicron] } { set shared $feed; break }
+    }
+  }
+  if { $shared ne "" } {
+    incr tapped
+    $iterm disconnect
+    $iterm connect $shared
+    continue
+  }
+  if { [tree_loads $source] >= 8 } continue
   incr tapped
   set number 0
   while { [$block findInst clock_tap_[incr number]] ne "NULL" } {}
@@ -120,6 +141,7 @@ foreach head $heads {
   [$tap findITerm X] connect $tap_net
   $iterm disconnect
   $iterm connect $tap_net
+  dict lappend feeds [$source getName] $tap_net
 }
 global_connect
 unset_case_analysis [get_ports test_mode]

@@ -2,9 +2,11 @@
 #
 # Sixteen-drive buffers from the pad to the channel's east end and along its
 # centre line to the midpoint, which splits twice into four taps at equal
-# depth. Every core clock load is moved onto the tap of its quarter, and the
-# tree tool builds the branches from the taps and gated nets only
-# (-clk_nets), so the trunk stays as drawn.
+# depth, and a fifth tap in the strip under the bottom macro row, fed from
+# the midpoint down the gap between two macros. Every core clock load is
+# moved onto the tap of its quarter, or onto the strip tap if it lies in the
+# strip, and the tree tool builds the branches from the taps and gated nets
+# only (-clk_nets), so the trunk stays as drawn.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -160,24 +162,84 @@ foreach iterm $loads {
     incr count
   }
   if { $count < 64 } continue
-  $gate setLocation [expr { $x / $count }] [expr { $y / $count }]
+  set x [expr { $x / $count }]
+  set y [expr { $y / $count }]
+  $gate setLocation $x $y
+
+  # The gate's one-drive output took 0.5 ns into its tree's first buffer
+  set buffer [odb::dbInst_create $block $::trunk_master clk_gate_buffer_$gates_moved]
+  $buffer setLocation $x [expr { $y + $::row_height }]
+  $buffer setPlacementStatus PLACED
+  set buffered [odb::dbNet_create $block clk_gate_buffer_${gates_moved}_net]
+  $buffered setSigType CLOCK
+  foreach sink [$gated getITerms] {
+    if { ![$sink isInputSignal] } continue
+    $sink disconnect
+    $sink connect $buffered
+  }
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm X] connect $buffered
   incr gates_moved
 }
-utl::info FLW 1113 "$gates_moved clock gates moved to the centre of their registers"
+utl::info FLW 1113 "$gates_moved clock gates moved to the centre of their registers, each with a sixteen-drive buffer at its output"
 
-# Every load onto the tap of its quarter
+# Strip tap for the registers south of the bottom macro row
+# The configuration, SPI and MBIST registers in the strip under the bottom
+# macro row were the latest sinks of trial trunk4 once routed: their tree
+# nets from the centre line crossed the macro row, which no track crosses
+# below Metal5, and one of them was routed 2.4 mm long where the placement
+# estimate had taken the straight line. They get a tap of their own in the
+# strip, fed from the midpoint buffer straight down the gap between the two
+# macros below it, so that only that one net crosses the row. A buffer
+# beside the midpoint drives that net: hung on the midpoint's own net, it
+# made every quarter tap 0.1 ns later.
+set row_south ""
+set gaps {}
+set bottom_row {}
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] || ![regexp {u_bg_store} [$inst getName]] } continue
+  set box [$inst getBBox]
+  if { [$box yMax] >= $core_middle } continue
+  if { $row_south eq "" || [$box yMin] < $row_south } { set row_south [$box yMin] }
+  lappend bottom_row [list [$box xMin] [$box xMax]]
+}
+set bottom_row [lsort -integer -index 0 $bottom_row]
+for { set index 1 } { $index < [llength $bottom_row] } { incr index } {
+  lappend gaps [expr { ([lindex $bottom_row [expr { $index - 1 }] 1] + [lindex $bottom_row $index 0]) / 2 }]
+}
+set strip_loads {}
+if { $row_south ne "" } {
+  foreach iterm $loads {
+    if { [lindex [[$iterm getInst] getLocation] 1] < $row_south - $::macro_halo } { lappend strip_loads $iterm }
+  }
+}
+set strip_net ""
+if { [llength $strip_loads] > 0 && [llength $gaps] > 0 } {
+  set gap_x [lindex $gaps 0]
+  foreach x $gaps {
+    if { abs($x - $middle_x) < abs($gap_x - $middle_x) } { set gap_x $x }
+  }
+  set strip_y [expr { ([$core yMin] + $row_south - $::macro_halo) / 2 - 2 * $dbu }]
+  set feed_net [trunk_buffer clk_trunk_strip $middle_x [expr { $centre_y - 2 * $::row_height }] $middle_net]
+  set strip_net [trunk_buffer clk_tap_strip [expr { $gap_x - [$::trunk_master getWidth] / 2 }] $strip_y $feed_net]
+}
+
+# Every other load onto the tap of its quarter
 set moved 0
 foreach iterm $loads {
   set x [lindex [[$iterm getInst] getLocation] 0]
   set tap [expr { min(3, max(0, int(floor(4.0 * ($x - $macro_west) / $span)))) }]
+  set net [lindex $tap_nets $tap]
+  if { $strip_net ne "" && $iterm in $strip_loads } { set net $strip_net }
   $iterm disconnect
-  $iterm connect [lindex $tap_nets $tap]
+  $iterm connect $net
   incr moved
 }
+if { $strip_net ne "" } { lappend tap_nets $strip_net }
 $core_net setSigType CLOCK
 global_connect
-utl::info FLW 1111 "Clock trunk: [expr { 9 + $stages }] buffers to four taps at y [format %.1f [expr { double($centre_y) / $dbu }]] um,\
-  $moved loads moved onto the taps"
+utl::info FLW 1111 "Clock trunk: [expr { 9 + $stages + 2 * ($strip_net ne "") }] buffers to [llength $tap_nets] taps at y [format %.1f [expr { double($centre_y) / $dbu }]] um,\
+  $moved loads moved onto the taps, [llength $strip_loads] of them onto the strip tap"
 
 # Branches from the taps and the roots below them
 set roots {}
@@ -186,9 +248,15 @@ foreach net [$block getNets] {
   if { [$net getSigType] ne "CLOCK" } continue
   set driver [$net getFirstOutput]
   if { $driver eq "NULL" } continue
-  if { [regexp {^sg13g2_(slgcp|lgcp|mux2)_} [[[$driver getInst] getMaster] getName]] } {
+  set only_buffer 1
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && ![string match clk_gate_buffer_* [[$iterm getInst] getName]] } { set only_buffer 0 }
+  }
+  if { $only_buffer } continue
+  if { [regexp {^sg13g2_(slgcp|lgcp|mux2)_} [[[$driver getInst] getMaster] getName]]
+       || [string match clk_gate_buffer_* [[$driver getInst] getName]] } {
     lappend roots [$net getName]
   }
 }
 lappend ::env(CTS_ARGS) -clk_nets [join $roots " "]
-utl::info FLW 1112 "Tree built from [llength $roots] roots: four taps and the nets below clock gates and muxes"
+utl::info FLW 1112 "Tree built from [llength $roots] roots: the taps and the nets below clock gates, their buffers and muxes"

@@ -56,18 +56,37 @@ utl::info FLW 1085 "$unruled leaf clock nets route with the default rule"
 # estimate after antenna repair (EST-0005). So each incremental route is
 # closed with congestion allowed and followed by a global route of the
 # whole chip with the flow's arguments, which takes about two minutes.
+#
+# A whole-chip route right after an incremental route that had nothing to
+# route stopped trial t5 with a negative edge usage (GRT-0228, usage 65534
+# after the power recovery step had changed nothing), so the whole-chip
+# route is skipped while the cells and nets are those of the last route.
+proc ::nardoo_route_state { } {
+  set block [ord::get_db_block]
+  set masters [dict create]
+  foreach inst [$block getInsts] { dict incr masters [[$inst getMaster] getName] }
+  return [list [llength [$block getNets]] [lsort -stride 2 -index 0 $masters]]
+}
 if { [info commands ::nardoo_global_route] eq "" } {
   rename ::global_route ::nardoo_global_route
   proc ::global_route { args } {
     if { "-end_incremental" ni $args } {
-      return [uplevel 1 [list ::nardoo_global_route {*}$args]]
+      set result [uplevel 1 [list ::nardoo_global_route {*}$args]]
+      if { "-start_incremental" ni $args } { set ::nardoo_routed_state [::nardoo_route_state] }
+      return $result
     }
     if { "-allow_congestion" ni $args } { lappend args -allow_congestion }
     uplevel 1 [list ::nardoo_global_route {*}$args]
+    if { [info exists ::nardoo_routed_state] && $::nardoo_routed_state eq [::nardoo_route_state] } {
+      utl::info FLW 1101 "No cell or net changed since the last global route; whole-chip route skipped"
+      return
+    }
     set whole $::env(GLOBAL_ROUTE_ARGS)
     set at [lsearch -exact $args -congestion_report_file]
     if { $at >= 0 } { lappend whole -congestion_report_file [lindex $args [expr { $at + 1 }]] }
     utl::info FLW 1100 "Global route of the whole chip after the incremental route"
-    return [uplevel 1 [list ::nardoo_global_route {*}$whole]]
+    set result [uplevel 1 [list ::nardoo_global_route {*}$whole]]
+    set ::nardoo_routed_state [::nardoo_route_state]
+    return $result
   }
 }

@@ -308,3 +308,72 @@ such a group by distance before the trunk can close. The other groups
 (drc, lvs, routing, power, ir and the rest) were not run on the trial, and
 no GDS was written.
 
+
+Trunk tree stage, trials ``trunk5`` to ``trunk10``
+---------------------------------------------------
+
+These trials ran the tree stage through the Makefile in clones of the
+working tree, on run 6's placement (the place stage's stamps matched, so
+synthesis to placement were kept), with the clock script on the tree
+database afterwards. ``trunk5`` and ``trunk6`` used six threads, the others
+four.
+
+- ``trunk5``: the east split moved north of the FIFO pair, halfway between
+  its two taps, and the midpoint moved east so that both halves had the
+  same wire length to their farther tap. The taps still arrived 0.23 ns
+  apart (1.97 to 2.20 ns), because the east split's longer net is slower
+  than its length suggests, and nothing else improved. The trunk went back
+  to ``trunk4``'s geometry.
+- ``trunk6``: ``trunk4`` with the balance buffers grouped by distance
+  (``flow/clock_groups.tcl``), the tree of closing run 7 (commit 8148ccd).
+  Its global route stopped (below).
+- ``trunk7``: the strip tap, hung on the midpoint's net, and the
+  falling-edge event link registers balanced with the others by their
+  falling-edge arrival less half a period. The skew met, but the strip's
+  1.4 mm net on the midpoint made every quarter tap 0.07 to 0.1 ns later.
+- ``trunk8``: the strip tap behind a buffer of its own, and the
+  falling-edge feeds kept off the trunk. Only 7 of the 18 event link
+  inverters found room on their tap's net, and the other 11 stayed late.
+- ``trunk9``: a sixteen-drive buffer after each of the ten large clock
+  gates. The clock gate (one drive strength in the kit) had taken 0.50 ns
+  with 0.59 ns of slew into its subtree's first buffer::
+
+     2    0.092    0.586    0.500   13.808 ^ u_core.u_motion_est/g_region[3].u_clock_gate.u_cell/GCLK (sg13g2_slgcp_1)
+
+- ``trunk10``: the event link inverters share a feed buffer within 100 um,
+  so all 18 are fed.
+
+===========  =========  ========  ===============  ======================================
+Trial        Insertion  Skew      Balance buffers  Latest sinks
+===========  =========  ========  ===============  ======================================
+``trunk4``   3.563 ns   0.902 ns  514              region registers behind moved gates
+``trunk5``   3.589 ns   1.032 ns  646              region registers
+``trunk6``   3.563 ns   0.902 ns  575              region registers
+``trunk7``   3.673 ns   0.449 ns  1,287            region registers
+``trunk8``   3.532 ns   0.452 ns  1,672            region registers
+``trunk9``   3.379 ns   0.452 ns  969              11 event link registers without a feed
+``trunk10``  3.285 ns   0.446 ns  696              region registers
+===========  =========  ========  ===============  ======================================
+
+The figures are the clock script's at the slow corner in functional mode,
+on placement estimates, all sinks counted (the falling-edge registers by
+their falling-edge arrival less half a period). ``trunk10`` meets the skew
+aim of 0.45 ns on the tree database and misses the insertion aim of 3.2 ns
+by 0.085 ns. The estimate put ``trunk4``'s trunk 0.33 ns slower than it
+was once routed (``doc/clock_trunk.rst``, "Budget"), so ``trunk10`` is
+expected near 2.95 ns routed; that has not been measured yet.
+
+Global route of ``trunk6``
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``trunk6`` stopped in global routing after 24 minutes, on the whole-chip
+route that ``flow/global_route_setup.tcl`` runs after every incremental
+route, here after the power recovery step had changed nothing::
+
+   [INFO FLW-1100] Global route of the whole chip after the incremental route
+   [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (515, 433) usage=65534 limit=3400
+
+A usage of 65,534 is a negative count in the router's 16-bit edge usage.
+Closing run 7, with the same inputs at eight threads, passed the same step.
+The whole-chip route is now skipped when the cells, their masters and the
+nets are those of the last route (FLW-1101).

@@ -262,3 +262,21 @@ standard-cell area after the stage, macros and pads aside.
      - router 0; DRC decks not run
      - not recorded
 
+   * - ``clock.rst``, trials ``trunk5`` to ``trunk10`` (tree stage on run 6's placement)
+     - 8148ccd and the working tree of the next commit
+     - tree; ``trunk10``: clock script 3.285 ns and 0.446 ns on the tree database
+     - not recorded
+     - not recorded
+     - not recorded
+     - n/a
+     - n/a
+     - not recorded
+   * - ``clock.rst``, ``trunk6`` global route (the tree of closing run 7, six threads)
+     - 8148ccd
+     - global route stopped (GRT-0228, negative edge usage in the whole-chip route after power recovery)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not recorded
