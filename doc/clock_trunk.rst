@@ -82,12 +82,14 @@ placed beside it, and the subtree is built from that buffer's net.
 
 The twenty SRAM clock pins are taken off the clock net before the branches
 are built. Each macro then gets an eight-drive buffer at its pins, fed from
-the branch net that brings it to the registers' median arrival. The
-falling-edge event link registers are fed from an earlier net of their
-tap's branch, through a buffer shared by the registers within 100 um of
-each other, and never from the trunk itself, whose taps a load there made
-later. Register and macro pins, the falling-edge registers included with
-their falling-edge arrival less half a period, that arrive more than
+the branch net that brings it to the registers' median arrival.
+
+Each of the 18 falling-edge event link registers has an inverter of its
+own ahead of its clock pin. The inverters are fed from an earlier net of
+their tap's branch, through a buffer shared by the inverters within 100 um
+of each other, and never from the trunk itself, whose taps a load there
+made later. Register and macro pins, the falling-edge registers included
+with their falling-edge arrival less half a period, that arrive more than
 0.45 ns before the latest get short chains of balance buffers. The early
 pins of a leaf net are grouped first, at most 8 within 150 um, so that no
 balance buffer drives pins across a macro row.

@@ -12,7 +12,10 @@ was fixed in the specification except where a reason for no change is given.
 A later change to the architecture gets the same review and a row here. Rows
 C1 to C9 are the review of the clock tree change, again with only the
 requirements and the plan as input, and rows T1 to T5 that of the channel
-trunk (``doc/clock_trunk.rst``) before it was built. Row M1 came from the
+trunk (``doc/clock_trunk.rst``) before it was built. Rows T6 to T9 are the
+same review of the trunk's later additions (the strip tap, the buffers
+after the large clock gates and the feeds of the falling-edge registers),
+made after their trial builds and before a closing run used them. Row M1 came from the
 reference model's long runs, and its change to the background update and the
 offset update was then reviewed independently. That review is summarised
 after the table.
@@ -337,6 +340,56 @@ README.
      - Trial builds ``trunk`` to ``trunk3``: every one of the 3,026 loads
        moved onto a tap (FLW-1111), and the clock script found no sink
        without a clock.
+   * - T6
+     - Clock trunk additions: on the plan's own ranges (taps up to 2.24 ns on
+       the estimate, branches up to 1.6 ns) the latest sink reaches 3.84 ns,
+       over the 3.2 ns aim and the 3.5 ns limit, and a 5% late derate would
+       take the routed 3.48 ns over the limit.
+     - major
+     - The clock script times every sink with the 5% derate of the sign-off
+       constraints, so its figures already carry it. The buffer after each
+       large clock gate took the gated subtrees' latest sink from 3.563 ns
+       to 3.285 ns on the tree database. Feeding the large gates from an
+       earlier branch net and dropping the line buffer are further steps,
+       not yet made.
+     - Clock script on ``trunk10``'s tree database (3.285 ns) and on the
+       routed, extracted databases of the trials and closing runs
+       (``runs/clock.rst``).
+   * - T7
+     - Clock trunk additions: balancing to a 0.45 ns window leaves no room
+       for the 5% derate within the 0.6 ns skew limit between a strip
+       register and an east-quarter register (0.66 ns with the derate).
+     - moderate
+     - No change. The skew limit is the spread of the sinks' arrivals, which
+       the clock script measures with the derate applied to every arrival.
+       On-chip variation between a launching and a capturing register is
+       judged on each path by sign-off's ``slack``, with 5% OCV and the
+       common path's pessimism removed.
+     - Clock script and sign-off ``slack`` on the final database of each
+       closing run.
+   * - T8
+     - Clock trunk additions: a single event link inverter fed through a
+       buffer would give the link registers the true clock.
+     - major
+     - No fault in the netlist: each of the 18 falling-edge link registers
+       has an inverter of its own ahead of its clock pin, and the shared
+       feed buffers drive those inverters. The plan's text was corrected to
+       say so.
+     - Sign-off ``equiv`` and ``gatesim`` on the final netlist of each
+       closing run; the clock script counts those registers at their
+       falling-edge arrival.
+   * - T9
+     - Clock trunk additions: a lockup latch put on the tap of its own
+       location can sit on the capturing register's tap, which would fail
+       hold in shift mode by about 0.1 ns at the fast corner.
+     - moderate
+     - No change. The latch is placed at the launching register and clocked
+       from that register's clock net, so it moves onto the launching
+       register's tap. A shift path between two taps without a latch is a
+       hold path inside one clock, which the flow repairs at both corners
+       with ``scan_en`` free (row T4).
+     - Sign-off ``slack`` in shift mode at the fast corner on the final
+       database of each closing run.
 
 Independent review of M1
 ========================
