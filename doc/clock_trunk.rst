@@ -88,7 +88,9 @@ Each of the 18 falling-edge event link registers has an inverter of its
 own ahead of its clock pin. The inverters are fed from an earlier net of
 their tap's branch, through a buffer shared by the inverters within 100 um
 of each other, and never from the trunk itself, whose taps a load there
-made later. Register and macro pins, the falling-edge registers included
+made later. A clock gate whose subtree ends 0.15 ns or more after the
+median arrival is fed from an earlier branch net in the same way. Register
+and macro pins, the falling-edge registers included
 with their falling-edge arrival less half a period, that arrive more than
 0.45 ns before the latest get short chains of balance buffers. The early
 pins of a leaf net are grouped first, at most 8 within 150 um, so that no

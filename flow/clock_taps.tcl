@@ -3,7 +3,8 @@
 # The event link registers take the clk edge that the pad passes 0.6 ns
 # after the rising one at the slow corner. The inverter ahead of each is fed
 # through a new buffer from the tree net upstream that arrives early enough
-# to bring its register to the median arrival. Uses tree_loads from
+# to bring its register to the median arrival. A clock gate whose subtree
+# ends late is fed the same way. Uses tree_loads from
 # clock_macros_on.tcl. On the channel trunk the climb stops at a tap's net,
 # since loads hung on the trunk itself made every tap behind them later.
 set block [ord::get_db_block]
@@ -60,6 +61,10 @@ foreach inst [$block getInsts] {
     set input A
     set edge "v"
     set nets [list [[$inst findITerm Y] getNet]]
+  } elseif { [regexp {^sg13g2_slgcp_} $master_name] && [[$inst findITerm GCLK] getNet] ne "NULL" } {
+    set input CLK
+    set edge "^"
+    set nets [list [[$inst findITerm GCLK] getNet]]
   } else {
     continue
   }

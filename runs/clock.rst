@@ -309,7 +309,7 @@ such a group by distance before the trunk can close. The other groups
 no GDS was written.
 
 
-Trunk tree stage, trials ``trunk5`` to ``trunk10``
+Trunk tree stage, trials ``trunk5`` to ``trunk11``
 ---------------------------------------------------
 
 These trials ran the tree stage through the Makefile in clones of the
@@ -342,6 +342,9 @@ four.
 
 - ``trunk10``: the event link inverters share a feed buffer within 100 um,
   so all 18 are fed.
+- ``trunk11``: a clock gate whose subtree ends 0.15 ns or more after the
+  median is fed from an earlier net of its tap's branch, as the event link
+  inverters are (27 late subtrees fed, 9 of them below clock gates).
 
 ===========  =========  ========  ===============  ======================================
 Trial        Insertion  Skew      Balance buffers  Latest sinks
@@ -353,6 +356,7 @@ Trial        Insertion  Skew      Balance buffers  Latest sinks
 ``trunk8``   3.532 ns   0.452 ns  1,672            region registers
 ``trunk9``   3.379 ns   0.452 ns  969              11 event link registers without a feed
 ``trunk10``  3.285 ns   0.446 ns  696              region registers
+``trunk11``  3.271 ns   0.450 ns  569              MBIST fail address registers
 ===========  =========  ========  ===============  ======================================
 
 The figures are the clock script's at the slow corner in functional mode,
@@ -362,6 +366,22 @@ aim of 0.45 ns on the tree database and misses the insertion aim of 3.2 ns
 by 0.085 ns. The estimate put ``trunk4``'s trunk 0.33 ns slower than it
 was once routed (``doc/clock_trunk.rst``, "Budget"), so ``trunk10`` is
 expected near 2.95 ns routed; that has not been measured yet.
+
+Both were then routed globally (six and four threads), with the clock
+script on the global route's parasitics (``--guides``):
+
+==================  ============  ============  ====================
+Global route        Insertion     Skew          Macro pins
+==================  ============  ============  ====================
+Run 6               3.668 ns      1.048 ns      2.938 to 3.466 ns
+``trunk4``          3.734 ns      1.228 ns      2.691 to 3.451 ns
+``trunk10``         3.532 ns      0.646 ns      2.922 to 3.195 ns
+``trunk11``         3.403 ns      0.633 ns      2.921 to 3.206 ns
+==================  ============  ============  ====================
+
+On run 6 and ``trunk4`` the global route's parasitics read 0.35 to 0.56 ns
+more insertion than the routed, extracted database did. ``trunk11`` went
+on to detailed routing and the ECO.
 
 Global route of ``trunk6``
 ^^^^^^^^^^^^^^^^^^^^^^^^^^

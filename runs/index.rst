@@ -262,9 +262,9 @@ standard-cell area after the stage, macros and pads aside.
      - router 0; DRC decks not run
      - not recorded
 
-   * - ``clock.rst``, trials ``trunk5`` to ``trunk10`` (tree stage on run 6's placement)
+   * - ``clock.rst``, trials ``trunk5`` to ``trunk11`` (tree stage on run 6's placement)
      - 8148ccd and the working tree of the next commit
-     - tree; ``trunk10``: clock script 3.285 ns and 0.446 ns on the tree database
+     - tree, ``trunk10`` and ``trunk11`` global route (no overflow); ``trunk11``: clock script 3.271 ns and 0.450 ns on the tree database, 3.403 ns and 0.633 ns on the global route
      - not recorded
      - not recorded
      - not recorded
