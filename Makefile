@@ -109,7 +109,7 @@ final: route
 # ECO round on the routed database: clock balance and hold repair on
 # extracted parasitics, incremental routing (flow variant eco)
 eco: final
-	@$(STAMP) $(STAMPS)/eco --inputs $(ECO_INPUTS) \
+	@$(STAMP) $(STAMPS)/eco --inputs $(ECO_INPUTS) --values "CLOCK_TRUNK=$(CLOCK_TRUNK)" \
 	  --outputs $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc \
 	  -- $(ORFS) FLOW_VARIANT=eco do-eco
 

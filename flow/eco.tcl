@@ -64,9 +64,14 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # ECO_ROUND 2 repeats only the pin limits and the repairs on the first
-# round's own extraction: the clock steps are not run twice.
+# round's own extraction: the clock steps are not run twice. The channel
+# trunk's tree meets the clock limits once routed (trial trunk11: 2.897 ns
+# and 0.527 ns before the ECO), so with CLOCK_TRUNK=1 the ECO has no clock
+# steps at all. The release tree keeps them.
 set eco_round [expr { [info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1 }]
-if { $eco_round == 1 } {
+set eco_clock_steps [expr { $eco_round == 1 && !([info exists ::env(CLOCK_TRUNK)] && $::env(CLOCK_TRUNK)) }]
+utl::info FLW 1114 "ECO round $eco_round: clock steps [expr { $eco_clock_steps ? "on" : "off" }]"
+if { $eco_clock_steps } {
   # Falling-edge registers on extracted parasitics
   #
   # The tree stage feeds the event link registers' inverters from earlier tree
@@ -146,7 +151,7 @@ if { $eco_round == 1 } {
 
 # Clock balance and pin limits on the extracted parasitics, before any
 # repair estimates them again
-if { $eco_round == 1 } { source $flow_dir/eco_clock.tcl }
+if { $eco_clock_steps } { source $flow_dir/eco_clock.tcl }
 source $flow_dir/eco_pins.tcl
 # Antenna diodes off their nets through the repairs
 # The base route's antenna repair hung diodes on long nets. repair_design

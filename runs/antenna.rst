@@ -80,3 +80,36 @@ fix is a diode beside each SRAM input pin whose net leaves the pin edge
 on Metal3 or above, placed before global routing so that it joins the net
 at the pin. It changes the layout and needs a routed run and sign-off, so
 it was not made in release 1.0, which keeps this finding open.
+
+Diodes at the SRAM pins, closing run 7
+--------------------------------------
+
+The flow now puts an ``sg13g2_antennanp`` beside every SRAM input pin whose
+net spans 60 um or more, before global routing (``flow/macro_diodes.tcl``),
+so that the router joins a diode to the net at the pin on the lowest
+layers. Closing run 7 (commit 8148ccd) placed 1,978 of them, and 874 pins
+on shorter nets were left without. The deck then ran on a GDS streamed
+from that run's routed database before the ECO (``6_1_merged.gds`` of the
+base variant, without seal ring or fill), single-threaded, in 47 minutes::
+
+   antenna_strict: 10 markers in .../antenna_final.lyrdb
+     Ant.b_Metal3: 2
+     Ant.b_Metal4: 2
+     Ant.b_Metal5: 2
+     Ant.b_TopMetal1: 2
+     Ant.b_TopMetal2: 2
+
+The 10 markers are one gate, drawn as two polygons and reported on every
+layer from Metal3 up:
+
+====================  ========  ========  ==========
+Gate (um)             Metal1    Metal3    Cumulative
+====================  ========  ========  ==========
+(2,944.0, 1,207)      3.9       198.0     203.2
+====================  ========  ========  ==========
+
+It is a standard cell's gate in the channel just above bank 7, not a
+macro's, and 203.2 is under the 220 that may stand. Neither SRAM gate of
+run 6 is flagged any more (205.4 at bank 4 and 226.5 at the FIFO). The
+deck has not yet run on run 7's final GDS, which the ECO and the fill
+change.

@@ -397,3 +397,31 @@ A usage of 65,534 is a negative count in the router's 16-bit edge usage.
 Closing run 7, with the same inputs at eight threads, passed the same step.
 The whole-chip route is now skipped when the cells, their masters and the
 nets are those of the last route (FLW-1101).
+
+``trunk11`` routed
+^^^^^^^^^^^^^^^^^^
+
+``trunk11`` was routed (six threads, trial clone of commit 401a47d) and its
+final database extracted. The clock script on it, before any ECO::
+
+   insertion from the clk pad: 2.897 ns at u_core.u_motion_est/g_region[4].total[4][39]$_SDFF_PP0_/CLK (limit 3.5 ns)
+   earliest arrival: 2.371 ns at u_core.u_mbist/fail_addr[3]$_DFFE_PN0P_/CLK
+   skew: 0.527 ns (limit 0.6 ns)
+   macro pins: 2.444 to 2.695 ns
+   clock_check: pass
+
+==========================  ============  ============  ====================
+Routed, before the ECO      Insertion     Skew          Sinks, 1% to 99%
+==========================  ============  ============  ====================
+Run 6 (tool tree)           3.316 ns      0.814 ns      not recorded
+``trunk4``                  3.170 ns      0.807 ns      not recorded
+``trunk11``                 2.897 ns      0.527 ns      2.466 to 2.874 ns
+==========================  ============  ============  ====================
+
+The strip registers, the latest sinks of ``trunk4`` once routed, now
+arrive at 2.416 to 2.584 ns, and the falling-edge link registers at 2.541
+to 2.670 ns. The earliest sinks are MBIST fail address registers, whose
+gated subtree spans the bottom macro row. The routed tree meets both limits
+without the ECO's clock steps, so the ECO leaves them out when
+``CLOCK_TRUNK=1`` (FLW-1114); the release tree keeps them. Trial ``trunk11e``
+runs that ECO on ``trunk11``'s routed database.
