@@ -424,4 +424,7 @@ to 2.670 ns. The earliest sinks are MBIST fail address registers, whose
 gated subtree spans the bottom macro row. The routed tree meets both limits
 without the ECO's clock steps, so the ECO leaves them out when
 ``CLOCK_TRUNK=1`` (FLW-1114); the release tree keeps them. Trial ``trunk11e``
-runs that ECO on ``trunk11``'s routed database.
+ran that ECO on ``trunk11``'s routed database (commit eaccd1d, four
+threads; round 1 printed "clock steps off" and changed 246 nets), but its
+machine was shut down during the ECO and its folder was lost, so it gives
+no figure. Closing run 8 builds the same tree and ECO from an empty folder.

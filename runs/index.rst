@@ -280,3 +280,12 @@ standard-cell area after the stage, macros and pads aside.
      - n/a
      - n/a
      - not recorded
+   * - ``signoff.rst``, run 7 (closing run from an empty folder, eight threads)
+     - 8148ccd
+     - ECO round 2; ended unfinished when its machine was shut down, build folder lost; no final database, GDS or sign-off
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0 (global route)
+     - not reached
+     - not recorded

@@ -548,3 +548,20 @@ corrected. The kit's extra DRC rules were not run, as sign-off notes for a
 release of over 10,000 cells. The stricter antenna deck ran on the same
 GDS beside these runs (``antenna.rst``) and found one gate above the 220
 that may stand, which the release bars do not judge; it stays open.
+
+Run 7: the channel trunk from an empty folder (ended unfinished)
+-----------------------------------------------------------------
+
+Run 7 was ``make signoff RECORD=1 NUM_CORES=8 JOBS=12`` in a fresh clone of
+commit 8148ccd (``CLOCK_TRUNK=1``), its build folder empty at the start.
+Synthesis to the tree took 24 minutes; global route passed without
+GRT-0228 and without overflow; detailed route and the final report ran;
+ECO round 1 ran with its clock step (routed sinks 2.665 to 3.243 ns, 113
+pin groups raised by 123 buffers, 11 falling-edge registers by 32). The
+run was in ECO round 2 when its machine was shut down, and its build folder
+went with the machine. The ECO's final database, the GDS and sign-off were
+not reached, so run 7 gives no verdict and no figure beyond these log
+lines. Its pre-ECO routed database gave the strict antenna deck's result in
+``antenna.rst``. The commits after 8148ccd changed the tree stage and the
+ECO, so the closing run starts again from an empty folder at the latest
+commit (run 8).

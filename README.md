@@ -102,9 +102,15 @@ Open:
   226.6 ps against 150 ps, behind an ECO balance buffer whose loads span
   the bottom macro row; both balance steps now split a leaf net's early
   pins into groups of at most 8 pins within 150 um (`flow/clock_groups.tcl`).
-  Closing run 7 builds this state from an empty folder; until its record
-  is in `runs/signoff.rst`, nothing here says it passed
-  (`runs/clock.rst`, "Channel trunk trials");
+  The tree stage now builds the trunk's taps, the strip tap and the gate
+  buffers (commits 6c2de88 and 401a47d): trial `trunk11` reads 2.897 ns
+  and 0.527 ns on its routed database before any ECO, so with
+  `CLOCK_TRUNK=1` the ECO leaves its clock steps out (commit eaccd1d).
+  Closing run 7 (commit 8148ccd) ended unfinished in its ECO when its
+  machine was shut down; closing run 8 builds the latest state from an
+  empty folder, and until its record is in `runs/signoff.rst`, nothing
+  here says it passed (`runs/clock.rst`, "Channel trunk trials" and
+  "`trunk11` routed");
 - the stricter antenna deck finds one gate above the ratio that may stand:
   226.5 at an address pin of the FIFO macro `u_mem1`, from 70 inside the
   macro and about 150 um of Metal3 at the top (`runs/antenna.rst`). The
