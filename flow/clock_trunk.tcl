@@ -85,12 +85,29 @@ proc trunk_buffer { name x y input_net } {
       set x [expr { $x - $west < $east - $x ? $west : $east }]
     }
   }
-  set x [expr { $::site_origin + round(($x - $::site_origin) / double($::site_width)) * $::site_width }]
-  set y [expr { $::row_origin + round(($y - $::row_origin) / double($::row_height)) * $::row_height }]
+  # On the nearest row segment that holds the whole cell, so that its
+  # supply pins lie on that row's rails. A strip without rows, such as the
+  # one between the top macro row's east end and the core edge, has no
+  # rails: a buffer put there is cut off from VDD and VSS.
+  set best ""
   foreach row [$block getRows] {
-    if { [lindex [$row getOrigin] 1] == $y } { $inst setOrient [$row getOrient] }
+    set row_box [$row getBBox]
+    if { [$row_box xMax] - [$row_box xMin] < $width } continue
+    set row_x [expr { [lindex [$row getOrigin] 0] + round(($x - [lindex [$row getOrigin] 0]) / double($::site_width)) * $::site_width }]
+    set row_x [expr { max([$row_box xMin], min($row_x, [$row_box xMax] - $width)) }]
+    set row_y [lindex [$row getOrigin] 1]
+    set distance [expr { abs($row_x - $x) + abs($row_y - $y) }]
+    if { $best eq "" || $distance < [lindex $best 0] } {
+      set best [list $distance $row_x $row_y [$row getOrient]]
+    }
   }
+  if { $best eq "" } {
+    utl::error FLW 1115 "No row holds trunk buffer $name"
+  }
+  lassign $best distance x y orient
+  $inst setOrient $orient
   $inst setLocation $x $y
+  utl::info FLW 1116 "Trunk buffer $name at ([expr { $x / double([$block getDbUnitsPerMicron]) }], [expr { $y / double([$block getDbUnitsPerMicron]) }]) um, [expr { $distance / double([$block getDbUnitsPerMicron]) }] um from its aim"
   $inst setPlacementStatus FIRM
   set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK

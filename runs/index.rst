@@ -289,3 +289,21 @@ standard-cell area after the stage, macros and pads aside.
      - 0 (global route)
      - not reached
      - not recorded
+   * - ``signoff.rst``, run 8 (closing run from an empty folder, twelve threads)
+     - eaccd1d
+     - sign-off: SIGNOFF FAIL (grid, ir, lvs: trunk root buffer off the rails; slack: setup -0.240 ns after ECO round 2's hold cell on the MBIST data broadcast); clock script 2.865 ns and 0.536 ns on the final database
+     - -0.240 (sign-off)
+     - -1.697 (sign-off, 8 endpoints)
+     - not recorded
+     - 0
+     - drc 3 of 3 pass; routing 5 of 5 pass
+     - not recorded
+   * - ``signoff.rst``, trial t9 (run 8's placement, tree stage again with trunk buffers on rows)
+     - the commit after a4c6cf1
+     - tree; ``check_power_grid`` connected on VDD and VSS; root buffer 632.7 um south of run 8's spot
+     - not recorded
+     - not recorded
+     - not recorded
+     - n/a
+     - n/a
+     - not recorded

@@ -565,3 +565,75 @@ lines. Its pre-ECO routed database gave the strict antenna deck's result in
 ``antenna.rst``. The commits after 8148ccd changed the tree stage and the
 ECO, so the closing run starts again from an empty folder at the latest
 commit (run 8).
+
+Run 8: the channel trunk from an empty folder
+----------------------------------------------
+
+Run 8 was ``make signoff RECORD=1 NUM_CORES=12 JOBS=12`` in a fresh clone
+of commit eaccd1d, its build folder empty at the start (11:25 to 15:29):
+synthesis to the tree 17 minutes, global route 15, detailed route and final
+report 27, both ECO rounds without clock steps (FLW-1114 "off") 56, GDS
+with seal ring and fill 8, sign-off and the own checks 121 (13:28 to
+15:29). The tool's verdict::
+
+   SIGNOFF FAIL nardoo (not signed off): 24 passed; failed: grid, ir, lvs, slack; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The failing lines::
+
+   FAIL  grid         9 of 11 items passed, 330 s
+         fail connected/VDD: 26 pins and shapes are cut off: clk_trunk_root/VDD, Metal1 (3699.140um, 3120.720um) - ...
+         fail connected/VSS: 26 pins and shapes are cut off: clk_trunk_root/VSS, ...
+   FAIL  slack        96 of 99 items passed, 374 s
+         fail setup/func/slow_1p08V_125C: -0.23973 ns (at least 0), u_core.u_mbist/bist_data$_DFFE_PN0P_/Q to u_core.u_bg_store/g_bank[0].u_sram/u_macro/A_BIST_DIN[4]; 8 of 12801 endpoints miss, by 1.697 ns in all
+         (the same path in the bist and tap modes)
+   ERROR ir           0 of 2 items passed, 1789 s
+         error drop/VDD: VDD is not in one piece; see the check grid
+   FAIL  lvs          24 of 25 items passed, 3337 s
+         fail opens: 1 opens: VDD is in 2 pieces, the smallest with clk_trunk_root/VDD (3704.88, 3120.39)
+
+Every other group passed, drc (3 of 3), routing, electrical (46 of 46),
+clocks (43 of 43), antenna, gatesim, rtl and mutants among them. The own
+checks passed 6 of 7 (``failed steps: signoff``): SCAN PASS (8 chains of
+666 flops), MBIST PASS (1 clean run, 11 with faults, 1 clean after them),
+FOURSTATE PASS, utilization 52.2%, size, and the clock script on the
+final extracted database::
+
+   insertion from the clk pad: 2.865 ns ... (limit 3.5 ns)
+   earliest arrival: 2.329 ns at u_core.u_mbist/fail_addr[3]$_DFFE_PN0P_/CLK
+   skew: 0.536 ns (limit 0.6 ns)
+   macro pins: 2.400 to 2.707 ns
+
+So the channel trunk, built at the tree stage and with no clock step in the
+ECO, meets both clock limits on the final database (3.355 ns and 0.470 ns in
+run 6 with the tool's tree and the ECO's clock step).
+
+Causes:
+
+- grid, ir and lvs have one cause. ``flow/clock_trunk.tcl`` put the trunk's
+  root buffer at (3,698.88, 3,118.50) um, east of bank 3 under the ``clk``
+  pad, in a strip of the top macro row that has no rows and so no rails;
+  the buffer was FIRM, so no legaliser moved it, and its supply pins touch
+  nothing. The trunk buffers now go on the nearest row segment that holds
+  them (FLW-1116). Trial t9 (run 8's placement, tree stage again at the
+  next commit, three threads) put the root at (3,698.88, 2,487.24) um, on
+  the channel's top row below bank 3, 632.7 um from the old spot, and
+  ``check_power_grid`` on its tree database printed "All shapes on net VDD
+  are connected" and the same for VSS. The pad now drives the wire down to
+  the root. The clock script on t9's tree database read 3.465 ns and
+  0.450 ns (trial ``trunk11``: 3.271 ns and 0.450 ns), so the longer pad
+  net costs about 0.19 ns of insertion; t9 was not routed.
+- slack: ECO round 2's hold repair put a delay cell (``hold22632``,
+  ``sg13g2_dlygate4sd3_1``, 0.710 ns at the slow corner) on the MBIST data
+  register's output, ahead of the whole buffer tree that carries it to the
+  macros' ``A_BIST_DIN`` pins, for a hold miss at one macro pin. On round 1's database the same
+  path read +0.574 ns (single-corner STA, flow SDC, round 1's slow
+  extraction); on the final database, in the same single-corner STA with
+  either the flow's or sign-off's extraction, -0.240 ns, as sign-off read.
+  The ECO's own two-corner session printed +0.52 ns for the clk group after
+  that repair, so it did not see the miss. That session's view of the cell
+  it has just inserted is the open question; a single-corner check after
+  each round, and a delay cell at the missing pin instead of at the
+  broadcast's root, are the candidate fixes, neither written nor run.
+
+``runs/signoff.csv`` in run 8's clone got its figures, which are not kept,
+since the run failed.

@@ -107,10 +107,17 @@ Open:
   and 0.527 ns on its routed database before any ECO, so with
   `CLOCK_TRUNK=1` the ECO leaves its clock steps out (commit eaccd1d).
   Closing run 7 (commit 8148ccd) ended unfinished in its ECO when its
-  machine was shut down; closing run 8 builds the latest state from an
-  empty folder, and until its record is in `runs/signoff.rst`, nothing
-  here says it passed (`runs/clock.rst`, "Channel trunk trials" and
-  "`trunk11` routed");
+  machine was shut down. Closing run 8 (commit eaccd1d, empty folder)
+  printed `SIGNOFF FAIL nardoo (not signed off): 24 passed; failed: grid,
+  ir, lvs, slack`; its clock script read 2.865 ns and 0.536 ns on the
+  final database, and drc, routing, electrical, clocks and the own scan,
+  MBIST and four-state runs passed. grid, ir and lvs failed because the
+  trunk's root buffer sat where no row and no rail is; the trunk buffers
+  now go on rows (trial t9, tree stage only: supplies connected, 3.465 ns
+  and 0.450 ns). slack failed at -0.240 ns on the MBIST data broadcast,
+  behind a 0.71 ns hold cell that ECO round 2 put at its root while its
+  own two-corner timing still read +0.52 ns; that is not fixed
+  (`runs/signoff.rst`, "Run 8");
 - the stricter antenna deck finds one gate above the ratio that may stand:
   226.5 at an address pin of the FIFO macro `u_mem1`, from 70 inside the
   macro and about 150 um of Metal3 at the top (`runs/antenna.rst`). The
