@@ -299,7 +299,7 @@ standard-cell area after the stage, macros and pads aside.
      - drc 3 of 3 pass; routing 5 of 5 pass
      - not recorded
    * - ``signoff.rst``, trial t9 (run 8's placement, tree stage again with trunk buffers on rows)
-     - the commit after a4c6cf1
+     - bd0b73b (tree stage run from its working tree before the commit)
      - tree; ``check_power_grid`` connected on VDD and VSS; root buffer 632.7 um south of run 8's spot
      - not recorded
      - not recorded
