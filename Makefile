@@ -51,7 +51,7 @@ GRT_INPUTS = $(COMMON_INPUTS) flow/route.mk $(STAMPS)/cts flow/pre_global_route.
   flow/post_global_route.tcl
 ROUTE_INPUTS = $(COMMON_INPUTS) flow/route.mk $(STAMPS)/grt
 FINAL_INPUTS = $(COMMON_INPUTS) flow/final.mk $(STAMPS)/route flow/final_timing.tcl
-ECO_INPUTS = $(COMMON_INPUTS) $(STAMPS)/final flow/eco.tcl flow/eco_clock.tcl flow/clock_groups.tcl flow/eco_pins.tcl flow/eco_extract.tcl \
+ECO_INPUTS = $(COMMON_INPUTS) $(STAMPS)/final flow/eco.tcl flow/eco_pin_hold.tcl flow/eco_clock.tcl flow/clock_groups.tcl flow/eco_pins.tcl flow/eco_extract.tcl \
   flow/global_route_setup.tcl $(SDC_FILES)
 ECO_FINAL_INPUTS = $(COMMON_INPUTS) flow/final.mk $(STAMPS)/eco flow/final_timing.tcl
 ECO_RESULTS = $(BUILD)/results/ihp-sg13g2/nardoo/eco

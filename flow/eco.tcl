@@ -199,11 +199,18 @@ repair_timing -setup -setup_margin 0.0 -skip_pin_swap -skip_gate_cloning -verbos
 unset_case_analysis [get_ports test_mode]
 
 # Hold at both corners, with the test inputs free so that shift paths count.
+# Delay cells go on the missing endpoints' own pins first (eco_pin_hold.tcl),
+# and repair_timing takes what is left, with a setup margin so that it
+# leaves a broadcast's root alone unless the slow corner can carry the cell.
 # Delay cells at the far end of long nets can break the slew limits, so slew
 # is repaired again and hold once more.
-repair_timing -hold -hold_margin $eco_hold_margin -verbose
+source $flow_dir/eco_pin_hold.tcl
+set eco_hold_setup_guard 0.15
+eco_pin_hold $eco_hold_margin $eco_hold_setup_guard r${eco_round}a
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0.2 -verbose
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -hold -hold_margin $eco_hold_margin -verbose
+eco_pin_hold $eco_hold_margin $eco_hold_setup_guard r${eco_round}b
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0.2 -verbose
 foreach net $eco_kept { $net setDoNotTouch 0 }
 set diodes_back 0
 foreach diode $eco_diodes {

@@ -1,0 +1,102 @@
+# Hold delay at the missing pin
+#
+# repair_timing -hold walks a missing path from its start and puts its delay
+# cell on the first net whose setup slack covers the cell's delay at the fast
+# corner. On a broadcast that is the root: in closing run 8 the second ECO
+# round put one sg13g2_dlygate4sd3_1 (0.710 ns at the slow corner) on the
+# MBIST data register's output, ahead of the whole buffer chain to the
+# macros' A_BIST_DIN pins, for a hold miss at one macro pin, and sign-off
+# read -0.240 ns of setup on that chain.
+#
+# This pass puts each delay cell on the missing endpoint's own pin instead,
+# so that no other load is slowed. For each endpoint whose hold slack is under
+# the margin it inserts the smallest delay cell, and steps to a larger one
+# while hold is still short. The cell stays only where the endpoint's setup
+# slack stays above setup_guard and the design's worst setup slack does not
+# fall below both its value before and setup_guard; otherwise it is taken
+# out again and the endpoint is left to repair_timing. Ports are left to
+# repair_timing too.
+
+proc eco_pin_hold_undo { buffer in_net out_net load_iterm } {
+  $load_iterm disconnect
+  $load_iterm connect $in_net
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $out_net
+}
+
+proc eco_pin_hold { hold_margin setup_guard tag } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+  set paths [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
+    -slack_max $hold_margin]
+  set ends {}
+  foreach path $paths {
+    set pin [get_property $path endpoint]
+    set name [get_full_name $pin]
+    if { [$pin is_top_level_port] } continue
+    dict set ends $name 1
+  }
+  set inserted 0
+  set skipped 0
+  set index 0
+  foreach name [dict keys $ends] {
+    set pin [get_pins $name]
+    set hold_before [get_property $pin slack_min]
+    if { $hold_before eq "" || $hold_before >= $hold_margin } continue
+    set setup_before [get_property $pin slack_max]
+    set worst_before [sta::worst_slack -max]
+    set load_iterm [sta::sta_to_db_pin $pin]
+    if { $load_iterm eq "NULL" || $load_iterm eq "" } {
+      utl::warn FLW 1117 "ECO hold: no instance pin $name"
+      incr skipped
+      continue
+    }
+    set in_net [$load_iterm getNet]
+    if { $in_net eq "NULL" || [$in_net isDoNotTouch] } {
+      incr skipped
+      continue
+    }
+    lassign [$load_iterm getAvgXY] found x y
+    if { !$found } {
+      set box [[$load_iterm getInst] getBBox]
+      set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    }
+    set buffer_name eco_hold_${tag}_$index
+    incr index
+    insert_buffer -buffer_cell [lindex $cells 0] -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+      -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+      -buffer_name $buffer_name -net_name ${buffer_name}_net
+    # insert_buffer prefixes the name with the load's hierarchy and appends a
+    # number, so the cell is found as the new driver of the pin
+    set out_net [$load_iterm getNet]
+    set driver [expr { $out_net eq "NULL" ? "NULL" : [$out_net getFirstOutput] }]
+    if { $out_net eq $in_net || $driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne [lindex $cells 0] } {
+      utl::error FLW 1118 "ECO hold: insert_buffer put no [lindex $cells 0] in front of $name"
+    }
+    set buffer [$driver getInst]
+    set buffer_name [$buffer getName]
+    set kept 0
+    foreach cell $cells {
+      if { [[$buffer getMaster] getName] ne $cell } { replace_cell [get_cells $buffer_name] $cell }
+      set hold_after [get_property $pin slack_min]
+      set setup_after [get_property $pin slack_max]
+      set worst_after [sta::worst_slack -max]
+      if { $setup_after < $setup_guard || ($worst_after < $worst_before && $worst_after < $setup_guard) } break
+      set kept $cell
+      if { $hold_after >= $hold_margin } break
+    }
+    if { $kept eq "0" } {
+      eco_pin_hold_undo $buffer $in_net $out_net $load_iterm
+      incr skipped
+      continue
+    }
+    if { [[$buffer getMaster] getName] ne $kept } { replace_cell [get_cells $buffer_name] $kept }
+    utl::info FLW 1119 [format "ECO hold: %s at %s, hold %.3f to %.3f ns, setup %.3f to %.3f ns" \
+      $kept $name $hold_before [get_property $pin slack_min] $setup_before [get_property $pin slack_max]]
+    incr inserted
+  }
+  utl::info FLW 1120 "ECO hold ($tag): [dict size $ends] endpoints under [format %.3f $hold_margin] ns, $inserted delay cells at their pins, $skipped left to repair_timing"
+  return $inserted
+}
