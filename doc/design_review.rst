@@ -349,12 +349,14 @@ README.
      - The clock script times every sink with the 5% derate of the sign-off
        constraints, so its figures already carry it. The buffer after each
        large clock gate took the gated subtrees' latest sink from 3.563 ns
-       to 3.285 ns on the tree database. Feeding the large gates from an
-       earlier branch net and dropping the line buffer are further steps,
-       not yet made.
-     - Clock script on ``trunk10``'s tree database (3.285 ns) and on the
-       routed, extracted databases of the trials and closing runs
-       (``runs/clock.rst``).
+       to 3.285 ns on the tree database, and commit 401a47d feeds the
+       gates with late subtrees from an earlier branch net. Dropping the
+       line buffer was not done.
+     - Clock script on ``trunk10``'s tree database (3.285 ns), on closing
+       run 9's tree database (3.465 ns, placement estimate, the root buffer
+       moved onto a row) and on its routed, extracted final database
+       (2.914 ns, skew 0.526 ns), and on the trials' databases
+       (``runs/clock.rst``, ``runs/signoff.rst``).
    * - T7
      - Clock trunk additions: balancing to a 0.45 ns window leaves no room
        for the 5% derate within the 0.6 ns skew limit between a strip

@@ -297,3 +297,58 @@ Hold, evt_clk outputs, fast corner            -0.04        +0.05        +0.02
 round 1 and after round 2, with the flow SDC, in which ``scan_en`` and
 ``test_mode`` are free; the hold at the event outputs is against the forwarded
 clock, which sign-off times in its own modes.)
+
+Hold delay at the missing pin (run 9)
+-------------------------------------
+
+In closing run 8, ECO round 2's ``repair_timing -hold`` put one
+``sg13g2_dlygate4sd3_1`` (``hold22632``, 0.710 ns at the slow corner) on the
+output of the MBIST data register, ahead of the whole buffer chain that
+carries the bit to the macros' ``A_BIST_DIN`` pins, for a hold miss at one
+macro pin; sign-off then read -0.240 ns of setup on that chain. The
+resizer walks a missing path from its start and takes the first net whose
+setup slack covers the delay cell's delay at the fast corner; on a
+broadcast that is the root. (Its source checks the cell's delay against
+the vertex's setup slack and undoes an insertion only when the design's
+worst setup slack falls; that reading of the source explains the choice,
+but the ECO session's own figure of +0.52 ns after the insertion was not
+reproduced, since run 8's databases are gone.)
+
+``flow/eco_pin_hold.tcl`` now runs first in each hold step of a round:
+
+- every endpoint whose hold slack (worst of both corners, test inputs free)
+  is under the round's margin gets ``sg13g2_dlygate4sd1_1`` on its own pin
+  (``insert_buffer -load_pins``), stepped to ``sd2`` and ``sd3`` while hold
+  is still short;
+- a step is kept only while the endpoint's setup slack stays at 0.15 ns or
+  more and the design's worst setup slack does not fall below both its value
+  before and 0.15 ns; otherwise the cell goes back to the last size that
+  passed, or is taken out and the endpoint left to ``repair_timing``;
+- ports are left to ``repair_timing``, which now runs with ``-setup_margin
+  0.2``.
+
+Each cell is logged (FLW-1119), with a count per step (FLW-1120). On run 9's
+global placement (ideal clocks, a margin of 0.25 ns to get many endpoints)
+the pass placed 350 cells on 350 endpoints in 6 s; with a setup guard of
+100 ns it took all 350 out again, and the instance count and the worst hold
+slack were back to their values before.
+
+In run 9 (commit 0f76d43):
+
+==========================================  ============  ============
+                                            Round 1       Round 2
+==========================================  ============  ============
+Hold margin                                 0.05 ns       0.10 ns
+Delay cells at pins (FLW-1119)              5             46
+Endpoints left to ``repair_timing``         0             0
+``repair_timing -hold`` buffers             0             4
+Flow SDC before the round, setup (slow)     +0.45 ns      +0.51 ns
+Flow SDC before the round, hold (fast)      -0.03 ns      +0.05 ns
+==========================================  ============  ============
+
+(The last two rows are the round's own two-corner report on the
+extraction of its input, clk group.) Round 2's 4 ``repair_timing`` buffers
+came after the pin pass had lifted every endpoint over 0.10 ns, on 7
+endpoints that the resizer's estimate read at 0.096 ns. Sign-off on the
+final database: setup +0.271 ns (the MBIST broadcast, with no delay cell on
+it), hold +0.050 ns, ``slack`` 99 of 99 (``signoff.rst``, run 9).

@@ -307,3 +307,12 @@ standard-cell area after the stage, macros and pads aside.
      - n/a
      - n/a
      - not recorded
+   * - ``signoff.rst``, run 9 (closing run from an empty folder, twelve threads)
+     - f761c0f to the tree stage, then 0f76d43 (same inputs before the ECO)
+     - sign-off: SIGNOFF PASS (29 passed); own checks 7 of 7; clock script 2.914 ns and 0.526 ns on the final database
+     - +0.271 (sign-off)
+     - 0 (sign-off)
+     - +0.050 (sign-off)
+     - 0
+     - drc 3 of 3 pass; 0 router violations
+     - 803,523 (sign-off, after the ECO)

@@ -637,3 +637,74 @@ Causes:
 
 ``runs/signoff.csv`` in run 8's clone got its figures, which are not kept,
 since the run failed.
+
+Run 9: SIGNOFF PASS with the channel trunk
+------------------------------------------
+
+Run 9 was ``make signoff RECORD=1 NUM_CORES=12 JOBS=12`` in a fresh clone
+beside the project's checkout, its build folder empty at the start (17:09 to
+19:14). The clone was made at commit f761c0f and fast-forwarded to commit
+0f76d43 during the tree stage, before the ECO began; 0f76d43 changed only
+``flow/eco.tcl``, the new ``flow/eco_pin_hold.tcl`` and the ECO stage's
+input list in the ``Makefile``, so every stage before the ECO had the same
+inputs at both commits, and the ECO, the GDS and sign-off ran from 0f76d43.
+Times: synthesis to the tree 9 minutes, global route 10, detailed route and
+final report 21, both ECO rounds 29 (FLW-1114 "off"), GDS with seal ring
+and fill 5, sign-off 44 and the own checks 7. The tool's verdict::
+
+   SIGNOFF PASS nardoo: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+``lock`` passed (2 of 2), since the clone lay beside the project's
+checkout. ``record`` wrote 17 figures to the clone's ``runs/signoff.csv``,
+which this commit carries. The own checks passed 7 of 7 (``failed steps:
+none``): SCAN PASS, MBIST PASS (1 clean run, 11 with faults, 1 clean after
+them), FOURSTATE PASS, utilization 52.2% placed, size (32,200 logic cells),
+and the clock script on the final extracted database::
+
+   insertion from the clk pad: 2.914 ns at u_core.u_motion_est/g_region[4].total[3][24]$_SDFF_PP0_/CLK (limit 3.5 ns)
+   earliest arrival: 2.388 ns at u_core.u_mbist/fail_addr[3]$_DFFE_PN0P_/CLK
+   skew: 0.526 ns (limit 0.6 ns)
+   macro pins: 2.460 to 2.716 ns
+
+Against run 8, each class that failed there:
+
+=========================  =========================================  ==========================
+Sign-off group             Run 8 (eaccd1d)                            Run 9 (0f76d43)
+=========================  =========================================  ==========================
+grid                       FAIL: 26 pins cut off on VDD and on VSS    PASS, 11 of 11
+ir                         ERROR: VDD not in one piece                PASS, 2 of 2, drop 0.28%
+lvs                        FAIL: VDD in 2 pieces                      PASS, 25 of 25
+slack                      FAIL: setup -0.240 ns, 8 endpoints         PASS, 99 of 99
+setup, worst (slow)        -0.240 ns (MBIST data to ``A_BIST_DIN``)   +0.271 ns (same path)
+hold, worst (fast)         not recorded                               +0.050 ns
+clock script, final        2.865 ns, 0.536 ns                         2.914 ns, 0.526 ns
+=========================  =========================================  ==========================
+
+- grid, ir and lvs: the trunk's root buffer stood on the channel's top row
+  below bank 3 (FLW-1116: "clk_trunk_root at (3698.88, 2487.24) um,
+  632.68 um from its aim", as in trial t9), with its rails.
+- slack: the worst setup path is still the MBIST data broadcast into bank
+  0's ``A_BIST_DIN[4]``, now at +0.271 ns with no delay cell on it
+  (``runs/worst_paths.rst``). The ECO's hold pass put its delay cells on
+  the missing pins (``runs/eco.rst``, "Hold delay at the missing pin"):
+  5 in round 1 and 46 in round 2, and ``repair_timing -hold`` added 0 and 4.
+  A single-corner STA of the flow SDC on the final database with its
+  extraction (a script outside the repository) read +0.63 ns on the same
+  broadcast path, and -1.29 ns at ``spi_miso``, whose output budget counts
+  from the mean clock arrival; that script's reading of the port was not
+  traced further. Sign-off's ``slack`` group, which times the port in every
+  mode and corner, passed.
+
+Other figures of run 9 (sign-off's ``report.json``): utilization 53.5%
+after the ECO, 50,033 placed cells, 803,523 um2 of standard cells, 3.88 m
+of wire, 0 router violations, 0 DRC markers in the three decks, 48.7 mW on
+the workload at the typical corner (17.2 mW of it in the clock), static IR
+drop 0.28% (3.3 mV). Setup in the ``shift`` and ``capture`` modes +1.416
+ns at the slow corner. The strict antenna deck on run 9's GDS is in
+``runs/antenna.rst``.
+
+The broadcast of the MBIST data bit to the 64 data inputs of ten macros
+is a chain of about 50 buffers, built by placement repair under the
+fanout limit of 8 (about 11.2 ns of data path); it is the chip's worst
+setup path in every clk mode. No stage builds it as a tree; that is a
+weakness of the placement stage, left as it is.

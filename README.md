@@ -11,7 +11,7 @@ ping-pong copies of four 2048x64 banks, and a 1,024-event FIFO in two
 512x64 macros), a 74-pad ring, full scan and a March C- MBIST behind an
 IEEE 1149.1 TAP.
 
-![Routed chip: copy A banks on top, copy B below, event FIFO at the east end of the central channel](runs/route.png)
+![Routed chip of run 9: copy A banks on top, copy B below, event FIFO at the east end of the central channel](runs/route.png)
 
 **Release 1.0** is commit 21f5904 (tag `v1.0`). From a fresh clone of that
 commit, `make signoff` and then `signoff run signoff/nardoo.toml --release`
@@ -24,8 +24,18 @@ through every chain, MBIST with and without injected macro faults,
 four-state reset, clock, utilization, size) passed, 7 of 7
 (`runs/signoff.rst`, "Release 1.0"). The layout is run 6's, which
 `make signoff` built from an empty build folder with the same stage
-inputs; the release run kept every stage. The figures below come from run
-6 and the release run, which agree.
+inputs; the release run kept every stage. Release 1.0's tree is the tool's.
+
+**Closing run 9** (commit 0f76d43) builds the planned channel clock trunk
+at the tree stage, with no clock step in the ECO. `make signoff` in a
+fresh clone, its build folder empty at the start (fast-forwarded from
+f761c0f during the tree stage; the stages before the ECO have the same
+inputs at both commits), printed
+
+    SIGNOFF PASS nardoo: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+and the own checks passed 7 of 7 (`runs/signoff.rst`, "Run 9"). The
+figures below come from run 9 unless a row says otherwise.
 
 ## RTL freeze
 
@@ -40,110 +50,76 @@ fixed at the first freeze (commit 38364ff): die 4,120 x 3,491 um
 
 ## Targets and results
 
-Figures come from run 6 (`runs/signoff.rst`, commit 6e1ba71), the release
-run at 21f5904 on run 6's layout, and trial t1, whose layout is run 6's
-(the same DEF and netlist); where a row names t1, run 6 printed the same
-group's pass without the figure in its log, or the own check was run on
-t1's database.
+Figures come from closing run 9 (`runs/signoff.rst`, commit 0f76d43: sign-off's
+`report.json`, its log and the own checks of that run) unless a row names
+another run.
 
 | target | specification | result | from |
 |---|---|---|---|
-| frame rate at R = 128 | at least 1,000 frames/s | 1,459 frames/s (the bus at its minimum gaps) | bench `+test=workload`, t1 |
-| solve time after frame end | at most 1,200 cycles | 205 cycles | bench `+test=workload`, t1 |
-| full MBIST run | under 50,000 cycles | 20,705 cycles (RTL bench); 20,555 on the routed netlist from Update-DR to the scan that reads done, with every macro's flag and first failing address right under 11 injected faults | bench `+test=mbist`; `scripts/mbist_sim.py` on t1's netlist |
-| size | about 31,000 cells | 32,200 logic cells at N_REGIONS = 8 (104%) | sign-off `size`, t1 |
-| utilization | 52% over the core, macros included | 52.2% placed (`scripts/floorplan_check.py`, run 5's placement, which run 6 rebuilt unchanged); 53.4% after the ECO | sign-off figure, t1 |
-| setup, every mode and corner, 5% OCV | 88 MHz, 0.35 ns uncertainty | met: +0.409 ns at worst (slow corner, func, bist and tap modes) | sign-off `slack`, t1 and run 6 |
-| hold, every mode and corner | 0.05 ns uncertainty | met: +0.045 ns at worst (fast corner) | sign-off `slack`, t1 and run 6 |
-| clock insertion and skew | at most 3.5 ns and 0.6 ns | 3.355 ns and 0.470 ns | `scripts/clock_check.py` on the routed, extracted database, release run (and t1) |
-| port registers, clock slew | sign-off `clocks` | 43 of 43 | sign-off `clocks`, t1 and run 6 |
-| slew and capacitance | Liberty and SDC limits | no pin over, every mode and corner (46 of 46) | sign-off `electrical`, t1 and run 6 |
-| static IR drop | 1.6% at the workload's power | 0.28% on VDD and 0.28% on VSS, fed at the pads; 49.6 mW on the workload at the typical corner | sign-off `ir` and `power`, t1 |
-| routing, LVS | no open, no short | routing passes (5 of 5); LVS passes (25 of 25) | sign-off `routing` and `lvs`, t1 |
-| DRC and density | no marker | main, front-end, well and density decks pass (3 of 3); the kit's bond-pad Pad.fR markers inside the pad cells are not counted by sign-off | sign-off `drc`, t1 |
-| antennas | the kit's rule | sign-off `antenna` passes; the stricter deck for macro and pad pins finds two gates inside SRAM macros, at cumulative ratios of 205.4 and 226.5 against 200 (up to 220 may stand) | sign-off `antenna`, release run; `scripts/antenna_strict.sh` on run 6's GDS (`runs/antenna.rst`) |
-| equivalence, RTL to netlist | sign-off `rtl`, `equiv` | both pass (6 of 6 each) | sign-off, t1 |
-| netlist simulations | sign-off `gatesim`; own scan, MBIST and four-state runs | 24 of 24; SCAN PASS (8 chains of 666 flops), MBIST PASS, FOURSTATE PASS | sign-off `gatesim`, own checks, t1 |
-| bench coverage | 90% of lines and branches | 98.4% of lines and 95.4% of branches | sign-off `coverage`, t1 |
-| mutants | 85% of all, 70% in control | 90% (27 of 30) and 90% (18 of 20) at release 1.0; 95% (19 of 20) in control with the bench of commit 2c728f5, survivors in `runs/mutants.rst` | sign-off `mutants`, release run; `--only mutants` at 2c728f5 |
-| hand-off views | each view against the database | VIEW CHECK PASS (0 failures, 13 notes) | `make view_check`, run 6 (`runs/views.rst`) |
+| frame rate at R = 128 | at least 1,000 frames/s | 1,459 frames/s (the bus at its minimum gaps) | bench `+test=workload`, run 9 |
+| solve time after frame end | at most 1,200 cycles | 205 cycles | bench `+test=workload`, run 9 |
+| full MBIST run | under 50,000 cycles | 20,705 cycles (RTL bench); 20,554 to 20,555 on the routed netlist from Update-DR to the scan that reads done, with every macro's flag and first failing address right under 11 injected faults | bench `+test=mbist`; `scripts/mbist_sim.py` on run 9's netlist |
+| size | about 31,000 cells | 32,200 logic cells at N_REGIONS = 8 (104%) | sign-off `size`, run 9 |
+| utilization | 52% over the core, macros included | 52.2% placed (`scripts/floorplan_check.py`); 53.5% after the ECO | own check and sign-off figure, run 9 |
+| setup, every mode and corner, 5% OCV | 88 MHz, 0.35 ns uncertainty | met: +0.271 ns at worst (slow corner, func, bist and tap modes: the MBIST data broadcast into bank 0); +1.416 ns in shift and capture | sign-off `slack`, run 9 |
+| hold, every mode and corner | 0.05 ns uncertainty | met: +0.050 ns at worst (fast corner) | sign-off `slack`, run 9 |
+| clock insertion and skew | at most 3.5 ns and 0.6 ns | 2.914 ns and 0.526 ns; macro clock pins 2.460 to 2.716 ns | `scripts/clock_check.py` on the routed, extracted database, run 9 |
+| port registers, clock slew | sign-off `clocks` | 43 of 43 | sign-off `clocks`, run 9 |
+| slew and capacitance | Liberty and SDC limits | no pin over, every mode and corner (46 of 46) | sign-off `electrical`, run 9 |
+| static IR drop | 1.6% at the workload's power | 0.28% (3.3 mV), fed at the pads; 48.7 mW on the workload at the typical corner | sign-off `ir` and `power`, run 9 |
+| routing, LVS | no open, no short | routing passes (5 of 5, 0 router violations); LVS passes (25 of 25) | sign-off `routing` and `lvs`, run 9 |
+| DRC and density | no marker | main, front-end, well and density decks pass (3 of 3); the kit's bond-pad Pad.fR markers inside the pad cells are not counted by sign-off | sign-off `drc`, run 9 |
+| antennas | the kit's rule | sign-off `antenna` passes; the stricter deck for macro and pad pins: see `runs/antenna.rst` | sign-off `antenna`, run 9; `scripts/antenna_strict.sh` |
+| equivalence, RTL to netlist | sign-off `rtl`, `equiv` | both pass (6 of 6 each) | sign-off, run 9 |
+| netlist simulations | sign-off `gatesim`; own scan, MBIST and four-state runs | 24 of 24; SCAN PASS (8 chains of 666 flops), MBIST PASS, FOURSTATE PASS | sign-off `gatesim`, own checks, run 9 |
+| bench coverage | 90% of lines and branches | 98.4% of lines and 95.4% of branches | sign-off `coverage`, run 9 |
+| mutants | 85% of all, 70% in control | 90% (27 of 30) and 95% (19 of 20); survivors in `runs/mutants.rst` | sign-off `mutants`, run 9 |
+| hand-off views | each view against the database | VIEW CHECK PASS (0 failures, 13 notes) on run 6's database; not run on run 9's | `make view_check`, run 6 (`runs/views.rst`) |
 | drift tracking, 0.25 px per frame | residual below 1/32 px | missed in 20 of 192 study runs at R = 32 (worst 6/32 px at alpha 7), none at R = 128 | `model/findings.py`, `drift_study` |
 
 ## What is closed and what is open
 
 Closed, each with its record in `runs/`:
 
-- the sign-off verdict: SIGNOFF PASS in run 6, and in `make signoff` and
-  `signoff run --release` at release 1.0 (`runs/signoff.rst`);
-- hold, slew and capacitance (`runs/eco.rst`, `runs/electrical.rst`): the
-  ECO takes the base route's antenna diodes off their nets through its
-  repairs (its `repair_design` had counted them toward the fanout limit of
-  8 and split long nets with single-drive buffers), and a second ECO round
-  repairs pins and hold on the first round's own extraction, with 0.1 ns
-  of hold margin, rerouting only the nets it changed and the tree's rule
-  nets;
-- the RTL comparison (`runs/synthesis.rst`), the clock skew and the
-  clock-pin slew (`runs/clock.rst`), routing, LVS and parasitics;
-- DRC with the density deck (three decks pass);
-- the hand-off views' check on run 6's database (`runs/views.rst`), and
-  the pin list and scan description regenerated from it.
+- the sign-off verdict with the channel clock trunk: SIGNOFF PASS in
+  closing run 9 at commit 0f76d43 from an empty build folder, with the own
+  checks 7 of 7 (`runs/signoff.rst`, "Run 9"); before it, SIGNOFF PASS in
+  run 6 and at release 1.0 with the tool's tree;
+- the clock tree as designed (`doc/clock_trunk.rst`, review rows T1 to T9):
+  the trunk from the `clk` pad along the channel, its taps, the strip tap
+  and the gate buffers are built at the tree stage, and the ECO has no clock
+  step; 3.465 ns and 0.450 ns on the tree database (placement estimate),
+  2.914 ns and 0.526 ns on the final extracted database (run 9). The root
+  buffer stands on a row with its rails (FLW-1116), which closed run 8's
+  grid, ir and lvs failures;
+- setup and hold in every mode and corner: +0.271 ns and +0.050 ns. The
+  ECO's hold delay cells go on the missing endpoints' own pins
+  (`flow/eco_pin_hold.tcl`, `runs/eco.rst`), which closed run 8's -0.240 ns
+  on the MBIST data broadcast;
+- slew and capacitance (`runs/electrical.rst`), the RTL comparison
+  (`runs/synthesis.rst`), routing, LVS and parasitics;
+- DRC with the density deck (three decks pass).
 
 Open:
 
-- the channel clock trunk (`doc/clock_trunk.rst`, review rows T1 to T5) is
-  not in release 1.0, whose tree is the tool's, mended at the tree stage
-  and by the ECO's clock step on the routed parasitics. From commit
-  "Closing run 7 set-up" on, `CLOCK_TRUNK=1` is the flow's default (0
-  builds the release tree). Its trial `trunk4`, on run 6's placement
-  through the ECO, reads 3.180 ns and 0.417 ns on the final database, but
-  only after the ECO's clock step raised 357 leaf nets (74 on run 6's
-  tree), so the tree stage does not yet meet its aims and the clock round
-  stays. On `trunk4`, sign-off's `clocks` failed on 10 clock pins at up to
-  226.6 ps against 150 ps, behind an ECO balance buffer whose loads span
-  the bottom macro row; both balance steps now split a leaf net's early
-  pins into groups of at most 8 pins within 150 um (`flow/clock_groups.tcl`).
-  The tree stage now builds the trunk's taps, the strip tap and the gate
-  buffers (commits 6c2de88 and 401a47d): trial `trunk11` reads 2.897 ns
-  and 0.527 ns on its routed database before any ECO, so with
-  `CLOCK_TRUNK=1` the ECO leaves its clock steps out (commit eaccd1d).
-  Closing run 7 (commit 8148ccd) ended unfinished in its ECO when its
-  machine was shut down. Closing run 8 (commit eaccd1d, empty folder)
-  printed `SIGNOFF FAIL nardoo (not signed off): 24 passed; failed: grid,
-  ir, lvs, slack`; its clock script read 2.865 ns and 0.536 ns on the
-  final database, and drc, routing, electrical, clocks and the own scan,
-  MBIST and four-state runs passed. grid, ir and lvs failed because the
-  trunk's root buffer sat where no row and no rail is; the trunk buffers
-  now go on rows (trial t9, tree stage only: supplies connected, 3.465 ns
-  and 0.450 ns). slack failed at -0.240 ns on the MBIST data broadcast,
-  behind a 0.71 ns hold cell that ECO round 2 put at its root while its
-  own two-corner timing still read +0.52 ns; that is not fixed
-  (`runs/signoff.rst`, "Run 8");
-- the stricter antenna deck finds one gate above the ratio that may stand:
-  226.5 at an address pin of the FIFO macro `u_mem1`, from 70 inside the
-  macro and about 150 um of Metal3 at the top (`runs/antenna.rst`). The
-  flow now puts a diode beside each SRAM input pin whose net spans 60 um or
-  more (1,978 pins on run 6's tree database) before global routing
-  (`flow/macro_diodes.tcl`); the deck has not yet run on a GDS with them;
+- the kit's stricter antenna deck on run 9's final GDS: see
+  `runs/antenna.rst` for its state;
 - the drift target at R = 32 (`drift_study`, `drift_long_run` in
   `signoff/pending`, rows of the project's own that sign-off does not
-  read);
+  read), so `signoff/pending` is not empty;
 - four mutants survive the bench, each traced to a reset or a faulty macro
   that no port of sign-off's bench shows (`runs/mutants.rst`);
+- the hand-off views were checked on run 6's database (`runs/views.rst`),
+  not on run 9's;
+- the MBIST data bit reaches the ten macros through a chain of about 50
+  buffers that placement repair built (about 11.2 ns of data path); it is
+  the worst setup path in every clk mode, at +0.271 ns (`runs/worst_paths.rst`);
 - the kit's extra DRC rules are left out (`[decks] extra_rules = false`,
-  as at a release of over 10,000 cells).
-
-After release 1.0, commits 7426460 and d2d53ec added the trunk behind
-`CLOCK_TRUNK`, the review rows and `clock_check.py --guides`, and commit
-2c728f5 a bench check of the MBIST run length. With `CLOCK_TRUNK=0` the flow builds the
-release tree, but its tree stage's inputs changed, so `make` at those
-commits rebuilds from the tree stage; that rebuild has not been run. The
-full sign-off has not run on the new bench check; its `record` figure for
-control mutants moves from 90% to 95%, so the next full run records its
-figures again. CI (`make ci`) passed in a fresh clone of commit d2d53ec
-with an empty HOME: 16 passed, 0 failed, in 2,096 s, niced beside a flow
-run, so that time is not CI's own. Later commits changed only documents
-and records; the documents that CI reads were checked again with its
-docutils command, not by a whole CI run.
+  as at a release of over 10,000 cells);
+- `make signoff CLOCK_TRUNK=0` (release 1.0's tree) has not been rebuilt
+  since the tree stage's inputs changed;
+- CI (`make ci`) last ran on this machine's own landing check; it has not
+  been run by hand since commit 401a47d.
 
 ## Building and testing
 
@@ -170,9 +146,8 @@ stamped by the content of its inputs) and runs `signoff run
 signoff/nardoo.toml` with every group, then the own checks on the final
 routed netlist and database: scan shift through every chain, MBIST with and
 without injected macro faults, four-state reset, clock, utilization and
-size. Run 6 took 5 h 19 min at eight threads, with other runs sharing the
-cores: 3 h 53 min from an empty folder to the GDS, then sign-off and the
-own checks. `make signoff CLOCK_TRUNK=0` builds the tree of release 1.0
+size. Run 9 took 2 h 5 min at twelve threads: 1 h 14 min from an empty
+folder to the GDS, then 44 min of sign-off and 7 of own checks. `make signoff CLOCK_TRUNK=0` builds the tree of release 1.0
 instead of the channel trunk. `make handoff` writes the
 hand-off views to `build/flow/handoff`, `make view_check` compares them with
 the database, and `make docs` regenerates the pin list and the scan
