@@ -113,3 +113,29 @@ macro's, and 203.2 is under the 220 that may stand. Neither SRAM gate of
 run 6 is flagged any more (205.4 at bank 4 and 226.5 at the FIFO). The
 deck has not yet run on run 7's final GDS, which the ECO and the fill
 change.
+
+Run 9
+-----
+
+The deck ran once on closing run 9's final GDS (commit 0f76d43, the GDS
+that sign-off passed), single-threaded at the script's level (klayout's
+tiling used the machine's threads), in 54 minutes, beside run 9's sign-off::
+
+   bash scripts/antenna_strict.sh .../eco/6_final.gds /var/cache/nardoo/run9-antenna
+
+   antenna_strict: 0 markers in /var/cache/nardoo/run9-antenna/antenna_final.lyrdb
+
+The report holds the deck's 31 rule categories and no item; the log names
+no error. So on the final GDS with the macro diodes of
+``flow/macro_diodes.tcl`` and both ECO rounds' antenna repair, no gate
+breaks the rule without a diode, and none needs the ratio of up to 220
+that may stand. Against earlier runs:
+
+====================  =============================  ==================
+GDS                   Gates flagged                  Highest ratio
+====================  =============================  ==================
+Run 3 (1cc8fe0)       14 polygons at five places     215.7
+Run 6 (21f5904)       two SRAM gates                 226.5
+Run 7, before ECO     one standard-cell gate         203.2
+Run 9 (0f76d43)       none                           n/a
+====================  =============================  ==================

@@ -69,7 +69,7 @@ another run.
 | static IR drop | 1.6% at the workload's power | 0.28% (3.3 mV), fed at the pads; 48.7 mW on the workload at the typical corner | sign-off `ir` and `power`, run 9 |
 | routing, LVS | no open, no short | routing passes (5 of 5, 0 router violations); LVS passes (25 of 25) | sign-off `routing` and `lvs`, run 9 |
 | DRC and density | no marker | main, front-end, well and density decks pass (3 of 3); the kit's bond-pad Pad.fR markers inside the pad cells are not counted by sign-off | sign-off `drc`, run 9 |
-| antennas | the kit's rule | sign-off `antenna` passes; the stricter deck for macro and pad pins: see `runs/antenna.rst` | sign-off `antenna`, run 9; `scripts/antenna_strict.sh` |
+| antennas | the kit's rule | sign-off `antenna` passes; the stricter deck for macro and pad pins finds no marker (0 in 31 rule categories) on the final GDS | sign-off `antenna`, run 9; `scripts/antenna_strict.sh` on run 9's GDS (`runs/antenna.rst`) |
 | equivalence, RTL to netlist | sign-off `rtl`, `equiv` | both pass (6 of 6 each) | sign-off, run 9 |
 | netlist simulations | sign-off `gatesim`; own scan, MBIST and four-state runs | 24 of 24; SCAN PASS (8 chains of 666 flops), MBIST PASS, FOURSTATE PASS | sign-off `gatesim`, own checks, run 9 |
 | bench coverage | 90% of lines and branches | 98.4% of lines and 95.4% of branches | sign-off `coverage`, run 9 |
@@ -98,12 +98,12 @@ Closed, each with its record in `runs/`:
   on the MBIST data broadcast;
 - slew and capacitance (`runs/electrical.rst`), the RTL comparison
   (`runs/synthesis.rst`), routing, LVS and parasitics;
-- DRC with the density deck (three decks pass).
+- DRC with the density deck (three decks pass);
+- antennas: sign-off's check, and the kit's stricter deck for macro and
+  pad pins with 0 markers on run 9's final GDS (`runs/antenna.rst`).
 
 Open:
 
-- the kit's stricter antenna deck on run 9's final GDS: see
-  `runs/antenna.rst` for its state;
 - the drift target at R = 32 (`drift_study`, `drift_long_run` in
   `signoff/pending`, rows of the project's own that sign-off does not
   read), so `signoff/pending` is not empty;
@@ -140,7 +140,7 @@ and floorplan checks, and `signoff run --early` on the placed database. It
 prints `N passed, N failed`.
 
 `make antenna_strict` runs the kit's antenna deck without its diode test on
-the final GDS (101 minutes on run 6's). `make signoff` rebuilds the chip from the sources to the filled GDS (synthesis,
+the final GDS (101 minutes on run 6's, 54 on run 9's). `make signoff` rebuilds the chip from the sources to the filled GDS (synthesis,
 floorplan, placement, clock tree, routing, the ECO and the GDS, each stage
 stamped by the content of its inputs) and runs `signoff run
 signoff/nardoo.toml` with every group, then the own checks on the final
