@@ -316,3 +316,12 @@ standard-cell area after the stage, macros and pads aside.
      - 0
      - drc 3 of 3 pass; 0 router violations
      - 803,523 (sign-off, after the ECO)
+   * - ``signoff.rst``, run 10 (closing run repeated from an empty folder at one commit, twelve threads)
+     - 0f76d43
+     - sign-off: SIGNOFF PASS (29 passed); own checks 7 of 7; the same DEF, netlist and GDS (``strmcmp``) as run 9
+     - +0.271 (sign-off)
+     - 0 (sign-off)
+     - +0.050 (sign-off)
+     - 0
+     - drc 3 of 3 pass; 0 router violations
+     - 803,523 (sign-off, after the ECO)

@@ -708,3 +708,30 @@ is a chain of about 50 buffers, built by placement repair under the
 fanout limit of 8 (about 11.2 ns of data path); it is the chip's worst
 setup path in every clk mode. No stage builds it as a tree; that is a
 weakness of the placement stage, left as it is.
+
+Run 10: the closing run repeated at one commit
+----------------------------------------------
+
+Run 9's clone was fast-forwarded during its tree stage. Run 10 repeats it
+with no such step: ``make signoff RECORD=1 NUM_CORES=12 JOBS=12`` in a fresh
+clone of commit 0f76d43 beside the project's checkout, its build folder
+empty at the start (19:19 to 21:30, with the strict antenna deck on run 9's
+GDS and a layout comparison sharing the machine for its first hour). Times:
+synthesis to the tree 8 minutes, global route 10, detailed route and final
+report 23, both ECO rounds 32, GDS with seal ring and fill 5, sign-off 47
+and the own checks 6. The tool's verdict::
+
+   SIGNOFF PASS nardoo: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The own checks passed 7 of 7 (``failed steps: none``), the clock script on
+the final extracted database reading 2.914 ns and 0.526 ns as in run 9.
+
+Run 10 built the same chip as run 9. The placement, tree and routed
+databases of the base variant (``3_place.odb``, ``4_cts.odb``), the base
+and final DEF and the final netlist have the same MD5 sums in both build
+folders, and ``strmcmp`` found the two final GDS files equal (exit code 0;
+their MD5 sums differ, by the time stamps in the GDS header). Of the 134
+figures in sign-off's ``report.json`` only ``rtl_simulation_s`` differs
+(18.4 s and 17.3 s), and the 17 figures that ``record`` wrote to
+``runs/signoff.csv`` are the same. So the strict antenna deck's result on
+run 9's GDS (``antenna.rst``, 0 markers) holds for run 10's.

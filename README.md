@@ -34,8 +34,12 @@ inputs at both commits), printed
 
     SIGNOFF PASS nardoo: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-and the own checks passed 7 of 7 (`runs/signoff.rst`, "Run 9"). The
-figures below come from run 9 unless a row says otherwise.
+and the own checks passed 7 of 7 (`runs/signoff.rst`, "Run 9").
+**Closing run 10** repeated it from a fresh clone of commit 0f76d43 with
+no fast-forward, and printed the same verdict, the own checks again 7 of 7;
+its DEF, netlist and GDS equal run 9's (`runs/signoff.rst`, "Run 10"). The
+figures below come from run 9, which run 10 repeats, unless a row says
+otherwise.
 
 ## RTL freeze
 
@@ -83,7 +87,8 @@ Closed, each with its record in `runs/`:
 
 - the sign-off verdict with the channel clock trunk: SIGNOFF PASS in
   closing run 9 at commit 0f76d43 from an empty build folder, with the own
-  checks 7 of 7 (`runs/signoff.rst`, "Run 9"); before it, SIGNOFF PASS in
+  checks 7 of 7 (`runs/signoff.rst`, "Run 9"), and again in run 10 from a
+  fresh clone of that commit with the same layout ("Run 10"); before it, SIGNOFF PASS in
   run 6 and at release 1.0 with the tool's tree;
 - the clock tree as designed (`doc/clock_trunk.rst`, review rows T1 to T9):
   the trunk from the `clk` pad along the channel, its taps, the strip tap
