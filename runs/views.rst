@@ -260,3 +260,24 @@ in the mode by up to 4.87 ns at the slow corner, and 89 hold arcs of the
 model have no path in the functional mode). ``make docs`` regenerated
 ``doc/pinout.rst``, ``doc/scan.rst`` and ``doc/scan_chains.txt`` from the
 same database: eight chains of 666 flops and 37 lockup latches.
+
+Run 10
+------
+
+``make view_check NUM_CORES=12`` in run 10's clone (commit 0f76d43), after
+its ``make signoff``: every stage was kept ("inputs unchanged"), the
+hand-off views were written from the final database and compared with it::
+
+   slow: 231 model values against the database under the model's constraints, worst difference 0.0 ps (tolerance 10 ps)
+   slow func: 124 model values against the mode, worst margin to the allowance 17.0 ps; 89 model arcs have no path in the mode
+   typ func: 124 model values against the mode, worst margin to the allowance 14.5 ps; 89 model arcs have no path in the mode
+   fast func: 124 model values against the mode, worst margin to the allowance 12.9 ps; 89 model arcs have no path in the mode
+   netlists: 47230 instances without supply pins, 47230 with them, 94588 supply connections
+   0 failures, 13 notes
+   VIEW CHECK PASS
+
+``make docs`` then regenerated ``doc/pinout.rst``, ``doc/scan.rst`` and
+``doc/scan_chains.txt`` from run 10's database: the pin list is unchanged
+but for its header; eight chains of 666 flops and 37 lockup latches, with
+the chains' order and the lockup latches' common clock nets now those of
+the channel trunk's tree.

@@ -78,7 +78,7 @@ another run.
 | netlist simulations | sign-off `gatesim`; own scan, MBIST and four-state runs | 24 of 24; SCAN PASS (8 chains of 666 flops), MBIST PASS, FOURSTATE PASS | sign-off `gatesim`, own checks, run 9 |
 | bench coverage | 90% of lines and branches | 98.4% of lines and 95.4% of branches | sign-off `coverage`, run 9 |
 | mutants | 85% of all, 70% in control | 90% (27 of 30) and 95% (19 of 20); survivors in `runs/mutants.rst` | sign-off `mutants`, run 9 |
-| hand-off views | each view against the database | VIEW CHECK PASS (0 failures, 13 notes) on run 6's database; not run on run 9's | `make view_check`, run 6 (`runs/views.rst`) |
+| hand-off views | each view against the database | VIEW CHECK PASS (0 failures, 13 notes) | `make view_check` on run 10's database, which equals run 9's (`runs/views.rst`) |
 | drift tracking, 0.25 px per frame | residual below 1/32 px | missed in 20 of 192 study runs at R = 32 (worst 6/32 px at alpha 7), none at R = 128 | `model/findings.py`, `drift_study` |
 
 ## What is closed and what is open
@@ -104,6 +104,8 @@ Closed, each with its record in `runs/`:
 - slew and capacitance (`runs/electrical.rst`), the RTL comparison
   (`runs/synthesis.rst`), routing, LVS and parasitics;
 - DRC with the density deck (three decks pass);
+- the hand-off views' check on run 10's database (`runs/views.rst`), and
+  the pin list and scan description regenerated from it;
 - antennas: sign-off's check, and the kit's stricter deck for macro and
   pad pins with 0 markers on run 9's final GDS (`runs/antenna.rst`).
 
@@ -114,8 +116,6 @@ Open:
   read), so `signoff/pending` is not empty;
 - four mutants survive the bench, each traced to a reset or a faulty macro
   that no port of sign-off's bench shows (`runs/mutants.rst`);
-- the hand-off views were checked on run 6's database (`runs/views.rst`),
-  not on run 9's;
 - the MBIST data bit reaches the ten macros through a chain of about 50
   buffers that placement repair built (about 11.2 ns of data path); it is
   the worst setup path in every clk mode, at +0.271 ns (`runs/worst_paths.rst`);
