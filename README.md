@@ -93,8 +93,13 @@ Closed, each with its record in `runs/`:
 - the clock tree as designed (`doc/clock_trunk.rst`, review rows T1 to T9):
   the trunk from the `clk` pad along the channel, its taps, the strip tap
   and the gate buffers are built at the tree stage, and the ECO has no clock
-  step; 3.465 ns and 0.450 ns on the tree database (placement estimate),
-  2.914 ns and 0.526 ns on the final extracted database (run 9). The root
+  step; 2.914 ns and 0.526 ns on the final extracted database (run 9),
+  within the limits of 3.5 ns and 0.6 ns. On the tree database the clock
+  script reads 3.465 ns and 0.450 ns on the placement estimate, so the
+  tree stage's insertion aim of 3.2 ns is met only once routed (review row
+  T2 gives the estimate's bias on the trunk's wires), and the routed skew
+  of 0.526 ns is over the stage's aim of 0.45 ns, though within the limit.
+  The root
   buffer stands on a row with its rails (FLW-1116), which closed run 8's
   grid, ir and lvs failures;
 - setup and hold in every mode and corner: +0.271 ns and +0.050 ns. The
@@ -108,6 +113,10 @@ Closed, each with its record in `runs/`:
   the pin list and scan description regenerated from it;
 - antennas: sign-off's check, and the kit's stricter deck for macro and
   pad pins with 0 markers on run 9's final GDS (`runs/antenna.rst`).
+- CI: `make ci` in a fresh clone of commit 0fd2ba8 with an empty HOME
+  printed `16 passed, 0 failed` in about 11.5 minutes, with the views
+  check of run 10 sharing the machine; later commits changed documents
+  and records only.
 
 Open:
 
@@ -123,8 +132,6 @@ Open:
   as at a release of over 10,000 cells);
 - `make signoff CLOCK_TRUNK=0` (release 1.0's tree) has not been rebuilt
   since the tree stage's inputs changed;
-- CI (`make ci`) last ran on this machine's own landing check; it has not
-  been run by hand since commit 401a47d.
 
 ## Building and testing
 
