@@ -2,7 +2,6 @@
 
 PYTHON ?= python3
 NUM_CORES ?= 8
-CLOCK_TRUNK ?= 1
 METAL_FILL ?= 1
 FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR := /tmp
@@ -20,7 +19,6 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(CURDIR)/$(BUILD) \
   NUM_CORES=$(NUM_CORES) \
-  CLOCK_TRUNK=$(CLOCK_TRUNK) \
   NARDOO_RTL="$(addprefix $(CURDIR)/,$(RTL_FILES))" \
   NARDOO_SDC=$(CURDIR)/$(FLOW_SDC)
 STAMP = $(PYTHON) flow/stamp.py
@@ -44,14 +42,14 @@ PLACE_INPUTS = $(COMMON_INPUTS) flow/place.mk $(STAMPS)/floorplan flow/strip_mem
   flow/post_global_place.tcl flow/scan_stitch.tcl
 CHECK_INPUTS = $(STAMPS)/place flow/check_place.tcl $(SDC_FILES)
 CTS_INPUTS = $(COMMON_INPUTS) flow/cts.mk $(STAMPS)/place flow/pre_cts.tcl flow/clock_layers.tcl flow/post_cts.tcl \
-  flow/clock_root.tcl flow/clock_fanout.tcl flow/clock_macros_off.tcl flow/clock_macros_on.tcl flow/clock_taps.tcl \
+  flow/clock_fanout.tcl flow/clock_macros_off.tcl flow/clock_macros_on.tcl flow/clock_taps.tcl \
   flow/clock_balance.tcl flow/clock_groups.tcl flow/clock_trunk.tcl flow/input_hold.tcl \
   flow/strip_members.tcl $(SDC_FILES)
 GRT_INPUTS = $(COMMON_INPUTS) flow/route.mk $(STAMPS)/cts flow/pre_global_route.tcl flow/global_route_setup.tcl flow/macro_diodes.tcl \
   flow/post_global_route.tcl
 ROUTE_INPUTS = $(COMMON_INPUTS) flow/route.mk $(STAMPS)/grt
 FINAL_INPUTS = $(COMMON_INPUTS) flow/final.mk $(STAMPS)/route flow/final_timing.tcl
-ECO_INPUTS = $(COMMON_INPUTS) $(STAMPS)/final flow/eco.tcl flow/eco_pin_hold.tcl flow/eco_clock.tcl flow/clock_groups.tcl flow/eco_pins.tcl flow/eco_extract.tcl \
+ECO_INPUTS = $(COMMON_INPUTS) $(STAMPS)/final flow/eco.tcl flow/eco_pin_hold.tcl flow/eco_pins.tcl flow/eco_extract.tcl \
   flow/global_route_setup.tcl $(SDC_FILES)
 ECO_FINAL_INPUTS = $(COMMON_INPUTS) flow/final.mk $(STAMPS)/eco flow/final_timing.tcl
 ECO_RESULTS = $(BUILD)/results/ihp-sg13g2/nardoo/eco
@@ -84,7 +82,7 @@ check_place:
 
 # Clock tree, with timing repair on the built tree
 cts: place
-	@$(STAMP) $(STAMPS)/cts --inputs $(CTS_INPUTS) --values "CLOCK_TRUNK=$(CLOCK_TRUNK)" \
+	@$(STAMP) $(STAMPS)/cts --inputs $(CTS_INPUTS) \
 	  --outputs $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc \
 	  -- $(ORFS) do-cts
 
@@ -109,7 +107,7 @@ final: route
 # ECO round on the routed database: clock balance and hold repair on
 # extracted parasitics, incremental routing (flow variant eco)
 eco: final
-	@$(STAMP) $(STAMPS)/eco --inputs $(ECO_INPUTS) --values "CLOCK_TRUNK=$(CLOCK_TRUNK)" \
+	@$(STAMP) $(STAMPS)/eco --inputs $(ECO_INPUTS) \
 	  --outputs $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc \
 	  -- $(ORFS) FLOW_VARIANT=eco do-eco
 

@@ -4,9 +4,10 @@ Core clock trunk along the channel
 
 The core clock of release 1.0 is the tree tool's tree from a root buffer at
 the ``clk`` pad, mended after the tree and again in the ECO
-(``runs/clock.rst``). This document gives the trunk that replaces it.
-The flow builds it by default (``CLOCK_TRUNK=1``). Its trial builds are
-recorded in ``runs/clock.rst``.
+(``runs/clock.rst``). This document gives the trunk that replaces it from
+release 1.1 on. The flow builds only the trunk; release 1.0's tree is built
+from its tag (``v1.0``). The trial builds are recorded in
+``runs/clock.rst``.
 
 Structure
 =========

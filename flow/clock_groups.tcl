@@ -1,14 +1,14 @@
 # Balance groups by distance
 #
-# The balance steps (clock_balance.tcl at the tree stage, eco_clock.tcl in
-# the ECO) put the early clock pins of one leaf net behind a chain of
-# buffers. A leaf net of the trunk's tree can span a macro row: one ECO
-# buffer drove 11 MBIST registers from y = 446 um to 1,142 um, and its pins
-# reached 226.6 ps of slew against sign-off's 150 ps. So the early pins are
-# split into groups of at most clock_group_size pins whose box spans at most
-# clock_group_span um (width plus height), each behind its own chain at
-# its own centre. The grouping is greedy: the westmost pin left opens a
-# group, and the nearest pins that keep the box within the span join it.
+# The balance step (clock_balance.tcl at the tree stage) puts the early
+# clock pins of one leaf net behind a chain of buffers. A leaf net of the
+# trunk's tree can span a macro row: one ECO buffer drove 11 MBIST registers
+# from y = 446 um to 1,142 um, and its pins reached 226.6 ps of slew against
+# sign-off's 150 ps. So the early pins are split into groups of at most
+# clock_group_size pins whose box spans at most clock_group_span um (width
+# plus height), each behind its own chain at its own centre. The grouping is
+# greedy: the westmost pin left opens a group, and the nearest pins that
+# keep the box within the span join it.
 set ::clock_group_size 8
 set ::clock_group_span 150.0
 

@@ -16,11 +16,6 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 # Clock wires are estimated as Metal4, where global routing puts them.
 export PRE_CTS_TCL = $(FLOW_DIR)pre_cts.tcl
 
-# CLOCK_TRUNK=1 (the default) builds the trunk along the channel
-# (doc/clock_trunk.rst) and the tree from its taps; 0 builds the tree of
-# release 1.0.
-export CLOCK_TRUNK ?= 1
-
 # Timing repair follows the tree in our own hook, with the port budgets
 # measured against the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1

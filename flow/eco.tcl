@@ -63,95 +63,15 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# ECO_ROUND 2 repeats only the pin limits and the repairs on the first
-# round's own extraction: the clock steps are not run twice. The channel
-# trunk's tree meets the clock limits once routed (trial trunk11: 2.897 ns
-# and 0.527 ns before the ECO), so with CLOCK_TRUNK=1 the ECO has no clock
-# steps at all. The release tree keeps them.
+# The channel trunk's tree meets the clock limits once routed (trial
+# trunk11: 2.897 ns and 0.527 ns before the ECO), so the ECO has no clock
+# steps. ECO_ROUND 2 repeats the pin limits and repairs on the first round's
+# own extraction.
 set eco_round [expr { [info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1 }]
-set eco_clock_steps [expr { $eco_round == 1 && !([info exists ::env(CLOCK_TRUNK)] && $::env(CLOCK_TRUNK)) }]
-utl::info FLW 1114 "ECO round $eco_round: clock steps [expr { $eco_clock_steps ? "on" : "off" }]"
-if { $eco_clock_steps } {
-  # Falling-edge registers on extracted parasitics
-  #
-  # The tree stage feeds the event link registers' inverters from earlier tree
-  # nets on placement estimates, which put them 0.2 to 0.4 ns before the other
-  # registers once routed (2.44 ns against a median of 2.83 ns in a trial).
-  # Each inverter that is still early by more than a buffer's delay gets a
-  # short chain of two-drive buffers in front of it, on its own leaf net, so
-  # that no trunk net is rerouted.
-  set falling_step 0.1
-  set falling_max_stages 4
-  set ::falling_half_period [expr { [get_property [get_clocks clk] period] / 2.0 }]
+utl::info FLW 1114 "ECO round $eco_round"
 
-  proc falling_arrival { pin edge } {
-    set vertex [lindex [$pin vertices] 0]
-    set latest ""
-    foreach transition {rise fall} {
-      set paths [$vertex path_iterator $transition max]
-      while { [$paths has_next] } {
-        set path [$paths next]
-        if { [regexp {^\S+ \S+ \S+ clk (\^|v) \(clock prop\)} [$path tag] -> tag_edge] && $tag_edge eq $edge } {
-          set arrival [expr { [$path arrival] * 1e9 - ($edge eq "v" ? $::falling_half_period : 0.0) }]
-          if { $latest eq "" || $arrival > $latest } { set latest $arrival }
-        }
-      }
-      $paths finish
-    }
-    return $latest
-  }
-
-  set_case_analysis 0 [get_ports test_mode]
-  report_worst_slack -max -digits 3
-  set rising {}
-  set falling {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if { ![$master isSequential] || [string match *lgcp* [$master getName]] } continue
-    set clock [$inst findITerm CLK]
-    if { $clock eq "NULL" || [$clock getNet] eq "NULL" } continue
-    if { [regexp {^u_core\.u_event_tx/.*\$_DFFE?_N} [$inst getName]] } {
-      lappend falling $inst
-    } elseif { ![regexp {\$_DFFE?_N} [$inst getName]] } {
-      set arrival [falling_arrival [sta::find_pin [$clock getName]] "^"]
-      if { $arrival ne "" } { lappend rising $arrival }
-    }
-  }
-  if { [llength $rising] == 0 } { utl::error FLW 1088 "No rising-edge register has a clk arrival" }
-  set rising [lsort -real $rising]
-  set falling_target [lindex $rising [expr { [llength $rising] / 2 }]]
-
-  set delayed 0
-  set added 0
-  foreach inst $falling {
-    set clock [$inst findITerm CLK]
-    set arrival [falling_arrival [sta::find_pin [$clock getName]] v]
-    if { $arrival eq "" } continue
-    set driver [[$clock getNet] getFirstOutput]
-    if { $driver eq "NULL" || ![string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]] } continue
-    set inverter [$driver getInst]
-    set stages [expr { min(int(($falling_target - $arrival) / $falling_step), $falling_max_stages) }]
-    if { $stages < 1 } continue
-    set input [sta::find_pin [[$inverter findITerm A] getName]]
-    for { set stage 0 } { $stage < $stages } { incr stage } {
-      set location [$inverter getLocation]
-      set name eco_falling_${delayed}_$stage
-      insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets -of_objects $input] -load_pins [list $input] \
-        -location [list [expr { [lindex $location 0] / double($dbu) }] [expr { [lindex $location 1] / double($dbu) }]] \
-        -buffer_name $name -net_name ${name}_net
-      [[$inverter findITerm A] getNet] setSigType CLOCK
-      incr added
-    }
-    incr delayed
-  }
-  unset_case_analysis [get_ports test_mode]
-  utl::info FLW 1089 "ECO: $delayed falling-edge registers brought towards [format %.3f $falling_target] ns with $added buffers"
-
-}
-
-# Clock balance and pin limits on the extracted parasitics, before any
-# repair estimates them again
-if { $eco_clock_steps } { source $flow_dir/eco_clock.tcl }
+# Pin limits on the extracted parasitics, before any repair estimates them
+# again
 source $flow_dir/eco_pins.tcl
 # Antenna diodes off their nets through the repairs
 # The base route's antenna repair hung diodes on long nets. repair_design

@@ -10,10 +10,7 @@ set_propagated_clock [all_clocks]
 source $flow_dir/clock_layers.tcl
 estimate_parasitics -placement
 
-# Root buffer at the pad, unless the trunk has one, and roots over the fanout limit
-if { !$::env(CLOCK_TRUNK) } {
-  source $flow_dir/clock_root.tcl
-}
+# Roots over the fanout limit
 source $flow_dir/clock_fanout.tcl
 
 # SRAMs onto the register tree, falling-edge registers earlier

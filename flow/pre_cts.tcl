@@ -18,6 +18,4 @@ if { [info commands ::detailed_placement_unfenced] eq "" } {
 source $flow_dir/clock_macros_off.tcl
 
 # Trunk along the channel, with the tree built from its taps
-if { $::env(CLOCK_TRUNK) } {
-  source $flow_dir/clock_trunk.tcl
-}
+source $flow_dir/clock_trunk.tcl
