@@ -6,6 +6,7 @@
     "rtl/clock_mux.sv",
     "rtl/clock_gate.sv",
     "rtl/scan_anchor.sv",
+    "rtl/mbist_collar.sv",
     "rtl/sram_2048x64.sv",
     "rtl/sram_512x64.sv",
     "rtl/clock_reset.sv",

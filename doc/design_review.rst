@@ -15,7 +15,11 @@ requirements and the plan as input, and rows T1 to T5 that of the channel
 trunk (``doc/clock_trunk.rst``) before it was built. Rows T6 to T9 are the
 same review of the trunk's later additions (the strip tap, the buffers
 after the large clock gates and the feeds of the falling-edge registers),
-made after their trial builds and before a closing run used them. Row M1 came from the
+made after their trial builds and before a closing run used them. Rows B1
+to B6 are the review of the MBIST distribution (``mbist_collar``), again
+with only the requirements and the plan as input, made after one placement
+trial and before any routed build, and rows B7 to B9 a second such review of
+it together with the write bus registers in each SRAM wrapper. Row M1 came from the
 reference model's long runs, and its change to the background update and the
 offset update was then reviewed independently. That review is summarised
 after the table.
@@ -392,6 +396,97 @@ README.
        with ``scan_en`` free (row T4).
      - Sign-off ``slack`` in shift mode at the fast corner on the final
        database of each closing run.
+   * - B1
+     - MBIST collars: flattened into one module, the ten copies of the
+       engine's registers (same inputs, clock and reset) are merged by
+       synthesis into one register, which drives 640 data pins again, and
+       the equivalence check cannot tell.
+     - high
+     - The synthesis hook keeps the ten SRAM wrappers as modules of their
+       own and asserts that it found ten. The flow already kept them (each
+       is above the keep size), but nothing held it.
+     - Synthesis stops when the assertion fails (seen with 11 asked for).
+       ``scripts/bist_slack.py`` counts each collar's registers and fails
+       on any path from the engine to a BIST pin that bypasses a collar.
+   * - B2
+     - The command's ``load`` field was described as the engine being in
+       its March state, read as the next cycle's state: at the edge that
+       enters March the collars would load MEN = 0 and miss w0 at address
+       0, and at the last read they would hold MEN = 1 into the guard
+       cycle.
+     - high as reported, holds
+     - No fault in the design: the engine's own registers were loaded from
+       the current state too, and the collars copy them, so w0 at address
+       0 is written one cycle after March is entered, as before, and MEN
+       falls one cycle after the last read. The command is now sent as the
+       next value of each macro control (``men``, ``men_low_half``, ``wen``,
+       ``ren``), with no load enable, and the table says so.
+     - ``scripts/mbist_sim.py`` on the RTL and the routed netlist, whose
+       memories start random, so a missed write at address 0 fails the
+       clean run. Bench ``+test=mbist``.
+   * - B3
+     - A FIFO read requested just before an MBIST start gives a functional
+       A_MEN in the cycle before or after A_BIST_EN rises.
+     - medium as reported, holds
+     - No change: ``bist_active`` gates the FIFO's A_MEN from the cycle in
+       which the engine leaves idle, and A_BIST_EN rises four cycles later
+       (three settle cycles and the guard), as in release 1.1. The
+       specification now names the four quiet cycles.
+     - Bench ``+test=mbist`` starts a run with events queued and the link
+       stalled. No run starts one while the link is reading, and no check
+       looks at the macro pins in that window, so the case rests on the RTL
+       reading.
+   * - B4
+     - The command budget left out clock skew and OCV, and its 2 mm guess
+       of the wire was not tied to the floorplan.
+     - low
+     - Budget restated with 0.45 ns of skew and 5% OCV from the engine's
+       position in the placement trial, in two legs (engine to collar,
+       collar to pin).
+     - ``scripts/bist_slack.py`` on the final extracted database, every clk
+       mode, at 2.5 ns.
+   * - B5
+     - The modes text still named A_BIST_EN as part of ``bist_active``'s
+       fan-out, and the A_BIST_EN bound as covering it.
+     - low
+     - Text reworded: A_BIST_EN is driven by the collars' ``bist_en``
+       registers, timed in every clk mode, and the bound covers the net
+       from each of them to its pin.
+     - Sign-off ``sdc``, ``exceptions`` and ``slack`` groups.
+   * - B6
+     - In scan shift the collars' enable registers toggle with the chain,
+       so the macros are written at random at 20 MHz, now from ten places.
+     - low
+     - No change. The macros' contents are not used by scan tests, MBIST
+       writes every word before reading it, and the engine's registers did
+       the same before the change.
+     - Scan shift simulation on the routed netlist
+       (``scripts/scan_shift_sim.py``).
+   * - B7
+     - Write bus copies and collars: 346 more scan flops (about 0.022 mm2)
+       and their hold cells are not in the fixed outline's budget.
+     - medium
+     - The placement trial's utilization is given in the specification's
+       floorplan section. The repair chains that the copies remove offset
+       part of the area.
+     - ``scripts/floorplan_check.py`` (52 +/- 2%) on the placed database of
+       each closing run.
+   * - B8
+     - The command and result budgets put the farthest collar about 1.7 mm
+       from the engine; from the floorplan's pin edges it is 2.3 to 2.6 mm.
+     - low
+     - Budgets restated from the engine and collar positions of the
+       placement trial, with 2.4 mm to the farthest collar.
+     - ``scripts/bist_slack.py`` at 2.5 ns on the final extracted database.
+   * - B9
+     - The write bus to the wrappers' registers has no budget, and the text
+       counted 20 bits crossing the die where address, MEN and WEN cross
+       too.
+     - low
+     - Budget row added (register in ``diff_stage``, one decode gate, wire
+       to eight wrappers), and the wording fixed.
+     - Sign-off ``slack`` in ``func`` at the slow corner; the net report of
+       ``scripts/net_spans.py`` for the bus's repair chains.
 
 Independent review of M1
 ========================

@@ -154,11 +154,12 @@ Modes
 The ``bist_active`` register splits ``func`` from ``bist`` by case analysis.
 While it is set, the pipeline is held idle and the MBIST engine owns the
 macros. A case-analysed register launches no path, so in those two modes its
-own fan-out (the BIST muxes, the pipeline hold and the macros' A_BIST_EN) is
-not timed at all. We therefore leave it free in ``tap``, with ``clk`` at
-11.36 ns, and time that fan-out there. The macros' Liberty has no arc on
-A_BIST_EN, so the BIST enable nets carry a ``set_max_delay`` of one core
-period, which is also checked in ``tap``. Each case analysis and bound in
+own fan-out (the pipeline hold and the functional macro enables) is not
+timed at all. We therefore leave it free in ``tap``, with ``clk`` at
+11.36 ns, and time that fan-out there. The macros' A_BIST_EN pins are driven
+by the collars' ``bist_en`` registers, which are timed in every clk mode.
+The macros' Liberty has no arc on A_BIST_EN, so the nets from those
+registers to the pins carry a ``set_max_delay`` of one core period. Each case analysis and bound in
 ``constraints/`` carries a written reason.
 
 Data flow and pipeline
@@ -560,8 +561,12 @@ banks. For example, the taps at (y0, x0) = (5, 9) read bank 3 word 65 lane 0,
 bank 2 word 65 lane 1, bank 1 word 97 lane 0 and bank 0 word 97 lane 1.
 
 A pixel write touches one 16-bit lane through the bit mask. One write bus
-therefore carries 16 data bits, 4 lane enables and 11 address bits, and the
-wrapper on the macro side replicates the data into the four lanes.
+therefore carries 16 data bits, 4 lane enables and 11 address bits. Each
+macro's wrapper registers the data and lane enables and replicates them into
+the four lanes and the 64 mask bits, so that the wide buses start beside
+each macro and 20 shared bits, not 128, go to each of the eight. A single
+register for all eight macros drove 129 mask pins over 2.7 mm through a
+repair chain of 22 buffers.
 
 This follows the split, ping-pong memory organization of "A new architecture
 for the N-point FFT" (section III, the split memory scheme), in which the
@@ -589,7 +594,7 @@ uncertainty and 0.15 ns of setup, 11.36 - 9.50 - 0.35 - 0.15 = 1.36 ns remain,
 about 1.3 ns, for the wire and for the skew between the macro clock pin and
 the capture flop. Nothing may therefore lie between A_DOUT and its capture
 register (no BIST mux, lane select or compare), and that register sits within
-about 100 um of the macro pins. MBIST compares the captured word one cycle
+about 100 um of the macro pins. The macro's MBIST collar compares the captured word one cycle
 later. The macro inputs come straight from registers, through one mux level
 at most.
 
@@ -627,19 +632,98 @@ frame-end work, and no new frame starts while it is pending.
 
 During the run the pipeline is idle, the event FIFO is emptied and pixel
 words are discarded. A_MEN and A_BIST_MEN of all macros are held low for one
-cycle on each side of each A_BIST_EN change, as the macro datasheet requires.
-The engine runs March C- on all ten macros in parallel over one address
-counter from 0 to 2,047::
+cycle on each side of each A_BIST_EN change, as the macro datasheet
+requires. The functional enables drop with ``bist_active`` as the engine
+leaves idle, four cycles before A_BIST_EN rises. The engine runs March C- on
+all ten macros in parallel over one address counter from 0 to 2,047::
 
     up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
 
 The FIFO macros take part while the address is below 512. Data are all zeros
-or all ones, and all mask bits are set. Each macro keeps a sticky fail flag
-and the address of its first failing read. March C- has 10 operations per
+or all ones, and all mask bits are set. The engine keeps a sticky fail flag
+for each macro and the address of its first failing read. March C- has 10 operations per
 word, so a run takes 2,048 x 10 = 20,480 cycles (232.7 us at 88 MHz) plus a
 few cycles for the guards and synchronization, about 20,500. The bench's
 ``+test=mbist`` run gives the measured figure. At the end done is set and
 background-load mode starts. March C- leaves all words at 0.
+
+BIST distribution
+-----------------
+
+The engine sits in the channel, and the ten macros' BIST pins lie along the
+two macro rows and the FIFO pair, up to about 2 mm from it. Each macro has 64
+data pins, so a data background sent from one register reaches 640 pins
+spread over 2.5 mm of the die. Placement repair built that as a chain of
+about 50 buffers (11.2 ns of an 11.36 ns cycle). We therefore send only a
+command across the die and build everything wide at each macro.
+
+Each macro wrapper holds an MBIST collar (``mbist_collar``) with a copy of
+the engine's macro control registers: A_BIST_EN, A_BIST_MEN, A_BIST_WEN,
+A_BIST_REN, the 11-bit address (9 bits at the FIFO macros) and the data
+background bit. The engine sends the next value of these registers, the
+command in the table below, and each collar loads it on the same edge as
+the engine's own copy, so the ten macros see every control change in
+exactly the cycle in which the single engine register used to give it. The
+run length seen at the TAP (20,493 core cycles from Update-DR to ``done``)
+therefore does not change. The collar's data bit drives only its own
+macro's 64 data pins.
+
+.. list-table:: MBIST command, engine to collars
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - Field
+     - Bits
+     - Next value of
+   * - ``en``
+     - 1
+     - A_BIST_EN
+   * - ``men``
+     - 1
+     - A_BIST_MEN of the background macros, 1 while the engine is in its
+       March state
+   * - ``men_low_half``
+     - 1
+     - A_BIST_MEN of the FIFO macros, ``men`` while the address is below 512
+   * - ``wen``, ``ren``
+     - 2
+     - A_BIST_WEN and A_BIST_REN, for a write or a read of the March state
+   * - ``addr``
+     - 11
+     - A_BIST_ADDR (the low 9 bits at the FIFO macros)
+   * - ``data``
+     - 1
+     - the data background bit, written to all 64 A_BIST_DIN pins and
+       expected on a read
+
+The engine's own macro control registers were loaded from the current state
+and address, so a field is the value that the register would have taken.
+For example, in the cycle in which the engine enters its March state at
+address 0, the collars load ``men`` = 1 and ``wen`` = 1 at the next edge,
+and the macros write word 0 one cycle later, as before. Every field is a
+plain register input at the collar, so no collar register needs an enable
+that fans out across the die.
+
+Each collar also checks its own macro's reads. It delays its read enable
+(gated by its MEN) and its data bit by two cycles, to the cycle in which the
+wrapper's capture register holds the word, and registers a mismatch bit when
+that word is not all zeros for a 0 background or not all ones for a 1
+background. The mismatch reaches the engine in the same cycle as the
+engine's own compare register did before, and the engine keeps the fail flag
+and the first failing address of each macro as before. Only the command
+(17 bits) and the ten mismatch bits cross the die.
+
+Register copies were chosen over a register stage at each macro. A stage
+would delay every command and every mismatch by one cycle, so the engine's
+guard cycles around A_BIST_EN, its clear of the old result and its ``done``
+would all have to move to keep the cycles seen at the ports. The copies keep
+the engine's sequencer as it was. Their cost is that the command leaves the
+engine as the D input of the registers, after the engine's next-state
+logic, and the budget under `Timing budgets`_ shows that it still has most
+of a cycle for the wire. The ten copies have the same inputs, so flattened
+into one module they would be merged into one register again. The synthesis
+hook therefore keeps each SRAM wrapper as a module of its own and stops if
+it does not find all ten.
 
 Floorplan
 =========
@@ -649,6 +733,9 @@ the two 512x64 macros 784.48 x 191.34 um (150,102 um2). Together they take
 4.23 mm2. The standard cells take about 0.7 mm2, so 52% utilization gives a
 core of (4.23 + 0.7) / 0.52 = 9.49 mm2. The synthesized netlist at RTL
 freeze gave a core of 3,399.84 x 2,770.74 um (9.42 mm2), fixed from then on.
+The MBIST collars and the wrappers' write registers added 346 flops and
+about 19,000 um2 of synthesized cells, and the placement trial of that design
+stood at 52.4% utilization.
 The pad row is 180 um deep, and with the seal ring, the core ring and the
 routing between the pads and the core each side adds about 360 um, for a die
 of 4,120 x 3,491 um. The placed database and the utilization script give the
@@ -666,7 +753,12 @@ The central channel holds the pipeline. ``pixel_rx`` sits at the west end by
 the pixel pads, then address generation, shifter and difference stage at the
 centre with the motion estimator beside them. The two FIFO macros (460 um
 tall with their gap) and ``event_tx`` sit at the east end by the event pads.
-The capture registers and write wrappers line the macro pin edges. The strip
+The capture registers and write wrappers line the macro pin edges, and
+each macro's MBIST collar is placed by its pins with them. The MBIST engine
+is left to placement, which puts it near the middle of the channel among
+its collars (its registers' mean at x = 1.86 mm, y = 1.39 mm in the
+placement trial of the collar design), so the farthest collar, at copy A's
+bank 3, is about 1.3 mm in x and 1.0 mm in y from it. The strip
 under the bottom row holds the TAP, SPI, configuration registers and reset
 logic next to the south pads.
 
@@ -678,13 +770,17 @@ The order of the pads is given in the integration notes.
 Clock tree and power grid
 =========================
 
-The ``clk`` pad sits at the northeast corner. A sixteen-drive root buffer
-stands just inside the core at the pad, so that the pad drives only a short
-net, and the tree tool builds the register tree from there: clusters of at
-most eight sinks (the kit's fanout limit holds on clock nets too), buffers
-about every 600 um, and a double-width, double-spacing rule on every trunk
-and branch net through detailed routing. No single trunk is built along the
-channel's centre line.
+The ``clk`` pad sits at the northeast corner. A trunk of sixteen-drive
+buffers, placed by our own script, runs from a root buffer at the pad down
+the east side and west along the channel's centre line to four taps, one
+for each quarter of the macro rows' width, and a fifth tap in the strip
+under the bottom row (``doc/clock_trunk.rst`` gives its stages and their
+budget). The tree tool then builds the branches from the taps: clusters of
+at most eight sinks (the kit's fanout limit holds on clock nets too) and
+buffers about every 600 um. Every trunk and branch net takes a
+double-width, double-spacing rule through detailed routing. Release 1.0
+used the tree tool's own tree from a root buffer at the pad, which is built
+from its tag.
 
 Two groups of sinks would otherwise arrive well apart from the registers:
 
@@ -733,6 +829,30 @@ Timing budgets
    * - Macro read
      - 1.3 ns for wire and skew after the macro's clock-to-output (see
        `Macro read path`_).
+   * - MBIST command
+     - from the engine's state registers through its next-state logic
+       (about 1 ns) to the ten collar registers, the farthest about 2.3 mm
+       of wire away (see `Floorplan`_). With 0.35 ns of uncertainty,
+       0.45 ns of skew, 0.4 ns of clock-to-output, 0.1 ns of setup and 5%
+       OCV on about 4 ns of data path,
+       11.36 - 0.35 - 0.45 - 0.4 - 1.0 - 0.1 - 0.2 = 8.9 ns remain for the
+       wire, of which about 2.3 mm of buffered wire takes about 3 ns. From
+       each collar's data register to its macro's 64 data pins, a flow
+       script builds a tree of eight four-drive buffers along the pin edge
+       before placement repair, which otherwise strung up to ten buffers in
+       a chain. Both legs must keep 2.5 ns of setup slack at the slow
+       corner.
+   * - MBIST result
+     - from the capture register through a 64-input AND or OR reduction
+       (about 1.5 ns) to the collar's mismatch register beside it, then up
+       to about 2.3 mm of wire to the engine's fail flags. Both legs must
+       keep 2.5 ns of setup slack at the slow corner.
+   * - Write bus
+     - from the write data and column registers of ``diff_stage``, through
+       one decode gate for the lane enables, to the data and lane registers
+       in the eight SRAM wrappers. The difference stage sits in the
+       channel's middle, so the farthest wrapper is about 2.3 mm of wire
+       away, which leaves the same margin as the MBIST command.
    * - Region loop
      - a 40-bit add and a 2:1 mux in one 11.36 ns cycle with OCV at the slow
        corner. A parallel-prefix or carry-save accumulator is chosen at the

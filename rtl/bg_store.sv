@@ -43,13 +43,8 @@ module bg_store (
   input  logic [15:0]      write_data,
 
   // BIST ports
-  input  logic             bist_en,
-  input  logic [7:0]       bist_men,
-  input  logic             bist_wen,
-  input  logic             bist_ren,
-  input  logic [10:0]      bist_addr,
-  input  logic             bist_data,
-  output logic [7:0][63:0] bist_rdata
+  input  nardoo_pkg::bist_command_t bist_command,
+  output logic [7:0]       bist_mismatch
 );
 
   // Macro m is copy m / 4 (A, B), bank m % 4. Pixel (r, c) is in bank
@@ -183,10 +178,6 @@ module bg_store (
   logic [7:0]  macro_men;
   logic [7:0]  macro_ren;
   logic [7:0]  macro_wen;
-  logic [15:0] macro_data;
-  logic [3:0]  macro_lane;
-  logic [63:0] macro_din;
-  logic [63:0] macro_bm;
 
   // The copy select sits in front of these registers, so every macro input
   // comes straight from a flop.
@@ -220,36 +211,23 @@ module bg_store (
     end
   end
 
-  always_ff @(posedge clk) begin
-    macro_data <= write_data;
-    macro_lane <= write_lane;
-  end
-
-  assign macro_din = {4{macro_data}};
-  assign macro_bm = {{16{macro_lane[3]}}, {16{macro_lane[2]}}, {16{macro_lane[1]}}, {16{macro_lane[0]}}};
-
   // macros
   logic [63:0] rdata [8];
 
   for (genvar m = 0; m < 8; m++) begin : g_bank
     sram_2048x64 u_sram (
-      .clk       (clk),
-      .men       (macro_men[m] & ~bist_active),
-      .wen       (macro_wen[m]),
-      .ren       (macro_ren[m]),
-      .addr      (macro_addr[m]),
-      .din       (macro_din),
-      .bm        (macro_bm),
-      .bist_en   (bist_en),
-      .bist_men  (bist_men[m]),
-      .bist_wen  (bist_wen),
-      .bist_ren  (bist_ren),
-      .bist_addr (bist_addr),
-      .bist_data (bist_data),
-      .rdata_q   (rdata[m])
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .men           (macro_men[m] & ~bist_active),
+      .wen           (macro_wen[m]),
+      .ren           (macro_ren[m]),
+      .addr          (macro_addr[m]),
+      .write_data    (write_data),
+      .write_lane    (write_lane),
+      .bist_command  (bist_command),
+      .rdata_q       (rdata[m]),
+      .bist_mismatch (bist_mismatch[m])
     );
-
-    assign bist_rdata[m] = rdata[m];
   end
 
   // sideband through the read

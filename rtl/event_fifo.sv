@@ -16,13 +16,8 @@ module event_fifo (
   input  logic        clear_dropped,
   input  logic        bist_active,
   input  logic        bist_en,
-  input  logic [1:0]  bist_men,
-  input  logic        bist_wen,
-  input  logic        bist_ren,
-  input  logic [8:0]  bist_addr,
-  input  logic        bist_data,
-  output logic [63:0] bist_rdata0,
-  output logic [63:0] bist_rdata1
+  input  nardoo_pkg::bist_command_t bist_command,
+  output logic [1:0]  bist_mismatch
 );
 
   logic [10:0] write_ptr;
@@ -115,41 +110,32 @@ module event_fifo (
   assign macro_men = men_q & {2{~bist_active}};
 
   sram_512x64 u_mem0 (
-    .clk       (clk),
-    .men       (macro_men[0]),
-    .wen       (wen_q[0]),
-    .ren       (ren_q[0]),
-    .addr      (addr_q[0]),
-    .din       (din_q),
-    .bm        ({64{1'b1}}),
-    .bist_en   (bist_en),
-    .bist_men  (bist_men[0]),
-    .bist_wen  (bist_wen),
-    .bist_ren  (bist_ren),
-    .bist_addr (bist_addr),
-    .bist_data (bist_data),
-    .rdata_q   (rdata[0])
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .men           (macro_men[0]),
+    .wen           (wen_q[0]),
+    .ren           (ren_q[0]),
+    .addr          (addr_q[0]),
+    .din           (din_q),
+    .bm            ({64{1'b1}}),
+    .bist_command  (bist_command),
+    .rdata_q       (rdata[0]),
+    .bist_mismatch (bist_mismatch[0])
   );
 
   sram_512x64 u_mem1 (
-    .clk       (clk),
-    .men       (macro_men[1]),
-    .wen       (wen_q[1]),
-    .ren       (ren_q[1]),
-    .addr      (addr_q[1]),
-    .din       (din_q),
-    .bm        ({64{1'b1}}),
-    .bist_en   (bist_en),
-    .bist_men  (bist_men[1]),
-    .bist_wen  (bist_wen),
-    .bist_ren  (bist_ren),
-    .bist_addr (bist_addr),
-    .bist_data (bist_data),
-    .rdata_q   (rdata[1])
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .men           (macro_men[1]),
+    .wen           (wen_q[1]),
+    .ren           (ren_q[1]),
+    .addr          (addr_q[1]),
+    .din           (din_q),
+    .bm            ({64{1'b1}}),
+    .bist_command  (bist_command),
+    .rdata_q       (rdata[1]),
+    .bist_mismatch (bist_mismatch[1])
   );
-
-  assign bist_rdata0 = rdata[0];
-  assign bist_rdata1 = rdata[1];
 
   // Read pipeline: issue, macro read, capture, output register
   always_ff @(posedge clk or negedge rst_n) begin

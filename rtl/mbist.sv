@@ -1,24 +1,20 @@
 // Memory BIST engine running March C- on all ten macros through their BIST ports, started by a 0-to-1 change of
 // the synchronised TAP request once the frame logic is idle. We then hold the pipeline off, raise A_BIST_EN with
 // a quiet cycle on each side, and step one address counter 0..2047 through the six March elements, with the event
-// FIFO macros taking part below address 512. Each read is checked against all-zeros or all-ones one cycle after
-// the wrappers capture it, and the first failing address of every macro is kept. The request synchroniser and
-// edge register have no reset, so neither side's reset starts a run.
+// FIFO macros taking part below address 512. The macro controls are registered in a collar at each macro from
+// the command that we send, and each collar returns a registered mismatch for its own macro's read, from which
+// we keep the first failing address of every macro. The request synchroniser and edge register have no reset,
+// so neither side's reset starts a run.
 module mbist (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               mbist_request,
   input  logic               frame_idle,
-  input  logic [7:0][63:0]   bg_rdata,
-  input  logic [1:0][63:0]   fifo_rdata,
+  input  logic [9:0]         mismatch,
   output logic               bist_pending,
   output logic               bist_active,
   output logic               bist_en,
-  output logic [9:0]         bist_men,
-  output logic               bist_wen,
-  output logic               bist_ren,
-  output logic [10:0]        bist_addr,
-  output logic               bist_data,
+  output nardoo_pkg::bist_command_t command,
   output logic               done,
   output logic [9:0]         fail,
   output logic [109:0]       fail_addr,
@@ -57,15 +53,10 @@ module mbist (
   logic [2:0]  next_element;
   logic [10:0] next_start;
 
-  logic        read1;
-  logic        read2;
-  logic        expect1;
-  logic        expect2;
+  logic [10:0] addr0;
   logic [10:0] addr1;
   logic [10:0] addr2;
   logic [10:0] addr3;
-  logic [9:0]  mismatch;
-  logic [9:0]  mismatch_q;
 
   // Request edge, without reset
   sync_2ff #(
@@ -103,7 +94,6 @@ module mbist (
       address <= 11'd0;
       bist_pending <= 1'b0;
       bist_active <= 1'b0;
-      bist_en <= 1'b0;
       done <= 1'b0;
       load_request <= 1'b0;
     end else begin
@@ -124,7 +114,6 @@ module mbist (
           wait_count <= wait_count - 3'd1;
           if (wait_count == 3'd0) begin
             state <= MARCH;
-            bist_en <= 1'b1;
             element <= 3'd0;
             phase <= 1'b0;
             address <= 11'd0;
@@ -151,7 +140,6 @@ module mbist (
           if (wait_count == 3'd0) begin
             state <= DRAIN;
             wait_count <= DRAIN_CYCLES;
-            bist_en <= 1'b0;
           end
         end
         DRAIN: begin
@@ -170,55 +158,41 @@ module mbist (
     end
   end
 
-  // Macro controls, with every enable low outside MARCH to give the quiet cycles around A_BIST_EN
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      bist_men <= 10'd0;
-      bist_wen <= 1'b0;
-      bist_ren <= 1'b0;
-      bist_addr <= 11'd0;
-      bist_data <= 1'b0;
-    end else if (state == MARCH) begin
-      bist_men <= {{2{fifo_in_range}}, 8'hFF};
-      bist_wen <= ~op_read;
-      bist_ren <= op_read;
-      bist_addr <= address;
-      bist_data <= op_data;
-    end else begin
-      bist_men <= 10'd0;
-      bist_wen <= 1'b0;
-      bist_ren <= 1'b0;
+  // Command to the collars, the next value of their macro controls. Every
+  // enable is low outside MARCH, which gives the quiet cycles around
+  // A_BIST_EN. Address and data need no guard, since MEN is low there.
+  always_comb begin
+    command.en = bist_en;
+    if (state == SETTLE && wait_count == 3'd0) begin
+      command.en = 1'b1;
+    end
+    if (state == DISABLE && wait_count == 3'd0) begin
+      command.en = 1'b0;
     end
   end
 
-  // Read check pipeline: macro read, capture register, compare, record
+  assign command.men = (state == MARCH);
+  assign command.men_low_half = (state == MARCH) & fifo_in_range;
+  assign command.wen = (state == MARCH) & ~op_read;
+  assign command.ren = (state == MARCH) & op_read;
+  assign command.addr = address;
+  assign command.data = op_data;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read1 <= 1'b0;
-      read2 <= 1'b0;
-      mismatch_q <= 10'd0;
+      bist_en <= 1'b0;
     end else begin
-      read1 <= bist_ren;
-      read2 <= read1;
-      mismatch_q <= mismatch;
+      bist_en <= command.en;
     end
   end
 
+  // Address of each operation, a copy of the collars' address register,
+  // kept until the collars return the mismatch of a read
   always_ff @(posedge clk) begin
-    expect1 <= bist_data;
-    expect2 <= expect1;
-    addr1 <= bist_addr;
+    addr0 <= address;
+    addr1 <= addr0;
     addr2 <= addr1;
     addr3 <= addr2;
-  end
-
-  always_comb begin
-    for (int m = 0; m < 8; m++) begin
-      mismatch[m] = read2 & (bg_rdata[m] != {64{expect2}});
-    end
-    for (int m = 0; m < 2; m++) begin
-      mismatch[8 + m] = read2 & (addr2[10:9] == 2'b00) & (fifo_rdata[m] != {64{expect2}});
-    end
   end
 
   // Sticky fail and first failing address per macro. The last result is cleared only as the first read
@@ -233,7 +207,7 @@ module mbist (
       fail_addr <= 110'd0;
     end else begin
       for (int m = 0; m < 10; m++) begin
-        if (mismatch_q[m] && !fail[m]) begin
+        if (mismatch[m] && !fail[m]) begin
           fail[m] <= 1'b1;
           fail_addr[11*m +: 11] <= addr3;
         end

@@ -163,17 +163,12 @@ module nardoo_core #(
   logic               bist_pending;
   logic               bist_active;
   logic               bist_en;
-  logic [9:0]         bist_men;
-  logic               bist_wen;
-  logic               bist_ren;
-  logic [10:0]        bist_addr;
-  logic               bist_data;
+  nardoo_pkg::bist_command_t bist_command;
+  logic [9:0]         bist_mismatch;
   logic               mbist_done;
   logic [9:0]         mbist_fail;
   logic [109:0]       mbist_fail_addr;
   logic               load_request;
-  logic [7:0][63:0]   bg_rdata;
-  logic [1:0][63:0]   fifo_rdata;
 
   // pixel input
   pixel_rx u_pixel_rx (
@@ -277,13 +272,8 @@ module nardoo_core #(
     .write_row   (diff_row),
     .write_col   (diff_col),
     .write_data  (diff_write_data),
-    .bist_en     (bist_en),
-    .bist_men    (bist_men[7:0]),
-    .bist_wen    (bist_wen),
-    .bist_ren    (bist_ren),
-    .bist_addr   (bist_addr),
-    .bist_data   (bist_data),
-    .bist_rdata  (bg_rdata)
+    .bist_command  (bist_command),
+    .bist_mismatch (bist_mismatch[7:0])
   );
 
   shifter u_shifter (
@@ -383,13 +373,8 @@ module nardoo_core #(
     .clear_dropped (clear_dropped),
     .bist_active   (bist_active),
     .bist_en       (bist_en),
-    .bist_men      (bist_men[9:8]),
-    .bist_wen      (bist_wen),
-    .bist_ren      (bist_ren),
-    .bist_addr     (bist_addr[8:0]),
-    .bist_data     (bist_data),
-    .bist_rdata0   (fifo_rdata[0]),
-    .bist_rdata1   (fifo_rdata[1])
+    .bist_command  (bist_command),
+    .bist_mismatch (bist_mismatch[9:8])
   );
 
   event_tx u_event_tx (
@@ -480,16 +465,11 @@ module nardoo_core #(
     .rst_n         (rst_core_n),
     .mbist_request (mbist_request),
     .frame_idle    (frame_idle),
-    .bg_rdata      (bg_rdata),
-    .fifo_rdata    (fifo_rdata),
+    .mismatch      (bist_mismatch),
     .bist_pending  (bist_pending),
     .bist_active   (bist_active),
     .bist_en       (bist_en),
-    .bist_men      (bist_men),
-    .bist_wen      (bist_wen),
-    .bist_ren      (bist_ren),
-    .bist_addr     (bist_addr),
-    .bist_data     (bist_data),
+    .command       (bist_command),
     .done          (mbist_done),
     .fail          (mbist_fail),
     .fail_addr     (mbist_fail_addr),

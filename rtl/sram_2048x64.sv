@@ -1,22 +1,44 @@
-// 2048x64 single-port macro with its read capture register
+// 2048x64 single-port macro with its read capture register and MBIST collar
 module sram_2048x64 (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        men,
   input  logic        wen,
   input  logic        ren,
   input  logic [10:0] addr,
-  input  logic [63:0] din,
-  input  logic [63:0] bm,
-  input  logic        bist_en,
-  input  logic        bist_men,
-  input  logic        bist_wen,
-  input  logic        bist_ren,
-  input  logic [10:0] bist_addr,
-  input  logic        bist_data,
-  output logic [63:0] rdata_q
+  input  logic [15:0] write_data,
+  input  logic [3:0]  write_lane,
+  input  nardoo_pkg::bist_command_t bist_command,
+  output logic [63:0] rdata_q,
+  output logic        bist_mismatch
 );
 
   logic [63:0] dout;
+  logic [15:0] data_q;
+  logic [3:0]  lane_q;
+  logic        bist_en;
+  logic        bist_men;
+  logic        bist_wen;
+  logic        bist_ren;
+  logic [10:0] bist_addr;
+  logic        bist_data;
+
+  mbist_collar #(
+    .ADDR_BITS (11),
+    .LOW_HALF  (1'b0)
+  ) u_collar (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .command   (bist_command),
+    .rdata_q   (rdata_q),
+    .bist_en   (bist_en),
+    .bist_men  (bist_men),
+    .bist_wen  (bist_wen),
+    .bist_ren  (bist_ren),
+    .bist_addr (bist_addr),
+    .bist_data (bist_data),
+    .mismatch  (bist_mismatch)
+  );
 
   RM_IHPSG13_1P_2048x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
@@ -24,8 +46,8 @@ module sram_2048x64 (
     .A_WEN       (wen),
     .A_REN       (ren),
     .A_ADDR      (addr),
-    .A_DIN       (din),
-    .A_BM        (bm),
+    .A_DIN       ({4{data_q}}),
+    .A_BM        ({{16{lane_q[3]}}, {16{lane_q[2]}}, {16{lane_q[1]}}, {16{lane_q[0]}}}),
     .A_DLY       (1'b1),
     .A_DOUT      (dout),
     .A_BIST_CLK  (clk),
@@ -37,6 +59,14 @@ module sram_2048x64 (
     .A_BIST_DIN  ({64{bist_data}}),
     .A_BIST_BM   ({64{1'b1}})
   );
+
+  // Write data and lane enables are registered here, in each macro's own
+  // wrapper, so that the 64 data and mask pins are driven from beside the
+  // macro and only 20 bits cross the die to each of the eight.
+  always_ff @(posedge clk) begin
+    data_q <= write_data;
+    lane_q <= write_lane;
+  end
 
   // The read path leaves about 1.3 ns after the macro's clock to output, so
   // this register takes A_DOUT with no logic in front and sits at the pins.

@@ -1,22 +1,42 @@
-// 512 x 64 event memory with its read capture register
+// 512 x 64 event memory with its read capture register and MBIST collar
 module sram_512x64 (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        men,
   input  logic        wen,
   input  logic        ren,
   input  logic [8:0]  addr,
   input  logic [63:0] din,
   input  logic [63:0] bm,
-  input  logic        bist_en,
-  input  logic        bist_men,
-  input  logic        bist_wen,
-  input  logic        bist_ren,
-  input  logic [8:0]  bist_addr,
-  input  logic        bist_data,
-  output logic [63:0] rdata_q
+  input  nardoo_pkg::bist_command_t bist_command,
+  output logic [63:0] rdata_q,
+  output logic        bist_mismatch
 );
 
   logic [63:0] dout;
+  logic        bist_en;
+  logic        bist_men;
+  logic        bist_wen;
+  logic        bist_ren;
+  logic [8:0]  bist_addr;
+  logic        bist_data;
+
+  mbist_collar #(
+    .ADDR_BITS (9),
+    .LOW_HALF  (1'b1)
+  ) u_collar (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .command   (bist_command),
+    .rdata_q   (rdata_q),
+    .bist_en   (bist_en),
+    .bist_men  (bist_men),
+    .bist_wen  (bist_wen),
+    .bist_ren  (bist_ren),
+    .bist_addr (bist_addr),
+    .bist_data (bist_data),
+    .mismatch  (bist_mismatch)
+  );
 
   RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
