@@ -39,7 +39,7 @@ FLOORPLAN_INPUTS = $(COMMON_INPUTS) flow/floorplan.mk $(STAMPS)/synth \
   flow/pad_ring.tcl flow/macros.tcl flow/scan_swap.tcl flow/pdn.tcl \
   flow/tracks.tcl flow/fastroute.tcl flow/pad_straps.tcl flow/pad_join_check.tcl
 PLACE_INPUTS = $(COMMON_INPUTS) flow/place.mk $(STAMPS)/floorplan flow/strip_members.tcl flow/supply_connect.tcl \
-  flow/post_global_place.tcl flow/scan_stitch.tcl
+  flow/post_global_place.tcl flow/scan_stitch.tcl flow/bist_fanout.tcl
 CHECK_INPUTS = $(STAMPS)/place flow/check_place.tcl $(SDC_FILES)
 CTS_INPUTS = $(COMMON_INPUTS) flow/cts.mk $(STAMPS)/place flow/pre_cts.tcl flow/clock_layers.tcl flow/post_cts.tcl \
   flow/clock_fanout.tcl flow/clock_macros_off.tcl flow/clock_macros_on.tcl flow/clock_taps.tcl \

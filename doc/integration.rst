@@ -230,6 +230,15 @@ The views have these known limits:
 - The models come from the flow's constraints, not from one sign-off mode,
   carry only the late clock-to-output delay and no OCV, and list the supply
   pins as plain inputs.
+- The ``spi_miso`` budget in the mode SDCs counts from the registers' mean
+  clock arrival, which ``nardoo_io.sdc`` finds with the ``at_mean_arrival``
+  helper of the sign-off command. On a database
+  with a built tree, set ``::clock_tree_built`` to 1 before the SDC is
+  read. Without it the budget counts from the ideal clock edge while the
+  launch carries the tree, and a timer reads the port about one insertion
+  delay too late (``spi_miso`` at -1.29 ns on run 9's database, against
+  +1.34 ns in sign-off). The flow's final SDC (``6_final.sdc``) already
+  holds the reference pin.
 - The LEF has no antenna figures and one obstruction over the whole die on
   every layer.
 - Neither netlist holds the fill cells or the antenna diodes, so neither

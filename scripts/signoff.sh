@@ -45,6 +45,10 @@ step clock python3 scripts/clock_check.py "$FINAL/6_final.odb" --build "$BUILD" 
   --report "$OUT/clock_sinks.txt"
 step utilisation openroad -no_init -exit -python scripts/floorplan_check.py "$BASE/3_place.odb" flow
 step size python3 scripts/size_check.py "$BASE/1_2_yosys.v"
+step bist_slack python3 scripts/bist_slack.py "$FINAL/6_final.odb" --build "$BUILD" \
+  --spef build/signoff/nardoo/parasitics/slow_1p08V_125C.spef
+step bist_nets openroad -no_init -exit -threads 1 -python scripts/net_spans.py "$FINAL/6_final.odb" \
+  --report "$OUT/net_spans.txt" --max-bist-stages 8
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
