@@ -735,3 +735,54 @@ figures in sign-off's ``report.json`` only ``rtl_simulation_s`` differs
 (18.4 s and 17.3 s), and the 17 figures that ``record`` wrote to
 ``runs/signoff.csv`` are the same. So the strict antenna deck's result on
 run 9's GDS (``antenna.rst``, 0 markers) holds for run 10's.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 237e260, the chip of closing runs 9 and 10 with the
+channel clock trunk. It differs from 0f76d43 only in documents and
+records. The release run was made in a fresh clone of 237e260 beside the
+project's checkout, so that ``lock`` compares the locked files, with its
+build folder a copy of run 10's, which ``make signoff`` had filled from an
+empty folder at 0f76d43. Every stage printed that its inputs were
+unchanged, so the database, netlist and GDS are run 10's. Then, in the
+clone::
+
+   make signoff NUM_CORES=8 JOBS=8                    # 00:09 to 00:56, 46.6 min
+   signoff run signoff/nardoo.toml --release -j 8     # 00:56 to 01:41, 45.5 min
+
+``make signoff`` printed::
+
+   synth: inputs unchanged, stage kept
+   floorplan: inputs unchanged, stage kept
+   place: inputs unchanged, stage kept
+   check_place: inputs unchanged, stage kept
+   cts: inputs unchanged, stage kept
+   grt: inputs unchanged, stage kept
+   route: inputs unchanged, stage kept
+   final: inputs unchanged, stage kept
+   eco: inputs unchanged, stage kept
+   eco_final: inputs unchanged, stage kept
+   gds: inputs unchanged, stage kept
+   ...
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS nardoo: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   failed steps: none
+   7 passed, 0 failed
+
+and the release run, under whose bars nothing may be open::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 1 s
+   ...
+   PASS  lvs          25 of 25 items passed, 2090 s
+   PASS  drc          3 of 3 items passed, 2723 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS nardoo: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Both runs' figures equal run 9's and the README's table at 237e260: setup
++0.271 ns, hold +0.050 ns, 48.68 mW, 3.882 m of wire, 803,520 um2 of cells,
+1,459 frames/s, 205 solve cycles and 20,705 MBIST cycles in the bench. The
+own checks read 2.914 ns and 0.526 ns for the clock. The kit's extra DRC
+rules were not run. Commit 237e260 is tagged ``v1.1``.

@@ -443,7 +443,9 @@ def main():
         deepest = max(members, key=lambda entry: entry["depth"])
         widest = max(members, key=lambda entry: max(entry["width"], entry["height"]))
         count = sum(1 for entry in flagged if entry["class"] == name)
-        out.append(f"  {name:<9} {len(members)} broadcasts, {count} flagged; worst depth {deepest['depth']} "
+        buffers = sum(entry["buffers"] for entry in members)
+        out.append(f"  {name:<9} {len(members)} broadcasts, {buffers} buffers, {count} flagged; "
+                   f"worst depth {deepest['depth']} "
                    f"({deepest['root_net']}); widest span {max(widest['width'], widest['height']):.1f} um "
                    f"({widest['root_net']})")
 

@@ -1,0 +1,146 @@
+MBIST distribution and the write bus
+====================================
+
+Cause
+-----
+
+At release 1.1 (runs 9 and 10) the chip's worst setup path in the func,
+bist and tap modes was the MBIST data bit, from ``u_mbist/bist_data`` to
+bank 0's ``A_BIST_DIN[4]``, at +0.271 ns at the slow corner. One register
+drove 640 macro data pins over the whole die, and placement repair built
+that net as a chain of 55 buffers (288 in its tree). The BIST address,
+enables and the engine's compare of all ten macros' read data crossed the
+die the same way, and any change to placement could move the chip's worst
+path.
+
+``scripts/net_spans.py`` follows every net of the final database from its
+driver through buffers and inverters to its sinks. On run 10's database
+(the same layout as run 9's) it flagged these broadcasts, with a chain of
+more than eight buffers or sinks spread over more than 2 mm. Slacks are
+sign-off's, at the slow corner, read from its per-mode timing on that
+database::
+
+   class     depth  bufs  sinks  width_um height_um  root net
+   bist         55   288    643    3249.8    1395.9  u_core.bist_data
+   bist          8    17     13    2473.9    1395.9  u_core.bist_addr[0]
+   bist          5    34    161    2738.9    1318.8  u_core.u_mbist/expect2
+   scan_en      17   907   5355    3369.1    2086.6  scan_en (port)
+   test_mode     4     4     13    2550.7    1292.8  test_mode (port)
+   reset        10   129    737    3369.1    2086.6  u_core.rst_core_n
+   other        22    71    129    2725.5    1395.9  u_core.u_bg_store/macro_lane[0]
+   other        12    25     33    3083.0    1395.9  u_core.u_bg_store/macro_data[13]
+   other        10   264   1617    1140.5     653.8  u_core.u_motion_est/clear
+   other         9    26    148     503.3     165.9  u_core.u_motion_est/u_solve/phase[5]
+   other         7     7      2    2701.8     441.5  pix_data[5] (port)
+   other         2     5      5    2473.9      55.4  u_core.u_bg_store/macro_ren[0]
+
+The full list had 21 BIST broadcasts, all the address bits, enables and
+``bist_active`` among them, and the configuration registers had none (worst
+depth 5, widest 986 um).
+
+Structure
+---------
+
+The BIST distribution and the write bus were given a designed structure
+(``doc/spec.rst``, "BIST distribution" and "Background store", review rows
+B1 to B9):
+
+- Each SRAM wrapper holds an MBIST collar, a copy of the engine's macro
+  control registers loaded from a 17-bit command on the same edge as the
+  engine's own, so the cycle count at the TAP is unchanged. The collar's
+  data register drives only its own macro's 64 pins, and the collar checks
+  its own macro's reads and returns one registered mismatch bit.
+- ``flow/bist_fanout.tcl`` builds each collar's data fan-out before
+  placement repair: eight four-drive buffers along the pin edge, one for
+  each eight neighbouring pins.
+- Each wrapper registers the write data and lane enables itself, so the
+  64 data and 64 mask pins are driven from beside the macro.
+
+The others need no structure of their own, for these reasons:
+
+- ``scan_en`` is held by case analysis in every mode except capture, where
+  it is a tester input at 20 MHz with 20 ns of input delay. It had +3.12 ns
+  at the event link's falling-edge registers, and the chain's depth does
+  not touch shift.
+- ``test_mode`` is constant in all five modes and is never timed.
+- The core reset's release is timed as recovery at 88 MHz, with +2.46 ns
+  in func (+4.66 ns in shift and capture). A pipelined release would add
+  cycles to the reset seen at every port, which the interface
+  specification fixes.
+- ``motion_est/clear`` (1,617 accumulator registers within 1.1 mm, +4.94
+  ns) and the solver's ``phase[5]`` decode (148 sinks within 0.5 mm,
+  +2.81 ns) are local, single-cycle and met.
+- ``pix_data[5]`` is a scan input that also feeds the pixel register. Its
+  seven delay cells are hold repair for the shift path, which is the worst
+  path of the shift and capture modes (+1.416 ns).
+- The background banks' read enables (``macro_ren``) are one register for
+  the four banks of a copy (synthesis merged the equal registers), two
+  buffers deep, with +8.3 ns.
+
+Placement trials
+----------------
+
+Three trials to global placement in the main build folder judged the
+structure before any routing, with ``scripts/bist_slack.py`` on placement
+estimates (ideal clocks) and ``scripts/net_spans.py``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16 18
+
+   * - Trial
+     - Engine to collars (ns)
+     - Collars to pins (ns)
+     - Result to fail flags (ns)
+     - Worst BIST chain
+   * - collar with a load enable on its registers
+     - +4.61
+     - +8.33
+     - +4.90
+     - not measured
+   * - command as each register's next value, write bus registers in the
+       wrappers
+     - +5.39
+     - +7.85
+     - +5.96
+     - 10 (bank 0's data fan-out)
+   * - with ``flow/bist_fanout.tcl``
+     - +5.38
+     - +9.05
+     - +5.97
+     - 5 (``bist_active``)
+
+In the first trial the collars' load enable reached 160 registers over the
+die. Sending each register's next value instead left every command bit
+with about ten sinks. In the second, repair strung bank 0's 64 data pins
+(spread over 780 um of pin edge) on a chain of ten buffers, which the
+fan-out script replaced. The third trial placed the design at 52.4%
+utilization.
+
+Constraint check of ``spi_miso``
+--------------------------------
+
+A single-corner timing run of the flow SDC on run 9's database, made by a
+script outside the repository, read -1.29 ns at ``spi_miso``, while
+sign-off's ``slack`` passed it. Sign-off is right. ``nardoo_io.sdc`` sets
+the port's output delay from the registers' mean clock arrival with
+``at_mean_arrival``, which adds the reference pin only when
+``::clock_tree_built`` is set. The script read the SDC without it, so the
+5 ns budget counted from the ideal clock edge while the launch carried the
+2.60 ns tree::
+
+   2.602   clock network delay (propagated)          <- launch
+   7.305 ^ spi_miso (out)
+   0.000   11.360   clock network delay (propagated) <- capture, ideal
+  -5.000    6.010   output external delay
+  -1.294   slack (VIOLATED)
+
+With the flag set before the SDC, the same script read +1.417 ns, and the
+flow SDC with sign-off's parasitics read +1.372 ns at the slow corner and
++1.394 ns of hold at the fast one, against sign-off's +1.341 ns and
++1.405 ns. Every script in the repository that reads the SDC on a built
+tree (``flow/post_cts.tcl``, ``flow/eco.tcl``, ``flow/eco_extract.tcl``,
+``scripts/clock_check.py``, ``scripts/view_check.py``,
+``scripts/bist_slack.py``) sets the flag first, and ``flow/final_timing.tcl``
+reads the written SDC, which holds the reference pin. No constraint was
+changed. ``doc/integration.rst`` now says to set the flag.

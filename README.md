@@ -13,50 +13,47 @@ IEEE 1149.1 TAP.
 
 ![Routed chip of run 9: copy A banks on top, copy B below, event FIFO at the east end of the central channel](runs/route.png)
 
-**Release 1.0** is commit 21f5904 (tag `v1.0`). From a fresh clone of that
-commit, `make signoff` and then `signoff run signoff/nardoo.toml --release`
-each printed
+**Release 1.1** is commit 237e260 (tag `v1.1`), the chip with the channel
+clock trunk that closing runs 9 and 10 built. In a fresh clone of that
+commit, with run 10's build folder, in which every stage printed that its
+inputs were unchanged, `make signoff` (46.6 min) and then
+`signoff run signoff/nardoo.toml --release` (45.5 min) each printed
 
     SIGNOFF PASS nardoo: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-and the own checks on the final routed netlist and database (scan shift
-through every chain, MBIST with and without injected macro faults,
-four-state reset, clock, utilization, size) passed, 7 of 7
-(`runs/signoff.rst`, "Release 1.0"). The layout is run 6's, which
-`make signoff` built from an empty build folder with the same stage
-inputs; the release run kept every stage. Release 1.0's tree is the tool's.
+and the own checks on the final routed netlist and database passed, 7 of 7
+(`runs/signoff.rst`, "Release 1.1"). The table below is that run's, whose
+figures equal run 9's.
 
-**Closing run 9** (commit 0f76d43) builds the planned channel clock trunk
-at the tree stage, with no clock step in the ECO. `make signoff` in a
-fresh clone, its build folder empty at the start (fast-forwarded from
-f761c0f during the tree stage; the stages before the ECO have the same
-inputs at both commits), printed
+**Release 1.0** is commit 21f5904 (tag `v1.0`), with the tree tool's own
+clock tree from a root buffer at the `clk` pad. The flow of later commits
+builds only the channel trunk; `git checkout v1.0` and `make signoff`
+rebuild release 1.0.
 
-    SIGNOFF PASS nardoo: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-
-and the own checks passed 7 of 7 (`runs/signoff.rst`, "Run 9").
-**Closing run 10** repeated it from a fresh clone of commit 0f76d43 with
-no fast-forward, and printed the same verdict, the own checks again 7 of 7;
-its DEF, netlist and GDS equal run 9's (`runs/signoff.rst`, "Run 10"). The
-figures below come from run 9, which run 10 repeats, unless a row says
-otherwise.
+**After release 1.1.** Commit adaf851 freezes the RTL for release 1.2: an
+MBIST collar at each macro and the write data and lane registers in each
+SRAM wrapper (`runs/bist.rst`). Its closing run has not ended, so nothing
+in the table below comes from it yet.
 
 ## RTL freeze
 
-The RTL is frozen at commit 6bcba86, which made its last planned change:
-a clamped pixel writes the pixel as its background even when it is an
-event, a whole-pixel tap on an odd row or column takes the cell below, and
-`frame_ctrl` asserts that the solved error never reaches -512 (see row M1
-of `doc/design_review.rst`). Later commits changed the testbench, the flow,
-the documents and the records, not the RTL. The outline stays as it was
-fixed at the first freeze (commit 38364ff): die 4,120 x 3,491 um
-(14,382,920 um2) around a core of 3,399.84 x 2,770.74 um (9,420,073 um2).
+The RTL is frozen at commit adaf851. Release 1.1's worst setup path was the
+MBIST data bit, which one register sent to 640 macro pins through a repair
+chain of 55 buffers (+0.271 ns), and the write lane enables reached 128
+mask pins through a chain of 22. That commit gives each macro a collar
+with copies of the MBIST engine's macro controls and its own read check,
+and registers the write data and lane enables in each SRAM wrapper, with
+the same cycles at every port (`doc/spec.rst`, "BIST distribution", review
+rows B1 to B9). The freeze before it was commit 6bcba86 (row M1 of
+`doc/design_review.rst`). The outline stays as it was fixed at the first
+freeze (commit 38364ff): die 4,120 x 3,491 um (14,382,920 um2) around a core
+of 3,399.84 x 2,770.74 um (9,420,073 um2).
 
 ## Targets and results
 
 Figures come from closing run 9 (`runs/signoff.rst`, commit 0f76d43: sign-off's
-`report.json`, its log and the own checks of that run) unless a row names
-another run.
+`report.json`, its log and the own checks of that run), which the release
+1.1 run at 237e260 repeated, unless a row names another run.
 
 | target | specification | result | from |
 |---|---|---|---|
@@ -125,13 +122,13 @@ Open:
   read), so `signoff/pending` is not empty;
 - four mutants survive the bench, each traced to a reset or a faulty macro
   that no port of sign-off's bench shows (`runs/mutants.rst`);
-- the MBIST data bit reaches the ten macros through a chain of about 50
-  buffers that placement repair built (about 11.2 ns of data path); it is
-  the worst setup path in every clk mode, at +0.271 ns (`runs/worst_paths.rst`);
+- at release 1.1 the MBIST data bit reaches the ten macros through a chain
+  of 55 buffers that placement repair built (about 11.2 ns of data path); it
+  is the worst setup path in every clk mode, at +0.271 ns
+  (`runs/worst_paths.rst`). The RTL freeze at adaf851 replaces it with a
+  collar at each macro, whose closing run has not ended (`runs/bist.rst`);
 - the kit's extra DRC rules are left out (`[decks] extra_rules = false`,
   as at a release of over 10,000 cells);
-- `make signoff CLOCK_TRUNK=0` (release 1.0's tree) has not been rebuilt
-  since the tree stage's inputs changed;
 
 ## Building and testing
 
@@ -158,9 +155,8 @@ stamped by the content of its inputs) and runs `signoff run
 signoff/nardoo.toml` with every group, then the own checks on the final
 routed netlist and database: scan shift through every chain, MBIST with and
 without injected macro faults, four-state reset, clock, utilization and
-size. Run 9 took 2 h 5 min at twelve threads: 1 h 14 min from an empty
-folder to the GDS, then 44 min of sign-off and 7 of own checks. `make signoff CLOCK_TRUNK=0` builds the tree of release 1.0
-instead of the channel trunk. `make handoff` writes the
+size, and from commit 4b5b2b5 the MBIST paths' slack and repair chains. Run 9 took 2 h 5 min at twelve threads: 1 h 14 min from an empty
+folder to the GDS, then 44 min of sign-off and 7 of own checks. `make handoff` writes the
 hand-off views to `build/flow/handoff`, `make view_check` compares them with
 the database, and `make docs` regenerates the pin list and the scan
 description from the final database. Stage targets: `make synth`,
@@ -172,8 +168,12 @@ Own checks beside sign-off: `python3 model/findings.py`,
 `python3 scripts/mbist_sim.py rtl|NETLIST`, `scripts/scan_shift_sim.py`,
 `scripts/clock_check.py`, `scripts/size_check.py`,
 `scripts/floorplan_check.py`, `scripts/pin_list.py`, `scripts/scan_report.py`,
-`scripts/view_check.py` and `scripts/worst_paths.py` (the worst path of
-each mode from sign-off's timing reports, `runs/worst_paths.rst`).
+`scripts/view_check.py`, `scripts/worst_paths.py` (the worst path of
+each mode from sign-off's timing reports, `runs/worst_paths.rst`),
+`scripts/bist_slack.py` (the MBIST engine, collar and fail-flag paths
+against 2.5 ns of setup slack in func, bist and tap) and
+`scripts/net_spans.py` (buffer chain depth and sink span of every
+broadcast; fails on a BIST chain over eight stages).
 `signoff run signoff/nardoo.toml -D variant=NAME --only ...` judges a trial
 flow variant of the build folder.
 
