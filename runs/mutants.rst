@@ -145,3 +145,44 @@ since this tree has no flow results. Instead the bench was checked with
 ``verilator --lint-only`` against the synthesized flat netlist that sign-off
 wrote for release 1.0. It fails with the same error, and the bench without
 the fault run passes the same lint. ``tests/mbist`` was not run again.
+
+Release 1.2 RTL (adaf851)
+=========================
+
+With the MBIST collars, sign-off's ``mutants`` group still passes, at 86.7%
+of all mutants (26 of 30) and 90% in control (18 of 20), against 90% and
+95% at release 1.1 and the bars of 85% and 70%. These survived the bench in
+the CI run of commit 557094c::
+
+   survivor 3 (all): rtl/frame_ctrl.sv:302: u_core.u_frame_ctrl.frame_det_min is never reset
+   survivor 4 (all): rtl/mbist_collar.sv:32: u_core.u_event_fifo.u_mem1.u_collar.bist_ren inverted
+   survivor 5 (all): rtl/mbist.sv:210: 'mismatch[m] && !fail[m]' stuck at 0 in 'if (mismatch[m] && !fail[m]) begin', in the logic of u_core.u_mbist.fail
+   survivor 16 (all): rtl/sync_2ff.sv:20: u_core.u_pixel_rx.u_fifo.g_sync[3].u_read_to_write.sync is never reset
+   survivor 110 (control): rtl/mbist.sv:177: u_core.u_mbist.op_read inverted in '(state == MARCH) & op_read', in the logic of u_core.u_bg_store.g_bank[0].u_sram.u_collar.command
+   survivor 112 (control): rtl/mbist_collar.sv:32: u_core.u_event_fifo.u_mem1.u_collar.bist_wen stuck at 1
+
+Survivors 3 and 16 are release 1.1's survivors 4 and 14, for the reasons
+above. Release 1.1's survivor 2 (``read2`` never reset) is gone with the
+engine's read pipeline, and its survivor 102 has the same shape as the new
+survivors 5 and 110.
+
+The four MBIST survivors change only what a faulty macro would show. With
+fault-free macros a run still writes and reads back every background, so
+every port looks as after a passing run, and the bench is locked in this
+job, so it gets no faulty macro. Each mutation was made by hand in a scratch
+copy of the RTL (for survivors 4 and 112 in a copy of the collar used by the
+FIFO's second macro alone), and ``scripts/mbist_sim.py rtl``, whose bench
+injects a stuck-at cell into each macro in turn, failed on every one after
+its clean run passed:
+
+==========  ==========================================================
+Survivor    ``scripts/mbist_sim.py rtl`` on the mutated copy
+==========  ==========================================================
+4           macro 9 faulty: fail flags 0000000000, expected 1000000000
+5           macro 0 faulty: fail flags 0000000000, expected 0000000001
+110         macro 0 faulty: fail flags 0000000000, expected 0000000001
+112         macro 9 faulty: fail flags 0000000000, expected 1000000000
+==========  ==========================================================
+
+That bench is not part of sign-off's mutant count, so the four stay listed
+as survivors of sign-off's bench.
