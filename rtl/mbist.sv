@@ -53,6 +53,7 @@ module mbist (
   logic [2:0]  next_element;
   logic [10:0] next_start;
 
+  logic        enable_next;
   logic [10:0] addr0;
   logic [10:0] addr1;
   logic [10:0] addr2;
@@ -162,15 +163,16 @@ module mbist (
   // enable is low outside MARCH, which gives the quiet cycles around
   // A_BIST_EN. Address and data need no guard, since MEN is low there.
   always_comb begin
-    command.en = bist_en;
+    enable_next = bist_en;
     if (state == SETTLE && wait_count == 3'd0) begin
-      command.en = 1'b1;
+      enable_next = 1'b1;
     end
     if (state == DISABLE && wait_count == 3'd0) begin
-      command.en = 1'b0;
+      enable_next = 1'b0;
     end
   end
 
+  assign command.en = enable_next;
   assign command.men = (state == MARCH);
   assign command.men_low_half = (state == MARCH) & fifo_in_range;
   assign command.wen = (state == MARCH) & ~op_read;
@@ -182,7 +184,7 @@ module mbist (
     if (!rst_n) begin
       bist_en <= 1'b0;
     end else begin
-      bist_en <= command.en;
+      bist_en <= enable_next;
     end
   end
 
