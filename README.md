@@ -30,21 +30,23 @@ clock tree from a root buffer at the `clk` pad. The flow of later commits
 builds only the channel trunk; `git checkout v1.0` and `make signoff`
 rebuild release 1.0.
 
-**After release 1.1.** Commit adaf851 freezes the RTL for release 1.2: an
+**After release 1.1.** Commit 16f0f73 freezes the RTL for release 1.2: an
 MBIST collar at each macro and the write data and lane registers in each
 SRAM wrapper (`runs/bist.rst`). Its closing run has not ended, so nothing
 in the table below comes from it yet.
 
 ## RTL freeze
 
-The RTL is frozen at commit adaf851. Release 1.1's worst setup path was the
-MBIST data bit, which one register sent to 640 macro pins through a repair
-chain of 55 buffers (+0.271 ns), and the write lane enables reached 128
-mask pins through a chain of 22. That commit gives each macro a collar
-with copies of the MBIST engine's macro controls and its own read check,
-and registers the write data and lane enables in each SRAM wrapper, with
-the same cycles at every port (`doc/spec.rst`, "BIST distribution", review
-rows B1 to B9). The freeze before it was commit 6bcba86 (row M1 of
+The RTL is frozen at commit 16f0f73, which wrote the engine's next A_BIST_EN
+as a signal of its own so that Icarus elaborates the engine (the logic of
+commit adaf851, the first freeze of this change). Release 1.1's worst setup
+path was the MBIST data bit, which one register sent to 640 macro pins
+through a repair chain of 55 buffers (+0.271 ns), and the write lane enables
+reached 128 mask pins through a chain of 22. That commit gives each macro a
+collar with copies of the MBIST engine's macro controls and its own read
+check, and registers the write data and lane enables in each SRAM wrapper,
+with the same cycles at every port (`doc/spec.rst`, "BIST distribution",
+review rows B1 to B9). The freeze before it was commit 6bcba86 (row M1 of
 `doc/design_review.rst`). The outline stays as it was fixed at the first
 freeze (commit 38364ff): die 4,120 x 3,491 um (14,382,920 um2) around a core
 of 3,399.84 x 2,770.74 um (9,420,073 um2).
@@ -125,7 +127,7 @@ Open:
 - at release 1.1 the MBIST data bit reaches the ten macros through a chain
   of 55 buffers that placement repair built (about 11.2 ns of data path); it
   is the worst setup path in every clk mode, at +0.271 ns
-  (`runs/worst_paths.rst`). The RTL freeze at adaf851 replaces it with a
+  (`runs/worst_paths.rst`). The RTL freeze at 16f0f73 replaces it with a
   collar at each macro, whose closing run has not ended (`runs/bist.rst`);
 - the kit's extra DRC rules are left out (`[decks] extra_rules = false`,
   as at a release of over 10,000 cells);
