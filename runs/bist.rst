@@ -144,3 +144,32 @@ tree (``flow/post_cts.tcl``, ``flow/eco.tcl``, ``flow/eco_extract.tcl``,
 ``scripts/bist_slack.py``) sets the flag first, and ``flow/final_timing.tcl``
 reads the written SDC, which holds the reference pin. No constraint was
 changed. ``doc/integration.rst`` now says to set the flag.
+
+Run 12: the first closing run
+-----------------------------
+
+Run 12 was ``make signoff RECORD=1 NUM_CORES=8 JOBS=8`` in a fresh clone of
+commit 4b5b2b5 beside the project's checkout, its build folder empty at the
+start (01:04 to 03:40; niced once run 13 started at 02:31). It printed::
+
+   FAIL  clocks       38 of 43 items passed, 940 s
+           fail slew/func/typ_1p20V_25C: 155.17 ps (at most 150), u_core.u_mbist/fail_addr[15]$_DFFE_PN0P_/CLK; 5 of 5691 pins over
+   SIGNOFF FAIL nardoo (not signed off): 28 passed; failed: clocks; not applicable: frozen, rebuilt, levels, faults, record
+
+Every other group passed, and so did the own checks other than sign-off's
+step, the two new ones among them (BIST paths at +4.29 ns or more, worst
+BIST chain 5 stages). Setup was +0.554 ns and hold +0.075 ns.
+
+The five pins are MBIST fail-address registers that placement put in the
+strip's southwest corner (x = 379 to 419 um). The tree tool hung them on a
+leaf buffer of the strip tap's tree at x = 1,842 um, so one net of 1.46 mm
+fed six pins; on the tree database it made ``fail_addr[19]`` the latest
+sink (3.524 ns on the estimate). Run 10 had the same net to five such
+registers and stayed within the limit. No stage of the flow bounds a leaf
+net's length, which stays a weakness of the tree stage.
+
+The run's RTL was also superseded: the CI run of 557094c failed its
+four-state RTL simulation, because Icarus refused the engine's command
+struct with one member written in a procedure and the others by continuous
+assignments. Commit 16f0f73 writes the next A_BIST_EN as a signal of its
+own, with the same logic, and run 13 rebuilt the chip from it.

@@ -325,3 +325,30 @@ standard-cell area after the stage, macros and pads aside.
      - 0
      - drc 3 of 3 pass; 0 router violations
      - 803,523 (sign-off, after the ECO)
+   * - ``signoff.rst``, release 1.1 (run 10's build, every stage kept)
+     - 237e260
+     - ``make signoff`` and ``signoff run --release``: SIGNOFF PASS (30 passed) in both; own checks 7 of 7
+     - +0.271 (sign-off)
+     - 0 (sign-off)
+     - +0.050 (sign-off)
+     - 0
+     - drc 3 of 3 pass
+     - 803,523 (sign-off, after the ECO)
+   * - ``bist.rst``, placement trials 1 to 3 (main build folder, four threads)
+     - working trees of adaf851 and 4b5b2b5 before their commits
+     - global placement, legalised; BIST paths +4.61 to +5.38 ns on placement estimates; worst BIST chain 10, then 5 stages
+     - not recorded
+     - not recorded
+     - not recorded
+     - n/a
+     - n/a
+     - not recorded
+   * - ``bist.rst``, run 12 (closing run from an empty folder, eight threads)
+     - 4b5b2b5
+     - sign-off: SIGNOFF FAIL (clocks: clock pin slew 155.17 ps at typical on five MBIST fail-address registers, limit 150); own checks 8 of 9 (sign-off's step)
+     - +0.554 (sign-off)
+     - 0 (sign-off)
+     - +0.075 (sign-off)
+     - 0
+     - drc 3 of 3 pass
+     - 845,391 (sign-off, after the ECO)
