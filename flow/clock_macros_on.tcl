@@ -16,6 +16,23 @@ proc tree_loads { net } {
   return $loads
 }
 
+# A tree net below a clock gate or a test clock mux runs only when that cell
+# lets the clock through, so it never feeds a macro. The walk goes up through
+# buffers to the first other driver, and an inverter on the way makes the
+# net the falling clock.
+proc free_running { net } {
+  while { 1 } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } { return 1 }
+    set master [[[$driver getInst] getMaster] getName]
+    if { ![regexp {^sg13g2_buf_} $master] } {
+      return [expr { ![regexp {lgcp|mux|inv} $master] }]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if { $net eq "NULL" } { return 0 }
+  }
+}
+
 proc rising_arrival { pin } {
   set vertex [lindex [$pin vertices] 0]
   set latest ""
@@ -38,6 +55,7 @@ report_worst_slack -max -digits 3
 # Median register arrival, and the tree's buffer outputs with room for a load
 set arrivals {}
 set candidates {}
+set gated 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if { [$master isSequential] && ![string match *lgcp* [$master getName]] } {
@@ -53,6 +71,10 @@ foreach inst [$block getInsts] {
     set loads 0
     foreach iterm [$net getITerms] { if { [$iterm isInputSignal] } { incr loads } }
     if { $loads >= 8 } continue
+    if { ![free_running $net] } {
+      incr gated
+      continue
+    }
     set arrival [rising_arrival [sta::find_pin [$output getName]]]
     if { $arrival eq "" } continue
     set location [$inst getLocation]
@@ -112,4 +134,5 @@ dict for {inst_name pin_names} $by_macro {
 }
 global_connect
 unset_case_analysis [get_ports test_mode]
-utl::info FLW 1081 "$hung macros hung on the register tree, aiming at [format %.3f $target] ns"
+utl::info FLW 1081 "$hung macros hung on the register tree, aiming at [format %.3f $target] ns,\
+  $gated tree nets below a clock gate or mux left out"

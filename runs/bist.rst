@@ -173,3 +173,33 @@ four-state RTL simulation, because Icarus refused the engine's command
 struct with one member written in a procedure and the others by continuous
 assignments. Commit 16f0f73 writes the next A_BIST_EN as a signal of its
 own, with the same logic, and run 13 rebuilt the chip from it.
+
+Run 13: a macro clock below a clock gate
+----------------------------------------
+
+Run 13 was ``make signoff RECORD=1 NUM_CORES=8 JOBS=8`` in a fresh clone of
+commit 805153d (RTL freeze 16f0f73), its build folder empty at the start
+(02:31 to 04:08 to the GDS). Sign-off failed::
+
+   FAIL  equiv        5 of 6 items passed, 282 s
+           fail macros: 2 of 2872 macro inputs differ from the synthesised netlist: u_core.u_bg_store.g_bank[6].u_sram.u_macro/A_BIST_CLK, u_core.u_bg_store.g_bank[6].u_sram.u_macro/A_CLK
+   FAIL  slack        95 of 99 items passed, 288 s
+           fail hold/func/fast_1p32V_m40C: -0.025928 ns (at least 0), u_core.u_bg_store/macro_addr[1][4]$_DFF_P_/Q to u_core.u_bg_store/g_bank[3].u_sram/u_macro/A_ADDR[4]; 1 of 13404 endpoints miss, by 0.02593 ns in all
+   ERROR power        0 of 1 items passed, 336 s
+           error run: the workload test=workload fails on the final netlist: BENCH FAIL at 692886.16 ns: event 1: got 0200000250700000 (r 1 c 0 fc 1 It 20592 b 0), expected 72a8000236385a90 ...
+
+Bank 6's clock pins hang on ``macro_clock_7``, which ``clock_macros_on.tcl``
+fed from ``clk_gate_buffer_0_net``, the buffer after the solver's bank clock
+gate (``u_motion_est/u_solve/bank_clk``). The script took any buffered tree
+net with room for a load whose arrival suited the macro, and nothing kept
+it off the nets below a clock gate. Bank 6 then clocked only while the
+solver's gate was open, so the workload's events came out wrong and the
+equivalence check found the macro's clock inputs changed. Runs 9, 10 and
+12 picked ungated nets by chance. The script now walks up from each
+candidate net through buffers and leaves out every net below a clock gate,
+a test clock mux or an inverter (``FLW-1081`` counts them).
+
+The hold miss is a bank 3 address register on tap 2's branch launching into
+the macro on tap 3's, whose clock arrives 0.24 ns later at the fast corner.
+The ECO put one delay cell on the pin, 26 ps short of sign-off's reading.
+It has not been traced further.
