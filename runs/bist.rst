@@ -203,3 +203,58 @@ The hold miss is a bank 3 address register on tap 2's branch launching into
 the macro on tap 3's, whose clock arrives 0.24 ns later at the fast corner.
 The ECO put one delay cell on the pin, 26 ps short of sign-off's reading.
 It has not been traced further.
+
+The tree stage alone was rerun on run 13's placement with the fixed script
+(``make cts NUM_CORES=6`` in a scratch clone of 39ec211's flow, its build
+folder a copy of run 13's up to placement, every earlier stage kept)::
+
+   [INFO FLW-1081] 10 macros hung on the register tree, aiming at 3.024 ns, 764 tree nets below a clock gate or mux left out
+
+All 20 macro clock pins then trace back through buffers to the ``clk``
+pad, where run 13's final database has bank 6's two below
+``u_solve/u_bank_gate``. The rest of that trial's flow had not ended when
+this was written, and no sign-off ran on it.
+
+Before and after
+----------------
+
+Release 1.1 (run 10's database) against run 12, the only collar design
+that has been through sign-off so far. Run 12 failed sign-off on clock pin
+slew alone, and it is not a release. Slacks are sign-off's, setup in ns.
+
+=====================================  ========================  ========================
+Figure                                 Release 1.1 (run 10)      Run 12 (4b5b2b5)
+=====================================  ========================  ========================
+setup, func, bist, tap (slow)          +0.271, MBIST data bit    +0.554, region ``rejected``
+                                       to bank 0 A_BIST_DIN[4]   to the solver's ``phase[2]``
+setup, func, bist, tap (typical)       +3.948                    +4.021
+setup, func, bist, tap (fast)          +4.452                    +4.501
+setup, shift and capture (slow)        +1.416                    +1.476
+setup, shift and capture (typical)     +2.675                    +2.679
+setup, shift and capture (fast)        +3.343                    +3.342
+hold, every mode (fast)                +0.050                    +0.075
+engine to BIST pins (slow, worst)      +0.271 (direct)           +4.293 to the collars,
+                                                                 +8.112 collars to pins
+read data to fail flags (slow, worst)  +6.333 to the compare     +5.170 to the collars'
+                                                                 mismatch, +6.278 to the
+                                                                 fail flags
+buffers on BIST nets                   1,036, deepest chain 55   957, deepest chain 5
+standard-cell area (um2)               803,523                   845,391 (+5.2%)
+power on the workload (typical, mW)    48.68                     53.43
+=====================================  ========================  ========================
+
+The BIST paths clear the 2.5 ns floor by at least 1.7 ns and no BIST net
+has a chain of more than five stages. The chip's worst setup path in the
+clk modes is now a region's ``rejected`` flag into the solver's phase
+register (+0.554 ns). The region registers are spread with their regions
+and the solver sits in the channel, so a register copy of ``rejected`` in
+the solver, or a placement region for the solver's inputs, would move it
+next.
+
+Area and power grew more than the 346 flops explain. The tree stage's
+balance added 1,709 buffers in run 12 and 1,107 in run 13, against 569 in
+run 10. In run 12 the strip tap's 1.46 mm leaf net made the latest sink
+late (3.714 ns on the estimate), and everything more than 0.45 ns earlier
+was raised towards it. In run 13 the balance aimed at a latest sink of
+3.581 ns, and after its first round the latest sink was 3.391 ns, so its
+first round raised about 190 ps more than it had to. Both are open.
