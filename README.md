@@ -32,8 +32,21 @@ rebuild release 1.0.
 
 **After release 1.1.** Commit 16f0f73 freezes the RTL for release 1.2: an
 MBIST collar at each macro and the write data and lane registers in each
-SRAM wrapper (`runs/bist.rst`). Its closing run has not ended, so nothing
-in the table below comes from it yet.
+SRAM wrapper (`runs/bist.rst`). Release 1.2 has not been made, and the head
+is not signed off. Two closing runs from an empty build folder failed
+sign-off:
+
+- run 12 (4b5b2b5) on clock pin slew alone, 155.17 ps against 150 ps at
+  the typical corner on five MBIST fail-address registers at the end of a
+  1.46 mm leaf net; its BIST paths had +4.29 ns or more and its worst setup
+  path in the clk modes +0.554 ns;
+- run 13 (805153d) on equivalence, the workload's power and IR runs and
+  hold (-0.026 ns at bank 3's `A_ADDR[4]`), because the tree stage hung
+  bank 6's clock below the solver's clock gate. Commit 39ec211 keeps macro
+  clocks off gated nets, checked by a tree-stage run only.
+
+The table below is release 1.1's. The comparison with run 12 is in
+`runs/bist.rst`, "Before and after".
 
 ## RTL freeze
 
@@ -112,10 +125,19 @@ Closed, each with its record in `runs/`:
   the pin list and scan description regenerated from it;
 - antennas: sign-off's check, and the kit's stricter deck for macro and
   pad pins with 0 markers on run 9's final GDS (`runs/antenna.rst`).
-- CI: `make ci` in a fresh clone of commit 0fd2ba8 with an empty HOME
-  printed `16 passed, 0 failed` in about 11.5 minutes, with the views
-  check of run 10 sharing the machine; later commits changed documents
-  and records only.
+- release 1.1: `make signoff` and `signoff run --release` on 237e260, both
+  SIGNOFF PASS (`runs/signoff.rst`, "Release 1.1"), tag `v1.1`;
+- the `CLOCK_TRUNK=0` branch is gone from the flow; release 1.0's tree is
+  built from its tag;
+- the single-corner reading of -1.29 ns at `spi_miso` was traced to a
+  script outside the repository that read the SDC without
+  `::clock_tree_built`; sign-off's +1.34 ns is right, no constraint
+  changed, and `doc/integration.rst` says to set the flag
+  (`runs/bist.rst`);
+- CI: `.ci/run` in a fresh clone of commit 40657c6 with an empty HOME
+  printed `16 passed, 0 failed` (04:09 to 04:23, with sign-off of run 13
+  sharing the machine); later commits changed the tree stage's macro
+  clock script, documents and records, and CI has not run on them.
 
 Open:
 
@@ -128,7 +150,19 @@ Open:
   of 55 buffers that placement repair built (about 11.2 ns of data path); it
   is the worst setup path in every clk mode, at +0.271 ns
   (`runs/worst_paths.rst`). The RTL freeze at 16f0f73 replaces it with a
-  collar at each macro, whose closing run has not ended (`runs/bist.rst`);
+  collar at each macro (BIST paths at +4.29 ns or more, deepest BIST chain
+  5 stages in run 12), but no closing run of the head has passed sign-off,
+  so release 1.2 is not made (`runs/bist.rst`, runs 12 and 13);
+- the tree stage bounds no leaf net's length (run 12's 1.46 mm net to the
+  strip's southwest corner broke the clock pin slew), and its balance
+  raises pins towards a latest sink that its own first round moves (1,107
+  to 1,709 buffers against 569 at release 1.1, with 5.2% more cell area and
+  53.4 mW against 48.7 mW in run 12);
+- run 13's hold miss of -0.026 ns at bank 3's `A_ADDR[4]` at the fast
+  corner (one ECO delay cell short) is not traced;
+- the mutants on the release 1.2 RTL: 86.7% and 90% caught, with four
+  MBIST survivors that the own fault-injection bench catches
+  (`runs/mutants.rst`);
 - the kit's extra DRC rules are left out (`[decks] extra_rules = false`,
   as at a release of over 10,000 cells);
 
