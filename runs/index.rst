@@ -352,3 +352,21 @@ standard-cell area after the stage, macros and pads aside.
      - 0
      - drc 3 of 3 pass
      - 845,391 (sign-off, after the ECO)
+   * - ``bist.rst``, run 13 (closing run from an empty folder, eight threads)
+     - 805153d
+     - sign-off: SIGNOFF FAIL (equiv and the workload's power and IR: bank 6's clock below the solver's clock gate; slack: hold -0.026 ns at bank 3 A_ADDR[4])
+     - not recorded
+     - not recorded
+     - -0.026 (sign-off)
+     - 0
+     - not recorded
+     - not recorded
+   * - ``bist.rst``, tree stage on run 13's placement with the fixed macro clock script (six threads)
+     - 39ec211's flow, scratch clone
+     - tree; 764 gated tree nets left out, all 20 macro clock pins on free-running nets
+     - not recorded
+     - 0 (flow, after repair)
+     - not recorded
+     - n/a
+     - n/a
+     - not recorded
