@@ -83,7 +83,9 @@ placed beside it, and the subtree is built from that buffer's net.
 
 The twenty SRAM clock pins are taken off the clock net before the branches
 are built. Each macro then gets an eight-drive buffer at its pins, fed from
-the branch net that brings it to the registers' median arrival.
+the branch net that brings it to the registers' median arrival. A net below
+a clock gate, a test clock mux or an inverter is never used, since the
+macro would then clock only while that cell passes the clock.
 
 Each of the 18 falling-edge event link registers has an inverter of its
 own ahead of its clock pin. The inverters are fed from an earlier net of

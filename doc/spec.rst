@@ -788,8 +788,9 @@ Two groups of sinks would otherwise arrive well apart from the registers:
   the root, with 4 to 5 mm of wire to each sink. The twenty SRAM clock pins
   are therefore taken off the clock net before the tree is built. Each macro
   then gets an eight-drive buffer at its pins, fed from the nearest tree net
-  that brings it to the registers' median arrival. The clock gates stay on
-  the tool's tree.
+  that brings it to the registers' median arrival and that no clock gate,
+  test clock mux or inverter lies above. The clock gates stay on the
+  tool's tree.
 - The event link registers act on the falling edge, which leaves the pad
   about 0.6 ns after the rising one at the slow corner. The inverter ahead
   of each is fed through a new buffer from an earlier tree net that brings
