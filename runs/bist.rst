@@ -188,6 +188,11 @@ commit 805153d (RTL freeze 16f0f73), its build folder empty at the start
    ERROR power        0 of 1 items passed, 336 s
            error run: the workload test=workload fails on the final netlist: BENCH FAIL at 692886.16 ns: event 1: got 0200000250700000 (r 1 c 0 fc 1 It 20592 b 0), expected 72a8000236385a90 ...
 
+The ``gatesim`` group (13 of 24: the workload, drift and edge runs on the
+final netlist) and the ``rtl`` group (bank 6's clock inputs) failed for the
+same cause. The run was stopped at 04:46, before ``lvs``, ``drc``,
+``mutants`` and the own checks had ended.
+
 Bank 6's clock pins hang on ``macro_clock_7``, which ``clock_macros_on.tcl``
 fed from ``clk_gate_buffer_0_net``, the buffer after the solver's bank clock
 gate (``u_motion_est/u_solve/bank_clk``). The script took any buffered tree
