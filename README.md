@@ -135,10 +135,9 @@ Closed, each with its record in `runs/`:
   `::clock_tree_built`; sign-off's +1.34 ns is right, no constraint
   changed, and `doc/integration.rst` says to set the flag
   (`runs/bist.rst`);
-- CI: `.ci/run` in a fresh clone of commit 40657c6 with an empty HOME
-  printed `16 passed, 0 failed` (04:09 to 04:23, with sign-off of run 13
-  sharing the machine); later commits changed the tree stage's macro
-  clock script, documents and records, and CI has not run on them.
+- CI: `.ci/run` in a fresh clone of commit 0a079eb with an empty HOME
+  printed `16 passed, 0 failed` (04:49 to 05:02, with a flow trial sharing
+  the machine); later commits changed the README and records only.
 
 Open:
 
