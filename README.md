@@ -40,11 +40,12 @@ sign-off:
   the typical corner on five MBIST fail-address registers at the end of a
   1.46 mm leaf net; its BIST paths had +4.29 ns or more and its worst setup
   path in the clk modes +0.554 ns;
-- run 13 (805153d) on both equivalence groups, the netlist simulations,
-  the workload's power and IR runs and hold (-0.026 ns at bank 3's
-  `A_ADDR[4]`), because the tree stage hung bank 6's clock below the
-  solver's clock gate; it was stopped before `lvs` and `drc` ended. Commit 39ec211 keeps macro
-  clocks off gated nets, checked by a tree-stage run only.
+- run 13 (805153d) on both equivalence groups, the netlist simulations
+  and the workload's power and IR runs, because the tree stage hung bank
+  6's clock below the solver's clock gate, and on hold (-0.026 ns at bank
+  3's `A_ADDR[4]`, not traced); it was stopped before `lvs` and `drc`
+  ended. Commit 39ec211 keeps macro clocks off gated nets, which only a
+  tree-stage run has checked.
 
 The table below is release 1.1's. The comparison with run 12 is in
 `runs/bist.rst`, "Before and after".
