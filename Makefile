@@ -43,7 +43,7 @@ PLACE_INPUTS = $(COMMON_INPUTS) flow/place.mk $(STAMPS)/floorplan flow/strip_mem
 CHECK_INPUTS = $(STAMPS)/place flow/check_place.tcl $(SDC_FILES)
 CTS_INPUTS = $(COMMON_INPUTS) flow/cts.mk $(STAMPS)/place flow/pre_cts.tcl flow/clock_layers.tcl flow/post_cts.tcl \
   flow/clock_fanout.tcl flow/clock_macros_off.tcl flow/clock_macros_on.tcl flow/clock_taps.tcl \
-  flow/clock_balance.tcl flow/clock_groups.tcl flow/clock_trunk.tcl flow/input_hold.tcl \
+  flow/clock_balance.tcl flow/clock_groups.tcl flow/clock_leaf_repeat.tcl flow/clock_trunk.tcl flow/input_hold.tcl \
   flow/strip_members.tcl $(SDC_FILES)
 GRT_INPUTS = $(COMMON_INPUTS) flow/route.mk $(STAMPS)/cts flow/pre_global_route.tcl flow/global_route_setup.tcl flow/macro_diodes.tcl \
   flow/post_global_route.tcl

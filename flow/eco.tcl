@@ -18,6 +18,11 @@ set dbu [$block getDbUnitsPerMicron]
 # round repairs on the first round's own extraction, with more margin for
 # what its route moves.
 set eco_hold_margin [expr { [info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) == 2 ? 0.1 : 0.05 }]
+# SRAM macro input pins take 0.2 ns in both rounds (eco_pin_hold.tcl): a
+# macro's own clock leaf moved their hold by 0.13 ns between a round's
+# estimates and its extraction in run 13, and they have about 10 ns of setup
+# slack.
+set eco_macro_hold_margin 0.2
 
 proc eco_report { title } {
   utl::info FLW 1042 "Timing $title"
@@ -126,10 +131,10 @@ unset_case_analysis [get_ports test_mode]
 # is repaired again and hold once more.
 source $flow_dir/eco_pin_hold.tcl
 set eco_hold_setup_guard 0.15
-eco_pin_hold $eco_hold_margin $eco_hold_setup_guard r${eco_round}a
+eco_pin_hold $eco_hold_margin $eco_hold_setup_guard r${eco_round}a $eco_macro_hold_margin
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0.2 -verbose
 repair_design -slew_margin 20 -cap_margin 20
-eco_pin_hold $eco_hold_margin $eco_hold_setup_guard r${eco_round}b
+eco_pin_hold $eco_hold_margin $eco_hold_setup_guard r${eco_round}b $eco_macro_hold_margin
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0.2 -verbose
 foreach net $eco_kept { $net setDoNotTouch 0 }
 set diodes_back 0

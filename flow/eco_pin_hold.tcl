@@ -16,6 +16,15 @@
 # fall below both its value before and setup_guard; otherwise it is taken
 # out again and the endpoint is left to repair_timing. Ports are left to
 # repair_timing too.
+#
+# SRAM macro input pins take macro_margin in place of hold_margin. Their
+# capture clock comes from a leaf buffer of their own at the macro, and the
+# routes that an ECO round changes move it: in run 13, bank 3's clock at the
+# fast corner arrived 0.13 ns later on the second round's extraction than on
+# that round's estimates (hold required at A_ADDR[4] 1.53 -> 1.66 ns), and
+# the pin, repaired to +0.10 ns, read -0.026 ns at sign-off. The same pins
+# have about 10 ns of setup slack at the slow corner, so the larger margin
+# costs them nothing but delay cells.
 
 proc eco_pin_hold_undo { buffer in_net out_net load_iterm } {
   $load_iterm disconnect
@@ -24,12 +33,31 @@ proc eco_pin_hold_undo { buffer in_net out_net load_iterm } {
   odb::dbNet_destroy $out_net
 }
 
-proc eco_pin_hold { hold_margin setup_guard tag } {
+proc eco_pin_hold { hold_margin setup_guard tag {macro_margin ""} } {
+  if { $macro_margin eq "" } { set macro_margin $hold_margin }
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
   set paths [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
     -slack_max $hold_margin]
+  # Macro pins are looked up on their own, so that register endpoints under
+  # the larger margin don't crowd them out of the path count
+  if { $macro_margin > $hold_margin } {
+    set macro_pins {}
+    foreach inst [$block getInsts] {
+      if { ![[$inst getMaster] isBlock] } continue
+      foreach iterm [$inst getITerms] {
+        if { ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" } continue
+        set pin [sta::find_pin [$iterm getName]]
+        if { $pin ne "NULL" && $pin ne "" } { lappend macro_pins $pin }
+      }
+    }
+    if { [llength $macro_pins] == 0 } {
+      utl::error FLW 1123 "ECO hold: no SRAM macro input pin found"
+    }
+    lappend paths {*}[find_timing_paths -path_delay min -to $macro_pins -group_path_count 5000 \
+      -endpoint_path_count 1 -slack_max $macro_margin]
+  }
   set ends {}
   foreach path $paths {
     set pin [get_property $path endpoint]
@@ -42,16 +70,17 @@ proc eco_pin_hold { hold_margin setup_guard tag } {
   set index 0
   foreach name [dict keys $ends] {
     set pin [get_pins $name]
-    set hold_before [get_property $pin slack_min]
-    if { $hold_before eq "" || $hold_before >= $hold_margin } continue
-    set setup_before [get_property $pin slack_max]
-    set worst_before [sta::worst_slack -max]
     set load_iterm [sta::sta_to_db_pin $pin]
     if { $load_iterm eq "NULL" || $load_iterm eq "" } {
       utl::warn FLW 1117 "ECO hold: no instance pin $name"
       incr skipped
       continue
     }
+    set margin [expr { [[[$load_iterm getInst] getMaster] isBlock] ? $macro_margin : $hold_margin }]
+    set hold_before [get_property $pin slack_min]
+    if { $hold_before eq "" || $hold_before >= $margin } continue
+    set setup_before [get_property $pin slack_max]
+    set worst_before [sta::worst_slack -max]
     set in_net [$load_iterm getNet]
     if { $in_net eq "NULL" || [$in_net isDoNotTouch] } {
       incr skipped
@@ -85,7 +114,7 @@ proc eco_pin_hold { hold_margin setup_guard tag } {
       set worst_after [sta::worst_slack -max]
       if { $setup_after < $setup_guard || ($worst_after < $worst_before && $worst_after < $setup_guard) } break
       set kept $cell
-      if { $hold_after >= $hold_margin } break
+      if { $hold_after >= $margin } break
     }
     if { $kept eq "0" } {
       eco_pin_hold_undo $buffer $in_net $out_net $load_iterm
@@ -97,6 +126,6 @@ proc eco_pin_hold { hold_margin setup_guard tag } {
       $kept $name $hold_before [get_property $pin slack_min] $setup_before [get_property $pin slack_max]]
     incr inserted
   }
-  utl::info FLW 1120 "ECO hold ($tag): [dict size $ends] endpoints under [format %.3f $hold_margin] ns, $inserted delay cells at their pins, $skipped left to repair_timing"
+  utl::info FLW 1120 "ECO hold ($tag): [dict size $ends] endpoints under [format %.3f $hold_margin] ns (macro pins [format %.3f $macro_margin] ns), $inserted delay cells at their pins, $skipped left to repair_timing"
   return $inserted
 }

@@ -17,6 +17,9 @@ source $flow_dir/clock_fanout.tcl
 source $flow_dir/clock_macros_on.tcl
 source $flow_dir/clock_taps.tcl
 
+# Register clock pins far from their leaf buffer get a repeater
+source $flow_dir/clock_leaf_repeat.tcl
+
 # Trunk nets: double width and spacing
 # A clock net whose loads are all buffers, inverters or gates of the tree
 # carries the trunk or a branch, and gets the rule. Leaf nets keep the default.
