@@ -91,7 +91,13 @@ Each of the 18 falling-edge event link registers has an inverter of its
 own ahead of its clock pin. The inverters are fed from an earlier net of
 their tap's branch, through a buffer shared by the inverters within 100 um
 of each other, and never from the trunk itself, whose taps a load there
-made later. A clock gate whose subtree ends 0.15 ns or more after the
+made later. A register, latch or macro clock pin more than 500 um from
+its net's driver (Manhattan) is moved behind an eight-drive repeater
+halfway between the driver and its group's centre, groups again at most 8
+pins within 150 um: the tree builder bounds a leaf cluster's diameter but
+not the wire from the cluster's buffer to a late member, and run 12's
+1.46 mm leaf broke the 150 ps clock pin slew limit
+(``flow/clock_leaf_repeat.tcl``). A clock gate whose subtree ends 0.15 ns or more after the
 median arrival is fed from an earlier branch net in the same way. Register
 and macro pins, the falling-edge registers included
 with their falling-edge arrival less half a period, that arrive more than

@@ -796,7 +796,9 @@ Two groups of sinks would otherwise arrive well apart from the registers:
   of each is fed through a new buffer from an earlier tree net that brings
   it to the median.
 
-Pins that still arrive more than 0.45 ns before the latest get short chains
+A register, latch or macro clock pin more than 500 um from the driver of
+its tree net gets a repeater halfway to it, so that no leaf wire carries
+the clock pin slew past its limit. Pins that still arrive more than 0.45 ns before the latest get short chains
 of buffers, and nothing is made later than the latest pin. A root copy is
 added wherever the tool leaves a net with more than eight loads. We aim at
 3.2 ns insertion and 0.45 ns skew after the tree, inside the limits under

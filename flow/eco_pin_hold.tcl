@@ -38,8 +38,16 @@ proc eco_pin_hold { hold_margin setup_guard tag {macro_margin ""} } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-  set paths [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
-    -slack_max $hold_margin]
+  # A search frees the path ends of the one before it (a second search
+  # ahead of reading the first one's endpoints crashed OpenROAD), so each
+  # result is read at once
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
+                  -slack_max $hold_margin] {
+    set pin [get_property $path endpoint]
+    if { [$pin is_top_level_port] } continue
+    dict set ends [get_full_name $pin] 1
+  }
   # Macro pins are looked up on their own, so that register endpoints under
   # the larger margin don't crowd them out of the path count
   if { $macro_margin > $hold_margin } {
@@ -55,15 +63,10 @@ proc eco_pin_hold { hold_margin setup_guard tag {macro_margin ""} } {
     if { [llength $macro_pins] == 0 } {
       utl::error FLW 1123 "ECO hold: no SRAM macro input pin found"
     }
-    lappend paths {*}[find_timing_paths -path_delay min -to $macro_pins -group_path_count 5000 \
-      -endpoint_path_count 1 -slack_max $macro_margin]
-  }
-  set ends {}
-  foreach path $paths {
-    set pin [get_property $path endpoint]
-    set name [get_full_name $pin]
-    if { [$pin is_top_level_port] } continue
-    dict set ends $name 1
+    foreach path [find_timing_paths -path_delay min -to $macro_pins -group_path_count 5000 \
+                    -endpoint_path_count 1 -slack_max $macro_margin] {
+      dict set ends [get_full_name [get_property $path endpoint]] 1
+    }
   }
   set inserted 0
   set skipped 0

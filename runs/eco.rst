@@ -326,6 +326,13 @@ reproduced, since run 8's databases are gone.)
   passed, or is taken out and the endpoint left to ``repair_timing``;
 - ports are left to ``repair_timing``, which now runs with ``-setup_margin
   0.2``.
+- SRAM macro input pins take 0.2 ns of margin in both rounds (since
+  a12c7d1), found by a path search of their own so that register endpoints
+  don't crowd them out. In run 13 bank 3's clock at the fast corner
+  arrived 0.13 ns later on round 2's extraction than on that round's
+  estimates (hold required at ``A_ADDR[4]`` 1.53 ns, then 1.66 ns), and the
+  pin, repaired to +0.10 ns, read -0.026 ns at sign-off; the macro pins have
+  about 10 ns of setup slack.
 
 Each cell is logged (FLW-1119), with a count per step (FLW-1120). On run 9's
 global placement (ideal clocks, a margin of 0.25 ns to get many endpoints)
