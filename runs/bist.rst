@@ -220,46 +220,159 @@ pad, where run 13's final database has bank 6's two below
 ``u_solve/u_bank_gate``. The rest of that trial's flow had not ended when
 this was written, and no sign-off ran on it.
 
+Leaf repeater and the macro pin margin
+--------------------------------------
+
+Commit a12c7d1 adds ``flow/clock_leaf_repeat.tcl`` to the tree stage: a
+register, latch or macro clock pin more than 500 um (Manhattan) from its
+net's driver gets an ``sg13g2_buf_8`` repeater halfway to its group's
+centre (``FLW-1126``, ``FLW-1127``), which bounds the leaf net that broke
+the clock pin slew in run 12. The ECO gives SRAM input pins 0.2 ns of hold
+margin, found by a path search of their own (``runs/eco.rst``), for run
+13's bank 3 miss. The first version of that search freed the first
+search's path ends and crashed OpenROAD (SIGSEGV in ``getProperty``) when
+it was tried on run 13's database; commit dc9cd88 reads each search's
+endpoints before the next one. That ECO trial was then stopped, and no
+sign-off ran on it.
+
+Run 14 was ``make signoff RECORD=1 NUM_CORES=12 JOBS=12`` in a fresh clone
+of dc9cd88, its build folder empty at the start. It reached the GDS, and
+sign-off had passed every group up to ``lvs`` when its machine was shut
+down, before ``drc``, ``goals`` and the own checks ended. Its build folder
+was lost with the machine, so none of its figures are used here.
+
+Run 15: the release 1.2 build
+-----------------------------
+
+Run 15 was ``make signoff RECORD=1 NUM_CORES=12 JOBS=12`` in a fresh clone
+of commit dc9cd88 beside the project's checkout, its build folder empty at
+the start: 08:15 to 09:28 to the GDS, 09:28 to 10:14 for sign-off and to
+10:17 for the own checks. It printed::
+
+   SIGNOFF PASS nardoo: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   9 passed, 0 failed
+
+The tree stage's log::
+
+   [INFO FLW-1081] 10 macros hung on the register tree, aiming at 3.024 ns, 764 tree nets below a clock gate or mux left out
+   [INFO FLW-1127] Clock leaf repeat: 7 buffers for 10 clock pins on 6 nets beyond 500 um
+   [INFO FLW-1032] Clock balance round 1: latest sink 3.653 ns, 802 pin groups below 3.203 ns raised by 1389 buffers
+
+The ECO put 415 and 50 hold delay cells in round 1 and 71 and 5 in round
+2 (``FLW-1120``), 541 in all, 226 of them at macro BIST pins and collar
+register inputs. The own checks on the final database and netlist read:
+
+- BIST paths at the slow corner, the same in func, bist and tap
+  (``scripts/bist_slack.py`` with sign-off's slow parasitics): engine to
+  collars +4.019 ns (``u_mbist/state[2]`` to bank 0's collar
+  ``bist_wen``), collars to BIST pins +7.843 ns (FIFO macro 0's
+  ``A_BIST_MEN``), no engine path to a BIST pin that bypasses a collar,
+  capture registers to collar mismatch +5.614 ns, collar mismatch to the
+  fail flags +6.696 ns;
+- BIST nets (``scripts/net_spans.py``): 736 broadcasts, deepest chain 6
+  stages (``bist_command[4]``, the engine's address bit 3 to the ten
+  collars over 2,167 x 1,334 um); 1,146 buffers, inverters and delay cells,
+  451 of them delay cells (a split of the same walk by cell master);
+- clock (``scripts/clock_check.py``, slow corner, func): insertion 3.110 ns,
+  skew 0.542 ns, macro clock pins 2.568 to 2.828 ns;
+- scan shift through all eight chains (707 flops, the last 706), 2,201
+  bits each, no mismatch; MBIST 20,554 to 20,555 cycles from Update-DR on
+  the routed netlist, and each of the 11 injected faults named with its
+  macro and first failing address; four-state reset with no unknown
+  output; utilization 52.4% placed; 32,901 logic cells (106% of the plan).
+
+The chip's worst setup path in func, bist and tap is now region 0's
+``rejected`` flag into the solver's ``reject_pending`` (+0.466 ns at the
+slow corner, ``runs/worst_paths.rst``). It is the solver's compare of the
+kept regions' sums, about 40 two-input stages of a ripple carry, with
+one ``o21ai_1`` driving 81 fF at 1.00 ns, the slowest stage. The ECO's
+setup margin of 0.2 ns does not reach it. Upsizing that gate, a register
+copy of ``rejected`` beside the solver, or a faster compare in the solver
+would move it next. Shift and capture are set by the scan input
+``pix_data[6]`` into the event link's falling-edge register (+1.686 ns).
+
+Hold at the fast corner is +0.080 ns in the clk modes (``bg_store``'s
+``side_c[3]`` to ``side_d[3]``) and +0.073 ns in shift and capture
+(``pix_frame`` into the pixel receiver).
+
 Before and after
 ----------------
 
-Release 1.1 (run 10's database) against run 12, the only collar design
-that has been through sign-off so far. Run 12 failed sign-off on clock pin
-slew alone, and it is not a release. Slacks are sign-off's, setup in ns.
+Release 1.1 (run 10's database) against run 12, the first collar design
+through sign-off (failed on clock pin slew alone), and run 15, the release
+1.2 build. Slacks are sign-off's, setup in ns; the BIST rows are
+``scripts/bist_slack.py`` and ``scripts/net_spans.py`` on each final
+database.
 
-=====================================  ========================  ========================
-Figure                                 Release 1.1 (run 10)      Run 12 (4b5b2b5)
-=====================================  ========================  ========================
-setup, func, bist, tap (slow)          +0.271, MBIST data bit    +0.554, region ``rejected``
-                                       to bank 0 A_BIST_DIN[4]   to the solver's ``phase[2]``
-setup, func, bist, tap (typical)       +3.948                    +4.021
-setup, func, bist, tap (fast)          +4.452                    +4.501
-setup, shift and capture (slow)        +1.416                    +1.476
-setup, shift and capture (typical)     +2.675                    +2.679
-setup, shift and capture (fast)        +3.343                    +3.342
-hold, every mode (fast)                +0.050                    +0.075
-engine to BIST pins (slow, worst)      +0.271 (direct)           +4.293 to the collars,
-                                                                 +8.112 collars to pins
-read data to fail flags (slow, worst)  +6.333 to the compare     +5.170 to the collars'
-                                                                 mismatch, +6.278 to the
-                                                                 fail flags
-buffers on BIST nets                   1,036, deepest chain 55   957, deepest chain 5
-standard-cell area (um2)               803,523                   845,391 (+5.2%)
-power on the workload (typical, mW)    48.68                     53.43
-=====================================  ========================  ========================
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
 
-The BIST paths clear the 2.5 ns floor by at least 1.7 ns and no BIST net
-has a chain of more than five stages. The chip's worst setup path in the
-clk modes is now a region's ``rejected`` flag into the solver's phase
-register (+0.554 ns). The region registers are spread with their regions
-and the solver sits in the channel, so a register copy of ``rejected`` in
-the solver, or a placement region for the solver's inputs, would move it
-next.
+   * - Figure
+     - Release 1.1 (run 10)
+     - Run 12 (4b5b2b5)
+     - Run 15 (dc9cd88), release 1.2
+   * - setup, func, bist, tap (slow)
+     - +0.271, MBIST data bit to bank 0 A_BIST_DIN[4]
+     - +0.554, region ``rejected`` to the solver's ``phase[2]``
+     - +0.466, region 0 ``rejected`` to the solver's ``reject_pending``
+   * - setup, func, bist, tap (typical)
+     - +3.948
+     - +4.021
+     - +3.026 (``spi_miso``)
+   * - setup, func, bist, tap (fast)
+     - +4.452
+     - +4.501
+     - +3.823
+   * - setup, shift and capture (slow)
+     - +1.416
+     - +1.476
+     - +1.686
+   * - setup, shift and capture (typical)
+     - +2.675
+     - +2.679
+     - +2.834
+   * - setup, shift and capture (fast)
+     - +3.343
+     - +3.342
+     - +3.454
+   * - hold, every mode (fast)
+     - +0.050
+     - +0.075
+     - +0.073
+   * - engine to BIST pins (slow, worst)
+     - +0.271 (direct)
+     - +4.293 to the collars, +8.112 collars to pins
+     - +4.019 to the collars, +7.843 collars to pins
+   * - read data to fail flags (slow, worst)
+     - +6.333 to the compare
+     - +5.170 to the collars' mismatch, +6.278 to the fail flags
+     - +5.614 to the collars' mismatch, +6.696 to the fail flags
+   * - buffers on BIST nets
+     - 1,036, deepest chain 55
+     - 957, deepest chain 5
+     - 1,146 (451 delay cells), deepest chain 6
+   * - standard-cell area (um2)
+     - 803,523
+     - 845,391 (+5.2%)
+     - 850,070 (+5.8%)
+   * - power on the workload (typical, mW)
+     - 48.68
+     - 53.43
+     - 54.09
 
-Area and power grew more than the 346 flops explain. The tree stage's
-balance added 1,709 buffers in run 12 and 1,107 in run 13, against 569 in
-run 10. In run 12 the strip tap's 1.46 mm leaf net made the latest sink
-late (3.714 ns on the estimate), and everything more than 0.45 ns earlier
-was raised towards it. In run 13 the balance aimed at a latest sink of
-3.581 ns, and after its first round the latest sink was 3.391 ns, so its
-first round raised about 190 ps more than it had to. Both are open.
+The BIST paths clear the 2.5 ns floor by at least 1.5 ns in run 15 and no
+BIST net has a chain of more than six stages. Its BIST nets carry more
+cells than release 1.1's because the 226 ECO hold cells at the macro BIST
+pins and collar inputs (0.2 ns of margin at macro pins since a12c7d1) and
+the earlier hold repair count among them; the split by master was not
+recorded for release 1.1. The typical corner's worst setup in the clk
+modes is now the SPI output ``spi_miso`` (2.49 ns of pad delay into its
+5 pF board load, then the 5 ns output budget); it was not traced why
+release 1.1's typical figure was higher.
+
+Area and power grew more than the 346 collar flops explain. The tree
+stage's balance added 1,389 buffers in its first round in run 15, 1,709 in
+run 12 and 1,107 in run 13, against 569 in run 10. The balance raises pins
+towards the latest sink of its first estimate (3.653 ns in run 15), which
+the round itself moves, and that stays open.

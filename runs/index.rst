@@ -370,3 +370,30 @@ standard-cell area after the stage, macros and pads aside.
      - n/a
      - n/a
      - not recorded
+   * - ``bist.rst``, ECO hold trial with the macro pin search on run 13's database
+     - a12c7d1
+     - ECO round 1 stopped: OpenROAD crashed (SIGSEGV in ``getProperty``) once the macro pins' search freed the first search's path ends; fixed in dc9cd88
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not recorded
+   * - ``bist.rst``, run 14 (closing run from an empty folder, twelve threads)
+     - dc9cd88
+     - GDS; sign-off passed every group up to ``lvs``, then ended unfinished when its machine was shut down; build folder lost
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+   * - ``bist.rst`` and ``signoff.rst``, run 15 (closing run from an empty folder, twelve threads)
+     - dc9cd88
+     - sign-off: SIGNOFF PASS (29 passed); own checks 9 of 9; clock script 3.110 ns and 0.542 ns; BIST paths +4.019 ns or more, deepest BIST chain 6
+     - +0.466 (sign-off)
+     - 0 (sign-off)
+     - +0.073 (sign-off)
+     - 0
+     - drc 3 of 3 pass; routing 5 of 5 pass
+     - 850,070 (sign-off, after the ECO)

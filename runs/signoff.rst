@@ -786,3 +786,26 @@ Both runs' figures equal run 9's and the README's table at 237e260: setup
 1,459 frames/s, 205 solve cycles and 20,705 MBIST cycles in the bench. The
 own checks read 2.914 ns and 0.526 ns for the clock. The kit's extra DRC
 rules were not run. Commit 237e260 is tagged ``v1.1``.
+
+Runs 12 to 15: the MBIST collars
+--------------------------------
+
+The closing runs of the release 1.2 RTL (freeze 16f0f73) are recorded in
+``runs/bist.rst``: run 12 (4b5b2b5) failed ``clocks`` on a 1.46 mm leaf
+net, run 13 (805153d) failed ``equiv``, ``power``, ``ir``, ``gatesim``,
+``rtl`` and ``slack`` (bank 6's clock below a clock gate; a hold miss at
+bank 3), run 14 (dc9cd88) ended unfinished when its machine was shut down,
+and run 15 (dc9cd88), ``make signoff RECORD=1 NUM_CORES=12 JOBS=12`` from
+an empty build folder in a fresh clone, printed::
+
+   PASS  lvs          25 of 25 items passed, 1986 s
+   PASS  drc          3 of 3 items passed, 2744 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS nardoo: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   ...
+   failed steps: none
+   9 passed, 0 failed
+
+with setup +0.466 ns, hold +0.073 ns, 54.09 mW on the workload, 4.026 m of
+wire and 850,070 um2 of cells. The kit's extra DRC rules were not run.

@@ -281,3 +281,24 @@ hand-off views were written from the final database and compared with it::
 but for its header; eight chains of 666 flops and 37 lockup latches, with
 the chains' order and the lockup latches' common clock nets now those of
 the channel trunk's tree.
+
+Run 15
+------
+
+``make docs``, ``make route_image`` and ``make view_check NUM_CORES=12`` in
+run 15's clone (commit dc9cd88), after its ``make signoff``: every stage
+was kept ("inputs unchanged"), the hand-off views were written from the
+final database and compared with it::
+
+   slow: 231 model values against the database under the model's constraints, worst difference 0.0 ps (tolerance 10 ps)
+   slow func: 124 model values against the mode, worst margin to the allowance 16.8 ps; 89 model arcs have no path in the mode
+   typ func: 124 model values against the mode, worst margin to the allowance 14.3 ps; 89 model arcs have no path in the mode
+   fast func: 124 model values against the mode, worst margin to the allowance 12.8 ps; 89 model arcs have no path in the mode
+   netlists: 49572 instances without supply pins, 49572 with them, 99272 supply connections
+   0 failures, 13 notes
+   VIEW CHECK PASS
+
+``make docs`` regenerated ``doc/pinout.rst``, ``doc/scan.rst`` and
+``doc/scan_chains.txt`` from run 15's database: the pin list is unchanged
+but for its header; eight chains of 707 flops (the last 706) and 36 lockup
+latches, 5,655 scan flops.
