@@ -138,4 +138,32 @@ Run 3 (1cc8fe0)       14 polygons at five places     215.7
 Run 6 (21f5904)       two SRAM gates                 226.5
 Run 7, before ECO     one standard-cell gate         203.2
 Run 9 (0f76d43)       none                           n/a
+Run 15 (dc9cd88)      four polygons at one place     200.1
 ====================  =============================  ==================
+
+Run 15
+------
+
+The deck ran on closing run 15's final GDS (commit dc9cd88, the GDS that
+sign-off passed), as ``make antenna_strict NUM_CORES=12`` in run 15's
+clone, from 11:47 to about 12:40, beside the release run::
+
+   antenna_strict: 20 markers in .../flow/antenna/antenna_final.lyrdb
+     Ant.b_Metal3: 4
+     Ant.b_Metal4: 4
+     Ant.b_Metal5: 4
+     Ant.b_TopMetal1: 4
+     Ant.b_TopMetal2: 4
+
+The 20 markers are four gate polygons within 2 um of each other, each
+reported on every layer from Metal3 up, with the same per-layer figures
+from the deck:
+
+====================  ========  ========  ========  ==========
+Gates near (um)       Metal1    Metal2    Metal3    Cumulative
+====================  ========  ========  ========  ==========
+(2,001.7, 2,228.3)    0.4       41.7      157.9     200.1
+====================  ========  ========  ========  ==========
+
+The ratio is 0.1 over the rule's 200 and under the 220 that may stand, so
+no fix was made. Which cell and net the polygons belong to was not traced.

@@ -397,3 +397,12 @@ standard-cell area after the stage, macros and pads aside.
      - 0
      - drc 3 of 3 pass; routing 5 of 5 pass
      - 850,070 (sign-off, after the ECO)
+   * - ``signoff.rst``, release 1.2 (run 15's build)
+     - 612b306
+     - ``signoff run --release``: SIGNOFF PASS (30 passed)
+     - +0.466 (sign-off)
+     - 0 (sign-off)
+     - +0.073 (sign-off)
+     - 0
+     - drc 3 of 3 pass
+     - 850,070 (sign-off, after the ECO)

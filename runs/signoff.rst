@@ -809,3 +809,27 @@ an empty build folder in a fresh clone, printed::
 
 with setup +0.466 ns, hold +0.073 ns, 54.09 mW on the workload, 4.026 m of
 wire and 850,070 um2 of cells. The kit's extra DRC rules were not run.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 612b306, which differs from dc9cd88 (closing run 15)
+only in documents, records and the removal of the ``release_1_2`` pending
+row. Run 15's clone, beside the project's checkout so that ``lock``
+compares the locked files, was moved to 612b306 (``git pull``) with its
+build folder as run 15 left it, and then::
+
+   signoff run signoff/nardoo.toml --release -j 12     # 12:13 to 13:02
+
+printed, under the release bars where nothing may be open::
+
+   PASS  lvs          25 of 25 items passed, 1789 s
+   PASS  drc          3 of 3 items passed, 2554 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS nardoo: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its figures equal run 15's: setup +0.466 ns, hold +0.073 ns, 54.09 mW,
+4.026 m of wire, 850,070 um2 of cells, 1,459 frames/s, 205 solve cycles and
+20,705 MBIST cycles in the bench. Commit 612b306 is tagged ``v1.2``.

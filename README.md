@@ -13,8 +13,8 @@ IEEE 1149.1 TAP.
 
 ![Routed chip of run 15: copy A banks on top, copy B below, event FIFO at the east end of the central channel](runs/route.png)
 
-**Release 1.2** (tag `v1.2`) is the chip of closing run 15 at commit
-dc9cd88, with an MBIST collar at each macro and the write data and lane
+**Release 1.2** (tag `v1.2`, commit 612b306) is the chip of closing run
+15 at commit dc9cd88, with an MBIST collar at each macro and the write data and lane
 registers in each SRAM wrapper (`runs/bist.rst`). The release commit
 differs from dc9cd88 only in documents and records. In a fresh clone of
 dc9cd88, with its build folder empty at the start, `make signoff RECORD=1
@@ -23,10 +23,14 @@ NUM_CORES=12 JOBS=12` (08:15 to 10:17, 2 h 2 min) printed
     SIGNOFF PASS nardoo: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     9 passed, 0 failed
 
-(`runs/signoff.rst`, "Runs 12 to 15"). The release run,
-`signoff run signoff/nardoo.toml --release` on the release commit with
-that build folder, is recorded under "Release 1.2" in `runs/signoff.rst`.
-The table below is run 15's.
+(`runs/signoff.rst`, "Runs 12 to 15"). In run 15's clone,
+moved to 612b306 with run 15's build folder, `signoff run signoff/nardoo.toml --release -j 12` (12:13 to 13:02,
+49 min) printed
+
+    SIGNOFF PASS nardoo: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with the same figures as run 15 (`runs/signoff.rst`, "Release 1.2"). The
+table below is that run's and run 15's.
 
 **Release 1.1** is commit 237e260 (tag `v1.1`), the chip with the channel
 clock trunk that closing runs 9 and 10 built: `make signoff` and
@@ -78,7 +82,7 @@ that run), unless a row names another run.
 | static IR drop | 1.6% at the workload's power | 0.32% (3.86 mV on VSS), fed at the pads; 54.09 mW on the workload at the typical corner | sign-off `ir` and `power`, run 15 |
 | routing, LVS | no open, no short | routing passes (5 of 5, 0 violations); LVS passes (25 of 25) | sign-off `routing` and `lvs`, run 15 |
 | DRC and density | no marker | main, front-end, well and density decks pass (3 of 3); the kit's bond-pad Pad.fR markers inside the pad cells are not counted by sign-off | sign-off `drc`, run 15 |
-| antennas | the kit's rule | sign-off `antenna` passes (run 15); the stricter deck for macro and pad pins found no marker on run 9's GDS (`runs/antenna.rst`) | sign-off `antenna`, run 15; `scripts/antenna_strict.sh` |
+| antennas | the kit's rule | sign-off `antenna` passes; the stricter deck for macro and pad pins flags one place (four gate polygons) at a cumulative ratio of 200.1, under the 220 that may stand (`runs/antenna.rst`) | sign-off `antenna`, run 15; `scripts/antenna_strict.sh` on run 15's GDS |
 | equivalence, RTL to netlist | sign-off `rtl`, `equiv` | both pass (6 of 6 each) | sign-off, run 15 |
 | netlist simulations | sign-off `gatesim`; own scan, MBIST and four-state runs | 24 of 24; SCAN PASS (8 chains of 706 to 707 flops), MBIST PASS, FOURSTATE PASS | sign-off `gatesim`, own checks, run 15 |
 | bench coverage | 90% of lines and branches | 98.4% of lines and 95.5% of branches | sign-off `coverage`, run 15 |
@@ -92,7 +96,8 @@ Closed, each with its record in `runs/`:
 
 - the sign-off verdict of release 1.2: SIGNOFF PASS in closing run 15 at
   commit dc9cd88 from an empty build folder, with the own checks 9 of 9
-  (`runs/bist.rst`, "Run 15"); before it, SIGNOFF PASS in runs 9 and 10
+  (`runs/bist.rst`, "Run 15"), and SIGNOFF PASS under the release bars at
+  612b306 (tag `v1.2`); before it, SIGNOFF PASS in runs 9 and 10
   and at releases 1.0 and 1.1;
 - the MBIST distribution as designed (`doc/spec.rst`, "BIST
   distribution", review rows B1 to B9): a collar at each macro holding
@@ -141,9 +146,9 @@ Open:
   first round moves: 1,389 buffers in run 15 against 569 at release 1.1,
   and with the collars 5.8% more cell area (850,070 um2) and 54.09 mW
   against 48.68 mW;
-- the stricter antenna deck for macro and pad pins was last run to its end
-  on run 9's GDS; its run on run 15's GDS is recorded in `runs/antenna.rst`
-  once it ends;
+- the stricter antenna deck flags one place on run 15's GDS at a ratio of
+  200.1 (limit 200, up to 220 may stand), whose cell and net were not
+  traced (`runs/antenna.rst`);
 - the chip's worst setup path (+0.466 ns) is a ripple compare in the
   solver behind region 0's `rejected` flag, with one `o21ai_1` at 1.00 ns
   into 81 fF; it is met, and the next step to move it is named in
