@@ -19,7 +19,11 @@ made after their trial builds and before a closing run used them. Rows B1
 to B6 are the review of the MBIST distribution (``mbist_collar``), again
 with only the requirements and the plan as input, made after one placement
 trial and before any routed build, and rows B7 to B9 a second such review of
-it together with the write bus registers in each SRAM wrapper. Row M1 came from the
+it together with the write bus registers in each SRAM wrapper. Rows G1 to
+G13 are the review of the clock gating of release 1.3 (collars, wrapper
+write and read registers, the engine's results) and of the tree stage's
+new balance rule, with only the requirements and the plan as input, made
+before the change was built. Row M1 came from the
 reference model's long runs, and its change to the background update and the
 offset update was then reviewed independently. That review is summarised
 after the table.
@@ -487,6 +491,123 @@ README.
        to eight wrappers), and the wording fixed.
      - Sign-off ``slack`` in ``func`` at the slow corner; the net report of
        ``scripts/net_spans.py`` for the bus's repair chains.
+   * - G1
+     - A collar clocked only during a run is never loaded between power-up
+       and the first run, so A_BIST_EN could stay unknown and hold its
+       macro on the BIST port.
+     - high
+     - No change. Every collar control and read check register resets
+       asynchronously to the idle command, so it is known without a clock
+       edge; the specification now says so.
+     - ``scripts/fourstate_sim.py`` on the RTL and on the routed netlist
+       (no unknown output after reset); bench ``+test=mbist``.
+   * - G2
+     - A core reset in the middle of a run clears ``bist_active`` before
+       the collars take the idle command, so they could freeze with
+       A_BIST_EN, MEN and WEN set.
+     - high
+     - No change. The same reset clears the collars asynchronously, and a
+       TAP reset does not reset the engine.
+     - Not run. No bench case resets the core during a run; the reset is
+       covered only at power-up by the four-state run.
+   * - G3
+     - The read gate's BIST term was named as the collar's delayed read,
+       which is two cycles late, and the first edge of the collar gate was
+       stated one edge early.
+     - medium
+     - Wording fixed. The BIST term is the collar's read register (A_BIST_MEN
+       and A_BIST_REN of the last edge), with the timing of the functional
+       term, and the first and last passed edges are stated.
+     - Bench ``+test=mbist`` (fail flags, 20,493 cycles at the TAP);
+       ``scripts/mbist_sim.py`` on the routed netlist with 11 injected
+       faults.
+   * - G4
+     - The write data and lane registers stay unknown until their macro's
+       first write, and reads before it see unknown A_DIN and A_BM.
+     - low
+     - No change. The macro samples A_DIN and A_BM only on a write. The
+       wording now says the registers load on every edge that sets A_WEN.
+     - ``scripts/fourstate_sim.py`` (no unknown output).
+   * - G5
+     - Gates on the net that feeds the macro's buffer end about 0.5 ns after
+       the median, so they either set the balance window's top or are fed
+       from an earlier net, and the hold margin at the macro pins is lost.
+     - high
+     - Taken in another form. The gates hang on the output of the macro's
+       own clock buffer, and the tree stage never feeds a wrapper gate from
+       elsewhere. The buffer aims so that the wrapper's latest gated
+       register ends 0.15 ns after the median (``wrapper_tail``), with the
+       macro pins at least 0.15 ns before it (``macro_lead``), and the
+       balance raises macro pins that end below its window. A first trial
+       that aimed the macro pins alone 0.15 ns before the median left the
+       gated registers about 0.6 ns after it and set the window's top.
+     - ``scripts/clock_check.py`` on the routed database; sign-off
+       ``slack`` (hold at the fast corner); hold cells counted by the pin
+       they end at (``scripts/power_split.py``).
+   * - G6
+     - Three more loads on the macro's source net can pass the fanout limit
+       of 8.
+     - medium
+     - The gates load the macro buffer's own net, five loads with the two
+       macro pins, and the source net keeps one.
+     - Sign-off ``electrical`` (fanout and slew on every net).
+   * - G7
+     - A single late leaf can fix a high window top for every round, and
+       the buffers a round adds can move the real latest pin past it
+       unseen.
+     - medium
+     - The tree stage logs the five latest pins that set the top
+       (``FLW-1035``) and the real latest pin of every round
+       (``FLW-1032``), and warns above 700 buffers.
+     - The tree stage's log of each closing run; ``scripts/clock_check.py``
+       on the routed database.
+   * - G8
+     - The enables of the new gates have no budget, and ``bist_active`` is
+       constant in ``func`` and ``bist``.
+     - low
+     - The specification names the mode in which each enable is timed.
+     - Sign-off ``slack`` in every mode.
+   * - G9
+     - Stitching by location alone could change clock domain every few
+       flops along a macro edge, each time with a lockup latch.
+     - medium
+     - No change. The stitch script already places each gated branch as
+       one unit, so a chain enters and leaves it once.
+     - The stitch log's lockup count; ``scripts/scan_shift_sim.py`` on the
+       routed netlist.
+   * - G10
+     - A stuck-at fault on a read gate's functional enable only decides
+       whether a capture register loads the macro's output, which scan
+       cannot observe.
+     - low
+     - Listed as untestable by scan. MBIST exercises the BIST term only.
+     - None. The project runs no fault simulation of the scan patterns.
+   * - G11
+     - The plan claimed about 4 mW without an estimate, and the gates alone
+       may save less.
+     - high
+     - The power is split by group before and after (``runs/power.rst``).
+       A gate on the engine's address copies and results (164 registers)
+       was built and withdrawn: its subtree across the strip ended at
+       4.56 ns on the tree database and set the balance window's top. The
+       configuration registers, the FIFO write data, the pipeline stages
+       and repeated reads of one word were not gated.
+     - Sign-off ``power``; ``scripts/power_split.py``.
+   * - G12
+     - The 50.0 mW figure depends on an activity that the plan did not
+       name.
+     - medium
+     - The specification names it: the activity that sign-off records from
+       the bench's ``+test=workload`` run.
+     - Sign-off ``power``.
+   * - G13
+     - No test shows that a gated register never differs from an ungated
+       one where a consumer uses it.
+     - medium
+     - Not taken as a second build with every gate open. The bench checks
+       every port against the model and passed unchanged.
+     - Bench, all tests (same frame rate, solve and MBIST figures as
+       release 1.2). A two-way comparison was not run.
 
 Independent review of M1
 ========================

@@ -58,6 +58,9 @@ Targets
    * - Static IR drop
      - at most 2% per rail at 1.25 times the workload's power
      - sign-off ``ir`` and ``power``
+   * - Power
+     - at most 50.0 mW on the workload at the typical corner (1.2 V, 25 C)
+     - sign-off ``power``, split by group with ``scripts/power_split.py``
    * - Outline
      - 52% utilization over the core, macros included, fixed at RTL freeze
      - utilization script on the placed database
@@ -564,7 +567,10 @@ A pixel write touches one 16-bit lane through the bit mask. One write bus
 therefore carries 16 data bits, 4 lane enables and 11 address bits. Each
 macro's wrapper registers the data and lane enables and replicates them into
 the four lanes and the 64 mask bits, so that the wide buses start beside
-each macro and 20 shared bits, not 128, go to each of the eight. A single
+each macro and 20 shared bits, not 128, go to each of the eight. These
+registers are clocked only when their macro is written in the next cycle,
+and each wrapper's read capture register only in the cycle after a read
+(`Clock gating`_). A single
 register for all eight macros drove 129 mask pins over 2.7 mm through a
 repair chain of 22 buffers.
 
@@ -711,7 +717,9 @@ that word is not all zeros for a 0 background or not all ones for a 1
 background. The mismatch reaches the engine in the same cycle as the
 engine's own compare register did before, and the engine keeps the fail flag
 and the first failing address of each macro as before. Only the command
-(17 bits) and the ten mismatch bits cross the die.
+(17 bits) and the ten mismatch bits cross the die. The collar's registers
+are clocked only while ``bist_active`` is set, through a gate of their own
+(`Clock gating`_).
 
 Register copies were chosen over a register stage at each macro. A stage
 would delay every command and every mismatch by one cycle, so the engine's
@@ -798,8 +806,15 @@ Two groups of sinks would otherwise arrive well apart from the registers:
 
 A register, latch or macro clock pin more than 500 um from the driver of
 its tree net gets a repeater halfway to it, so that no leaf wire carries
-the clock pin slew past its limit. Pins that still arrive more than 0.45 ns before the latest get short chains
-of buffers, and nothing is made later than the latest pin. A root copy is
+the clock pin slew past its limit. A repeater whose pins then arrive
+0.15 ns or more after the median is fed from an earlier net of its branch,
+as a late clock gate is. Pins that still arrive early get short chains of
+buffers, and nothing is made later than the latest pin. The window is
+0.45 ns: the skew limit of 0.6 ns less the 0.1 ns by which routing and
+extraction widened the spread of release 1.2's tree, less 0.05 ns of
+margin. Its top is the latest pin measured once, after every branch is
+mended and before the first buffer is added, and it stays there for every
+round, so the buffers that a round adds never move its aim. A root copy is
 added wherever the tool leaves a net with more than eight loads. We aim at
 3.2 ns insertion and 0.45 ns skew after the tree, inside the limits under
 `Targets`_. Sign-off's clock figures count registers only, so our clock
@@ -807,18 +822,101 @@ script measures insertion from the ``clk`` pad to every flop and all twenty
 macro clock pins, and the skew among them, at the slow corner on the routed
 database, each sink at the edge it acts on. It fails above the limits.
 
+Clock gating
+------------
+
+A register group that holds its value for most cycles is clocked through a
+clock gate wrapper (``clock_gate``, the kit's ``sg13g2_slgcp_1``). Its test
+enable is ``scan_en``, so every gate passes the clock during scan shift, and
+in capture a gated register captures when its enable register holds 1, as
+at every other gate. No macro clock pin is ever fed from below a gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - Gate
+     - Registers
+     - Enable
+   * - region gates (motion estimator)
+     - one region's sums
+     - the region is loaded or cleared
+   * - settings gate (frame control)
+     - frame settings
+     - frame start
+   * - bank and divisor gates (solver)
+     - deposit bank, divisor
+     - depositing, check phase
+   * - FIFO word gates (pixel receiver)
+     - one word of the receive FIFO
+     - that word is written
+   * - collar gate, one per macro
+     - the collar's registers
+     - ``bist_active``
+   * - write gate, one per background macro
+     - the wrapper's write data and lane registers (20)
+     - the macro is written in the next cycle
+   * - read gate, one per macro
+     - the wrapper's read capture register (64)
+     - the macro read at the last edge, by its functional or its BIST port
+
+The collar gate passes the first edge after the one on which
+``bist_active`` rises, three cycles before the collars load A_BIST_EN, and
+the last edge is the one on which it falls, after the last mismatch has
+been registered and cleared. Every collar register therefore takes the same
+values as an ungated one would: outside a run the command's enables are 0
+and its address and data bit are constant, and the last passed edge loads
+exactly those values. The collar's control and read check registers reset
+asynchronously to the idle command, so they are known after reset without
+a clock edge.
+
+The write gate's enable is the D input of the macro's write enable
+register, so the data and lane registers load on every edge that sets
+A_WEN. They have no reset and stay unknown until the macro's first write,
+which is harmless because the macro samples A_DIN and A_BM only on a write.
+The read gate's enable is the OR of two registers that hold a read of the
+last edge: one of the wrapper for the functional port (A_MEN and A_REN) and
+the collar's read register for the BIST port (A_BIST_MEN and A_BIST_REN).
+The capture register thus loads A_DOUT exactly in the cycle after each read
+and holds the word otherwise. Every consumer of the captured word (the lane
+select, the FIFO output, the collar compare) uses it only in that cycle.
+
+Sign-off times each gate's enable against the gate's own clock pin. The collar gates'
+``bist_active`` is held by case analysis in ``func`` and ``bist``, so
+those enables are timed in ``tap``. The write and read gates
+are timed in ``func`` and ``bist``.
+
+Each wrapper's gates take their clock from its macro's own clock buffer,
+so the collar and the write registers launch to the macro's pins from the
+macro's capture clock. The gate and its small subtree put the registers
+after the macro clock, which gives the hold at the macro pins most of its
+margin without delay cells and the read path more time. The buffer is fed
+from the tree net that brings the wrapper's latest gated register 0.15 ns
+after the median arrival, and the macro pins at least 0.15 ns before it.
+The balance raises macro pins that end below its window.
+
+Power
+-----
+
+The workload for power and IR drop is the full-rate frame: four banks
+reading, the other copy written each cycle and all regions accumulating.
+The block's budget is 50.0 mW on it at the typical corner. Release 1.2
+measured 54.09 mW, of which about 21 mW was the clock network and 13 mW the
+registers, mostly their clock pins (``runs/power.rst``). Clock gating and a
+tree with few balance buffers are therefore the main means. At 1.2 V the
+budget is about 42 mA, or about 7 mA per core VDD pad. The IR limit of 2%
+at 1.25 times the workload's power is 1.6% (19 mV at 1.2 V) at the
+workload's power. The sign-off ``power`` and ``ir`` checks give the figures, on the
+activity that sign-off records from the bench's ``+test=workload`` run.
+
+Power grid
+----------
+
 The grid has a core ring on TopMetal1 and TopMetal2 joined to the pads,
 TopMetal1 and TopMetal2 stripes over the core, Metal1 rails, and Metal5
 straps over each macro to its Metal4 VDD, VDDARRAY and VSS pins. Routing uses
 Metal1 to TopMetal2.
 
-The workload for power and IR drop is the full-rate frame: four banks
-reading, the other copy written each cycle and all regions accumulating.
-We estimate about 110 mW for it, mostly in the macros, which is about 92 mA
-at 1.2 V, or about 15 mA per core VDD pad. The IR limit of 2% at 1.25 times
-the workload's power is 1.6% (19 mV at 1.2 V) at the workload's power. The
-sign-off ``power`` and ``ir`` checks on the bench's workload activity give
-the figures.
 
 Timing budgets
 ==============

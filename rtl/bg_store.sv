@@ -16,6 +16,7 @@ module bg_store (
   input  logic             copy_select,
   input  logic             frame_load,
   input  logic             bist_active,
+  input  logic             scan_en,
 
   // pixel in
   input  logic             pix_valid,
@@ -178,6 +179,7 @@ module bg_store (
   logic [7:0]  macro_men;
   logic [7:0]  macro_ren;
   logic [7:0]  macro_wen;
+  logic [7:0]  write_next;
 
   // The copy select sits in front of these registers, so every macro input
   // comes straight from a flop.
@@ -189,6 +191,7 @@ module bg_store (
     assign is_read = copy_select == m[2];
     assign read_here = is_read & a_valid & ~frame_load;
     assign write_here = ~is_read & write_valid & (write_bank == m[1:0]);
+    assign write_next[m] = write_here;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -218,6 +221,9 @@ module bg_store (
     sram_2048x64 u_sram (
       .clk           (clk),
       .rst_n         (rst_n),
+      .scan_en       (scan_en),
+      .bist_active   (bist_active),
+      .write_next    (write_next[m]),
       .men           (macro_men[m] & ~bist_active),
       .wen           (macro_wen[m]),
       .ren           (macro_ren[m]),

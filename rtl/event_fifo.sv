@@ -7,6 +7,7 @@ module event_fifo (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        flush,
+  input  logic        scan_en,
   input  logic        push,
   input  logic [63:0] push_data,
   input  logic        pop,
@@ -112,6 +113,8 @@ module event_fifo (
   sram_512x64 u_mem0 (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .bist_active   (bist_active),
     .men           (macro_men[0]),
     .wen           (wen_q[0]),
     .ren           (ren_q[0]),
@@ -126,6 +129,8 @@ module event_fifo (
   sram_512x64 u_mem1 (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .bist_active   (bist_active),
     .men           (macro_men[1]),
     .wen           (wen_q[1]),
     .ren           (ren_q[1]),

@@ -2,6 +2,9 @@
 module sram_2048x64 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        bist_active,
+  input  logic        write_next,
   input  logic        men,
   input  logic        wen,
   input  logic        ren,
@@ -22,6 +25,10 @@ module sram_2048x64 (
   logic        bist_ren;
   logic [10:0] bist_addr;
   logic        bist_data;
+  logic        bist_read;
+  logic        read_q;
+  logic        write_clk;
+  logic        read_clk;
 
   mbist_collar #(
     .ADDR_BITS (11),
@@ -29,6 +36,8 @@ module sram_2048x64 (
   ) u_collar (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .bist_active (bist_active),
     .command   (bist_command),
     .rdata_q   (rdata_q),
     .bist_en   (bist_en),
@@ -37,6 +46,7 @@ module sram_2048x64 (
     .bist_ren  (bist_ren),
     .bist_addr (bist_addr),
     .bist_data (bist_data),
+    .bist_read (bist_read),
     .mismatch  (bist_mismatch)
   );
 
@@ -62,15 +72,39 @@ module sram_2048x64 (
 
   // Write data and lane enables are registered here, in each macro's own
   // wrapper, so that the 64 data and mask pins are driven from beside the
-  // macro and only 20 bits cross the die to each of the eight.
-  always_ff @(posedge clk) begin
+  // macro and only 20 bits cross the die to each of the eight. They load
+  // on the edge that sets A_WEN for a write.
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_next),
+    .test_enable (scan_en),
+    .gclk        (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     data_q <= write_data;
     lane_q <= write_lane;
   end
 
   // The read path leaves about 1.3 ns after the macro's clock to output, so
   // this register takes A_DOUT with no logic in front and sits at the pins.
-  always_ff @(posedge clk) begin
+  // It loads only in the cycle after a read by either port.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_q <= 1'b0;
+    end else begin
+      read_q <= men & ren;
+    end
+  end
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_q | bist_read),
+    .test_enable (scan_en),
+    .gclk        (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     rdata_q <= dout;
   end
 

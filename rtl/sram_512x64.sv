@@ -2,6 +2,8 @@
 module sram_512x64 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        bist_active,
   input  logic        men,
   input  logic        wen,
   input  logic        ren,
@@ -20,6 +22,9 @@ module sram_512x64 (
   logic        bist_ren;
   logic [8:0]  bist_addr;
   logic        bist_data;
+  logic        bist_read;
+  logic        read_q;
+  logic        read_clk;
 
   mbist_collar #(
     .ADDR_BITS (9),
@@ -27,6 +32,8 @@ module sram_512x64 (
   ) u_collar (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .bist_active (bist_active),
     .command   (bist_command),
     .rdata_q   (rdata_q),
     .bist_en   (bist_en),
@@ -35,6 +42,7 @@ module sram_512x64 (
     .bist_ren  (bist_ren),
     .bist_addr (bist_addr),
     .bist_data (bist_data),
+    .bist_read (bist_read),
     .mismatch  (bist_mismatch)
   );
 
@@ -58,8 +66,25 @@ module sram_512x64 (
     .A_BIST_BM   ({64{1'b1}})
   );
 
-  // The macro's clock-to-output leaves about 1.3 ns, so A_DOUT goes into this register with nothing in between
-  always_ff @(posedge clk) begin
+  // The macro's clock-to-output leaves about 1.3 ns, so A_DOUT goes into
+  // this register with nothing in between. It loads only in the cycle after
+  // a read by either port.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_q <= 1'b0;
+    end else begin
+      read_q <= men & ren;
+    end
+  end
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_q | bist_read),
+    .test_enable (scan_en),
+    .gclk        (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     rdata_q <= dout;
   end
 
