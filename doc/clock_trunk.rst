@@ -98,12 +98,38 @@ pins within 150 um: the tree builder bounds a leaf cluster's diameter but
 not the wire from the cluster's buffer to a late member, and run 12's
 1.46 mm leaf broke the 150 ps clock pin slew limit
 (``flow/clock_leaf_repeat.tcl``). A clock gate whose subtree ends 0.15 ns or more after the
-median arrival is fed from an earlier branch net in the same way. Register
-and macro pins, the falling-edge registers included
-with their falling-edge arrival less half a period, that arrive more than
-0.45 ns before the latest get short chains of balance buffers. The early
-pins of a leaf net are grouped first, at most 8 within 150 um, so that no
-balance buffer drives pins across a macro row.
+median arrival is fed from an earlier branch net in the same way, and so
+is a repeater whose pins do. The gates of an SRAM wrapper (collar, write
+data and read capture) are the exception: they hang on the macro's own
+clock buffer, which aims 0.15 ns before the median, and stay there.
+
+Register and macro pins, the falling-edge registers included with their
+falling-edge arrival less half a period, that arrive more than 0.45 ns
+before the top of the window get short chains of balance buffers. The
+early pins of a leaf net are grouped first, at most 8 within 150 um, so
+that no balance buffer drives pins across a macro row.
+
+Balance target
+==============
+
+The window of 0.45 ns is the skew limit of 0.6 ns less what the later
+stages add. On release 1.2 the spread grew from the tree database's 0.45 ns
+to 0.542 ns once routed and extracted, so we keep 0.1 ns for routing and
+0.05 ns of margin. The window's top is the latest pin measured once, after
+the macros, repeaters, late gates and falling-edge registers have been
+moved, and it stays fixed for every round.
+
+Release 1.2 measured the top again in every round. In run 15 the first
+round's latest pin (3.653 ns) was three MBIST fail address registers at
+x = 408 to 439 um in the strip, 959 to 965 um from their leaf buffer and
+behind the two leaf repeaters added for them. Every pin below 3.203 ns was
+raised, 1,389 buffers in 802 groups, and the buffers moved the latest pin
+to 3.459 ns in the next round, so most of them aimed at a sink that no
+longer existed. They took 5.9 mW of the chip's 54.1 mW
+(``runs/power.rst``). The repeaters of those registers are now fed from an
+earlier net of the strip tap's branch, like a late gate, and the region
+registers below their gate buffers (3.313 ns) set the top. On run 15's
+placement the same stage then raised 53 groups with 53 buffers.
 
 Budget
 ======

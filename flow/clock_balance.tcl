@@ -1,12 +1,15 @@
 # Core clock balance after the tree
 #
-# The tree builder puts the macros and clock gates on a shallow tree of their
-# own, so the macro pins arrive about 0.6 ns before the registers, while the
-# gated region registers arrive last. Register and macro clock pins that
-# arrive more than the window before the latest one get a short chain of
-# buffers in front of them, a round at a time, until all sit in the window.
-# Nothing is made later than the latest pin, so the insertion delay stays
-# where the tree put it. A group of more than three pins gets four-drive
+# Register and macro clock pins that arrive more than the window before the
+# latest one get a short chain of buffers in front of them, a round at a
+# time, until all sit in the window. The window is the 0.6 ns skew limit
+# less the 0.1 ns by which routing and extraction widened release 1.2's
+# spread, less 0.05 ns of margin. Its top is the latest pin of the first
+# measurement, taken after every branch has been mended, and it stays fixed:
+# in run 15 the top was measured again each round, and the first round's
+# own buffers moved the latest pin from 3.653 to 3.459 ns after it had
+# raised 802 groups towards the first. Nothing is made later than the top,
+# so the insertion delay stays where the tree put it. A group of more than three pins gets four-drive
 # buffers, and macro pins eight-drive ones, since two-drive buffers ahead of
 # registers 200 um apart broke the clock slew limit. The falling-edge event
 # link registers count with their falling-edge arrival less half a period,
@@ -98,9 +101,21 @@ for { set round 1 } { $round <= $balance_rounds } { incr round } {
     utl::error FLW 1031 "No register or macro clock pin has a propagated clk arrival"
   }
 
+  if { $round == 1 } {
+    set top $latest
+    set floor [expr { $top - $balance_window }]
+    set sinks {}
+    foreach found $measured { lappend sinks {*}$found }
+    foreach sink [lrange [lsort -real -decreasing -index 2 $sinks] 0 4] {
+      lassign $sink pin iterm latency
+      utl::info FLW 1035 [format "Clock balance: late pin %s at %.3f ns" [$iterm getName] $latency]
+    }
+  }
+  set measured_latest $latest
+  set latest $top
+
   # The early pins of each net, in groups by distance (clock_groups.tcl),
-  # go behind a chain of buffers that stays below the latest
-  set floor [expr { $latest - $balance_window }]
+  # go behind a chain of buffers that stays below the top
   set raised 0
   set added 0
   foreach found $measured {
@@ -148,10 +163,13 @@ for { set round 1 } { $round <= $balance_rounds } { incr round } {
       incr raised
     }
   }
-  utl::info FLW 1032 "Clock balance round $round: latest sink [format %.3f $latest] ns,\
+  utl::info FLW 1032 "Clock balance round $round: latest sink [format %.3f $measured_latest] ns,\
     $raised pin groups below [format %.3f $floor] ns raised by $added buffers"
   incr inserted $added
   if { $raised == 0 } break
 }
 unset_case_analysis [get_ports test_mode]
 utl::info FLW 1033 "Clock balance: $inserted buffers"
+if { $inserted > 700 } {
+  utl::warn FLW 1036 "Clock balance: $inserted buffers, over 700; read the late pins of FLW-1035"
+}

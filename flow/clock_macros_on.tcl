@@ -1,14 +1,21 @@
 # SRAM clock pins onto the register tree
 #
-# Each macro gets an eight-drive buffer at its clock pins, fed from the
-# nearest net of the register tree whose arrival leaves that buffer about
-# on time with the registers' median arrival. The balance that follows
-# evens out the rest.
+# Each macro gets an eight-drive buffer at its clock pins, and the clock
+# gates of the macro's wrapper (collar, write and read registers) hang on
+# the same buffer. Those registers thus launch to the macro's pins from its
+# own clock plus a gate and its subtree, which gives hold at the pins its
+# margin and the read path more time. The buffer is fed from the nearest
+# net of the register tree that brings the wrapper's latest gated register
+# to wrapper_tail after the registers' median arrival, and the macro pins
+# at least macro_lead before it. The balance that follows raises macro pins
+# that end below its window.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set macro_buffer [$db findMaster sg13g2_buf_8]
 set macro_buffer_delay 0.25
+set macro_lead 0.15
+set wrapper_tail 0.30
 
 proc tree_loads { net } {
   set loads 0
@@ -87,6 +94,29 @@ if { [llength $arrivals] == 0 || [llength $candidates] == 0 } {
 set arrivals [lsort -real $arrivals]
 set target [lindex $arrivals [expr { [llength $arrivals] / 2 }]]
 
+# Latest register below a gate, less the gate's own clock arrival
+proc gate_latency { gate } {
+  set start [rising_arrival [sta::find_pin [[$gate findITerm CLK] getName]]]
+  if { $start eq "" } { return 0.0 }
+  set latest $start
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while { [llength $nets] > 0 } {
+    set nets [lassign $nets net]
+    if { $net eq "NULL" } continue
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } continue
+      set master [[$iterm getInst] getMaster]
+      if { [$master isSequential] && [[$iterm getMTerm] getName] eq "CLK" } {
+        set arrival [rising_arrival [sta::find_pin [$iterm getName]]]
+        if { $arrival ne "" && $arrival > $latest } { set latest $arrival }
+      } elseif { [regexp {^sg13g2_buf_} [$master getName]] } {
+        lappend nets [[[$iterm getInst] findITerm X] getNet]
+      }
+    }
+  }
+  return [expr { $latest - $start }]
+}
+
 # Pins by macro
 set by_macro [dict create]
 foreach entry $::macro_clock_pins {
@@ -94,6 +124,10 @@ foreach entry $::macro_clock_pins {
   dict lappend by_macro $inst_name $pin_name
 }
 set hung 0
+set wrapper_gates 0
+set wrapper_buffers 0
+set wrapper_step 0.14
+set wrapper_buffer [$db findMaster sg13g2_buf_2]
 dict for {inst_name pin_names} $by_macro {
   set inst [$block findInst $inst_name]
   set x 0
@@ -106,6 +140,19 @@ dict for {inst_name pin_names} $by_macro {
   set x [expr { $x / [llength $pin_names] }]
   set y [expr { $y / [llength $pin_names] }]
 
+  # The wrapper's own clock gates and the aim they give the macro buffer
+  set wrapper [string range $inst_name 0 [expr { [string last / $inst_name] - 1 }]]
+  set gates {}
+  set latency 0.0
+  foreach gate [$block getInsts] {
+    if { ![string match sg13g2_slgcp_* [[$gate getMaster] getName]] } continue
+    if { [string first "$wrapper/" [$gate getName]] != 0 } continue
+    set gate_delay [gate_latency $gate]
+    lappend gates [list $gate $gate_delay]
+    set latency [expr { max($latency, $gate_delay) }]
+  }
+  set aim [expr { min($target - $macro_lead, $target + $wrapper_tail - $latency) }]
+
   # Nearest tree net that arrives in time, judged with 0.2 ns per mm of wire
   set best ""
   set best_cost ""
@@ -114,7 +161,7 @@ dict for {inst_name pin_names} $by_macro {
     if { [tree_loads $net] >= 8 } continue
     set distance [expr { (abs($cx - $x) + abs($cy - $y)) / double($dbu) }]
     set expected [expr { $arrival + $macro_buffer_delay + 0.0002 * $distance }]
-    set cost [expr { abs($expected - $target) + 0.0002 * $distance }]
+    set cost [expr { abs($expected - $aim) + 0.0002 * $distance }]
     if { $best_cost eq "" || $cost < $best_cost } {
       set best $net
       set best_cost $cost
@@ -131,8 +178,34 @@ dict for {inst_name pin_names} $by_macro {
   foreach pin_name $pin_names {
     [$inst findITerm $pin_name] connect $buffer_net
   }
+  utl::info FLW 1083 [format "%s: buffer aims at %.3f ns, wrapper gates %d with %.3f ns below them" \
+    $inst_name $aim [llength $gates] $latency]
+  # A gate with a shallower subtree than the wrapper's deepest gets a short
+  # chain of buffers, so that its registers end near the same arrival
+  foreach entry $gates {
+    lassign $entry gate gate_delay
+    set gate_clock [$gate findITerm CLK]
+    $gate_clock disconnect
+    $gate_clock connect $buffer_net
+    incr wrapper_gates
+    set stages [expr { int(floor(($latency - $gate_delay) / $wrapper_step)) }]
+    for { set stage 0 } { $stage < $stages } { incr stage } {
+      set name clkwrap_${wrapper_gates}_$stage
+      set delay [odb::dbInst_create $block $wrapper_buffer $name]
+      $delay setLocation {*}[$gate getLocation]
+      $delay setPlacementStatus PLACED
+      set delay_net [odb::dbNet_create $block ${name}_net]
+      $delay_net setSigType CLOCK
+      [$delay findITerm A] connect [$gate_clock getNet]
+      [$delay findITerm X] connect $delay_net
+      $gate_clock disconnect
+      $gate_clock connect $delay_net
+      incr wrapper_buffers
+    }
+  }
 }
 global_connect
 unset_case_analysis [get_ports test_mode]
-utl::info FLW 1081 "$hung macros hung on the register tree, aiming at [format %.3f $target] ns,\
-  $gated tree nets below a clock gate or mux left out"
+utl::info FLW 1081 "$hung macros hung on the register tree, median [format %.3f $target] ns,\
+  $gated tree nets below a clock gate or mux left out; $wrapper_gates wrapper clock gates on the macros' buffers,\
+  $wrapper_buffers buffers ahead of the shallower ones"

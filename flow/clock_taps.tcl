@@ -4,7 +4,8 @@
 # after the rising one at the slow corner. The inverter ahead of each is fed
 # through a new buffer from the tree net upstream that arrives early enough
 # to bring its register to the median arrival. A clock gate whose subtree
-# ends late is fed the same way. Uses tree_loads from
+# ends late, or a leaf repeater whose pins do (clock_leaf_repeat.tcl), is
+# fed the same way. A wrapper's gates stay on their macro's buffer. Uses tree_loads from
 # clock_macros_on.tcl. On the channel trunk the climb stops at a tap's net,
 # since loads hung on the trunk itself made every tap behind them later.
 set block [ord::get_db_block]
@@ -61,10 +62,15 @@ foreach inst [$block getInsts] {
     set input A
     set edge "v"
     set nets [list [[$inst findITerm Y] getNet]]
-  } elseif { [regexp {^sg13g2_slgcp_} $master_name] && [[$inst findITerm GCLK] getNet] ne "NULL" } {
+  } elseif { [regexp {^sg13g2_slgcp_} $master_name] && [[$inst findITerm GCLK] getNet] ne "NULL"
+             && ![string match macro_clock_* [[[$inst findITerm CLK] getNet] getName]] } {
     set input CLK
     set edge "^"
     set nets [list [[$inst findITerm GCLK] getNet]]
+  } elseif { [string match clkrep_* [$inst getName]] && [[$inst findITerm X] getNet] ne "NULL" } {
+    set input A
+    set edge "^"
+    set nets [list [[$inst findITerm X] getNet]]
   } else {
     continue
   }
@@ -96,6 +102,7 @@ foreach head $heads {
   set here [edge_arrival [sta::find_pin [$iterm getName]] $edge]
   if { $here eq "" } continue
   set source [$iterm getNet]
+  set roomy ""
   while { 1 } {
     set driver [$source getFirstOutput]
     if { $driver eq "NULL" } break
@@ -104,6 +111,7 @@ foreach head $heads {
     if { [regexp {^clk_(tap|trunk)_} [$driver_inst getName]] } break
     set driver_input [$driver_inst findITerm A]
     set source [$driver_input getNet]
+    if { [tree_loads $source] < 8 } { set roomy $source }
     set there [edge_arrival [sta::find_pin [$driver_input getName]] $edge]
     if { $there ne "" && $here - $there >= $shift + $tap_step } break
   }
@@ -132,7 +140,12 @@ foreach head $heads {
     $iterm connect $shared
     continue
   }
-  if { [tree_loads $source] >= 8 } continue
+  # A full tap net gives way to the earliest net of the climb with room,
+  # since the event link inverters filled their tap's net and its feeds
+  if { [tree_loads $source] >= 8 } {
+    if { $roomy eq "" } continue
+    set source $roomy
+  }
   incr tapped
   set number 0
   while { [$block findInst clock_tap_[incr number]] ne "NULL" } {}

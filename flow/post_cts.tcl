@@ -13,12 +13,12 @@ estimate_parasitics -placement
 # Roots over the fanout limit
 source $flow_dir/clock_fanout.tcl
 
-# SRAMs onto the register tree, falling-edge registers earlier
+# SRAMs onto the register tree, then repeaters for clock pins far from
+# their leaf buffer; late repeaters, clock gates and falling-edge registers
+# are fed from earlier nets
 source $flow_dir/clock_macros_on.tcl
-source $flow_dir/clock_taps.tcl
-
-# Register clock pins far from their leaf buffer get a repeater
 source $flow_dir/clock_leaf_repeat.tcl
+source $flow_dir/clock_taps.tcl
 
 # Trunk nets: double width and spacing
 # A clock net whose loads are all buffers, inverters or gates of the tree
