@@ -167,3 +167,78 @@ Gates near (um)       Metal1    Metal2    Metal3    Cumulative
 
 The ratio is 0.1 over the rule's 200 and under the 220 that may stand, so
 no fix was made. Which cell and net the polygons belong to was not traced.
+
+Run 15, traced
+--------------
+
+``scripts/antenna_trace.py`` reads the deck's report and follows every
+marker over a ratio to the instance pin and net under it, through the
+routed database::
+
+   scripts/antenna_trace.py .../flow/antenna/antenna_final.lyrdb .../eco/6_final.odb
+
+   antenna_trace: 20 markers in .../flow/antenna/antenna_final.lyrdb, 20 over ratio 200, 1 place
+     (2001.67, 2228.24) ratio 200.10 Ant.b Metal3-TopMetal2 (deck per layer: Metal1 0.43, Metal2 41.73, Metal3 157.94), gate polygons 4: u_core.u_mbist/_752_ sg13g2_mux2_1 pin S (by cell layout), net u_core.u_mbist/net20412, driver u_core.u_mbist/wire20413/X (sg13g2_buf_8), diodes none, routed Metal2 585.6, Metal3 1131.4, Metal4 87.4 um
+
+The ratio is the deck's own cumulative figure, which every item carries as
+a value (``sum_m1_m3`` for an ``Ant.b_Metal3`` marker, beside the per-layer
+``m1_ratio`` to ``tm2_ratio``). The script finds the one instance whose box
+holds the marker polygon and maps the polygon into the cell. In the kit's
+standard cell GDS it then follows the GatPoly under the polygon through its
+contacts to the Metal1 of an input pin. A macro's gate is matched to the
+input pin whose LEF shape lies over it. A report that does not parse, has
+no items section or holds a marker it cannot match to exactly one pin
+stops the script with a message (a truncated copy of this report gives
+``antenna_trace: truncated.lyrdb does not parse: no element found: line
+588, column 42``).
+
+The four polygons are the n and p halves of the two poly strips that pin
+``S`` of ``u_core.u_mbist/_752_`` drives inside its ``sg13g2_mux2_1``
+(0.4069 um² of gate in the cell's LEF). The net is a select line of the
+MBIST engine with four sinks (``S`` of the muxes ``_752_``, ``_753_`` and
+``_755_``, and ``A`` of the buffer ``place16011``), driven by the repair
+buffer ``wire20413`` at (1,742, 1,811) um, about 670 um away by Manhattan
+distance.
+
+============  ===================  ====================  =======================
+Layer         Routed length (um)   Deck at ``_752_/S``   OpenROAD at ``_752_/S``
+============  ===================  ====================  =======================
+Metal1        pin only             0.43                  not counted
+Metal2        585.6                41.73                 41.73
+Metal3        1,131.4              157.94                157.94
+Metal4        87.4                 0                     12.23
+Cumulative                         200.10 at Metal3      199.67 at Metal3
+============  ===================  ====================  =======================
+
+The route leaves the driver's output straight up to Metal4, runs 87 um
+north on it and only then comes down to the rest of the net. Until Metal4
+is made, the driver's diffusion is therefore not on the net, and all
+1,131 um of Metal3 (226.5 um²) hang on the four sink gates alone
+(1.434 um²). That gives 157.9 on Metal3 for every sink. ``_752_`` also has
+its own 85 um of Metal2 from the Metal3 trunk at y = 2,144.9 um up to its
+pin, which adds 41.7, while the other three sinks stay between 158 and 170.
+No diode is on the net. The ``sg13g2_antennanp`` that abuts ``_752_``
+(``ANTENNA_520``) belongs to pin ``A1``'s net ``u_core.u_mbist/net16075``.
+From Metal4 up the deck counts the driver's diffusion as protection and
+its ratio for the net drops to 0.
+
+This route dates from the ECO's first round, which rerouted all 49,317
+nets (``6_1_eco1.odb`` holds the same wires). Before it, the route of the
+base flow had short Metal4 and Metal5 hops next to three of the sinks,
+which split the Metal3, and OpenROAD's cumulative figure for ``_752_/S``
+on Metal3 was 45.5. The ECO's antenna checks pass this net, because
+OpenROAD counts 199.67 against the LEF's limit of 200. The gap of 0.43 is the
+Metal1 of pin ``S`` inside the cell (0.17 um²), which the deck sees in the
+GDS but OpenROAD does not count, since the cell's LEF gives the pin only a
+gate area. So the flow's repair had no reason to act, and it could only
+have caught this place with a margin on its check. The ECO's 20% margin is
+used from its fourth repair round on, and only while violations remain.
+Note that OpenROAD does follow the layer at which the driver joins here.
+It requires 200 on Metal3, and 56,544 on Metal4 once the driver's
+2.83 um² of diffusion is on the net. The kit's deck passes the net because
+it counts the driver's diffusion wherever it joins (``Ant.e``, 20,000).
+
+The ratio stays under the 220 that may stand, so release 1.2 is not
+changed. A diode beside ``_752_`` on ``S`` would remove the marker. We
+could not tell whether the hops of the base route were the global router's
+antenna jumpers (its log counts 251 jumpers but does not name their nets).

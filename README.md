@@ -44,6 +44,25 @@ clock tree from a root buffer at the `clk` pad. The flow of later commits
 builds only the channel trunk; `git checkout v1.0` and `make signoff`
 rebuild release 1.0.
 
+## Releases
+
+Tags do not travel with every copy of the repository, so each release is
+named here by its commit. `git checkout COMMIT` and then `make signoff`
+from an empty build folder rebuild it, and `signoff run
+signoff/nardoo.toml --release` judges it under the release bars.
+
+| release | commit | what it is |
+|---|---|---|
+| 1.0 | 21f5904 | the tree tool's own clock tree from a root buffer at the `clk` pad |
+| 1.1 | 237e260 | the channel clock trunk |
+| 1.2 | 612b306 | MBIST collars, write registers in each SRAM wrapper |
+
+A copy without the tags gets them back with
+
+    git tag v1.0 21f5904
+    git tag v1.1 237e260
+    git tag v1.2 612b306
+
 ## RTL freeze
 
 The RTL is frozen at commit 16f0f73, which wrote the engine's next A_BIST_EN
