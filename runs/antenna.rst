@@ -242,3 +242,26 @@ The ratio stays under the 220 that may stand, so release 1.2 is not
 changed. A diode beside ``_752_`` on ``S`` would remove the marker. We
 could not tell whether the hops of the base route were the global router's
 antenna jumpers (its log counts 251 jumpers but does not name their nets).
+
+Run 16
+------
+
+``make antenna_strict NUM_CORES=2`` ran in run 16's clone on its final GDS
+(commit cca3ad6, 19:04 to about 20:00, beside sign-off, whose own
+``antenna`` group passed) and printed::
+
+   antenna_strict: 66 markers in .../flow/antenna/antenna_final.lyrdb
+     Ant.b_Metal2: 8
+     Ant.b_Metal3: 10
+     Ant.b_Metal4: 12
+     Ant.b_Metal5: 12
+     Ant.b_TopMetal1: 12
+     Ant.b_TopMetal2: 12
+
+``scripts/antenna_trace.py`` stopped on one of them, as it must when a
+marker does not lead to exactly one input pin::
+
+   antenna_trace: marker polygon at (1591.560, 2094.730) in u_core.u_mbist/fail_addr\[12\]$_DFFE_PN0P_ (sg13g2_sdfrbpq_1) reaches 0 input pins (none) by cell layout
+
+so the places of run 16 are neither counted by gate nor traced, and their
+ratios were not read. Run 16 is not a release, and this stays open.

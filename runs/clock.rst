@@ -428,3 +428,52 @@ ran that ECO on ``trunk11``'s routed database (commit eaccd1d, four
 threads; round 1 printed "clock steps off" and changed 246 nets), but its
 machine was shut down during the ECO and its folder was lost, so it gives
 no figure. Closing run 8 builds the same tree and ECO from an empty folder.
+
+Release 1.3: balance target and wrapper gates
+---------------------------------------------
+
+The tree stage of release 1.2 raised every pin below 3.203 ns towards a
+latest sink of 3.653 ns, 1,389 buffers in run 15 (``FLW-1032``). The trials
+below reran the tree stage (``do-cts``, eight threads, four for ``t1``) on a
+placed database and read its log. ``t1`` is run 15's own placement with the
+flow of 30029d5 and a print of the latest sinks; the others are the new RTL
+(commit 2fcf516 and its first trial with the engine gate) placed from
+synthesis in one build folder.
+
+===========  =============================================  ===========  =======  ============
+Trial        Change                                         Window top   Balance  Hold buffers
+===========  =============================================  ===========  =======  ============
+``t1``       release 1.2's flow on run 15's placement       3.653 ns     1,390    97
+``t1b``      top fixed once; late repeaters fed earlier     3.313 ns     53       not read
+``t2``       new RTL with a gate on the engine's results    4.562 ns     2,514    stopped
+``t3``       engine gate removed; macros 0.15 ns early      3.809 ns     2,120    not read
+``t4``       full tap nets give way to a net with room      3.468 ns     278      744
+``t5``       wrapper registers aimed 0.30 ns after median   3.396 ns     205      680
+``t7``       buffers ahead of a wrapper's shallower gates   3.358 ns     161      521
+===========  =============================================  ===========  =======  ============
+
+In ``t1`` the three latest pins were MBIST fail address registers at
+x = 408 to 439 um in the strip, 959 to 965 um from their leaf buffer, behind
+the two leaf repeaters of ``clock_leaf_repeat.tcl``. After the first round
+the latest pin read 3.459 ns. With the repeaters fed from an earlier net of
+the strip tap's branch and the top measured once, the region registers
+below their gate buffers set the top and 53 buffers were left.
+
+In ``t2`` the gate on the engine's 164 address and result registers fed a
+subtree across the whole strip that ended at 4.562 ns, so the gate was
+taken out of the RTL before the freeze. In ``t3`` the wrapper registers sat
+0.7 to 0.8 ns below their gate (gate, sixteen-drive gate buffer and leaf),
+and two event link inverters stayed late (3.809 ns) because their tap's net
+and its shared feed buffer both had eight loads. ``t4`` lets such a head
+take the earliest net of its climb that has room. From ``t4`` on, each
+macro buffer aims at the median plus ``wrapper_tail`` less its wrapper's
+deepest gated subtree (``FLW-1083``: 2.43 to 2.69 ns), and the balance
+raises the macro pins into the window. ``t7`` puts a short chain of
+two-drive buffers ahead of each wrapper gate whose subtree is 0.14 ns or
+more shallower than its wrapper's deepest, one buffer for each 0.14 ns
+(17 in all), so that the groups of a wrapper end near the same arrival.
+
+The hold buffers are the tree stage's own repair at 0.08 ns of margin,
+before routing. Most of them end at the macros' A_DIN and A_BIST_ADDR pins
+(120 and 95 of the 680 in ``t5``). Closing run 16 built ``t7``'s flow from
+an empty folder.

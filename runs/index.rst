@@ -406,3 +406,21 @@ standard-cell area after the stage, macros and pads aside.
      - 0
      - drc 3 of 3 pass
      - 850,070 (sign-off, after the ECO)
+   * - ``clock.rst``, release 1.3 tree stage trials ``t1`` to ``t7`` (tree stage only)
+     - 30029d5 to 8b5db6b
+     - tree: balance buffers 1,390 (release 1.2's flow), 53 on run 15's placement, 161 on the gated RTL (``t7``)
+     - 0.51 (tree estimate, ``t7``)
+     - 0
+     - 0.07 (tree estimate, ``t7``)
+     - n/a
+     - n/a
+     - not read
+   * - ``signoff.rst`` and ``power.rst``, run 16 (closing run from an empty folder, twelve threads)
+     - cca3ad6
+     - sign-off: SIGNOFF FAIL (26 passed; slack, clocks, electrical failed); own checks 6 of 9; clock script 3.126 ns and 0.745 ns; 41.54 mW
+     - +0.589 (sign-off)
+     - 0 (sign-off)
+     - -0.017 (sign-off)
+     - 0
+     - drc 3 of 3 pass; routing 5 of 5 pass
+     - 829,963 (sign-off, after the ECO)

@@ -552,7 +552,67 @@ internal power is not split into clock pin and data pin power, because the
 sign-off table gives one figure per instance. The resizer's ``hold`` cells
 are not split by the stage that made them, since their names do not tell.
 
-After
------
+After: run 16
+-------------
 
-The same table from the new run follows here once that run exists.
+Closing run 16 (commit cca3ad6, release 1.3's RTL of commit 2fcf516 and
+the tree stage of commit 8b5db6b, built from an empty folder) draws
+41.54 mW on the same workload, as sign-off's ``power`` group read it. The
+table was made by the same command on run 16's build folder. Cell counts
+are in parentheses where they changed the figure.
+
+==========================================  ===================  ===================
+Group                                       Run 15 (mW)          Run 16 (mW)
+==========================================  ===================  ===================
+Clock network                               21.136               13.974
+  trunk and taps                            0.396                0.372
+  clock gates and gate buffers              0.045 (37)           0.132 (75)
+  tree builder's branch buffers             6.492 (550)          5.184 (733)
+  leaf buffers                              6.745 (926)          6.406 (819)
+  balance buffers of the tree stage         5.940 (1,390)        0.821 (161)
+  leaf repeaters                            0.087                0.109
+  dummy loads                               1.202 (726)          0.543 (826)
+  root buffer copies                        0.093                0.185
+  macro clock buffers                       0.076                0.159
+  buffers ahead of wrapper gates            n/a                  0.042 (17)
+  other clock cells                         0.060                0.021
+Registers                                   13.690               10.889
+  MBIST collars                             0.783                0.002
+  SRAM wrappers' own registers              2.724                0.570
+  every other register                      10.183               10.317
+Combinational logic                         2.687                2.350
+Hold delay cells                            0.278 (1,379)        0.084 (1,183)
+SRAM macros                                 9.272                7.218
+Pads and pad ring                           7.027                7.027
+Total                                       54.091               41.541
+==========================================  ===================  ===================
+
+The balance buffers account for 5.1 mW of the 12.55 mW saved, and the
+collars and wrapper registers behind their new gates for 2.9 mW. The
+macros draw 2.05 mW less, since their data and BIST inputs now change only
+when the macro is written or tested. The leaf and branch buffers below the
+new gates toggle only while their gate is open, which gives most of the
+rest. The other registers draw about the same as before, so the pipeline
+stages, the configuration registers and the engine remain the largest
+registers clocked in every cycle (``doc/design_review.rst``, row G11).
+
+The ECO's hold cells are 538 against 541, 188 of them at BIST pins (225
+before) and 326 at functional SRAM pins (282 before). The wrapper gates
+did not remove the hold padding at the macro pins, because the balance
+raises each macro pin into the window that the wrapper's registers end in,
+which leaves them at most about 0.45 ns apart on the tree database at the
+slow corner, and less at the fast one. That does not cover the macros'
+hold times (up to 0.41 ns at the fast corner) with the ECO's 0.2 ns
+margin at SRAM pins.
+
+=============================  ======  ======
+Hold cells end at              Run 15  Run 16
+=============================  ======  ======
+macro BIST pins                442     335
+SRAM functional pins           706     659
+collar register inputs         12      4
+other register inputs          172     152
+logic gates only               47      33
+all hold cells                 1,379   1,183
+ECO's own (``eco_hold_``)      541     538
+=============================  ======  ======

@@ -13,6 +13,20 @@ IEEE 1149.1 TAP.
 
 ![Routed chip of run 15: copy A banks on top, copy B below, event FIFO at the east end of the central channel](runs/route.png)
 
+**Release 1.3 is not made.** Its RTL (freeze 2fcf516) gates the MBIST
+collars, the SRAM wrappers' write and read capture registers, and its tree
+stage balances against a fixed window top. Closing run 16 (commit cca3ad6,
+empty build folder, fresh clone) printed `SIGNOFF FAIL nardoo (not signed
+off): 26 passed; failed: slack, clocks, electrical` and own checks `6
+passed, 3 failed`. It brought the workload's power from 54.09 mW to
+41.54 mW, the tree stage's balance buffers from 1,390 to 161 and the cell
+area from 850,066 to 829,963 um2, but missed hold by 17 ps on two scan
+shift paths, a clock pin slew (255 ps), an SRAM output's capacitance
+(66.6 fF against 64), the clock skew (0.745 ns against 0.6) and the ECO's
+hold cells (538 against at most 350). The record and the before-and-after
+table are in `runs/signoff.rst`, "Run 16", and `runs/power.rst`. The
+figures in the table below remain release 1.2's.
+
 **Release 1.2** (tag `v1.2`, commit 612b306) is the chip of closing run
 15 at commit dc9cd88, with an MBIST collar at each macro and the write data and lane
 registers in each SRAM wrapper (`runs/bist.rst`). The release commit
@@ -65,16 +79,26 @@ A copy without the tags gets them back with
 
 ## RTL freeze
 
-The RTL is frozen at commit 16f0f73, which wrote the engine's next A_BIST_EN
+The RTL is frozen at commit 2fcf516, which puts clock gates on each MBIST
+collar (open while `bist_active` is set), on each background wrapper's write
+data and lane registers (open when the macro is written in the next cycle)
+and on each wrapper's read capture register (open in the cycle after a read
+by either port), each with its test enable on `scan_en` and with every
+macro clock left free-running (`doc/spec.rst`, "Clock gating", review rows
+G1 to G13). The reason for a change after the freeze was the power report
+of release 1.2: 54.09 mW on the workload against 48.68 mW at release 1.1,
+with 21.1 mW in the clock network and about a thousand registers clocked in
+every cycle though idle (`runs/power.rst`). The freeze before it was
+commit 16f0f73, which wrote the engine's next A_BIST_EN
 as a signal of its own so that Icarus elaborates the engine (the logic of
-commit adaf851, the first freeze of this change). Release 1.1's worst setup
+commit adaf851, the first freeze of that change). Release 1.1's worst setup
 path was the MBIST data bit, which one register sent to 640 macro pins
 through a repair chain of 55 buffers (+0.271 ns), and the write lane enables
 reached 128 mask pins through a chain of 22. That commit gives each macro a
 collar with copies of the MBIST engine's macro controls and its own read
 check, and registers the write data and lane enables in each SRAM wrapper,
 with the same cycles at every port (`doc/spec.rst`, "BIST distribution",
-review rows B1 to B9). The freeze before it was commit 6bcba86 (row M1 of
+review rows B1 to B9). The freeze before that was commit 6bcba86 (row M1 of
 `doc/design_review.rst`). The outline stays as it was fixed at the first
 freeze (commit 38364ff): die 4,120 x 3,491 um (14,382,920 um2) around a core
 of 3,399.84 x 2,770.74 um (9,420,073 um2).
@@ -149,25 +173,39 @@ Closed, each with its record in `runs/`:
   (`runs/bist.rst`);
 - the `CLOCK_TRUNK=0` branch is gone from the flow; release 1.0's tree is
   built from its tag;
-- CI: `.ci/run` in a fresh clone of commit dc9cd88 with an empty HOME
-  printed `16 passed, 0 failed` (08:16 to 08:28, beside run 15); later
-  commits changed documents and records only.
+- CI: `.ci/run` in a fresh clone of commit cca3ad6 with an empty HOME
+  printed `16 passed, 0 failed` (17:24 to 17:40, beside run 16), as it did
+  at dc9cd88 beside run 15.
 
 Open:
 
+- release 1.3 (`release_1_3` and `eco_hold_cells` in `signoff/pending`):
+  run 16 failed sign-off's `slack`, `clocks` and `electrical` and the own
+  `clock` check (skew 0.745 ns), and its ECO added 538 hold cells against
+  at most 350 (`runs/signoff.rst`, "Run 16"). The next steps are a
+  leaf repeater reach below 483 um, the capture register of FIFO bit 44
+  held at its pin, the skew allowance of the tree stage measured on a
+  routed gated tree, and hold at the macro pins from the wrapper
+  registers' offset;
+- `scripts/bist_slack.py` still expects collar paths in `func`, where the
+  collar gates are now held shut, so it fails there; in `bist` and `tap`
+  every BIST group had +3.680 ns or more in run 16;
+- the stricter antenna deck flags 66 markers on run 16's GDS, and
+  `scripts/antenna_trace.py` stopped on one inside a flip-flop, so they
+  are not traced (`runs/antenna.rst`, "Run 16"); release 1.2's one place
+  is traced to pin S of `u_core.u_mbist/_752_`;
+- the mutants of the release 1.3 RTL: 86.7% and 80% caught in run 16, with
+  new survivors in the wrappers and collars not yet traced in
+  `runs/mutants.rst`;
 - the drift target at R = 32 (`drift_study`, `drift_long_run` in
   `signoff/pending`, rows of the project's own that sign-off does not
   read), so `signoff/pending` is not empty;
 - mutants on the release 1.2 RTL: 86.7% and 90% caught (limits 85% and
   70%), with survivors traced in `runs/mutants.rst`, four of them MBIST
   faults that the own fault-injection bench catches;
-- the tree stage's balance raises pins towards a latest sink that its own
-  first round moves: 1,389 buffers in run 15 against 569 at release 1.1,
-  and with the collars 5.8% more cell area (850,070 um2) and 54.09 mW
-  against 48.68 mW;
-- the stricter antenna deck flags one place on run 15's GDS at a ratio of
-  200.1 (limit 200, up to 220 may stand), whose cell and net were not
-  traced (`runs/antenna.rst`);
+- release 1.2's tree stage raised pins towards a latest sink that its own
+  first round moved (1,389 buffers in run 15); the fixed window top of
+  commit 8b5db6b left 161 in run 16, which has not yet passed sign-off;
 - the chip's worst setup path (+0.466 ns) is a ripple compare in the
   solver behind region 0's `rejected` flag, with one `o21ai_1` at 1.00 ns
   into 81 fF; it is met, and the next step to move it is named in
