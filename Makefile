@@ -39,7 +39,7 @@ FLOORPLAN_INPUTS = $(COMMON_INPUTS) flow/floorplan.mk $(STAMPS)/synth \
   flow/pad_ring.tcl flow/macros.tcl flow/scan_swap.tcl flow/pdn.tcl \
   flow/tracks.tcl flow/fastroute.tcl flow/pad_straps.tcl flow/pad_join_check.tcl
 PLACE_INPUTS = $(COMMON_INPUTS) flow/place.mk $(STAMPS)/floorplan flow/strip_members.tcl flow/supply_connect.tcl \
-  flow/post_global_place.tcl flow/scan_stitch.tcl flow/bist_fanout.tcl
+  flow/post_global_place.tcl flow/scan_stitch.tcl flow/bist_fanout.tcl flow/dout_buffers.tcl
 CHECK_INPUTS = $(STAMPS)/place flow/check_place.tcl $(SDC_FILES)
 CTS_INPUTS = $(COMMON_INPUTS) flow/cts.mk $(STAMPS)/place flow/pre_cts.tcl flow/clock_layers.tcl flow/post_cts.tcl \
   flow/clock_fanout.tcl flow/clock_macros_off.tcl flow/clock_macros_on.tcl flow/clock_taps.tcl \
@@ -49,7 +49,7 @@ GRT_INPUTS = $(COMMON_INPUTS) flow/route.mk $(STAMPS)/cts flow/pre_global_route.
   flow/post_global_route.tcl
 ROUTE_INPUTS = $(COMMON_INPUTS) flow/route.mk $(STAMPS)/grt
 FINAL_INPUTS = $(COMMON_INPUTS) flow/final.mk $(STAMPS)/route flow/final_timing.tcl
-ECO_INPUTS = $(COMMON_INPUTS) $(STAMPS)/final flow/eco.tcl flow/eco_pin_hold.tcl flow/eco_pins.tcl flow/eco_extract.tcl \
+ECO_INPUTS = $(COMMON_INPUTS) $(STAMPS)/final flow/eco.tcl flow/eco_pin_hold.tcl flow/eco_clock.tcl flow/clock_groups.tcl flow/eco_pins.tcl flow/eco_extract.tcl \
   flow/global_route_setup.tcl $(SDC_FILES)
 ECO_FINAL_INPUTS = $(COMMON_INPUTS) flow/final.mk $(STAMPS)/eco flow/final_timing.tcl
 ECO_RESULTS = $(BUILD)/results/ihp-sg13g2/nardoo/eco

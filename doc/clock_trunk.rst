@@ -91,17 +91,27 @@ Each of the 18 falling-edge event link registers has an inverter of its
 own ahead of its clock pin. The inverters are fed from an earlier net of
 their tap's branch, through a buffer shared by the inverters within 100 um
 of each other, and never from the trunk itself, whose taps a load there
-made later. A register, latch or macro clock pin more than 500 um from
+made later. A register, latch or macro clock pin more than 300 um from
 its net's driver (Manhattan) is moved behind an eight-drive repeater
 halfway between the driver and its group's centre, groups again at most 8
 pins within 150 um: the tree builder bounds a leaf cluster's diameter but
 not the wire from the cluster's buffer to a late member, and run 12's
 1.46 mm leaf broke the 150 ps clock pin slew limit
-(``flow/clock_leaf_repeat.tcl``). A clock gate whose subtree ends 0.15 ns or more after the
+(``flow/clock_leaf_repeat.tcl``), and in run 16 a register 483 um from
+its sixteen-drive branch buffer, on a net that also fed three leaf buffers,
+read 255 ps at sign-off with the reach at 500 um. A clock gate whose subtree ends 0.15 ns or more after the
 median arrival is fed from an earlier branch net in the same way, and so
-is a repeater whose pins do. The gates of an SRAM wrapper (collar, write
-data and read capture) are the exception: they hang on the macro's own
-clock buffer, which aims 0.15 ns before the median, and stay there.
+is a repeater whose pins do. The collar and write data gates of an SRAM
+wrapper are the exception: they hang on the macro's own clock buffer, so
+that their registers launch to the macro's pins a gated subtree after its
+clock, and stay there. The buffer aims so that the wrapper's deepest gated
+subtree ends 0.30 ns after the median. The read capture gate, whose
+registers capture the macro's outputs, is fed from the free-running branch
+net (not a trunk net) that brings its registers nearest to the median:
+on the macro's buffer it had set the chip's latest sinks (run 16: bank 7's
+read capture registers, 3.358 ns on the tree database, 3.030 ns routed).
+The macro buffer's aim still counts the read subtree's depth, so the macro
+pins keep their place against the write and collar registers.
 
 Register and macro pins, the falling-edge registers included with their
 falling-edge arrival less half a period, that arrive more than 0.45 ns
@@ -157,7 +167,21 @@ than the west ones, because the east split's arm to the last tap runs
 805 um past the FIFOs.
 The branches and the gated subtrees add 1.2 to 1.6 ns. We aim at 3.2 ns of
 insertion and 0.45 ns of skew on the tree database, and at the limits of
-3.5 ns and 0.6 ns on the routed one. Once the routed tree meets them, the
-ECO's clock round is removed. The estimate is about 0.35 ns slower than the
+3.5 ns and 0.6 ns on the routed one. The estimate is about 0.35 ns slower than the
 routed trunk, so a tree that meets 3.2 ns on the estimate has that much
 more margin once routed.
+
+ECO clock balance
+=================
+
+Routing does not move every sink by the same amount. On run 16's inputs
+rebuilt at twelve threads, the base route's extraction put each sink 0.30
+to 0.63 ns earlier than the tree database (``runs/clock.rst``, "Release
+1.3: routed against the tree database"), and the 0.439 ns spread of the
+tree database became 0.718 ns. The spread of that shift is not a matter
+of one kind of sink: the register, wrapper and macro groups each span
+about 0.3 ns of it. So each ECO round measures every register and macro
+clock pin on its own extraction and raises the pins more than 0.55 ns
+before the latest one with short buffer chains, as the tree stage does
+(``flow/eco_clock.tcl``), and the second round mends what the first
+round's reroute moved.

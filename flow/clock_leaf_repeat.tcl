@@ -12,7 +12,7 @@
 # wire is longer than about half the old one. Tree buffers, clock gates and
 # the trunk's own nets are left alone. The balance step that follows sees
 # the new arrivals.
-set leaf_reach_um 500.0
+set leaf_reach_um 300.0
 set leaf_repeat_cell sg13g2_buf_8
 source [file join [file dirname [file normalize [info script]]] clock_groups.tcl]
 

@@ -16,12 +16,16 @@ set dbu [$block getDbUnitsPerMicron]
 # changes, and its whole-chip route then moves clock and data wiring (run 5
 # read -0.116 ns at a scan input after a round with 0.05 ns). The second
 # round repairs on the first round's own extraction, with more margin for
-# what its route moves.
-set eco_hold_margin [expr { [info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) == 2 ? 0.1 : 0.05 }]
+# what its route moves: at 0.1 ns, run 16 read -0.017 ns at sign-off on a
+# scan input of the pixel FIFO's read pointer that the round had left at
+# 0.1 ns or more, a move of at least 0.117 ns, so the second round takes
+# 0.15 ns.
+set eco_hold_margin [expr { [info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) == 2 ? 0.15 : 0.05 }]
 # SRAM macro input pins take 0.2 ns in both rounds (eco_pin_hold.tcl): a
 # macro's own clock leaf moved their hold by 0.13 ns between a round's
 # estimates and its extraction in run 13, and they have about 10 ns of setup
-# slack.
+# slack. Paths to them from registers on the macro's own clock buffer take
+# the register margin.
 set eco_macro_hold_margin 0.2
 
 proc eco_report { title } {
@@ -68,12 +72,15 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# The channel trunk's tree meets the clock limits once routed (trial
-# trunk11: 2.897 ns and 0.527 ns before the ECO), so the ECO has no clock
-# steps. ECO_ROUND 2 repeats the pin limits and repairs on the first round's
-# own extraction.
+# Clock balance on the extracted parasitics in each round (eco_clock.tcl):
+# release 1.2's tree met the skew limit once routed, but release 1.3's gated
+# wrapper subtrees and its early ungated registers did not (run 16: 0.745 ns).
+# ECO_ROUND 2 repeats the clock balance, the pin limits and the repairs on
+# the first round's own extraction.
 set eco_round [expr { [info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1 }]
+set ::eco_round $eco_round
 utl::info FLW 1114 "ECO round $eco_round"
+source $flow_dir/eco_clock.tcl
 
 # Pin limits on the extracted parasitics, before any repair estimates them
 # again

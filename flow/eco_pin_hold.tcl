@@ -25,12 +25,73 @@
 # the pin, repaired to +0.10 ns, read -0.026 ns at sign-off. The same pins
 # have about 10 ns of setup slack at the slow corner, so the larger margin
 # costs them nothing but delay cells.
+#
+# A path whose launch register hangs on the macro's own clock buffer (the
+# collar and the wrapper's write data and lane registers, through their
+# clock gates) shares the macro's clock up to that buffer, so what the
+# routes move there moves launch and capture alike, and such a path takes
+# hold_margin as a register path does. In run 16's placement rebuilt at
+# twelve threads, the first round put 481 delay cells at macro pins for the
+# 0.2 ns margin, every one of them at a pin with 0.016 to 0.2 ns of hold
+# already, and 390 of them fed from such registers (A_DIN, A_BM and the
+# A_BIST pins). A pin with paths of both kinds needs each kind's margin.
 
 proc eco_pin_hold_undo { buffer in_net out_net load_iterm } {
   $load_iterm disconnect
   $load_iterm connect $in_net
   odb::dbInst_destroy $buffer
   odb::dbNet_destroy $out_net
+}
+
+# The macro clock buffer (macro_clock_N, clock_macros_on.tcl) above a
+# clock pin, through buffers and clock gates, or "" if there is none
+proc eco_pin_hold_macro_buffer { iterm } {
+  set net [$iterm getNet]
+  for { set depth 0 } { $depth < 12 && $net ne "NULL" } { incr depth } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } { return "" }
+    set inst [$driver getInst]
+    if { [regexp {^macro_clock_\d+$} [$inst getName]] } { return [$inst getName] }
+    set master [[$inst getMaster] getName]
+    if { [regexp {^sg13g2_buf_} $master] } {
+      set net [[$inst findITerm A] getNet]
+    } elseif { [regexp {^sg13g2_slgcp_} $master] } {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# The margin that a macro input pin needs, as the slack it must reach: each
+# path that starts at a register on the macro's own clock buffer needs
+# hold_margin, any other macro_margin
+proc eco_pin_hold_macro_need { pin load_iterm hold_margin macro_margin } {
+  set macro [$load_iterm getInst]
+  set clock_iterm [$macro findITerm A_CLK]
+  set macro_buffer [expr { $clock_iterm eq "NULL" ? "" : [eco_pin_hold_macro_buffer $clock_iterm] }]
+  set need ""
+  foreach path [find_timing_paths -path_delay min -to $pin -group_path_count 50 -endpoint_path_count 50 \
+                  -slack_max $macro_margin] {
+    set slack [get_property $path slack]
+    set margin $macro_margin
+    set start [get_property $path startpoint]
+    if { $macro_buffer ne "" && ![$start is_top_level_port] } {
+      set start_iterm [sta::sta_to_db_pin $start]
+      if { $start_iterm ne "NULL" && $start_iterm ne "" } {
+        set start_clock [[$start_iterm getInst] findITerm CLK]
+        if { $start_clock ne "NULL" && [eco_pin_hold_macro_buffer $start_clock] eq $macro_buffer } {
+          set margin $hold_margin
+        }
+      }
+    }
+    # The pin's own slack must rise by what this path lacks
+    set lacks [expr { $margin - $slack }]
+    if { $need eq "" || $lacks > $need } { set need $lacks }
+  }
+  if { $need eq "" } { return "" }
+  return [expr { [get_property $pin slack_min] + $need }]
 }
 
 proc eco_pin_hold { hold_margin setup_guard tag {macro_margin ""} } {
@@ -70,6 +131,7 @@ proc eco_pin_hold { hold_margin setup_guard tag {macro_margin ""} } {
   }
   set inserted 0
   set skipped 0
+  set shared_branch 0
   set index 0
   foreach name [dict keys $ends] {
     set pin [get_pins $name]
@@ -79,8 +141,14 @@ proc eco_pin_hold { hold_margin setup_guard tag {macro_margin ""} } {
       incr skipped
       continue
     }
-    set margin [expr { [[[$load_iterm getInst] getMaster] isBlock] ? $macro_margin : $hold_margin }]
     set hold_before [get_property $pin slack_min]
+    if { [[[$load_iterm getInst] getMaster] isBlock] } {
+      set margin [eco_pin_hold_macro_need $pin $load_iterm $hold_margin $macro_margin]
+      if { $margin eq "" } continue
+      if { $hold_before ne "" && $hold_before < $macro_margin && $margin < $macro_margin } { incr shared_branch }
+    } else {
+      set margin $hold_margin
+    }
     if { $hold_before eq "" || $hold_before >= $margin } continue
     set setup_before [get_property $pin slack_max]
     set worst_before [sta::worst_slack -max]
@@ -130,5 +198,6 @@ proc eco_pin_hold { hold_margin setup_guard tag {macro_margin ""} } {
     incr inserted
   }
   utl::info FLW 1120 "ECO hold ($tag): [dict size $ends] endpoints under [format %.3f $hold_margin] ns (macro pins [format %.3f $macro_margin] ns), $inserted delay cells at their pins, $skipped left to repair_timing"
+  utl::info FLW 1129 "ECO hold ($tag): $shared_branch macro pins under [format %.3f $macro_margin] ns judged at a lower margin for paths from their macro's own clock buffer"
   return $inserted
 }

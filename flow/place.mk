@@ -20,6 +20,8 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)supply_connect.tcl
 # FIFO's capture registers are left where placement puts them: moved to
 # their pins, all 128 of them stood in the 77 um gap between the two FIFO
 # macros, and global routing could not clear the gap (13 overflows after 42
-# minutes of retries, then GRT-0232 after repair). Repair with the 20%
-# capacitance margin keeps their A_DOUT nets inside the 64 fF limit.
+# minutes of retries, then GRT-0232 after repair). An A_DOUT net whose
+# register stands more than 150 um from the pin gets a buffer at the pin
+# instead (dout_buffers.tcl), since repair on estimates let one such net
+# reach 66.6 fF once routed (run 16).
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)post_global_place.tcl

@@ -175,8 +175,7 @@ def trace_polygons(request):
         bbox = inst.getBBox()
         for index, (x1, y1, x2, y2) in enumerate(boxes):
             if bbox.xMin() <= x1 and bbox.yMin() <= y1 and bbox.xMax() >= x2 and bbox.yMax() >= y2:
-                if any(iterm.getSigType() == "SIGNAL" and iterm.getIoType() in ("INPUT", "INOUT")
-                       for iterm in inst.getITerms()):
+                if any(iterm.getSigType() == "SIGNAL" for iterm in inst.getITerms()):
                     candidates[index].append(inst)
 
     library = None
@@ -188,7 +187,7 @@ def trace_polygons(request):
         found = candidates[index]
         if len(found) != 1:
             names = ", ".join(inst.getName() for inst in found) or "none"
-            raise Error(f"{where} lies in {len(found)} instances with input pins ({names})")
+            raise Error(f"{where} lies in {len(found)} instances with signal pins ({names})")
         inst = found[0]
         master = inst.getMaster()
 
@@ -202,9 +201,14 @@ def trace_polygons(request):
             local.append(kdb.Point(point.getX(), point.getY()))
         marker = kdb.Region(kdb.Polygon(local))
 
+        # Every signal pin, outputs too: a register's output node also drives
+        # gates inside the cell (its latch's keeper), and the stricter deck
+        # judges those gates against the output net's metal where the cell's
+        # own drain area is under the deck's diode size (release 1.3's
+        # marker in u_mbist/fail_addr[12] reached no input pin)
         inputs = {}
         for mterm in master.getMTerms():
-            if mterm.getSigType() != "SIGNAL" or mterm.getIoType() not in ("INPUT", "INOUT"):
+            if mterm.getSigType() != "SIGNAL" or mterm.getIoType() not in ("INPUT", "INOUT", "OUTPUT"):
                 continue
             shapes = kdb.Region()
             for mpin in mterm.getMPins():
@@ -233,11 +237,11 @@ def trace_polygons(request):
                            for pin in names})
             method = "cell layout"
         else:
-            # Macros and pads: the input pin whose own shapes lie over the gate
+            # Macros and pads: the pin whose own shapes lie over the gate
             pins = sorted(name for name, shapes in inputs.items() if not shapes.interacting(marker).is_empty())
             method = "pin shape"
         if len(pins) != 1:
-            raise Error(f"{where} in {inst.getName()} ({master.getName()}) reaches {len(pins)} input pins "
+            raise Error(f"{where} in {inst.getName()} ({master.getName()}) reaches {len(pins)} signal pins "
                         f"({', '.join(pins) or 'none'}) by {method}")
 
         iterm = inst.findITerm(pins[0])

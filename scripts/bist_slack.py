@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Setup slack of the MBIST distribution at the slow corner, in every clk mode."""
+"""Setup slack of the MBIST distribution at the slow corner, in every clk mode.
+
+In bist and tap every group but the engine's direct one needs a path of at
+least the limit. In func the collars are gated off (bist_active held at 0),
+so there every group must be empty."""
 
 import argparse
 import os
@@ -119,6 +123,16 @@ GROUPS = {
 }
 
 
+# Groups that must have no path in a mode. In func the collar clock gates
+# are held shut by the bist_active case analysis (the specification's clock
+# gating section: collars are clocked only in a BIST run), so no path starts
+# or ends at a collar register there, and a path found means a collar is
+# clocked outside a BIST run. The engine reaches no BIST pin but through a
+# collar in any mode.
+EMPTY_GROUPS = {"func": {"command", "pins", "compare", "result", "direct"}}
+DEFAULT_EMPTY = {"direct"}
+
+
 def fail(message):
     print(f"BIST SLACK FAIL: {message}")
     sys.exit(1)
@@ -217,17 +231,18 @@ def main():
         print(f"  {mode}: {counts}")
         if collars != COLLAR_REGISTERS:
             failures.append(f"{mode}: collar registers {collars}, not {COLLAR_REGISTERS}")
+        empty = EMPTY_GROUPS.get(mode, DEFAULT_EMPTY)
         for name, title in GROUPS.items():
             found = groups[name]
             if found is None:
-                print(f"    {title}: no path")
-                if name != "direct":
+                print(f"    {title}: no path" + (" (none expected)" if name in empty else ""))
+                if name not in empty:
                     failures.append(f"{mode}: no path {title}")
                 continue
             slack, start, end = found
             print(f"    {title}: {slack:+.3f} ns, {start} to {end}")
-            if name == "direct":
-                failures.append(f"{mode}: a path {title}, {start} to {end}")
+            if name in empty:
+                failures.append(f"{mode}: a path {title}, {start} to {end}, where none is expected")
             elif slack < args.min_slack:
                 failures.append(f"{mode}: {title} at {slack:+.3f} ns")
 
