@@ -24,6 +24,13 @@ set eco_clock_window 0.55
 set eco_clock_step 0.11
 set eco_clock_max_stages 3
 set eco_clock_max_buffers 400
+# Setup at the slow corner must stay at +0.40 ns or more in func, bist and
+# tap; trial t4 (the base route of run 16's inputs, without this bound) went
+# from 0.58 to 0.43 ns on the round's estimates. The bound counts each
+# buffer at eco_clock_stage_delay, above the step, since a buffer with its
+# wire can take more than the step at the slow corner.
+set eco_clock_setup_guard 0.50
+set eco_clock_stage_delay 0.16
 set ::eco_clock_half_period [expr { [get_property [get_clocks clk] period] / 2.0 }]
 
 proc eco_clock_latency { pin falling } {
@@ -142,6 +149,7 @@ source [file join [file dirname [file normalize [info script]]] clock_groups.tcl
 set floor [expr { $latest - $eco_clock_window }]
 set plan {}
 set planned 0
+set held_back 0
 foreach found $measured {
   set early {}
   foreach sink $found {
@@ -162,6 +170,27 @@ foreach found $measured {
     }
     set stages [expr { min(int(ceil(($floor - $low) / $eco_clock_step)),
                            int(floor(($latest - $high) / $eco_clock_step)), $eco_clock_max_stages) }]
+    if { $stages < 1 } continue
+    # A later clock takes its delay from every path that the group's
+    # registers launch: the group rises only as far as their outputs' worst
+    # setup slack stays at eco_clock_setup_guard
+    set launch ""
+    foreach iterm $iterms {
+      foreach out [[$iterm getInst] getITerms] {
+        if { ![$out isOutputSignal] || [$out getNet] eq "NULL" } continue
+        set out_pin [sta::find_pin [$out getName]]
+        if { $out_pin eq "NULL" || $out_pin eq "" } continue
+        set slack [get_property $out_pin slack_max]
+        if { $slack ne "" && ($launch eq "" || $slack < $launch) } { set launch $slack }
+      }
+    }
+    if { $launch ne "" && $launch < 1e6 } {
+      set allowed [expr { int(floor(($launch - $eco_clock_setup_guard) / $eco_clock_stage_delay)) }]
+      if { $allowed < $stages } {
+        incr held_back
+        set stages $allowed
+      }
+    }
     if { $stages < 1 } continue
     lappend plan [list $pins $iterms $stages]
     incr planned $stages
@@ -201,4 +230,5 @@ foreach step $plan {
   incr raised
 }
 foreach pins $eco_clock_cases { unset_case_analysis $pins }
-utl::info FLW 1099 "ECO clock: $raised pin groups below [format %.3f $floor] ns raised by $added buffers"
+utl::info FLW 1099 "ECO clock: $raised pin groups below [format %.3f $floor] ns raised by $added buffers,\
+  $held_back groups held lower by their registers' setup slack"

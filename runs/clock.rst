@@ -477,3 +477,53 @@ The hold buffers are the tree stage's own repair at 0.08 ns of margin,
 before routing. Most of them end at the macros' A_DIN and A_BIST_ADDR pins
 (120 and 95 of the 680 in ``t5``). Closing run 16 built ``t7``'s flow from
 an empty folder.
+
+Release 1.3: routed against the tree database
+---------------------------------------------
+
+Run 16's own build folder was gone, so its inputs (commit 44f8516, whose
+flow is run 16's) were built again from synthesis to the base route's
+final database at twelve threads, in one build folder. The tree stage gave
+run 16's figures again (161 balance buffers, latest sink 3.358 ns at bank
+7's read capture registers). ``scripts/clock_check.py`` on the tree
+database (placement estimate) and on the base route's final database with
+its SPEF, before any ECO, sink by sink:
+
+===========================  =====  ===============  ===============  ==================
+Sinks                        Count  Tree database    Routed           Routed less tree
+===========================  =====  ===============  ===============  ==================
+macro clock pins             20     2.925-3.010 ns   2.416-2.630 ns   -0.538 to -0.310 ns
+read capture registers       640    3.162-3.349 ns   2.700-3.030 ns   -0.550 to -0.298 ns
+other wrapper registers      170    2.961-3.319 ns   2.398-2.950 ns   -0.612 to -0.325 ns
+region totals (gated)        1600   3.075-3.320 ns   2.572-2.843 ns   -0.516 to -0.450 ns
+other registers              2586   2.910-3.334 ns   2.312-2.947 ns   -0.627 to -0.318 ns
+===========================  =====  ===============  ===============  ==================
+
+The spread grew from 0.439 ns to 0.718 ns (2.312 ns at
+``u_bg_store/macro_men[4]``, 3.030 ns at bank 7's ``rdata_q[7]``); 1% of
+the sinks lie under 2.409 ns and 1% over 2.996 ns. Each group moves by an
+amount that spans about 0.3 ns, so no window on the tree database holds the
+routed spread. The latest 230 sinks (over 2.9 ns) are 192 read capture
+registers (two banks and the second FIFO macro), 16 write data registers
+and the 18 event link registers.
+
+Trials on that placement (tree stage only, ``do-cts``, three or four
+threads, commit fe01cbc's flow at the end):
+
+========  ================================================  ===========  =======
+Trial     Change                                            Window top   Balance
+========  ================================================  ===========  =======
+``t1``    leaf repeat reach 300 um                          3.358 ns     158
+``t2``    and read capture gates on free-running nets       3.396 ns     not read
+``t3``    and no trunk net, one read gate a net             3.396 ns     160
+========  ================================================  ===========  =======
+
+In ``t1`` 22 repeaters serve 34 clock pins (10 for 13 at 500 um), and no
+register or macro clock pin stands more than 300 um from its net's driver
+but the ones on a repeater's own net. In ``t2`` four of the read gates
+chose a trunk tap net; ``t3`` keeps them off the trunk. With the read
+capture registers moved to the median, the tree database's latest sinks are
+region 3's ``total`` registers (3.396 ns), which the base route above put
+at 2.57 to 2.84 ns. What the trials do not show is the routed spread: that
+is left to the ECO's clock balance (``flow/eco_clock.tcl``), which on the
+base route above planned 101 buffers for 96 pin groups under 2.480 ns.
