@@ -101,17 +101,16 @@ not the wire from the cluster's buffer to a late member, and run 12's
 its sixteen-drive branch buffer, on a net that also fed three leaf buffers,
 read 255 ps at sign-off with the reach at 500 um. A clock gate whose subtree ends 0.15 ns or more after the
 median arrival is fed from an earlier branch net in the same way, and so
-is a repeater whose pins do. The collar and write data gates of an SRAM
-wrapper are the exception: they hang on the macro's own clock buffer, so
-that their registers launch to the macro's pins a gated subtree after its
-clock, and stay there. The buffer aims so that the wrapper's deepest gated
-subtree ends 0.30 ns after the median. The read capture gate, whose
-registers capture the macro's outputs, is fed from the free-running branch
-net (not a trunk net) that brings its registers nearest to the median:
-on the macro's buffer it had set the chip's latest sinks (run 16: bank 7's
-read capture registers, 3.358 ns on the tree database, 3.030 ns routed).
-The macro buffer's aim still counts the read subtree's depth, so the macro
-pins keep their place against the write and collar registers.
+is a repeater whose pins do. The gates of an SRAM wrapper (collar, write
+data and read capture) are the exception: they hang on the macro's own
+clock buffer, so that their registers launch to the macro's pins a gated
+subtree after its clock, and stay there. The buffer aims so that the
+wrapper's deepest gated subtree ends 0.30 ns after the median. Run 17 fed
+the read capture gates from free-running branch nets instead, aimed at the
+median; no such net near the two FIFO macros arrived early enough, and
+their read capture registers became the chip's latest sinks once routed
+(3.316 ns, ``runs/clock.rst``), so the read gates went back to the macro's
+buffer.
 
 Register and macro pins, the falling-edge registers included with their
 falling-edge arrival less half a period, that arrive more than 0.45 ns

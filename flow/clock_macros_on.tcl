@@ -9,18 +9,6 @@
 # to wrapper_tail after the registers' median arrival, and the macro pins
 # at least macro_lead before it. The balance that follows raises macro pins
 # that end below its window.
-#
-# The read capture gate is the exception. Its registers capture the macro's
-# outputs, so a late clock there only takes hold margin from the read path,
-# and on the macro's buffer its subtree, the deepest of the wrapper's
-# (gate, sixteen-drive gate buffer and leaf), set the chip's latest sinks:
-# bank 7's read capture registers at 3.358 ns on the tree database and
-# 3.030 ns once routed in run 16, the top of a 0.718 ns spread. The read
-# gate is fed instead from the free-running tree net that brings its
-# registers nearest to read_tail after the median. The macro buffer keeps
-# the aim that the deepest subtree, the read gate's included, gives it, so
-# that the write and collar registers still launch to the macro's pins as
-# late after its clock as before.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -28,7 +16,6 @@ set macro_buffer [$db findMaster sg13g2_buf_8]
 set macro_buffer_delay 0.25
 set macro_lead 0.15
 set wrapper_tail 0.30
-set read_tail 0.0
 
 proc tree_loads { net } {
   set loads 0
@@ -137,8 +124,6 @@ foreach entry $::macro_clock_pins {
   dict lappend by_macro $inst_name $pin_name
 }
 set hung 0
-set read_gates_hung 0
-set read_nets_used [dict create]
 set wrapper_gates 0
 set wrapper_buffers 0
 set wrapper_step 0.14
@@ -158,21 +143,13 @@ dict for {inst_name pin_names} $by_macro {
   # The wrapper's own clock gates and the aim they give the macro buffer
   set wrapper [string range $inst_name 0 [expr { [string last / $inst_name] - 1 }]]
   set gates {}
-  set read_gates {}
   set latency 0.0
   foreach gate [$block getInsts] {
     if { ![string match sg13g2_slgcp_* [[$gate getMaster] getName]] } continue
     if { [string first "$wrapper/" [$gate getName]] != 0 } continue
     set gate_delay [gate_latency $gate]
-    set latency [expr { max($latency, $gate_delay) }]
-    if { [string first "$wrapper/u_read_gate." [$gate getName]] == 0 } {
-      lappend read_gates [list $gate $gate_delay]
-      continue
-    }
     lappend gates [list $gate $gate_delay]
-  }
-  if { [llength $read_gates] != 1 } {
-    utl::error FLW 1084 "$wrapper has [llength $read_gates] read capture gates, not 1"
+    set latency [expr { max($latency, $gate_delay) }]
   }
   set aim [expr { min($target - $macro_lead, $target + $wrapper_tail - $latency) }]
 
@@ -203,42 +180,6 @@ dict for {inst_name pin_names} $by_macro {
   }
   utl::info FLW 1083 [format "%s: buffer aims at %.3f ns, wrapper gates %d with %.3f ns below them" \
     $inst_name $aim [llength $gates] $latency]
-  # The read gate on the nearest free-running net that brings its registers
-  # to read_tail after the median, judged as for the buffer
-  lassign [lindex $read_gates 0] read_gate read_delay
-  set read_aim [expr { $target + $read_tail - $read_delay }]
-  set gate_box [$read_gate getBBox]
-  set gx [expr { ([$gate_box xMin] + [$gate_box xMax]) / 2 }]
-  set gy [expr { ([$gate_box yMin] + [$gate_box yMax]) / 2 }]
-  set read_net ""
-  set read_cost ""
-  set read_arrival ""
-  foreach candidate $candidates {
-    lassign $candidate net arrival cx cy
-    if { [tree_loads $net] >= 8 } continue
-    # Not on the trunk, whose taps a gate's wire makes later for a quarter of
-    # the chip (trial t2: four read gates on tap 3 moved the latest sink
-    # from 3.358 to 3.396 ns), and one read gate on a branch net at most
-    set driver [$net getFirstOutput]
-    if { $driver eq "NULL" || [regexp {^clk_(trunk|tap)_} [[$driver getInst] getName]] || [regexp {^clk_(trunk|tap)_} [$net getName]] } continue
-    if { [dict exists $read_nets_used [$net getName]] } continue
-    set distance [expr { (abs($cx - $gx) + abs($cy - $gy)) / double($dbu) }]
-    set expected [expr { $arrival + 0.0002 * $distance }]
-    set cost [expr { abs($expected - $read_aim) + 0.0002 * $distance }]
-    if { $read_cost eq "" || $cost < $read_cost } {
-      set read_net $net
-      set read_cost $cost
-      set read_arrival $expected
-    }
-  }
-  if { $read_net eq "" } { utl::error FLW 1087 "$wrapper: no free-running branch net for its read gate" }
-  dict set read_nets_used [$read_net getName] 1
-  set read_clock [$read_gate findITerm CLK]
-  $read_clock disconnect
-  $read_clock connect $read_net
-  incr read_gates_hung
-  utl::info FLW 1086 [format "%s: read gate aims at %.3f ns with %.3f ns below it, on %s (%.3f ns expected)" \
-    $wrapper $read_aim $read_delay [$read_net getName] $read_arrival]
   # A gate with a shallower subtree than the wrapper's deepest gets a short
   # chain of buffers, so that its registers end near the same arrival
   foreach entry $gates {
@@ -267,4 +208,4 @@ global_connect
 unset_case_analysis [get_ports test_mode]
 utl::info FLW 1081 "$hung macros hung on the register tree, median [format %.3f $target] ns,\
   $gated tree nets below a clock gate or mux left out; $wrapper_gates wrapper clock gates on the macros' buffers,\
-  $wrapper_buffers buffers ahead of the shallower ones; $read_gates_hung read capture gates on free-running nets"
+  $wrapper_buffers buffers ahead of the shallower ones"

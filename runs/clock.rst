@@ -527,3 +527,22 @@ region 3's ``total`` registers (3.396 ns), which the base route above put
 at 2.57 to 2.84 ns. What the trials do not show is the routed spread: that
 is left to the ECO's clock balance (``flow/eco_clock.tcl``), which on the
 base route above planned 101 buffers for 96 pin groups under 2.480 ns.
+
+Closing run 17 (commit 2c5d731, ``t3``'s tree from an empty folder at
+twelve threads) was stopped in its ECO. The tree stage left 152 balance
+buffers and the tree database's window was 2.943 to 3.393 ns, but the ECO's
+clock step read the base route's extraction (both corners loaded) as::
+
+   ECO clock: 5016 sinks, p1 2.517, p5 2.579, p50 2.741, p95 3.023, p99 3.285 ns
+   [INFO FLW-1098] ECO clock: sinks from 2.453 ns (u_core.u_mbist/fail_addr\[7\]$_DFFE_PN0P_/CLK) to 3.316 ns (u_core.u_event_fifo/u_mem0/rdata_q\[3\]$_DFF_P_/CLK)
+   [WARNING FLW-1106] ECO clock: 531 leaf nets would need 794 buffers, over 400; none inserted
+
+The two FIFO macros' read gates had found no branch net near them that
+arrived before 2.57 ns (``FLW-1086``, aims 2.31 and 2.33 ns), so their
+read capture registers ended 0.3 ns later than on the macro's buffer, and
+bank 3's read gate read 0.323 ns of clock slew at the slow corner at the
+end of its branch net's wire. The read gates went back to the macro's
+buffer (the flow of commit 44f8516 for ``clock_macros_on.tcl``), and the
+spread is left to the ECO's clock balance, which on run 16's inputs
+(trial ``t4``, two corners loaded) planned 179 buffers for 158 pin groups
+under 2.591 ns, within its bound of 400.
