@@ -65,6 +65,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     continue
   }
   if { ![$master isSequential] } continue
+  # A clock gate's latch is no register of a group (each collar has one
+  # since the RTL freeze of release 1.3)
+  if { [string match *lgcp* [$master getName]] } continue
   set cell [sta::find_instance $name]
   if { [regexp {[./]u_mbist[./]} $name] } {
     lappend engine $cell
