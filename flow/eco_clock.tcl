@@ -68,16 +68,27 @@ set dbu [$block getDbUnitsPerMicron]
 # slow corner gets its driver one size up. The new sizes are applied at the
 # end of eco_pins.tcl, after every buffer insertion, since the resizer
 # refuses to insert a buffer once a cell has been replaced (EST-0104).
-set eco_clock_slew_limit 0.18
+# A net whose driver has no larger size (the tree's sixteen-drive buffers)
+# is split instead: its pins within 80% of the limit go, in groups by
+# distance (clock_groups.tcl), behind an eight-drive repeater halfway
+# between the driver and the group, as clock_leaf_repeat.tcl does at the
+# tree stage. In run 18 a collar register of the first FIFO macro on such a
+# net read 0.20 ns here and 159 ps at the typical corner at sign-off, so the
+# limit is 0.17 ns.
+set eco_clock_slew_limit 0.17
+set eco_clock_split_cell sg13g2_buf_8
 set eco_clock_upsize { sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16
                        sg13g2_inv_1 sg13g2_inv_4 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_8 sg13g2_inv_16 }
+source [file join [file dirname [file normalize [info script]]] clock_groups.tcl]
 set upsized 0
+set split_nets {}
 set slow_pins 0
 if { ![info exists ::eco_resizes] } { set ::eco_resizes {} }
 foreach net [$block getNets] {
   if { [$net getSigType] ne "CLOCK" } continue
   set worst 0.0
   set worst_pin ""
+  set near_limit {}
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } continue
     set master [[$iterm getInst] getMaster]
@@ -86,6 +97,7 @@ foreach net [$block getNets] {
     if { $pin eq "NULL" || $pin eq "" } continue
     set slew [get_property $pin slew_max]
     if { $slew > $worst } { set worst $slew; set worst_pin [$iterm getName] }
+    if { $slew > 0.8 * $eco_clock_slew_limit } { lappend near_limit [list $iterm $pin] }
   }
   if { $worst <= $eco_clock_slew_limit } continue
   incr slow_pins
@@ -97,9 +109,47 @@ foreach net [$block getNets] {
   if { [dict exists $eco_clock_upsize $master] } {
     lappend ::eco_resizes [list [$driver getName] [dict get $eco_clock_upsize $master]]
     incr upsized
+  } else {
+    lappend split_nets [list $net $driver $near_limit]
   }
 }
-utl::info FLW 1102 "ECO clock: $slow_pins leaf nets with a clock pin over [format %.3f $eco_clock_slew_limit] ns at the slow corner, $upsized drivers to be upsized"
+set split_buffers 0
+foreach entry $split_nets {
+  lassign $entry net driver near_limit
+  lassign [$driver getAvgXY] found dx dy
+  if { !$found } {
+    set box [[$driver getInst] getBBox]
+    set dx [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set dy [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  }
+  set items {}
+  foreach near $near_limit { lappend items [list [lindex $near 0] [lindex $near 1]] }
+  foreach group [clock_groups $items] {
+    set pins {}
+    set x 0.0
+    set y 0.0
+    foreach item $group {
+      lassign $item iterm pin
+      lappend pins $pin
+      set box [$iterm getBBox]
+      set x [expr { $x + ([$box xMin] + [$box xMax]) / 2.0 }]
+      set y [expr { $y + ([$box yMin] + [$box yMax]) / 2.0 }]
+    }
+    set count [llength $pins]
+    set location [list [expr { ($dx + $x / $count) / 2.0 / $dbu }] [expr { ($dy + $y / $count) / 2.0 / $dbu }]]
+    set name eco_slew_clk_${::eco_round}_$split_buffers
+    set first_iterm [lindex $group 0 0]
+    insert_buffer -buffer_cell $eco_clock_split_cell -net [get_nets -of_objects [lindex $pins 0]] \
+      -load_pins $pins -location $location -buffer_name $name -net_name ${name}_net
+    set new_net [$first_iterm getNet]
+    if { $new_net eq $net } { utl::error FLW 1130 "ECO clock: insert_buffer moved no pin off [$net getName]" }
+    $new_net setSigType CLOCK
+    puts [format "ECO clock: %d pins of %s behind %s at (%.0f, %.0f)" $count [$net getName] $name {*}$location]
+    incr split_buffers
+  }
+}
+utl::info FLW 1102 "ECO clock: $slow_pins leaf nets with a clock pin over [format %.3f $eco_clock_slew_limit] ns at the slow corner,\
+  $upsized drivers to be upsized, [llength $split_nets] nets split by $split_buffers repeaters"
 
 # Rising-edge register and macro clock pins by leaf net, with their arrival
 set measured {}
@@ -145,7 +195,6 @@ foreach sink [lrange $all_latencies end-9 end] { puts "ECO clock: late [format %
 utl::info FLW 1098 "ECO clock: sinks from [format %.3f $earliest] ns ($earliest_pin) to [format %.3f $latest] ns ($latest_pin)"
 
 # The early pins of a leaf net, in groups by distance (clock_groups.tcl)
-source [file join [file dirname [file normalize [info script]]] clock_groups.tcl]
 set floor [expr { $latest - $eco_clock_window }]
 set plan {}
 set planned 0
