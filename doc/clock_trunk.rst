@@ -183,4 +183,11 @@ about 0.3 ns of it. So each ECO round measures every register and macro
 clock pin on its own extraction and raises the pins more than 0.55 ns
 before the latest one with short buffer chains, as the tree stage does
 (``flow/eco_clock.tcl``), and the second round mends what the first
-round's reroute moved.
+round's reroute moved. A group rises only as far as the setup slack of
+the paths that its registers launch stays at 0.5 ns. In run 18 the first
+round raised 27 groups and the final spread was 0.531 ns. The same step
+mends clock pin slew: a leaf net with a pin over 0.17 ns at the slow
+corner gets its driver one size up, or, if the driver is already a
+sixteen-drive buffer, its slow pins go behind a repeater halfway to them
+(run 18 read 159 ps at the typical corner at a FIFO collar register on
+such a net).

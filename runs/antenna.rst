@@ -265,3 +265,21 @@ marker does not lead to exactly one input pin::
 
 so the places of run 16 are neither counted by gate nor traced, and their
 ratios were not read. Run 16 is not a release, and this stays open.
+
+Run 18
+------
+
+``scripts/antenna_strict.sh`` ran on closing run 18's final GDS (commit
+30d6fee, 00:17 to 01:12, beside sign-off, whose own ``antenna`` group
+passed) and printed::
+
+   antenna_strict: 0 markers in /var/cache/nardoo/run18-antenna/antenna_final.lyrdb
+
+The deck's log runs through its last rule (``Ant.i``) without an error,
+and the report holds no item, so there is no place over a ratio of 200 to
+trace. ``scripts/antenna_trace.py`` now also follows a gate to a cell's
+output pin (commit fe01cbc), for run 16's marker inside
+``u_mbist/fail_addr[12]``, which reached no input pin; with no marker on
+run 18's GDS that change has not been exercised on a real report. Why run
+16's GDS had 66 markers and run 18's none was not worked out, since run
+16's GDS is gone.

@@ -546,3 +546,26 @@ buffer (the flow of commit 44f8516 for ``clock_macros_on.tcl``), and the
 spread is left to the ECO's clock balance, which on run 16's inputs
 (trial ``t4``, two corners loaded) planned 179 buffers for 158 pin groups
 under 2.591 ns, within its bound of 400.
+
+Closing run 18 (commit 30d6fee, read gates on the macro's buffer again):
+the tree stage added 528 balance buffers towards a window top of 3.493 ns
+(bank 1's read capture registers, on a placement that the SRAM read data
+buffers had changed). The ECO's clock step read::
+
+   round 1: ECO clock: sinks from 2.548 ns (u_core.u_mbist/fail_addr\[1\]$_DFFE_PN0P_/CLK) to 3.166 ns (u_core.u_bg_store/macro_wen\[3\]$_DFF_PN0_/CLK)
+            ECO clock: 27 pin groups below 2.616 ns raised by 27 buffers, 0 groups held lower by their registers' setup slack
+   round 2: ECO clock: sinks from 2.621 ns (u_core.u_mbist/fail_addr\[68\]$_DFFE_PN0P_/CLK) to 3.139 ns (u_core.u_bg_store/macro_wen\[3\]$_DFF_PN0_/CLK)
+            ECO clock: 0 pin groups below 2.589 ns raised by 0 buffers, 0 groups held lower by their registers' setup slack
+
+and ``scripts/clock_check.py`` on the final database and its SPEF::
+
+   insertion from the clk pad: 3.031 ns at u_core.u_bg_store/g_bank[3].u_sram/rdata_q[6]$_DFF_P_/CLK (limit 3.5 ns)
+   earliest arrival: 2.500 ns at u_core.u_mbist/fail_addr[14]$_DFFE_PN0P_/CLK
+   skew: 0.531 ns (limit 0.6 ns)
+   macro pins: 2.578 to 2.754 ns
+   clock_check: pass
+
+The step's own readings (two corners loaded, the ECO's extraction) run
+about 0.1 ns later than the clock script's, which reads the final SPEF at
+the slow corner alone; the spreads agree (0.518 ns in round 2, 0.531 ns
+on the final database).

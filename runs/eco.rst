@@ -359,3 +359,73 @@ came after the pin pass had lifted every endpoint over 0.10 ns, on 7
 endpoints that the resizer's estimate read at 0.096 ns. Sign-off on the
 final database: setup +0.271 ns (the MBIST broadcast, with no delay cell on
 it), hold +0.050 ns, ``slack`` 99 of 99 (``signoff.rst``, run 9).
+
+Release 1.3: macro pin margin by launch branch
+----------------------------------------------
+
+Run 16 put 538 ``eco_hold_`` cells in, and on its inputs rebuilt at twelve
+threads the first round's pin pass placed 481 of them, every one at an
+SRAM input pin that already had 0.016 to 0.2 ns of hold on the round's
+extraction (median 0.145 ns): 209 at ``A_DIN``, 102 at ``A_BIST_DIN``, 75
+at ``A_BIST_ADDR``, 47 at ``A_ADDR``, 29 at ``A_BM`` and the rest at the
+controls. None was at a register pin. The cells came from the 0.2 ns
+margin alone.
+
+Since commit fe01cbc a path to a macro pin from a register whose clock
+comes through the macro's own clock buffer (the collar and the wrapper's
+write data and lane registers, behind their gates) takes the register
+margin, and any other path keeps 0.2 ns (``flow/eco_pin_hold.tcl``,
+``FLW-1129``). On the same base route, read at the fast corner alone, 69
+of the 320 macro pins under 0.2 ns still needed a cell at those margins
+(36 ``A_ADDR``, 24 ``A_DIN`` of the FIFO macros, whose write data has no
+gate of its own, and 9 controls).
+
+Run 16's sign-off read -0.017 ns at a scan input that round 2 had left at
+0.1 ns or more, so round 2's register margin went to 0.15 ns in the same
+commit. Closing run 18 (commit 30d6fee):
+
+========================================  ======  ======  ======  ======
+Pass                                      r1a     r1b     r2a     r2b
+========================================  ======  ======  ======  ======
+Register margin                           0.05    0.05    0.15    0.15
+Endpoints under their margin              406     279     517     235
+Macro pins judged at the register margin  258     258     279     235
+Delay cells at pins (``FLW-1119``)        152     19      379     0
+========================================  ======  ======  ======  ======
+
+That is 550 ``eco_hold_`` cells (``scripts/power_split.py`` on run 18's
+final database): 121 at BIST pins, 197 at functional SRAM pins and 232 at
+register inputs. The 0.15 ns margin of round 2 gave 379 of them. Trial ``t5`` ran
+round 2 again on run 18's round-1 database with 0.10 ns (three threads,
+stopped after the pin pass): 67 cells in r2a and none in r2b, which with
+round 1's 171 makes 238. It was not routed, and sign-off did not see it.
+
+Run 18's sign-off read +0.040 ns of hold at the fast corner, at
+``u_core.u_event_tx/word_q[6]``'s D pin from ``u_event_fifo/pop_data[6]``,
+a pin that neither round gave a cell, so round 2 had it at 0.15 ns or
+more. Its launch clock comes from tap 2 and its capture clock from tap 3,
+through a branch net of 0.28 ns; such branch nets carry the trunk's
+double-width rule, and round 2 routes every one of them again. The same
+reading came from a session with the fast corner alone and one with both
+corners loaded (0.04 ns each), so loading two corners does not explain it.
+A margin of 0.10 ns would have left that pin near -0.01 ns. The ECO hold
+cells therefore stay over 350 until round 2 stops moving the branch nets
+or its margin follows where the launch and capture clocks part.
+
+Trial ``t6`` ran round 2 again on run 18's round-1 database with the flow
+of commit f3fea48 (six threads; the same margins as run 18, and the clock
+step that splits a leaf net behind a repeater), then its final report
+(eight threads) and sign-off's ``clocks``, ``slack`` and ``electrical``
+groups on that database (``--out`` of its own). ``clocks`` and
+``electrical`` passed; ``slack`` failed on one pin::
+
+   fail hold/func/fast_1p32V_m40C: -0.007342 ns (at least 0), u_core.u_bg_store/macro_addr[5][3]$_DFF_P_/Q to u_core.u_bg_store/g_bank[7].u_sram/u_macro/A_ADDR[3]; 1 of 12280 endpoints miss, by 0.007342 ns in all
+
+Neither round of run 18 nor ``t6``'s round 2 gave that pin a cell, so
+both had it at 0.2 ns or more, and run 18's sign-off read no pin under
++0.040 ns. The same round on the same database, at another thread count,
+thus moved one macro pin's hold by more than 0.2 ns. Round 2 routes every
+net with the trunk's rule again (``flow/eco.tcl``), the branch nets that
+feed the macros' clock buffers among them, after its hold repair has
+judged the pins; that is the cause named here for this pin, for run 18's
++0.040 ns and for run 16's -0.017 ns, and it was not proved.

@@ -424,3 +424,39 @@ standard-cell area after the stage, macros and pads aside.
      - 0
      - drc 3 of 3 pass; routing 5 of 5 pass
      - 829,963 (sign-off, after the ECO)
+   * - ``clock.rst``, run 16's inputs rebuilt to the base route, trials ``t1`` to ``t4`` (tree stage; ``t4`` ECO round 1)
+     - 44f8516 to 2c5d731
+     - tree: 158 to 161 balance buffers; routed spread 0.718 ns before the ECO; ``t4`` ECO clock step 179 buffers
+     - +0.58 (ECO estimate, before ``t4``'s round)
+     - 0
+     - 0.05 (ECO extraction)
+     - n/a
+     - n/a
+     - not read
+   * - ``clock.rst``, run 17 (closing run, stopped in its ECO)
+     - 2c5d731
+     - ECO clock step: spread 0.863 ns, 794 buffers needed, none inserted; run stopped
+     - +0.49 (ECO extraction, flow SDC)
+     - 0
+     - +0.15 (ECO extraction, flow SDC)
+     - n/a
+     - n/a
+     - not read
+   * - ``signoff.rst``, ``eco.rst``, ``power.rst``, run 18 (closing run from an empty folder, twelve threads)
+     - 30d6fee
+     - sign-off: SIGNOFF FAIL (28 passed; clocks failed, one pin at 159 ps); own checks 7 of 9; clock script 3.031 ns and 0.531 ns; 42.92 mW; 550 ECO hold cells
+     - +0.621 (sign-off)
+     - 0 (sign-off)
+     - +0.040 (sign-off)
+     - 0
+     - drc 3 of 3 pass; routing 5 of 5 pass
+     - 839,290 (sign-off, after the ECO)
+   * - ``eco.rst``, trials ``t5`` and ``t6`` (ECO round 2 again on run 18's round-1 database)
+     - f3fea48 (``t6``)
+     - ``t5``: 67 pin cells at 0.10 ns (not routed); ``t6``: sign-off clocks and electrical pass, slack fails at one macro pin
+     - +0.627 (sign-off, ``t6``)
+     - 0
+     - -0.007 (sign-off, ``t6``)
+     - n/a
+     - n/a
+     - not read

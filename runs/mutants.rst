@@ -186,3 +186,40 @@ Survivor    ``scripts/mbist_sim.py rtl`` on the mutated copy
 
 That bench is not part of sign-off's mutant count, so the four stay listed
 as survivors of sign-off's bench.
+
+Release 1.3 RTL (2fcf516)
+=========================
+
+With the clock gates of the release 1.3 freeze, sign-off's ``mutants``
+group passes at 86.7% of all mutants (26 of 30) and 80% in control (16 of
+20), against the bars of 85% and 70%, in closing runs 16 and 18 alike.
+Run 18 (commit 30d6fee, ``build/signoff/nardoo/mutants/mutants.csv``)
+listed these survivors::
+
+   survivor 4 (all): rtl/frame_ctrl.sv:302: u_core.u_frame_ctrl.frame_det_min is never reset
+   survivor 12 (all): rtl/sram_2048x64.sv:84: u_core.u_bg_store.g_bank[6].u_sram.lane_q[3] stuck at 1 (Yosys's $dff, pin Q, bit 3 of 4)
+   survivor 17 (all): rtl/sync_2ff.sv:20: u_core.u_pixel_rx.u_fifo.g_sync[3].u_read_to_write.sync is never reset
+   survivor 27 (all): rtl/mbist.sv:212: 'mismatch[m] && !fail[m]' stuck at 0 in 'if (mismatch[m] && !fail[m]) begin', in the logic of u_core.u_mbist.fail
+   survivor 103 (control): rtl/mbist.sv:179: u_core.u_mbist.op_read inverted in '(state == MARCH) & op_read', in the logic of u_core.u_bg_store.g_bank[0].u_sram.u_collar.command
+   survivor 105 (control): rtl/mbist_collar.sv:46: u_core.u_bg_store.g_bank[7].u_sram.u_collar.bist_ren inverted
+   survivor 110 (control): rtl/mbist_collar.sv:46: u_core.u_bg_store.g_bank[3].u_sram.u_collar.bist_ren stuck at 1
+   survivor 112 (control): rtl/mbist_collar.sv:46: u_core.u_bg_store.g_bank[2].u_sram.u_collar.bist_ren inverted
+
+Control mutants 97 and 109 were set aside by sign-off's own rule, and one
+mutant of each draw was found equivalent by sign-off.
+
+Survivors 4 and 17 are release 1.2's survivors 3 and 16 (never reset, for
+the reasons above). Survivors 27 and 103 have the shape of release 1.2's
+survivors 5 and 110, and 105, 110 and 112 that of its survivors 4 and 112:
+each changes only what a faulty macro would show, which the locked bench
+never injects. They were not made by hand again for this release, so
+``scripts/mbist_sim.py`` has not been run on mutated copies of the new RTL.
+
+Survivor 12 is new with the wrapper's write lane register: bank 6's lane 3
+is written on every write to the bank, with the word's data, which
+``{4{data_q}}`` puts on every lane. The bench passes, so no write of that
+bank in its runs leaves a wrong value in lane 3 that a later read returns.
+Whether the background store's write order makes the mutant equivalent
+(each address's lane 3 written last) was not worked out, and no test was
+added, since ``tb/`` is locked in this release. It stays listed as a
+survivor.

@@ -616,3 +616,43 @@ logic gates only               47      33
 all hold cells                 1,379   1,183
 ECO's own (``eco_hold_``)      541     538
 =============================  ======  ======
+
+After: run 18
+-------------
+
+Closing run 18 (commit 30d6fee, built from an empty folder) draws
+42.92 mW on the same workload (sign-off's ``power`` group). The table was
+made by the same command on run 18's build folder
+(``R=/work/run18/build``).
+
+==========================================  ===================  ===================
+Group                                       Run 16 (mW)          Run 18 (mW)
+==========================================  ===================  ===================
+Clock network                               13.974               15.373
+  trunk and taps                            0.372                0.383
+  clock gates and gate buffers              0.132 (75)           0.132 (75)
+  tree builder's branch buffers             5.184 (733)          5.104 (733)
+  leaf buffers                              6.406 (819)          5.481 (812)
+  balance buffers of the tree stage         0.821 (161)          3.010 (528)
+  ECO buffers on clock nets                 n/a                  0.090 (27)
+  leaf repeaters                            0.109                0.190 (20)
+  dummy loads                               0.543 (826)          0.569 (820)
+  root buffer copies                        0.185                0.186
+  macro clock buffers                       0.159                0.166
+  buffers ahead of wrapper gates            0.042 (17)           0.040 (17)
+Registers                                   10.889               10.843
+  MBIST collars                             0.002                0.002
+  SRAM wrappers' own registers              0.570                0.569
+Combinational logic                         2.350                2.346
+Hold delay cells                            0.084 (1,183)        0.115 (1,404)
+SRAM macros                                 7.218                7.217
+Pads and pad ring                           7.027                7.026
+Total                                       41.541               42.920
+==========================================  ===================  ===================
+
+The 1.38 mW more than run 16 are the tree stage's 528 balance buffers
+(2.19 mW more than run 16's 161), less 0.93 mW in the leaf buffers. The
+read data buffers at the SRAM outputs (``dout_buf_``, 121 cells) count
+with the combinational logic. Of the 1,404 hold cells, 550 are the ECO's
+(``eco_hold_``): 121 end at BIST pins, 197 at functional SRAM pins and 232
+at register inputs (``runs/eco.rst``).

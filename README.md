@@ -14,18 +14,19 @@ IEEE 1149.1 TAP.
 ![Routed chip of run 15: copy A banks on top, copy B below, event FIFO at the east end of the central channel](runs/route.png)
 
 **Release 1.3 is not made.** Its RTL (freeze 2fcf516) gates the MBIST
-collars, the SRAM wrappers' write and read capture registers, and its tree
-stage balances against a fixed window top. Closing run 16 (commit cca3ad6,
-empty build folder, fresh clone) printed `SIGNOFF FAIL nardoo (not signed
-off): 26 passed; failed: slack, clocks, electrical` and own checks `6
-passed, 3 failed`. It brought the workload's power from 54.09 mW to
-41.54 mW, the tree stage's balance buffers from 1,390 to 161 and the cell
-area from 850,066 to 829,963 um2, but missed hold by 17 ps on two scan
-shift paths, a clock pin slew (255 ps), an SRAM output's capacitance
-(66.6 fF against 64), the clock skew (0.745 ns against 0.6) and the ECO's
-hold cells (538 against at most 350). The record and the before-and-after
-table are in `runs/signoff.rst`, "Run 16", and `runs/power.rst`. The
-figures in the table below remain release 1.2's.
+collars, the SRAM wrappers' write and read capture registers. Closing run
+18 (commit 30d6fee, empty build folder, fresh clone) printed `SIGNOFF FAIL
+nardoo (not signed off): 28 passed; failed: clocks` and own checks `7
+passed, 2 failed`: one collar register clock pin of the first FIFO macro
+read 159 ps of slew against 150 in the test modes, and
+`scripts/bist_slack.py` of that commit counted the collars' clock gates
+as registers. Run 18 drew 42.92 mW on the workload (54.09 mW at release
+1.2), with 528 balance buffers (1,390), a cell area of 839,290 um2
+(850,066), clock skew 0.531 ns, setup +0.621 ns and hold +0.040 ns; its
+ECO added 550 hold cells against at most 350. Commit f3fea48 splits such
+a clock net in the ECO. The records are
+`runs/signoff.rst`, "Runs 17 and 18", `runs/eco.rst`, `runs/clock.rst` and
+`runs/power.rst`. The figures in the table below remain release 1.2's.
 
 **Release 1.2** (tag `v1.2`, commit 612b306) is the chip of closing run
 15 at commit dc9cd88, with an MBIST collar at each macro and the write data and lane
@@ -155,7 +156,8 @@ Closed, each with its record in `runs/`:
 - the clock tree as designed (`doc/clock_trunk.rst`, review rows T1 to T9):
   the trunk from the `clk` pad along the channel, its taps, the strip tap,
   the gate buffers and, from a12c7d1, a repeater for each clock pin more
-  than 500 um from its leaf driver (7 for 10 pins in run 15); 3.110 ns and
+  than 500 um from its leaf driver (7 for 10 pins in run 15; 300 um since
+  fe01cbc, 20 for 32 pins in run 18); 3.110 ns and
   0.542 ns on the final extracted database, within 3.5 ns and 0.6 ns;
   macro clocks stay off nets below a clock gate (`FLW-1081`, since 39ec211);
 - setup and hold in every mode and corner: +0.466 ns and +0.073 ns. The
@@ -173,6 +175,11 @@ Closed, each with its record in `runs/`:
   (`runs/bist.rst`);
 - the `CLOCK_TRUNK=0` branch is gone from the flow; release 1.0's tree is
   built from its tag;
+- `scripts/bist_slack.py` (commit 178ba53) expects no collar path in
+  `func`, where the collar gates are held shut, and no longer counts a
+  collar's clock gate as a register; it passed on run 18's database
+  (+4.168 ns or more in `bist` and `tap`) and failed when `func` was given
+  `bist`'s case analysis;
 - CI: `.ci/run` in a fresh clone of commit cca3ad6 with an empty HOME
   printed `16 passed, 0 failed` (17:24 to 17:40, beside run 16), as it did
   at dc9cd88 beside run 15.
@@ -180,23 +187,24 @@ Closed, each with its record in `runs/`:
 Open:
 
 - release 1.3 (`release_1_3` and `eco_hold_cells` in `signoff/pending`):
-  run 16 failed sign-off's `slack`, `clocks` and `electrical` and the own
-  `clock` check (skew 0.745 ns), and its ECO added 538 hold cells against
-  at most 350 (`runs/signoff.rst`, "Run 16"). The next steps are a
-  leaf repeater reach below 483 um, the capture register of FIFO bit 44
-  held at its pin, the skew allowance of the tree stage measured on a
-  routed gated tree, and hold at the macro pins from the wrapper
-  registers' offset;
-- `scripts/bist_slack.py` still expects collar paths in `func`, where the
-  collar gates are now held shut, so it fails there; in `bist` and `tap`
-  every BIST group had +3.680 ns or more in run 16;
-- the stricter antenna deck flags 66 markers on run 16's GDS, and
-  `scripts/antenna_trace.py` stopped on one inside a flip-flop, so they
-  are not traced (`runs/antenna.rst`, "Run 16"); release 1.2's one place
-  is traced to pin S of `u_core.u_mbist/_752_`;
-- the mutants of the release 1.3 RTL: 86.7% and 80% caught in run 16, with
-  new survivors in the wrappers and collars not yet traced in
-  `runs/mutants.rst`;
+  closing run 18 (commit 30d6fee) failed only sign-off's `clocks` group, on
+  one collar register's clock pin (159 ps against 150 in the test modes),
+  and its ECO added 550 hold cells against at most 350 (`runs/signoff.rst`,
+  "Runs 17 and 18"). Commit f3fea48 splits such a clock net behind a
+  repeater in the ECO; trial `t6`, round 2 again on run 18's database with
+  it, passed `clocks` and `electrical` but read -0.007 ns of hold at one
+  macro pin. The ECO's second round routes every trunk and branch net
+  again after it has judged hold, which moved register and macro pin hold
+  by 0.1 to 0.2 ns (`runs/eco.rst`); that, and the 0.15 ns margin it
+  forces, is the next step for both hold and the hold cell count. Run 17
+  (commit 2c5d731) was stopped in its ECO (`runs/clock.rst`);
+- the stricter antenna deck found no marker on run 18's GDS
+  (`runs/antenna.rst`, "Run 18"), so `scripts/antenna_trace.py`'s reading
+  of output pins (for run 16's marker inside a flip-flop) has not met a
+  real report; run 16's 66 markers were not traced and its GDS is gone;
+- the mutants of the release 1.3 RTL: 86.7% and 80% caught (runs 16 and
+  18); the survivors are listed in `runs/mutants.rst`, and survivor 12
+  (bank 6's lane 3 write enable stuck at 1) is new and not worked out;
 - the drift target at R = 32 (`drift_study`, `drift_long_run` in
   `signoff/pending`, rows of the project's own that sign-off does not
   read), so `signoff/pending` is not empty;
@@ -205,7 +213,8 @@ Open:
   faults that the own fault-injection bench catches;
 - release 1.2's tree stage raised pins towards a latest sink that its own
   first round moved (1,389 buffers in run 15); the fixed window top of
-  commit 8b5db6b left 161 in run 16, which has not yet passed sign-off;
+  commit 8b5db6b left 161 in run 16 and 528 in run 18, whose placement
+  put a read capture group's top at 3.493 ns;
 - the chip's worst setup path (+0.466 ns) is a ripple compare in the
   solver behind region 0's `rejected` flag, with one `o21ai_1` at 1.00 ns
   into 81 fF; it is met, and the next step to move it is named in
