@@ -429,3 +429,22 @@ net with the trunk's rule again (``flow/eco.tcl``), the branch nets that
 feed the macros' clock buffers among them, after its hold repair has
 judged the pins; that is the cause named here for this pin, for run 18's
 +0.040 ns and for run 16's -0.017 ns, and it was not proved.
+
+Trial ``t7`` (commit 94a5e8c's flow with two edits in a scratch copy:
+round 2's register margin at 0.10 ns, and round 2 routing only the nets
+whose pins changed, rule nets left as they were) ran round 2 on run 18's
+round-1 database (eight threads), then the final report and sign-off's
+``clocks``, ``slack``, ``electrical`` and ``routing`` groups. The round
+put 67 cells in its first pin pass and none in its second, changed 218
+nets and routed those alone. ``slack`` (setup +0.582 ns, hold +0.023 ns at
+``u_event_fifo/pop_valid``), ``clocks`` and ``electrical`` passed;
+``routing`` failed::
+
+   fail opens: 111 of 48165 signal nets open: clknet_3_2_0_clk_tap_0_net_regs (clkrep_1219996/A on Metal1 at 1173.680 1317.537 um does not reach clkload636/A), ...
+   fail rules/Min_Area/Metal2: 78 ..., Metal3: 140, Metal4: 24, Metal5: 4
+
+all on clock nets with the trunk's rule, as ``flow/eco.tcl`` records for
+the incremental router. So round 2 cannot leave those nets as they are,
+and hold still moved by about 0.08 ns between the round's view (0.10 ns
+or more) and sign-off's (+0.023 ns) without their reroute. Neither edit
+was kept.

@@ -460,3 +460,12 @@ standard-cell area after the stage, macros and pads aside.
      - n/a
      - n/a
      - not read
+   * - ``eco.rst``, trial ``t7`` (round 2 at 0.10 ns, rule nets not rerouted, on run 18's round-1 database)
+     - 94a5e8c, edited
+     - sign-off: slack, clocks, electrical pass; routing fails (111 open clock nets with the trunk's rule)
+     - +0.582 (sign-off)
+     - 0
+     - +0.023 (sign-off)
+     - n/a
+     - routing fails
+     - not read

@@ -180,9 +180,9 @@ Closed, each with its record in `runs/`:
   collar's clock gate as a register; it passed on run 18's database
   (+4.168 ns or more in `bist` and `tap`) and failed when `func` was given
   `bist`'s case analysis;
-- CI: `.ci/run` in a fresh clone of commit cca3ad6 with an empty HOME
-  printed `16 passed, 0 failed` (17:24 to 17:40, beside run 16), as it did
-  at dc9cd88 beside run 15.
+- CI: `.ci/run` in a fresh clone of commit 94a5e8c with an empty HOME
+  printed `16 passed, 0 failed` (01:16 to 01:35), as it did at cca3ad6
+  beside run 16 and at dc9cd88 beside run 15.
 
 Open:
 
@@ -196,8 +196,10 @@ Open:
   macro pin. The ECO's second round routes every trunk and branch net
   again after it has judged hold, which moved register and macro pin hold
   by 0.1 to 0.2 ns (`runs/eco.rst`); that, and the 0.15 ns margin it
-  forces, is the next step for both hold and the hold cell count. Run 17
-  (commit 2c5d731) was stopped in its ECO (`runs/clock.rst`);
+  forces, is the next step for both hold and the hold cell count. Trial
+  `t7` routed only the changed nets in round 2, at 0.10 ns: hold +0.023 ns,
+  but 111 open clock nets with the trunk's rule, so that is not the way.
+  Run 17 (commit 2c5d731) was stopped in its ECO (`runs/clock.rst`);
 - the stricter antenna deck found no marker on run 18's GDS
   (`runs/antenna.rst`, "Run 18"), so `scripts/antenna_trace.py`'s reading
   of output pins (for run 16's marker inside a flip-flop) has not met a
