@@ -24,7 +24,8 @@ as registers. Run 18 drew 42.92 mW on the workload (54.09 mW at release
 1.2), with 528 balance buffers (1,390), a cell area of 839,290 um2
 (850,066), clock skew 0.531 ns, setup +0.621 ns and hold +0.040 ns; its
 ECO added 550 hold cells against at most 350. Commit f3fea48 splits such
-a clock net in the ECO. The records are
+a clock net in the ECO; the flow as it stands from that commit on has not
+yet been built from an empty folder. The records are
 `runs/signoff.rst`, "Runs 17 and 18", `runs/eco.rst`, `runs/clock.rst` and
 `runs/power.rst`. The figures in the table below remain release 1.2's.
 
