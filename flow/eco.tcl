@@ -15,12 +15,14 @@ set dbu [$block getDbUnitsPerMicron]
 # Hold margin: the first round repairs on estimates for every net it
 # changes, and its whole-chip route then moves clock and data wiring (run 5
 # read -0.116 ns at a scan input after a round with 0.05 ns). The second
-# round repairs on the first round's own extraction, with more margin for
-# what its route moves: at 0.1 ns, run 16 read -0.017 ns at sign-off on a
-# scan input of the pixel FIFO's read pointer that the round had left at
-# 0.1 ns or more, a move of at least 0.117 ns, so the second round takes
-# 0.15 ns.
-set eco_hold_margin [expr { [info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) == 2 ? 0.15 : 0.05 }]
+# round repairs on the first round's own extraction and routes only the nets
+# whose pins changed and the nets with the trunk's rule, inside the guides
+# that they already had (see the detailed route below), so 0.10 ns covers
+# what its route moves: trial t9 read +0.085 ns at sign-off after a round at
+# 0.10 ns on run 18's round-1 database. Before, the second round routed the
+# whole chip globally again, its rule nets took new paths, and run 18 needed
+# 0.15 ns there (379 delay cells, against 67 at 0.10 ns).
+set eco_hold_margin [expr { [info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) == 2 ? 0.10 : 0.05 }]
 # SRAM macro input pins take 0.2 ns in both rounds (eco_pin_hold.tcl): a
 # macro's own clock leaf moved their hold by 0.13 ns between a round's
 # estimates and its extraction in run 13, and they have about 10 ns of setup
@@ -193,9 +195,16 @@ foreach net [$block getNets] {
 }
 # The second round reroutes only the nets whose pins changed and the nets
 # with the tree's double-width rule, which the incremental router would
-# otherwise rewrite with opens; the rest keeps the wiring that its
-# extraction read. On run 5's ECO result that routed 420 nets in 10 minutes,
-# and sign-off's routing check passed (trial t2, runs/eco.rst).
+# otherwise rewrite with opens (trials t7 and t8: 111 open rule nets); the
+# rest keeps the wiring that its extraction read. Its global route is the
+# incremental one alone (::nardoo_incremental_only, global_route_setup.tcl),
+# so that the rule nets, whose pins did not change, are routed again inside
+# the guides of the first round's route (the incremental route prints no
+# count of the nets it routed; this is read from the result). With the
+# whole-chip global route that follows other incremental routes, a tap net
+# of run 18's round-1 database came out 0.07 ns slower (trial t6) and one
+# macro pin missed hold by 0.007 ns; with the incremental route alone the
+# worst hold moved 0.015 ns from the round's 0.10 ns (trial t9).
 # ECO_REROUTE=all or changed overrides the round's choice.
 set reroute_mode [expr { $eco_round == 2 ? "changed" : "all" }]
 if { [info exists ::env(ECO_REROUTE)] } { set reroute_mode $::env(ECO_REROUTE) }
@@ -212,6 +221,7 @@ foreach net [$block getNets] {
 utl::info FLW 1090 "ECO: $changed nets changed"
 utl::info FLW 1046 "ECO: $rerouted nets rerouted"
 
+set ::nardoo_incremental_only [expr { !$reroute_all }]
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]

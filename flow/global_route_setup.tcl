@@ -77,6 +77,12 @@ if { [info commands ::nardoo_global_route] eq "" } {
     }
     if { "-allow_congestion" ni $args } { lappend args -allow_congestion }
     uplevel 1 [list ::nardoo_global_route {*}$args]
+    # An ECO round that reroutes only its changed nets keeps every other
+    # net's guide (flow/eco.tcl)
+    if { [info exists ::nardoo_incremental_only] && $::nardoo_incremental_only } {
+      utl::info FLW 1131 "Incremental global route only: the other nets keep their guides and wiring"
+      return
+    }
     if { [info exists ::nardoo_routed_state] && $::nardoo_routed_state eq [::nardoo_route_state] } {
       utl::info FLW 1101 "No cell or net changed since the last global route; whole-chip route skipped"
       return
