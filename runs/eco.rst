@@ -448,3 +448,57 @@ the incremental router. So round 2 cannot leave those nets as they are,
 and hold still moved by about 0.08 ns between the round's view (0.10 ns
 or more) and sign-off's (+0.023 ns) without their reroute. Neither edit
 was kept.
+
+Round 2 inside its guides (trials t8 and t9, commit 2feee62)
+-------------------------------------------------------------
+
+The ECO's ``global_route -end_incremental`` was followed, as every
+incremental route of the flow is (``flow/global_route_setup.tcl``), by a
+global route of the whole chip. In run 18's round 2 that route took 1,946
+nets (``GRT-0014``), against the 1,031 whose wiring the round destroyed,
+and the rule nets among them were routed again along new guides. Read on run 18's round-1 database (``eco1`` extraction) and on
+trial ``t6``'s final database (sign-off's fast parasitics, one corner
+loaded), the hold path to bank 7's ``A_ADDR[3]`` moved from +0.243 ns to
+-0.007 ns:
+
+=============================================  ==========  ==========
+Fast corner, ns                                round 1     ``t6``
+=============================================  ==========  ==========
+Launch clock at ``macro_addr[5][3]``           1.121       1.074
+``clk_tap_3`` to ``clkbuf_regs_4_`` (stage)    0.100       0.174
+Capture clock at the macro's ``A_CLK``         1.298       1.379
+Data slew at ``A_ADDR[3]``                     0.200       0.100
+Macro hold time (its Liberty, by that slew)    0.183       0.268
+Slack                                          +0.243      -0.007
+=============================================  ==========  ==========
+
+Run 18's own final database had 0.105 ns on that tap stage and +0.092 ns at
+the pin. So a tap net's new route took 0.07 ns, and a data net that round 2
+changed took another 0.085 ns through the macro's hold table.
+
+Two trials ran round 2 again on run 18's round-1 database (three threads),
+then the final report and sign-off's ``clocks``, ``slack``, ``electrical``
+and ``routing`` groups, each with its own ``--out``; both had round 2's
+register margin at 0.10 ns and the whole-chip global route left out of
+round 2 (``FLW-1131``):
+
+- ``t8`` routed only the 218 changed nets and left the rule nets' wiring as
+  it was: ``routing`` failed with 111 open rule nets and 250 Min_Area
+  markers on them, the same count as ``t7``. Sign-off's ``routing`` group
+  passed on the round-1 database itself (``-D variant=eco1chk``), so the
+  incremental detailed route opens those nets although none of their pins
+  changed.
+- ``t9`` routed the 218 changed nets and the 246 unchanged rule nets (464
+  in all): ``routing`` (5 of 5), ``slack`` (99 of 99), ``clocks`` (43 of
+  43) and ``electrical`` (46 of 46) passed, with setup +0.615 ns
+  (``product[2][1]`` to ``g_region[3].total[2][39]``, slow corner) and hold
+  +0.085 ns (``u_shifter/s1_b00[5]`` to ``s1_b00[8]``, fast corner, every
+  mode). The round put 67 delay cells at pins (``FLW-1119``), none in its
+  second pass, and the resizer's hold repair inserted none; with round 1's
+  171 and its one resizer hold buffer that makes 239 ECO hold cells (238
+  ``eco_hold_`` cells counted on the final database).
+
+Commit 2feee62 takes ``t9``'s flow: round 2 at 0.10 ns, with the
+incremental global route alone. Counted the same way, run 18's ECO put 565
+hold cells: 550 ``eco_hold_`` cells and 15 of the resizer (``RSZ-0032``: 1
+in round 1 and 14 in round 2), which earlier records left out.
