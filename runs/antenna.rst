@@ -283,3 +283,16 @@ output pin (commit fe01cbc), for run 16's marker inside
 run 18's GDS that change has not been exercised on a real report. Why run
 16's GDS had 66 markers and run 18's none was not worked out, since run
 16's GDS is gone.
+
+Run 20
+------
+
+``scripts/antenna_strict.sh`` ran on a copy of closing run 20's final GDS
+(commit 2feee62; the copy's md5 equals the build folder's,
+9d69cdf3f18128386316e2a5e3671e68), from 04:55 to 05:59 beside sign-off,
+whose own ``antenna`` group passed, and printed::
+
+   antenna_strict: 0 markers in /var/cache/nardoo/run20-antenna/antenna_final.lyrdb
+
+As for run 18, there is no place over a ratio of 200 to trace, and
+``scripts/antenna_trace.py`` was not run.

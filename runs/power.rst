@@ -656,3 +656,58 @@ read data buffers at the SRAM outputs (``dout_buf_``, 121 cells) count
 with the combinational logic. Of the 1,404 hold cells, 550 are the ECO's
 (``eco_hold_``): 121 end at BIST pins, 197 at functional SRAM pins and 232
 at register inputs (``runs/eco.rst``).
+
+After: run 20, the closing run of release 1.3
+---------------------------------------------
+
+Closing run 20 (commit 2feee62, built from an empty folder in a fresh
+clone) draws 42.89 mW on the same workload (sign-off's ``power`` group).
+The table was made by the same command on run 20's build folder
+(``R=/work/run20/build``). Run 20's placement and tree stage are run 18's
+(the flow changed only in the ECO), so the groups are run 18's but for the
+hold cells; the table sets release 1.2's run 15 beside it.
+
+==========================================  ===================  ===================
+Group                                       Run 15 (mW)          Run 20 (mW)
+==========================================  ===================  ===================
+Clock network                               21.136               15.379
+  trunk and taps                            0.396                0.388
+  clock gates and gate buffers              0.045 (37)           0.132 (75)
+  tree builder's branch buffers             6.492 (550)          5.108 (733)
+  leaf buffers                              6.745 (926)          5.481 (812)
+  balance buffers of the tree stage         5.940 (1,390)        3.006 (528)
+  ECO buffers on clock nets                 n/a                  0.090 (31)
+  leaf repeaters                            0.087                0.191 (20)
+  dummy loads                               1.202 (726)          0.569 (820)
+  root buffer copies                        0.093                0.185
+  macro clock buffers                       0.076                0.166
+  buffers ahead of wrapper gates            n/a                  0.040 (17)
+  other clock cells                         0.060                0.022
+Registers                                   13.690               10.842
+  MBIST collars                             0.783                0.002
+  SRAM wrappers' own registers              2.724                0.569
+  every other register                      10.183               10.271
+Combinational logic                         2.687                2.345
+Hold delay cells                            0.278 (1,379)        0.082 (1,074)
+SRAM macros                                 9.272                7.217
+Pads and pad ring                           7.027                7.027
+Total                                       54.091               42.891
+==========================================  ===================  ===================
+
+=============================  ======  ======  ======
+Hold cells end at              Run 15  Run 18  Run 20
+=============================  ======  ======  ======
+macro BIST pins                442     n/a     293
+SRAM functional pins           706     n/a     579
+collar register inputs         12      n/a     4
+other register inputs          172     n/a     150
+logic gates only               47      n/a     48
+all hold cells                 1,379   1,404   1,074
+ECO's own (``eco_hold_``)      541     550     234
+=============================  ======  ======  ======
+
+Of run 20's 234 ``eco_hold_`` cells, 78 end at BIST pins, 136 at
+functional SRAM pins and 20 at register inputs; the ECO's resizer added one
+more hold buffer (``RSZ-0032`` in round 1), which counts among the
+``hold`` cells. Run 18's split by pin is in the run 18 section above
+(121, 197 and 232 of its 550).

@@ -13,21 +13,26 @@ IEEE 1149.1 TAP.
 
 ![Routed chip of run 15: copy A banks on top, copy B below, event FIFO at the east end of the central channel](runs/route.png)
 
-**Release 1.3 is not made.** Its RTL (freeze 2fcf516) gates the MBIST
-collars, the SRAM wrappers' write and read capture registers. Closing run
-18 (commit 30d6fee, empty build folder, fresh clone) printed `SIGNOFF FAIL
-nardoo (not signed off): 28 passed; failed: clocks` and own checks `7
-passed, 2 failed`: one collar register clock pin of the first FIFO macro
-read 159 ps of slew against 150 in the test modes, and
-`scripts/bist_slack.py` of that commit counted the collars' clock gates
-as registers. Run 18 drew 42.92 mW on the workload (54.09 mW at release
-1.2), with 528 balance buffers (1,390), a cell area of 839,290 um2
-(850,066), clock skew 0.531 ns, setup +0.621 ns and hold +0.040 ns; its
-ECO added 550 hold cells against at most 350. Commit f3fea48 splits such
-a clock net in the ECO; the flow as it stands from that commit on has not
-yet been built from an empty folder. The records are
-`runs/signoff.rst`, "Runs 17 and 18", `runs/eco.rst`, `runs/clock.rst` and
-`runs/power.rst`. The figures in the table below remain release 1.2's.
+**Release 1.3** (tag `v1.3`) is the chip of closing run 20 at commit
+2feee62, with clock gates on the MBIST collars and on the SRAM wrappers'
+write and read capture registers (RTL freeze 2fcf516), and an ECO whose
+second round routes its changed nets inside their own guides. The release
+commit differs from 2feee62 only in documents and records and in the
+removal of the `release_1_3` and `eco_hold_cells` pending rows. In a fresh
+clone of 2feee62, with its build folder empty at the start, `make signoff
+RECORD=1 NUM_CORES=12 JOBS=12` (03:29 to 05:54, 2 h 25 min) printed
+
+    SIGNOFF PASS nardoo: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    9 passed, 0 failed
+
+(`runs/signoff.rst`, "Runs 19 and 20"). Run 20 draws 42.89 mW on the
+workload at the typical corner (54.09 mW at release 1.2), with 528 balance
+buffers from the tree stage (1,390), 235 ECO hold cells (541 `eco_hold_`
+cells), 834,404 um2 of standard cells (850,066), clock insertion 3.084 ns
+and skew 0.535 ns, setup +0.638 ns and hold +0.094 ns; the power split
+before and after is in `runs/power.rst`. The release run under the
+release bars is recorded in `runs/signoff.rst`, "Release 1.3". The table
+below is run 20's.
 
 **Release 1.2** (tag `v1.2`, commit 612b306) is the chip of closing run
 15 at commit dc9cd88, with an MBIST collar at each macro and the write data and lane
@@ -45,8 +50,7 @@ moved to 612b306 with run 15's build folder, `signoff run signoff/nardoo.toml --
 
     SIGNOFF PASS nardoo: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-with the same figures as run 15 (`runs/signoff.rst`, "Release 1.2"). The
-table below is that run's and run 15's.
+with the same figures as run 15 (`runs/signoff.rst`, "Release 1.2").
 
 **Release 1.1** is commit 237e260 (tag `v1.1`), the chip with the channel
 clock trunk that closing runs 9 and 10 built: `make signoff` and
@@ -72,6 +76,7 @@ signoff/nardoo.toml --release` judges it under the release bars.
 | 1.0 | 21f5904 | the tree tool's own clock tree from a root buffer at the `clk` pad |
 | 1.1 | 237e260 | the channel clock trunk |
 | 1.2 | 612b306 | MBIST collars, write registers in each SRAM wrapper |
+| 1.3 | tag `v1.3` (the release commit after 2feee62; its hash is in `runs/signoff.rst`, "Release 1.3") | clock gates on the collars and wrapper registers, ECO round 2 inside its guides |
 
 A copy without the tags gets them back with
 
@@ -107,38 +112,64 @@ of 3,399.84 x 2,770.74 um (9,420,073 um2).
 
 ## Targets and results
 
-Figures come from closing run 15 (`runs/bist.rst` and `runs/signoff.rst`,
-commit dc9cd88: sign-off's `report.json`, its log and the own checks of
+Figures come from closing run 20 (`runs/signoff.rst`, "Runs 19 and 20",
+commit 2feee62: sign-off's `report.json`, its log and the own checks of
 that run), unless a row names another run.
 
 | target | specification | result | from |
 |---|---|---|---|
-| frame rate at R = 128 | at least 1,000 frames/s | 1,459 frames/s (the bus at its minimum gaps) | bench `+test=workload`, run 15 |
-| solve time after frame end | at most 1,200 cycles | 205 cycles | bench `+test=workload`, run 15 |
-| full MBIST run | under 50,000 cycles | 20,705 cycles (RTL bench); 20,554 to 20,555 on the routed netlist from Update-DR to the scan that reads done, with every macro's flag and first failing address right under 11 injected faults | bench `+test=mbist`; `scripts/mbist_sim.py` on run 15's netlist |
-| size | about 31,000 cells | 32,901 logic cells at N_REGIONS = 8 (106%) | sign-off `size` and `scripts/size_check.py`, run 15 |
-| utilization | 52% over the core, macros included | 52.4% placed | `scripts/floorplan_check.py`, run 15 |
-| setup, every mode and corner, 5% OCV | 88 MHz, 0.35 ns uncertainty | met: +0.466 ns at worst (slow corner, func, bist and tap modes: region 0's `rejected` flag into the solver's `reject_pending`); +1.686 ns in shift and capture | sign-off `slack`, run 15 |
-| MBIST paths | at least 2.5 ns of setup slack, no repair chain over 8 stages | +4.019 ns engine to collars, +7.843 ns collars to pins, +5.614 ns and +6.696 ns from read data to the fail flags; deepest BIST chain 6 stages | `scripts/bist_slack.py`, `scripts/net_spans.py`, run 15 |
-| hold, every mode and corner | 0.05 ns uncertainty | met: +0.073 ns at worst (fast corner, shift and capture); +0.080 ns in the clk modes | sign-off `slack`, run 15 |
-| clock insertion and skew | at most 3.5 ns and 0.6 ns | 3.110 ns and 0.542 ns; macro clock pins 2.568 to 2.828 ns | `scripts/clock_check.py` on the routed, extracted database, run 15 |
-| port registers, clock slew | sign-off `clocks` | 43 of 43; worst clock pin slew 91.6 ps at the typical corner (limit 150) | sign-off `clocks`, run 15 |
-| slew and capacitance | Liberty and SDC limits | no pin over, every mode and corner (46 of 46) | sign-off `electrical`, run 15 |
-| static IR drop | 1.6% at the workload's power | 0.32% (3.86 mV on VSS), fed at the pads; 54.09 mW on the workload at the typical corner | sign-off `ir` and `power`, run 15 |
-| routing, LVS | no open, no short | routing passes (5 of 5, 0 violations); LVS passes (25 of 25) | sign-off `routing` and `lvs`, run 15 |
-| DRC and density | no marker | main, front-end, well and density decks pass (3 of 3); the kit's bond-pad Pad.fR markers inside the pad cells are not counted by sign-off | sign-off `drc`, run 15 |
-| antennas | the kit's rule | sign-off `antenna` passes; the stricter deck for macro and pad pins flags one place (four gate polygons) at a cumulative ratio of 200.1, under the 220 that may stand (`runs/antenna.rst`) | sign-off `antenna`, run 15; `scripts/antenna_strict.sh` on run 15's GDS |
-| equivalence, RTL to netlist | sign-off `rtl`, `equiv` | both pass (6 of 6 each) | sign-off, run 15 |
-| netlist simulations | sign-off `gatesim`; own scan, MBIST and four-state runs | 24 of 24; SCAN PASS (8 chains of 706 to 707 flops), MBIST PASS, FOURSTATE PASS | sign-off `gatesim`, own checks, run 15 |
-| bench coverage | 90% of lines and branches | 98.4% of lines and 95.5% of branches | sign-off `coverage`, run 15 |
-| mutants | 85% of all, 70% in control | 86.7% (26 of 30) and 90% (18 of 20); survivors in `runs/mutants.rst` | sign-off `mutants`, run 15 |
-| hand-off views | each view against the database | VIEW CHECK PASS (0 failures, 13 notes) | `make view_check` on run 15's database |
+| frame rate at R = 128 | at least 1,000 frames/s | 1,459 frames/s (the bus at its minimum gaps) | bench `+test=workload`, run 20 |
+| solve time after frame end | at most 1,200 cycles | 205 cycles | bench `+test=workload`, run 20 |
+| full MBIST run | under 50,000 cycles | 20,705 cycles (RTL bench); 20,554 to 20,555 on the routed netlist from Update-DR to the scan that reads done, with every macro's flag and first failing address right under 11 injected faults | bench `+test=mbist`; `scripts/mbist_sim.py` on run 20's netlist |
+| size | about 31,000 cells | 32,850 logic cells at N_REGIONS = 8 (106%) | sign-off `size` and `scripts/size_check.py`, run 20 |
+| utilization | 52% over the core, macros included | 52.4% placed; 53.8% with the routed database's cells (sign-off `report.json`) | `scripts/floorplan_check.py` and sign-off, run 20 |
+| setup, every mode and corner, 5% OCV | 88 MHz, 0.35 ns uncertainty | met: +0.638 ns at worst (slow corner, func, bist and tap modes: `u_motion_est/product[2][1]` into region 3's `total[2][39]`); +1.754 ns in shift and capture | sign-off `slack`, run 20 |
+| MBIST paths | at least 2.5 ns of setup slack, no repair chain over 8 stages | +3.692 ns engine to collars, +7.287 ns collars to pins, +6.657 ns and +6.315 ns from read data to the fail flags; deepest BIST chain 8 stages | `scripts/bist_slack.py`, `scripts/net_spans.py`, run 20 |
+| hold, every mode and corner | 0.05 ns uncertainty | met: +0.094 ns at worst (fast corner, every mode: `u_shifter/grad_x[10]` into `u_diff_stage/out_ix[10]`) | sign-off `slack`, run 20 |
+| clock insertion and skew | at most 3.5 ns and 0.6 ns | 3.084 ns and 0.535 ns; macro clock pins 2.618 to 2.803 ns | `scripts/clock_check.py` on the routed, extracted database, run 20 |
+| port registers, clock slew | sign-off `clocks` | 43 of 43 | sign-off `clocks`, run 20 |
+| slew and capacitance | Liberty and SDC limits | no pin over, every mode and corner (46 of 46) | sign-off `electrical`, run 20 |
+| static IR drop | 1.6% at the workload's power | 0.26% (3.12 mV), fed at the pads; 42.89 mW on the workload at the typical corner | sign-off `ir` and `power`, run 20 |
+| routing, LVS | no open, no short | routing passes (5 of 5, 0 violations); LVS passes (25 of 25) | sign-off `routing` and `lvs`, run 20 |
+| DRC and density | no marker | main, front-end, well and density decks pass (3 of 3); the kit's bond-pad Pad.fR markers inside the pad cells (1,018) are not counted by sign-off | sign-off `drc`, run 20 |
+| antennas | the kit's rule | sign-off `antenna` passes; the stricter deck for macro and pad pins finds 0 markers (`runs/antenna.rst`, "Run 20") | sign-off `antenna`, run 20; `scripts/antenna_strict.sh` on run 20's GDS |
+| equivalence, RTL to netlist | sign-off `rtl`, `equiv` | both pass (6 of 6 each) | sign-off, run 20 |
+| netlist simulations | sign-off `gatesim`; own scan, MBIST and four-state runs | 24 of 24; SCAN PASS (8 chains of 708 to 709 flops), MBIST PASS, FOURSTATE PASS | sign-off `gatesim`, own checks, run 20 |
+| bench coverage | 90% of lines and branches | 98.4% of lines and 95.5% of branches | sign-off `coverage`, run 20 |
+| mutants | 85% of all, 70% in control | 86.7% and 80%; survivors in `runs/mutants.rst` | sign-off `mutants`, run 20 |
+| power, release 1.3 | at most 50.0 mW on the workload, typical corner | 42.89 mW (clock network 15.38, registers 10.84, SRAM macros 7.22, pads 7.03) | sign-off `power` and `scripts/power_split.py`, run 20 |
+| clock and hold cells, release 1.3 | at most 700 balance buffers, 350 ECO hold cells | 528 balance buffers; 235 ECO hold cells (234 `eco_hold_`, 1 of the resizer) | tree stage and ECO logs, run 20 |
+| standard-cell area, release 1.3 | below 850,070 um2 | 834,404 um2 | sign-off `report.json`, run 20 |
+| hand-off views | each view against the database | VIEW CHECK PASS (0 failures, 13 notes) on run 15's database; not run on run 20's | `make view_check`, run 15 |
 | drift tracking, 0.25 px per frame | residual below 1/32 px | missed in 20 of 192 study runs at R = 32 (worst 6/32 px at alpha 7), none at R = 128 | `model/findings.py`, `drift_study` |
 
 ## What is closed and what is open
 
 Closed, each with its record in `runs/`:
 
+- the sign-off verdict of release 1.3: SIGNOFF PASS in closing run 20 at
+  commit 2feee62 from an empty build folder in a fresh clone, with the own
+  checks 9 of 9 (`runs/signoff.rst`, "Runs 19 and 20"); the release run
+  under the release bars is recorded in `runs/signoff.rst`, "Release 1.3";
+- release 1.3's figures in run 20: 42.89 mW on the workload (at most
+  50.0), 528 balance buffers (at most 700), 235 ECO hold cells (at most
+  350), 834,404 um2 of standard cells (below 850,070), clock insertion
+  3.084 ns and skew 0.535 ns, setup +0.638 ns in func, bist and tap at the
+  slow corner (at least +0.40), hold +0.094 ns at the fast corner in every
+  mode, BIST paths +3.692 ns or more with no chain over 8 stages, eight
+  scan chains of 708 to 709 flops, the MBIST run on the routed netlist, IR
+  0.26%; the power split before and after is in `runs/power.rst`;
+- the ECO's hold cells: round 2 routes its changed nets and the trunk-rule
+  nets inside the guides of round 1's route (commit 2feee62, trial `t9`
+  in `runs/eco.rst`), so that its 0.10 ns register margin holds (hold moved
+  0.015 ns in `t9`; before, the whole-chip global route of round 2 moved
+  a tap stage by 0.07 ns and forced 0.15 ns, 565 cells in run 18 and 570
+  in run 19);
+- the clock pin slew of run 18 (159 ps at a collar register): the ECO
+  splits a leaf net whose driver has no larger size (commit f3fea48),
+  and runs 19 and 20 passed `clocks`;
+- the stricter antenna deck on run 20's GDS: 0 markers
+  (`runs/antenna.rst`, "Run 20");
 - the sign-off verdict of release 1.2: SIGNOFF PASS in closing run 15 at
   commit dc9cd88 from an empty build folder, with the own checks 9 of 9
   (`runs/bist.rst`, "Run 15"), and SIGNOFF PASS under the release bars at
@@ -158,10 +189,12 @@ Closed, each with its record in `runs/`:
   the trunk from the `clk` pad along the channel, its taps, the strip tap,
   the gate buffers and, from a12c7d1, a repeater for each clock pin more
   than 500 um from its leaf driver (7 for 10 pins in run 15; 300 um since
-  fe01cbc, 20 for 32 pins in run 18); 3.110 ns and
-  0.542 ns on the final extracted database, within 3.5 ns and 0.6 ns;
+  fe01cbc, 20 for 32 pins in runs 18 and 20); 3.084 ns and 0.535 ns on
+  run 20's final extracted database (3.110 and 0.542 ns in run 15), within
+  3.5 ns and 0.6 ns;
   macro clocks stay off nets below a clock gate (`FLW-1081`, since 39ec211);
-- setup and hold in every mode and corner: +0.466 ns and +0.073 ns. The
+- setup and hold in every mode and corner: +0.638 ns and +0.094 ns in
+  run 20 (+0.466 ns and +0.073 ns at release 1.2). The
   ECO's hold delay cells go on the missing endpoints' own pins, with 0.2 ns
   of margin at SRAM pins (`flow/eco_pin_hold.tcl`, `runs/eco.rst`);
 - slew and capacitance (`runs/electrical.rst`), the RTL comparison
@@ -187,24 +220,15 @@ Closed, each with its record in `runs/`:
 
 Open:
 
-- release 1.3 (`release_1_3` and `eco_hold_cells` in `signoff/pending`):
-  closing run 18 (commit 30d6fee) failed only sign-off's `clocks` group, on
-  one collar register's clock pin (159 ps against 150 in the test modes),
-  and its ECO added 550 hold cells against at most 350 (`runs/signoff.rst`,
-  "Runs 17 and 18"). Commit f3fea48 splits such a clock net behind a
-  repeater in the ECO; trial `t6`, round 2 again on run 18's database with
-  it, passed `clocks` and `electrical` but read -0.007 ns of hold at one
-  macro pin. The ECO's second round routes every trunk and branch net
-  again after it has judged hold, which moved register and macro pin hold
-  by 0.1 to 0.2 ns (`runs/eco.rst`); that, and the 0.15 ns margin it
-  forces, is the next step for both hold and the hold cell count. Trial
-  `t7` routed only the changed nets in round 2, at 0.10 ns: hold +0.023 ns,
-  but 111 open clock nets with the trunk's rule, so that is not the way.
-  Run 17 (commit 2c5d731) was stopped in its ECO (`runs/clock.rst`);
-- the stricter antenna deck found no marker on run 18's GDS
-  (`runs/antenna.rst`, "Run 18"), so `scripts/antenna_trace.py`'s reading
-  of output pins (for run 16's marker inside a flip-flop) has not met a
-  real report; run 16's 66 markers were not traced and its GDS is gone;
+- the stricter antenna deck found no marker on the GDS of runs 18 and 20
+  (`runs/antenna.rst`), so `scripts/antenna_trace.py`'s reading of output
+  pins (for run 16's marker inside a flip-flop) has not met a real report;
+  run 16's 66 markers were not traced and its GDS is gone;
+- the hand-off views (`make view_check`) were checked on run 15's
+  database and not on run 20's;
+- the worst hold of run 19 (+0.019 ns) and of run 20 (+0.094 ns) both
+  pass; run 20's margin is that of one build, and the ECO's round 2 at
+  other thread counts was seen only in trial `t9` (three threads);
 - the mutants of the release 1.3 RTL: 86.7% and 80% caught (runs 16 and
   18); the survivors are listed in `runs/mutants.rst`, and survivor 12
   (bank 6's lane 3 write enable stuck at 1) is new and not worked out;
@@ -216,12 +240,9 @@ Open:
   faults that the own fault-injection bench catches;
 - release 1.2's tree stage raised pins towards a latest sink that its own
   first round moved (1,389 buffers in run 15); the fixed window top of
-  commit 8b5db6b left 161 in run 16 and 528 in run 18, whose placement
-  put a read capture group's top at 3.493 ns;
-- the chip's worst setup path (+0.466 ns) is a ripple compare in the
-  solver behind region 0's `rejected` flag, with one `o21ai_1` at 1.00 ns
-  into 81 fF; it is met, and the next step to move it is named in
-  `runs/bist.rst`;
+  commit 8b5db6b left 161 in run 16 and 528 in runs 18 to 20, whose
+  placement put a read capture group's top at 3.493 ns; that is within
+  the 700 of release 1.3 and was not worked further;
 - the kit's extra DRC rules are left out (`[decks] extra_rules = false`,
   as at a release of over 10,000 cells).
 
