@@ -469,3 +469,39 @@ standard-cell area after the stage, macros and pads aside.
      - n/a
      - routing fails
      - not read
+   * - ``eco.rst``, trial ``t8`` (round 2 at 0.10 ns, incremental global route only, rule nets not rerouted, on run 18's round-1 database)
+     - 2feee62's edits without the rule nets' reroute
+     - sign-off: slack, clocks, electrical pass; routing fails (111 open rule nets)
+     - +0.595 (sign-off)
+     - 0
+     - +0.027 (sign-off)
+     - n/a
+     - routing fails
+     - not read
+   * - ``eco.rst``, trial ``t9`` (round 2 at 0.10 ns inside its guides, on run 18's round-1 database)
+     - 2feee62's flow
+     - sign-off: routing, slack, clocks, electrical pass; 239 ECO hold cells
+     - +0.615 (sign-off)
+     - 0
+     - +0.085 (sign-off)
+     - n/a
+     - 0
+     - not read
+   * - ``signoff.rst``, run 19 (closing run, empty build folder)
+     - bf94e0a
+     - SIGNOFF PASS, own checks 9 of 9; 570 ECO hold cells (over 350)
+     - +0.650 (sign-off)
+     - 0
+     - +0.019 (sign-off)
+     - n/a
+     - 0
+     - 839,572
+   * - ``signoff.rst``, run 20 (closing run of release 1.3, empty build folder)
+     - 2feee62
+     - SIGNOFF PASS, own checks 9 of 9; 42.89 mW, 528 balance buffers, 235 ECO hold cells
+     - +0.638 (sign-off)
+     - 0
+     - +0.094 (sign-off)
+     - n/a
+     - 0
+     - 834,404

@@ -11,10 +11,10 @@ ping-pong copies of four 2048x64 banks, and a 1,024-event FIFO in two
 512x64 macros), a 74-pad ring, full scan and a March C- MBIST behind an
 IEEE 1149.1 TAP.
 
-![Routed chip of run 15: copy A banks on top, copy B below, event FIFO at the east end of the central channel](runs/route.png)
+![Routed chip of run 20: copy A banks on top, copy B below, event FIFO at the east end of the central channel](runs/route.png)
 
-**Release 1.3** (tag `v1.3`) is the chip of closing run 20 at commit
-2feee62, with clock gates on the MBIST collars and on the SRAM wrappers'
+**Release 1.3** (tag `v1.3`, commit 92b29f5) is the chip of closing run
+20 at commit 2feee62, with clock gates on the MBIST collars and on the SRAM wrappers'
 write and read capture registers (RTL freeze 2fcf516), and an ECO whose
 second round routes its changed nets inside their own guides. The release
 commit differs from 2feee62 only in documents and records and in the
@@ -30,9 +30,14 @@ workload at the typical corner (54.09 mW at release 1.2), with 528 balance
 buffers from the tree stage (1,390), 235 ECO hold cells (541 `eco_hold_`
 cells), 834,404 um2 of standard cells (850,066), clock insertion 3.084 ns
 and skew 0.535 ns, setup +0.638 ns and hold +0.094 ns; the power split
-before and after is in `runs/power.rst`. The release run under the
-release bars is recorded in `runs/signoff.rst`, "Release 1.3". The table
-below is run 20's.
+before and after is in `runs/power.rst`. In run 20's clone, moved to
+92b29f5 with run 20's build folder, `signoff run signoff/nardoo.toml
+--release -j 12` (06:03 to 06:58, 55 min) printed
+
+    SIGNOFF PASS nardoo: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with the same figures as run 20 (`runs/signoff.rst`, "Release 1.3"). The
+table below is run 20's.
 
 **Release 1.2** (tag `v1.2`, commit 612b306) is the chip of closing run
 15 at commit dc9cd88, with an MBIST collar at each macro and the write data and lane
@@ -76,13 +81,14 @@ signoff/nardoo.toml --release` judges it under the release bars.
 | 1.0 | 21f5904 | the tree tool's own clock tree from a root buffer at the `clk` pad |
 | 1.1 | 237e260 | the channel clock trunk |
 | 1.2 | 612b306 | MBIST collars, write registers in each SRAM wrapper |
-| 1.3 | tag `v1.3` (the release commit after 2feee62; its hash is in `runs/signoff.rst`, "Release 1.3") | clock gates on the collars and wrapper registers, ECO round 2 inside its guides |
+| 1.3 | 92b29f5 | clock gates on the collars and wrapper registers, ECO round 2 inside its guides |
 
 A copy without the tags gets them back with
 
     git tag v1.0 21f5904
     git tag v1.1 237e260
     git tag v1.2 612b306
+    git tag v1.3 92b29f5
 
 ## RTL freeze
 
@@ -149,8 +155,9 @@ Closed, each with its record in `runs/`:
 
 - the sign-off verdict of release 1.3: SIGNOFF PASS in closing run 20 at
   commit 2feee62 from an empty build folder in a fresh clone, with the own
-  checks 9 of 9 (`runs/signoff.rst`, "Runs 19 and 20"); the release run
-  under the release bars is recorded in `runs/signoff.rst`, "Release 1.3";
+  checks 9 of 9 (`runs/signoff.rst`, "Runs 19 and 20"), and SIGNOFF PASS
+  under the release bars at 92b29f5 (tag `v1.3`, `runs/signoff.rst`,
+  "Release 1.3");
 - release 1.3's figures in run 20: 42.89 mW on the workload (at most
   50.0), 528 balance buffers (at most 700), 235 ECO hold cells (at most
   350), 834,404 um2 of standard cells (below 850,070), clock insertion
@@ -214,9 +221,10 @@ Closed, each with its record in `runs/`:
   collar's clock gate as a register; it passed on run 18's database
   (+4.168 ns or more in `bist` and `tap`) and failed when `func` was given
   `bist`'s case analysis;
-- CI: `.ci/run` in a fresh clone of commit 94a5e8c with an empty HOME
-  printed `16 passed, 0 failed` (01:16 to 01:35), as it did at cca3ad6
-  beside run 16 and at dc9cd88 beside run 15.
+- CI: `.ci/run` in a fresh clone of the release commit 92b29f5 with an
+  empty HOME printed `16 passed, 0 failed` (06:03 to 06:20, beside the
+  release run), as it did at 94a5e8c, at cca3ad6 beside run 16 and at
+  dc9cd88 beside run 15.
 
 Open:
 
