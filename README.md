@@ -237,8 +237,8 @@ Open:
 - the worst hold of run 19 (+0.019 ns) and of run 20 (+0.094 ns) both
   pass; run 20's margin is that of one build, and the ECO's round 2 at
   other thread counts was seen only in trial `t9` (three threads);
-- the mutants of the release 1.3 RTL: 86.7% and 80% caught (runs 16 and
-  18); the survivors are listed in `runs/mutants.rst`, and survivor 12
+- the mutants of the release 1.3 RTL: 86.7% and 80% caught (runs 16, 18,
+  19 and 20, limits 85% and 70%); the survivors are listed in `runs/mutants.rst`, and survivor 12
   (bank 6's lane 3 write enable stuck at 1) is new and not worked out;
 - the drift target at R = 32 (`drift_study`, `drift_long_run` in
   `signoff/pending`, rows of the project's own that sign-off does not
