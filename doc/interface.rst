@@ -127,9 +127,8 @@ No port accepts a transfer while the logic behind it is in reset.
 The first transfer after a reset is handled as follows.
 
 * A frame is taken when ``pix_frame`` is sampled low on a rising ``pix_clk``
-  edge after the pixel domain left reset, and then rises. A frame whose
-  ``pix_frame`` is already high at the first edge after reset is discarded
-  whole.
+  edge from the third after ``rst_n`` rises, and then rises. A frame whose
+  ``pix_frame`` is already high at that edge is discarded whole.
 * An SPI frame whose CS_N falls before the core leaves reset is ignored
   whole. A frame is accepted when CS_N has been high for at least 120 ns
   after the core left reset. A frame whose CS_N falls in between is either
@@ -166,7 +165,8 @@ The receive FIFO holds 16 words. A word that arrives while it is full is
 dropped and sets STATUS.pix_overflow. With the minimum gaps above the FIFO
 does not fill.
 
-Each of the following format errors sets STATUS.format_error.
+Each of the following format errors sets STATUS.format_error as the core
+takes the sample or frame end that shows it.
 Violations of the minimum gaps are not flagged as format errors.
 
 .. list-table::
@@ -277,7 +277,8 @@ The rules are:
 * After ``evt_ready`` falls at the pin, at most 8 beats follow at rising
   ``evt_clk`` edges, which are the rest of the event in progress and at most
   one more event. The receiver must accept them.
-* After ``evt_ready`` rises, beat 0 of a waiting event appears within 4
+* After ``evt_ready`` rises and stays high, beat 0 of a waiting event
+  appears within 4
   ``evt_clk`` cycles.
 
 A ``rst_n`` in the middle of an event cuts it short, and the receiver must
@@ -323,6 +324,7 @@ Timing at the pins:
 * MISO changes within four core cycles after a falling SCLK edge, and is
   valid at the pin at most 52 ns after that edge. A master that samples on
   the rising edge thus has at least 8 ns of setup at the minimum low time.
+  After CS_N rises, MISO returns to 0 within four core cycles.
 
 In a read the register value is captured when the 8th rising SCLK edge (the
 last address bit) has been seen, and MISO carries it MSB first in bits 15 to
@@ -469,9 +471,9 @@ Status
      - Meaning
    * - 0
      - load_mode
-     - 1 while background-load mode is active: from reset or the end of an
-       MBIST run, or from the frame start at which a load starts, until the
-       frame end of the last load frame
+     - 1 while a background load is due or active: from reset, from the
+       start of an MBIST run, from a write of 1 to CONTROL.load and from a
+       frame start with a new R, until the frame end of the last load frame
    * - 1
      - solve_rejected
      - set by a rejected solve and cleared by an accepted one. Load frames

@@ -298,8 +298,8 @@ frame end, load frames included. It wraps. The events of a frame carry that
 frame's count.
 
 With CONTROL.enable = 0 the frames are read and discarded whole. They write
-nothing, raise no event, do not solve, and leave the frame count alone. The
-bit takes effect at a frame start.
+nothing, raise no event, do not solve, do not swap the copies, and leave the
+frame count alone. The bit takes effect at a frame start.
 
 Background-load mode
 --------------------
@@ -321,9 +321,12 @@ of 1 to CONTROL.load, and when ROW_COUNT changes. The rules are:
 * A new ROW_COUNT takes effect at the next frame start, and that frame is a
   load frame. Raising R exposes rows that were never written, so the change
   always starts a new load.
-* Load mode lasts LOAD_FRAMES complete frames. A frame with a format error
-  on the pixel bus does not count, and neither does a frame
-  discarded with CONTROL.enable = 0.
+* A load that falls due at the start of a frame discarded with
+  CONTROL.enable = 0 begins at the next frame start with enable = 1.
+* Load mode lasts LOAD_FRAMES complete frames. LOAD_FRAMES is sampled at
+  the frame start at which a load begins. A frame with a format error on
+  the pixel bus does not count, and neither does a frame discarded with
+  CONTROL.enable = 0.
 * Each new entry restarts the count of complete load frames.
 
 Datapath arithmetic
