@@ -185,12 +185,15 @@ times, so neither reset can start a run.
      - Afterwards
    * - ``rst_n`` low
      - The engine returns to idle at once, a pending start is dropped, and
-       done, the fail flags and the addresses are cleared. A_BIST_EN falls
-       together with the BIST enables, without the guard cycle, and the
-       macro contents are lost. The TAP keeps its state, its IR and the
-       request level.
-     - MBIST_STATUS reads all zeros. A request level that is still 1 does not
-       start a new run. To start one, write 0 and then 1.
+       done is cleared. A_BIST_EN falls together with the BIST enables,
+       without the guard cycle, and the macro contents are lost. The TAP
+       keeps its state, its IR and the request level. The fail flags and
+       addresses have no reset and are cleared by the next run.
+     - A capture on the fourth rising TCK edge after ``rst_n`` falls, or on
+       a later one, reads all zeros. A capture on an earlier edge reads
+       either the whole result of the last run or all zeros. A request
+       level that is still 1 does not start a new run. To start one, write
+       0 and then 1.
    * - ``tap_trst_n`` low
      - The TAP goes to Test-Logic-Reset, the IR holds IDCODE, the request
        level and the done synchronizer are cleared and TDO is 0. The core is

@@ -110,7 +110,7 @@ No port accepts a transfer while the logic behind it is in reset.
        (``evt_valid`` = ``evt_sop`` = 0, ``evt_data`` = 0, ``evt_clk`` low)
        and ``evt_ready`` is ignored. The SPI slave ignores SCLK and drives
        MISO to 0. All registers take their reset values, both FIFOs are
-       empty, and a running MBIST stops with its status cleared. The TAP
+       empty, and a running MBIST stops with done cleared. The TAP
        keeps its state, its IR and its MBIST request level.
      - The chip is in background-load mode and discards pixels until the
        next frame start. ``evt_clk`` runs again. The SPI slave waits for CS_N
@@ -141,7 +141,8 @@ Pixel bus
 
 A sample is taken on every rising ``pix_clk`` edge at which ``pix_frame`` and
 ``pix_line`` are both 1. The 14-bit sample is unsigned, and 16383 counts as
-saturated.
+saturated. Each sample and frame end reaches the core without a later
+``pix_clk`` edge, so ``pix_clk`` may stop after any edge.
 
 * ``pix_frame`` rises at least one ``pix_clk`` cycle before the first sample
   of a frame and falls at least one cycle after the last sample. It stays

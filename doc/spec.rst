@@ -964,9 +964,10 @@ Timing budgets
    * - Pixel input
      - the data are valid from 9 ns after the rising ``pix_clk`` edge at the
        pins to the next edge, which leaves 20 - 9 - 0.35 = 10.65 ns for the
-       input pad and wire. The minimum input delay is 0, so the capture
-       flops beside the west pads need about the ``pix_clk`` insertion delay
-       of extra delay on their data inputs for hold, which the setup side
+       input pad, the wire and the receive FIFO's write decode, since the
+       pins go straight to the FIFO's words and clock gates. The minimum
+       input delay is 0, so these need about the ``pix_clk`` insertion
+       delay of extra delay on their inputs for hold, which the setup side
        can spare.
    * - Event link
      - the outputs change on the falling ``clk`` edge 5.68 ns after

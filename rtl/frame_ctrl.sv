@@ -223,7 +223,7 @@ module frame_ctrl (
     end else begin
       state <= state_next;
       solve_start <= (state == DRAIN) & drained & solve_needed;
-      format_error_set <= error;
+      format_error_set <= error & frame_enable;
       if (end_token) begin
         cycle_count <= '0;
       end else if ((state == DRAIN) | (state == SOLVE)) begin
@@ -471,7 +471,9 @@ module frame_ctrl (
     end else if (update) begin
       copy_select <= ~copy_select;
       frame_count <= frame_count + 16'd1;
-      solve_cycles <= cycle_count + 16'd1;
+      if (solve_needed) begin
+        solve_cycles <= cycle_count + 16'd1;
+      end
     end
   end
 

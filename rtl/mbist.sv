@@ -197,14 +197,11 @@ module mbist (
     addr3 <= addr2;
   end
 
-  // Sticky fail and first failing address per macro. The last result is cleared only as the first read
-  // element begins, thousands of cycles after done fell, so a TAP capture that still sees the old done
-  // never reads a cleared result.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fail <= 10'd0;
-      fail_addr <= 110'd0;
-    end else if (state == MARCH && element == 3'd0 && last_address) begin
+  // Sticky fail and first failing address per macro. We give them no reset, and the last result is cleared only
+  // as the first read element begins, thousands of cycles after done fell. The TAP's copy of done lags done by
+  // up to three TCK edges, so any reset that cleared the result at once could show a cleared result with done.
+  always_ff @(posedge clk) begin
+    if (state == MARCH && element == 3'd0 && last_address) begin
       fail <= 10'd0;
       fail_addr <= 110'd0;
     end else begin

@@ -1,8 +1,10 @@
-// Pixel bus receiver. We register the bus on pix_clk, mark the first sample of
-// each frame and line, and push every sample, and an end-of-frame token when
-// pix_frame falls, into a Gray-pointer FIFO for the core clock. A word that
-// meets a full FIFO is dropped, and we pass the drop to the core as a toggle
-// that comes out as a one-cycle pix_overflow pulse.
+// Pixel bus receiver. The FIFO takes each sample, and an end-of-frame token
+// when pix_frame falls, on the very pix_clk edge that samples the bus, so
+// nothing waits for a later edge and pix_clk may stop after any edge. The
+// registers hold what earlier edges saw: pix_frame, and whether a frame or
+// line start and a sample have been seen. A word that meets a full FIFO is
+// dropped, and we pass the drop to the core as a toggle that comes out as a
+// one-cycle pix_overflow pulse.
 module pixel_rx (
   input  logic        scan_en,
 
@@ -20,9 +22,6 @@ module pixel_rx (
   output logic        pix_overflow
 );
 
-  logic [13:0] data_q;
-  logic        line_q;
-  logic        frame_q;
   logic        frame_prev;
   logic        frame_armed;
   logic        line_armed;
@@ -37,48 +36,35 @@ module pixel_rx (
   logic        overflow_sync;
   logic        overflow_seen;
 
-  // bus capture
-  always_ff @(posedge pix_clk) begin
-    data_q <= pix_data;
-  end
+  // The bus pins reach the FIFO on the edge that samples them.
+  assign sample = pix_frame & pix_line;
+  assign frame_end = frame_prev & ~pix_frame & frame_has_samples;
 
-  always_ff @(posedge pix_clk or negedge rst_pix_n) begin
-    if (!rst_pix_n) begin
-      line_q <= 1'b0;
-      frame_q <= 1'b1;
-      frame_prev <= 1'b0;
-    end else begin
-      line_q <= pix_line;
-      frame_q <= pix_frame;
-      frame_prev <= frame_q;
-    end
-  end
-
-  assign sample = frame_q & line_q;
-  assign frame_end = frame_prev & ~frame_q & frame_has_samples;
-
-  // frame_q resets to 1 and the markers to 0, so a bus that is already
+  // frame_prev resets to 1 and the markers to 0, so a bus that is already
   // inside a frame when reset ends gives no frame start until pix_frame has
-  // been low.
+  // been sampled low.
   always_ff @(posedge pix_clk or negedge rst_pix_n) begin
     if (!rst_pix_n) begin
+      frame_prev <= 1'b1;
       frame_armed <= 1'b0;
       line_armed <= 1'b0;
       frame_has_samples <= 1'b0;
     end else begin
-      if (!frame_q) begin
+      frame_prev <= pix_frame;
+
+      if (!pix_frame) begin
         frame_armed <= 1'b1;
       end else if (sample) begin
         frame_armed <= 1'b0;
       end
 
-      if (!line_q) begin
+      if (!pix_line) begin
         line_armed <= 1'b1;
       end else if (sample) begin
         line_armed <= 1'b0;
       end
 
-      if (!frame_q) begin
+      if (!pix_frame) begin
         frame_has_samples <= 1'b0;
       end else if (sample) begin
         frame_has_samples <= 1'b1;
@@ -88,7 +74,7 @@ module pixel_rx (
 
   // FIFO word: {kind, sof, sol, data}
   assign push = sample | frame_end;
-  assign push_word = frame_end ? 17'h10000 : {1'b0, frame_armed, line_armed, data_q};
+  assign push_word = frame_end ? 17'h10000 : {1'b0, frame_armed, line_armed, pix_data};
 
   gray_fifo u_fifo (
     .test_enable (scan_en),

@@ -118,7 +118,7 @@ reason = "MBIST done level into TCK"
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_mbist.fail", "u_core.u_mbist.fail_addr"]
-reason = "the fail flags and first failing addresses are final before done rises, and the TAP captures them only while the synchronised done is 1"
+reason = "the fail flags and first failing addresses are final before done rises and have no reset. Only a new run clears them, as its first read element begins thousands of clk cycles after done falls, so they hold while the synchronised done is 1, and the TAP captures them only then."
 
 [[crossing]]
 scheme = "reset"
