@@ -192,7 +192,10 @@ In each case the positions that received no sample keep the old contents of
 the write copy, and the rest of the frame is processed as usual. While the
 chip discards pixels (during MBIST, after ``rst_n`` and after MBIST until the
 next frame start, and in frames with CONTROL.enable = 0) the samples raise
-neither format_error nor pix_overflow.
+neither format_error nor pix_overflow. Note that a frame gap below the
+minimum can fill the FIFO during the frame-end work of an enabled frame. The
+words dropped then set pix_overflow even when their frame is discarded, and
+this is the only way a frame end is lost.
 
 Event link
 ==========
@@ -581,8 +584,9 @@ alone never starts a run.
 
 The run starts once no frame is in progress and the frame-end work is
 complete. It tests all ten macros with March C-, as the specification
-describes. At its start done, the fail flags and the failing addresses are
-cleared, STATUS.mbist_active is set and the event FIFO is emptied. During the
+describes. At its start done is cleared, STATUS.mbist_active is set and the
+event FIFO is emptied. The fail flags and the failing addresses are cleared
+before the first read of the run. During the
 run the chip takes no new frame, discards pixels and starts no event, and
 an event already on the link is sent whole. At its end done is set,
 STATUS.mbist_active is cleared, all background words are 0, and

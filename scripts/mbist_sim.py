@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""MBIST runs of nardoo_chip through the TAP in Verilator, on the RTL or on a netlist: a clean run, then
-one run per macro with a stuck cell in its model, then a clean run again."""
+"""MBIST runs of nardoo_chip through the TAP in Verilator, on the RTL or on a netlist: a clean run, one run
+per macro with a stuck cell in its model, runs whose status capture meets rst_n, then a clean run again."""
 
 import argparse
 import json
@@ -161,6 +161,12 @@ def main():
         "MBIST runs: 1 clean, 0 with faults"
     if expected not in lines:
         fail(f"the testbench did not report '{expected}', see {sim_log}")
+
+    # The runs with rst_n at a status capture follow the faulty ones
+    captures = (r"MBIST reset captures: 3 runs, 20 ns before the capture edge read (result|zeros), "
+                r"at the edge read (result|zeros), fourth edge read zeros")
+    if faulty and not any(re.fullmatch(captures, line) for line in lines):
+        fail(f"the testbench did not report its captures at rst_n, see {sim_log}")
 
 
 if __name__ == "__main__":

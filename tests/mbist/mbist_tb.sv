@@ -1,7 +1,7 @@
 `timescale 1ns/1ps
 
-// March C- runs started and read through the TAP: a clean run, then one run
-// per faulty macro, then a clean run again
+// March C- runs started and read through the TAP: a clean run, one run per
+// faulty macro, runs whose status capture meets rst_n, then a clean run again
 module mbist_tb;
 
   localparam real CLK_HALF = 5.68;
@@ -263,12 +263,73 @@ module mbist_tb;
       fail($sformatf("%s: status %h, expected %h", name, status, expected));
   endtask
 
+  // MBIST_STATUS scan with rst_n falling near its capture. RESET_BEFORE_CAPTURE drops rst_n 20 ns before
+  // the capture edge, RESET_AT_CAPTURE in the same time step as that edge, and RESET_FOURTH_EDGE 20 ns
+  // before one extra Run-Test/Idle edge, which puts the capture on the fourth rising edge after the fall.
+  typedef enum int {RESET_BEFORE_CAPTURE, RESET_AT_CAPTURE, RESET_FOURTH_EDGE} reset_timing_t;
+
+  task automatic status_scan_reset(input reset_timing_t timing, output logic [STATUS_BITS-1:0] data_out);
+    logic tdo;
+    data_out = '0;
+    if (timing == RESET_FOURTH_EDGE) begin
+      @(negedge tap_tck);
+      tap_tms = 1'b0;
+      tap_tdi = 1'b0;
+      #(TCK_HALF - 20.0);
+      rst_n = 1'b0;
+      @(posedge tap_tck);
+    end
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+
+    // Capture edge
+    @(negedge tap_tck);
+    tap_tms = 1'b0;
+    tap_tdi = 1'b0;
+    if (timing == RESET_BEFORE_CAPTURE) begin
+      #(TCK_HALF - 20.0);
+      rst_n = 1'b0;
+    end
+    @(posedge tap_tck);
+    if (timing == RESET_AT_CAPTURE)
+      rst_n = 1'b0;
+
+    for (int i = 0; i < STATUS_BITS; i++) begin
+      tap_step(i == STATUS_BITS - 1, 1'b0, tdo);
+      data_out[i] = tdo;
+    end
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+  endtask
+
+  task automatic release_core_reset;
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (10) @(posedge clk);
+  endtask
+
+  // A capture close to the fall of rst_n reads the whole result or all zeros, never done with cleared
+  // flags. Returns which of the two it read.
+  task automatic reset_capture_check(input string name, input logic [STATUS_BITS-1:0] status,
+                                     input logic [STATUS_BITS-1:0] expected, output string outcome);
+    if (status === expected)
+      outcome = "result";
+    else if (status === '0)
+      outcome = "zeros";
+    else
+      fail($sformatf("%s: MBIST_STATUS %h is neither the result %h nor all zeros", name, status, expected));
+  endtask
+
   // One stuck cell per macro. The addresses take every address bit both
   // ways and include the first and last word of each size, and the FIFO
   // macros, which March C- walks only below 512, get addresses below 512.
   localparam int FAULT_ADDR [MACROS] = '{'h555, 'h2AA, 'h7FF, 'h000, 'h400, 'h3FF, 'h123, 'h6DC,
                                          'h1FF, 'h0A5};
   localparam int FAULT_BIT [MACROS] = '{0, 63, 17, 40, 5, 33, 62, 24, 47, 9};
+
+  // Failing word of the runs that rst_n meets
+  localparam int RESET_MACRO = 3;
+  localparam int RESET_ADDR = 1971;
 
   logic [STATUS_BITS-1:0] status;
   logic [STATUS_BITS-1:0] data_out;
@@ -278,6 +339,8 @@ module mbist_tb;
   int                     faulted_runs;
   int                     macro;
   logic                   tdo;
+  string                  reset_before;
+  string                  reset_at;
 
   initial begin
     // +faults=none, +faults=all (the default) or the macro digits, as +faults=08
@@ -344,6 +407,37 @@ module mbist_tb;
       mbist_run($sformatf("macro %0d with faults at 17 and 496", macro), status);
       status_check($sformatf("macro %0d with two faults", macro), status, expected_status(macro, 'h1F0));
       faulted_runs++;
+
+      // rst_n at an MBIST_STATUS capture, each time after a run with macro 3 failing at 1,971. The
+      // scan after each one captures long after the fall and must read all zeros, and the next run
+      // must start normally once the core is out of reset.
+      for (int timing = RESET_BEFORE_CAPTURE; timing <= RESET_FOURTH_EDGE; timing++) begin
+        fault_count = 0;
+        add_fault(RESET_MACRO, RESET_ADDR, 21, 1'b1);
+        mbist_run($sformatf("macro %0d stuck at 1 at address %0d before rst_n", RESET_MACRO, RESET_ADDR),
+                  status);
+        status_check("result before rst_n", status, expected_status(RESET_MACRO, RESET_ADDR));
+
+        status_scan_reset(reset_timing_t'(timing), data_out);
+        case (timing)
+          RESET_BEFORE_CAPTURE:
+            reset_capture_check("rst_n 20 ns before the capture edge", data_out, status, reset_before);
+          RESET_AT_CAPTURE:
+            reset_capture_check("rst_n at the capture edge", data_out, status, reset_at);
+          default:
+            if (data_out !== '0)
+              fail($sformatf("capture on the fourth TCK edge after rst_n fell reads %h", data_out));
+        endcase
+        tap_dr(STATUS_BITS, '0, data_out, capture_cycle, update_cycle);
+        if (data_out !== '0)
+          fail($sformatf("capture more than four TCK edges after rst_n fell reads %h", data_out));
+        release_core_reset();
+        tap_dr(STATUS_BITS, '0, data_out, capture_cycle, update_cycle);
+        if (data_out !== '0)
+          fail($sformatf("MBIST_STATUS after rst_n rose reads %h", data_out));
+      end
+      $display("MBIST reset captures: 3 runs, 20 ns before the capture edge read %s, at the edge read %s, fourth edge read zeros",
+               reset_before, reset_at);
 
       // A clean run after the faulty ones clears every flag and address
       fault_count = 0;
