@@ -296,3 +296,16 @@ whose own ``antenna`` group passed, and printed::
 
 As for run 18, there is no place over a ratio of 200 to trace, and
 ``scripts/antenna_trace.py`` was not run.
+
+Run 22
+------
+
+``scripts/antenna_strict.sh`` ran on a copy of closing run 22's final GDS
+(commit d958a0b; md5 a18a95c9bdaf538d393b6ce8938985b8, copied when the
+``gds`` stage ended), from 23:21 to 00:20 beside sign-off, whose own
+``antenna`` group passed, and printed::
+
+   antenna_strict: 0 markers in /var/cache/nardoo/ant22/out/antenna_final.lyrdb
+
+There is again no place to trace, and ``scripts/antenna_trace.py`` was not
+run.

@@ -505,3 +505,21 @@ standard-cell area after the stage, macros and pads aside.
      - n/a
      - 0
      - 834,404
+   * - ``signoff.rst``, run 21 (trial at eight threads, empty build folder)
+     - 7f39657
+     - sign-off passes but ``record`` (excepted endpoints and power moved with the RTL); own checks 8 of 9
+     - +0.636 (sign-off)
+     - 0
+     - +0.092 (sign-off)
+     - n/a
+     - 0
+     - 832,312
+   * - ``signoff.rst``, run 22 (closing run of release 1.4, empty build folder)
+     - d958a0b
+     - SIGNOFF PASS, own checks 9 of 9; 42.03 mW, 207 balance buffers, 209 ECO hold cells
+     - +0.636 (sign-off)
+     - 0
+     - +0.092 (sign-off)
+     - n/a
+     - 0
+     - 832,312

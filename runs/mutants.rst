@@ -223,3 +223,14 @@ Whether the background store's write order makes the mutant equivalent
 (each address's lane 3 written last) was not worked out, and no test was
 added, since ``tb/`` is locked in this release. It stays listed as a
 survivor.
+
+Release 1.4 RTL (7f39657)
+=========================
+
+With the RTL of release 1.4 and the bench of d958a0b, sign-off's
+``mutants`` group in closing run 22 drew the same mutants and left the same
+survivors as in run 18 (4, 12, 17, 27, 103, 105, 110 and 112, with control
+mutants 97 and 109 set aside by sign-off's rule): 86.7% of all and 80% in
+control. The same list came out of a ``--only mutants,coverage`` run on
+7f39657 with release 1.3's bench. The new tests did not kill survivor 12,
+which still has no test of its own.

@@ -711,3 +711,34 @@ functional SRAM pins and 20 at register inputs; the ECO's resizer added one
 more hold buffer (``RSZ-0032`` in round 1), which counts among the
 ``hold`` cells. Run 18's split by pin is in the run 18 section above
 (121, 197 and 232 of its 550).
+
+Release 1.4: run 22
+-------------------
+
+Run 22 (d958a0b, ``runs/signoff.rst``, "Runs 21 and 22") draws 42.03 mW on
+the workload at the typical corner, against 42.89 mW in run 20. The split
+(``scripts/power_split.py`` with the same arguments on run 22's build
+folder):
+
+==========================================  ===================  ===================
+Group                                       Run 20 (1.3)         Run 22 (1.4)
+==========================================  ===================  ===================
+Clock network                               15.379               14.501
+  balance buffers of the tree stage         3.006 (528)          1.193 (207)
+  leaf buffers                              5.481 (812)          6.296 (816)
+  tree builder's branch buffers             5.108 (733)          5.008 (723)
+Registers                                   10.842               10.819
+  MBIST collars                             0.002                0.002
+  SRAM wrappers' own registers              0.569                0.567
+  every other register                      10.271               10.250
+Combinational logic                         2.345                2.375
+Hold delay cells                            0.082 (1,074)        0.091 (1,029)
+SRAM macros                                 7.217                7.216
+Pads and pad ring                           7.027                7.027
+Total                                       42.891               42.030
+==========================================  ===================  ===================
+
+The clock network lost 1.8 mW in balance buffers and gained 0.8 mW in leaf
+buffers; the trees of the two runs were not compared net by net. Of run
+22's 1,029 hold cells, 199 are the ECO's ``eco_hold_`` cells and 74 the
+tree stage's input delay cells.

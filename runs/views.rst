@@ -302,3 +302,25 @@ final database and compared with it::
 ``doc/scan_chains.txt`` from run 15's database: the pin list is unchanged
 but for its header; eight chains of 707 flops (the last 706) and 36 lockup
 latches, 5,655 scan flops.
+
+Run 22
+------
+
+``make docs``, ``make route_image`` and ``make view_check NUM_CORES=4`` in
+run 22's clone (commit d958a0b), after its ``make signoff`` (view check
+from 00:18 to 00:21): every stage was kept ("inputs unchanged"), the
+hand-off views were written from the final database and compared with
+it::
+
+   slow: 231 model values against the database under the model's constraints, worst difference 0.0 ps (tolerance 10 ps)
+   slow func: 124 model values against the mode, worst margin to the allowance 16.6 ps; 89 model arcs have no path in the mode
+   typ func: 124 model values against the mode, worst margin to the allowance 14.2 ps; 89 model arcs have no path in the mode
+   fast func: 124 model values against the mode, worst margin to the allowance 12.8 ps; 89 model arcs have no path in the mode
+   netlists: 48521 instances without supply pins, 48521 with them, 97170 supply connections
+   0 failures, 13 notes
+   VIEW CHECK PASS
+
+``make docs`` regenerated ``doc/pinout.rst``, ``doc/scan.rst`` and
+``doc/scan_chains.txt`` from run 22's database: the pin list is unchanged
+but for its header; eight chains of 707 flops (the other seven 706) and 80
+lockup latches, 5,649 scan flops.
