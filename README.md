@@ -13,8 +13,8 @@ IEEE 1149.1 TAP.
 
 ![Routed chip of run 22: copy A banks on top, copy B below, event FIFO at the east end of the central channel](runs/route.png)
 
-**Release 1.4** (tag `v1.4`) is the chip of
-closing run 22 at commit d958a0b. It mends four faults that a user of
+**Release 1.4** (tag `v1.4`, commit e9db56f) is the chip of closing run
+22 at commit d958a0b. It mends four faults that a user of
 release 1.3 could meet at the pins (`runs/ports.rst`): the pixel receiver
 writes each sample and frame end into its FIFO on the `pix_clk` edge that
 takes it, so `pix_clk` may stop after any edge; the MBIST fail flags and
@@ -33,8 +33,15 @@ workload at the typical corner (42.89 mW at release 1.3), with 207 balance
 buffers from the tree stage (528), 209 ECO hold cells (235), 832,312 um2 of
 standard cells (834,404), clock insertion 3.043 ns and skew 0.539 ns, setup
 +0.636 ns and hold +0.092 ns. Trial run 21 built the same inputs at eight
-threads and gave the same final database. The release
-commit differs from d958a0b only in documents and records.
+threads and gave the same final database. The release commit differs
+from d958a0b only in documents and records. In run 22's clone, moved to
+e9db56f with run 22's build folder, `signoff run signoff/nardoo.toml
+--release -j 12` (00:23 to 01:17, 54 min) printed
+
+    SIGNOFF PASS nardoo: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with the same figures as run 22 (`runs/signoff.rst`, "Release 1.4"). The
+table below is run 22's.
 
 **Release 1.3** (tag `v1.3`, commit 92b29f5) is the chip of closing run
 20 at commit 2feee62, with clock gates on the MBIST collars and on the SRAM
@@ -88,7 +95,7 @@ signoff/nardoo.toml --release` judges it under the release bars.
 | 1.1 | 237e260 | the channel clock trunk |
 | 1.2 | 612b306 | MBIST collars, write registers in each SRAM wrapper |
 | 1.3 | 92b29f5 | clock gates on the collars and wrapper registers, ECO round 2 inside its guides |
-| 1.4 | tag `v1.4` (the release commit after d958a0b; its hash is in `runs/signoff.rst`, "Release 1.4") | four faults at the ports mended in the RTL |
+| 1.4 | e9db56f | four faults at the ports mended in the RTL |
 
 A copy without the tags gets them back with
 
@@ -96,6 +103,7 @@ A copy without the tags gets them back with
     git tag v1.1 237e260
     git tag v1.2 612b306
     git tag v1.3 92b29f5
+    git tag v1.4 e9db56f
 
 ## RTL freeze
 
@@ -169,7 +177,9 @@ Closed, each with its record in `runs/`:
 
 - the sign-off verdict of release 1.4: SIGNOFF PASS in closing run 22 at
   commit d958a0b from an empty build folder in a fresh clone, with the own
-  checks 9 of 9 (`runs/signoff.rst`, "Runs 21 and 22");
+  checks 9 of 9 (`runs/signoff.rst`, "Runs 21 and 22"), and SIGNOFF PASS
+  under the release bars at e9db56f (tag `v1.4`, `runs/signoff.rst`,
+  "Release 1.4");
 - the four faults at the ports of release 1.3 (`runs/ports.rst`), each
   mended in the RTL (7f39657) and each with a test that fails on release
   1.3's RTL and passes on 7f39657: `pix_clk_stop_run` (bench run `mbist`),
@@ -249,8 +259,9 @@ Closed, each with its record in `runs/`:
 - CI: `.ci/run` in a fresh clone of release 1.3's commit 92b29f5 with an
   empty HOME printed `16 passed, 0 failed` (06:03 to 06:20, beside the
   release run), as it did at 94a5e8c, at cca3ad6 beside run 16 and at
-  dc9cd88 beside run 15; at release 1.4's commit it runs beside the
-  release run.
+  dc9cd88 beside run 15; in a fresh clone of release 1.4's commit e9db56f
+  with an empty HOME it printed `16 passed, 0 failed` (00:23 to 00:40,
+  beside the release run).
 
 Open:
 
