@@ -95,11 +95,15 @@ failing address. A passing run reads done = 1 and all 120 other bits 0.
 Pin timing
 ==========
 
-TCK runs at up to 10 MHz. The tester drives TMS and TDI on the falling TCK
-edge, and the TAP takes them on the rising edge. TDO changes on the falling
-edge, so the bit that belongs to a rising edge is valid from the falling
-edge before it to the falling edge after it, and the tester strobes it at
-the later one. The budgets behind these figures are in the integration
+TCK runs at up to 10 MHz, and its periods from the rising edge into
+Select-DR-Scan to the one that leaves Capture-DR are at most 10 us. If
+those two periods together exceed 2,052 ``clk`` periods (23.3 us at
+88 MHz), as when TCK stops between those edges, a run that starts in them
+can be captured as done with its result already cleared, which reads as a
+pass. The tester drives TMS and TDI on the falling TCK edge, and the TAP
+takes them on the rising edge. TDO changes on the falling edge, so the bit
+that belongs to a rising edge is valid from the falling edge before it to
+the falling edge after it, and the tester strobes it at the later one. The budgets behind these figures are in the integration
 notes (``doc/integration.rst``, section TAP and tester).
 
 Running the test

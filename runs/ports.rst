@@ -125,3 +125,28 @@ The new tests lengthen the ``load`` and ``mbist`` runs by about 1.2 ms and
 37.9 s for all twelve runs on a quiet machine, and 44 to 47 s while layout
 runs shared it (43.8 s for the bench without the new tests under the same
 load), against the 40 s that sign-off asks for.
+
+MBIST_STATUS at slow TCK
+------------------------
+
+After release 1.4, the capture above was found to hold only while TCK runs
+near its rated speed. Read from the RTL of 7f39657 (``mbist.sv``,
+``tap_ctrl.sv``); no bench case was run for it.
+
+- The TAP captures ``{fail_addr, fail, 1}`` at the rising edge that leaves
+  Capture-DR when its two-flop copy of done is 1. That copy holds done as
+  it was at the rising edge into Select-DR-Scan, two TCK periods earlier.
+- A new run clears done at its start and clears the fail flags and
+  addresses 2,052 ``clk`` cycles later, at the last address of its first
+  element (one cycle to leave IDLE, four in SETTLE, 2,047 more addresses
+  of the write element), 23.3 us at 88 MHz. The write element changes no
+  flag before that.
+- So a run that starts just after the edge into Select-DR-Scan is read as
+  done with every flag and address 0, a pass, when those two TCK periods
+  together exceed 23.3 us: at TCK of 40 kHz (25 us periods), or when TCK
+  stops between those edges, whatever its rate.
+
+The RTL is unchanged. ``doc/bist.rst`` ("Pin timing") bounds each of those
+two TCK periods to 10 us, 20 us together, and the reason of the fail
+flags' crossing in ``signoff/nardoo.toml`` names the bound. A reason's text
+changes no check, so no layout or sign-off run was made for it.

@@ -118,7 +118,7 @@ reason = "MBIST done level into TCK"
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_mbist.fail", "u_core.u_mbist.fail_addr"]
-reason = "the fail flags and first failing addresses are final before done rises and have no reset. Only a new run clears them, as its first read element begins thousands of clk cycles after done falls, so they hold while the synchronised done is 1, and the TAP captures them only then."
+reason = "the fail flags and first failing addresses are final before done rises and have no reset. Only a new run clears them, as its first read element begins 2,052 clk cycles after done falls (23.3 us or more at up to 88 MHz). The TAP captures them only while its synchronised done is 1, and that copy holds done as it was at the rising TCK edge two periods before the capture edge. doc/bist.rst (Pin timing) bounds those two TCK periods to 20 us, so a capture with done = 1 takes the result of the run that set done."
 
 [[crossing]]
 scheme = "reset"

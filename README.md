@@ -185,6 +185,10 @@ Closed, each with its record in `runs/`:
   1.3's RTL and passes on 7f39657: `pix_clk_stop_run` (bench run `mbist`),
   the captures at `rst_n` in the MBIST bench, `solve_result_frames` and
   `discarded_format_errors` (bench run `load`);
+- the slowest TCK at which MBIST_STATUS reads a true result, stated in
+  `doc/bist.rst` ("Pin timing") and in the fail flags' crossing reason in
+  `signoff/nardoo.toml` (`runs/ports.rst`, "MBIST_STATUS at slow TCK");
+  read from the RTL and not simulated; no RTL, test or layout changed;
 - release 1.4's figures in run 22: 42.03 mW on the workload (at most
   50.0), 207 balance buffers (at most 700), 209 ECO hold cells (at most
   350), 832,312 um2 of standard cells (below 850,070), clock insertion
@@ -269,13 +273,6 @@ Open:
   22 (`runs/antenna.rst`), so `scripts/antenna_trace.py`'s reading of output
   pins (for run 16's marker inside a flip-flop) has not met a real report;
   run 16's 66 markers were not traced and its GDS is gone;
-- the sentence on discarded frames in `doc/interface.rst` ("Pixel bus")
-  was narrowed to fit the chip: words that the receive FIFO drops during
-  an enabled frame's frame-end work, when the gap is below the minimum,
-  set pix_overflow even when their frame is then discarded. The first
-  draft of the fifth case of `discarded_format_errors` expected no
-  overflow there and failed on 7f39657 (`runs/ports.rst`); the chip was
-  not changed to qualify the overflow by the frame's enable;
 - the bench takes 37.9 s for its twelve runs on a quiet machine and 44 to
   47 s while layout runs share it, against the 40 s that sign-off asks
   for (`runs/ports.rst`, "Bench time");
