@@ -265,7 +265,10 @@ Closed, each with its record in `runs/`:
   release run), as it did at 94a5e8c, at cca3ad6 beside run 16 and at
   dc9cd88 beside run 15; in a fresh clone of release 1.4's commit e9db56f
   with an empty HOME it printed `16 passed, 0 failed` (00:23 to 00:40,
-  beside the release run).
+  beside the release run), and in a fresh clone of 15209f4 (documents and
+  a crossing's reason changed since) `16 passed, 0 failed` (02:29 to
+  02:43); sign-off's `crossings` check passed with the new reason on run
+  22's database (`signoff run --only crossings`).
 
 Open:
 
