@@ -80,23 +80,26 @@ def tap_axis(position, offset, size):
     if coordinate > (size - 1) * 32:
         return size - 2, 32, True
     index = min(coordinate >> 5, size - 2)
-    weight = coordinate - 32 * index
-    if weight == 0 and index > 0 and position & 1:
-        # the cell below, so the 2x2 differences alternate around the tap
-        return index - 1, 32, False
-    return index, weight, False
+    return index, coordinate - 32 * index, False
 
 
-def interpolate(b00, b01, b10, b11, fx, fy):
-    top = b00 * (32 - fx) + b01 * fx
-    bottom = b10 * (32 - fx) + b11 * fx
-    return (top * (32 - fy) + bottom * fy + 512) >> 10
+def row_value(left, right, fx):
+    return left * (32 - fx) + right * fx
 
 
-def gradients(b00, b01, b10, b11, fx, fy):
-    ix = ((b01 - b00) * (32 - fy) + (b11 - b10) * fy) >> 5
-    iy = ((b10 - b00) * (32 - fx) + (b11 - b01) * fx) >> 5
-    return ix, iy
+def interpolate(upper, lower, fy):
+    """b from the row values of rows y0 and y0 + 1."""
+    return (upper * (32 - fy) + lower * fy + 512) >> 10
+
+
+def gradient_y(above, upper, lower, below, fy):
+    """Central difference across rows y0 - 1 to y0 + 2, centred on the tap."""
+    return ((lower - above) * (32 - fy) + (below - upper) * fy) >> 11
+
+
+def gradient_x(b_left, b_right):
+    """Central difference of the shifted background of the pixels before and after."""
+    return (b_right - b_left) >> 1
 
 
 def threshold(b, scale, shift, offset):
@@ -119,9 +122,9 @@ def event_word(row, column, frame_count, difference, b):
 
 def memory_location(row, column):
     """Bank, word and lane of pixel (row, column) in one background copy."""
-    bank = 2 * (row % 2) + (column % 2)
-    word = (row // 2) * 32 + (column // 2) // 4
-    lane = (column // 2) % 4
+    bank = row % 4
+    word = (row // 4) * 64 + column // 4
+    lane = column % 4
     return bank, word, lane
 
 
@@ -395,35 +398,50 @@ class NardooModel:
 
         for r, line in enumerate(samples):
             y0, fy, row_clamped = tap_axis(r, oy, rows)
-            upper = source[y0]
-            lower = source[y0 + 1]
+            # Rows y0 - 1 and y0 + 2 only feed Iy, and a row without both stays out of the sums.
+            rows_inside = 1 <= y0 <= rows - 3
+            source_rows = [source[y0 + j] if 0 <= y0 + j < rows else None for j in (-1, 0, 1, 2)]
             band = half if r >= rows // 2 else 0
             out = target[r]
+            shifted = []
+            gradients_y = []
+            differences = []
+            clamped_flags = []
             for c, p in enumerate(line):
                 x0, fx, column_clamped = column_taps[c]
-                b00 = upper[x0]
-                b01 = upper[x0 + 1]
-                b10 = lower[x0]
-                b11 = lower[x0 + 1]
-                b = interpolate(b00, b01, b10, b11, fx, fy)
-                ix, iy = gradients(b00, b01, b10, b11, fx, fy)
+                values = [None if row is None else row_value(row[x0], row[x0 + 1], fx)
+                          for row in source_rows]
+                b = interpolate(values[1], values[2], fy)
                 difference = (p << 2) - b
                 event = difference > threshold(b, scale, shift, toffset)
-                out[c] = updated_background(b, difference, alpha, event,
-                                            row_clamped or column_clamped, p << 2)
+                clamped = row_clamped or column_clamped
+                out[c] = updated_background(b, difference, alpha, event, clamped, p << 2)
                 if event:
                     events.append(event_word(r, c, count, difference, b))
-
-                if row_clamped or column_clamped:
+                if clamped:
                     result.clamped_pixels += 1
+                else:
+                    # every unclamped pixel rejects its region for saturation or an event
+                    region = regions[band + self.column_region[c]]
+                    if p == PIXEL_MAX:
+                        region.saturated = True
+                    if event:
+                        region.event = True
+                shifted.append(b)
+                gradients_y.append(gradient_y(*values, fy) if rows_inside else 0)
+                differences.append(difference)
+                clamped_flags.append(clamped)
+
+            # A pixel takes part in the sums and the edge flag when it and both row neighbours are unclamped.
+            for c in range(1, len(line) - 1):
+                if not rows_inside or clamped_flags[c - 1] or clamped_flags[c] or clamped_flags[c + 1]:
                     continue
+                ix = gradient_x(shifted[c - 1], shifted[c + 1])
+                iy = gradients_y[c]
+                difference = differences[c]
                 region = regions[band + self.column_region[c]]
                 if abs(ix) + abs(iy) > edge_thresh:
                     region.edge = True
-                if p == PIXEL_MAX:
-                    region.saturated = True
-                if event:
-                    region.event = True
                 sx = clip(ix, -SUM_CLIP, SUM_CLIP)
                 sy = clip(iy, -SUM_CLIP, SUM_CLIP)
                 st = clip(difference, -SUM_CLIP, SUM_CLIP)

@@ -19,9 +19,9 @@ module diff_stage (
   // from the shifter
   input  logic               in_valid,
   input  logic        [15:0] background,
-  input  logic signed [16:0] grad_x,
   input  logic signed [16:0] grad_y,
   input  logic               in_clamped,
+  input  logic               in_outside,
   input  logic        [6:0]  in_row,
   input  logic        [7:0]  in_col,
   input  logic        [13:0] in_data,
@@ -32,9 +32,10 @@ module diff_stage (
   output logic        [7:0]  out_col,
   output logic        [15:0] write_data,
   output logic               out_clamped,
+  output logic               out_outside,
   output logic               out_saturated,
   output logic               out_event,
-  output logic signed [16:0] out_ix,
+  output logic        [15:0] out_background,
   output logic signed [16:0] out_iy,
   output logic signed [16:0] out_it,
 
@@ -50,7 +51,6 @@ module diff_stage (
   logic        [31:0] margin_scaled;
   logic               is_event;
   logic        [15:0] updated;
-  logic        [15:0] out_background;
 
   assign pixel = {in_data, 2'b00};
   assign diff = $signed({1'b0, pixel}) - $signed({1'b0, background});
@@ -81,8 +81,8 @@ module diff_stage (
     out_row <= in_row;
     out_col <= in_col;
     out_clamped <= in_clamped;
+    out_outside <= in_outside;
     out_saturated <= in_data == 14'h3fff;
-    out_ix <= grad_x;
     out_iy <= grad_y;
     out_it <= diff;
     out_background <= background;

@@ -61,6 +61,7 @@ module frame_ctrl (
 
   // pixel to the pipeline
   output logic        pix_valid,
+  output logic        pix_fetch,
   output logic [6:0]  pix_row,
   output logic [7:0]  pix_col,
   output logic [13:0] pix_data,
@@ -106,6 +107,9 @@ module frame_ctrl (
   logic        drained;
   logic        solve_needed;
   logic        update;
+  logic        line_begin;
+  logic        hold;
+  logic        held_valid;
 
   logic [6:0]  row_q;
   logic [8:0]  col_count;
@@ -143,7 +147,10 @@ module frame_ctrl (
   assign word_first = rd_word[15] & ~word_end;
   assign word_line = rd_word[14] & ~word_end;
 
-  assign rd_pop = (state == IDLE) | (state == FRAME);
+  // The cycle after a line's first sample is taken, the background store
+  // fetches the word of that line's first tap and the sample waits, so the
+  // FIFO is not popped.
+  assign rd_pop = ((state == IDLE) | (state == FRAME)) & ~hold;
 
   // A frame start while MBIST waits or runs is dropped with its frame.
   assign restart_blocked = bist_pending | bist_active;
@@ -265,27 +272,43 @@ module frame_ctrl (
   end
 
   // pixel output
+  assign line_begin = start | (sample_take & word_line & accept);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pix_valid <= 1'b0;
-    end else if (start) begin
-      pix_valid <= enable;
+      pix_fetch <= 1'b0;
+      hold <= 1'b0;
+      held_valid <= 1'b0;
     end else begin
-      pix_valid <= accept & frame_enable;
+      hold <= line_begin;
+      pix_fetch <= line_begin;
+      if (start) begin
+        held_valid <= enable;
+      end else begin
+        held_valid <= accept & frame_enable;
+      end
+      if (hold) begin
+        pix_valid <= held_valid;
+      end else begin
+        pix_valid <= accept & frame_enable & ~line_begin;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    pix_data <= rd_word[13:0];
-    if (start) begin
-      pix_row <= '0;
-      pix_col <= '0;
-    end else if (word_line) begin
-      pix_row <= row_q + 7'd1;
-      pix_col <= '0;
-    end else begin
-      pix_row <= row_q;
-      pix_col <= col_count[7:0];
+    if (!hold) begin
+      pix_data <= rd_word[13:0];
+      if (start) begin
+        pix_row <= '0;
+        pix_col <= '0;
+      end else if (word_line) begin
+        pix_row <= row_q + 7'd1;
+        pix_col <= '0;
+      end else begin
+        pix_row <= row_q;
+        pix_col <= col_count[7:0];
+      end
     end
   end
 
