@@ -23,7 +23,10 @@ it together with the write bus registers in each SRAM wrapper. Rows G1 to
 G13 are the review of the clock gating of release 1.3 (collars, wrapper
 write and read registers, the engine's results) and of the tree stage's
 new balance rule, with only the requirements and the plan as input, made
-before the change was built. Row M1 came from the
+before the change was built. Rows D1 to D4 are the review of the centred
+gradients and the four-row background store of release 1.5, with only the
+requirements and the plan as input, made on the RTL and the model before the
+closing run. Row M1 came from the
 reference model's long runs, and its change to the background update and the
 offset update was then reviewed independently. That review is summarised
 after the table.
@@ -205,8 +208,8 @@ README.
      - A clamped pixel writes p16 as its background, event or not, so the
        clamp rule takes precedence over the event rule. The carried part of
        the offset update is e / 2^alpha truncated toward zero. A whole-pixel
-       tap on an odd row or column takes the cell below with weight 32.
-       ``frame_ctrl`` asserts that e never reaches -512.
+       tap on an odd row or column took the cell below with weight 32,
+       until row D1 replaced it. ``frame_ctrl`` asserts that e never reaches -512.
      - ``drift_long_run``, ``clamped_event`` and ``drift_study`` in
        ``model/findings.py``, the last still failing (see below). Bench
        cases ``edges16p``, ``edges16n``, ``drift_limits``, ``edgeflag_*``
@@ -609,6 +612,55 @@ README.
      - Bench, all tests (same frame rate, solve and MBIST figures as
        release 1.2). A two-way comparison was not run.
 
+   * - D1
+     - Found in the chip and the model, not by review. On a scene with a
+       12 px wave (R = 128, ALPHA 6, drift 0.25 px per frame along x) the
+       offset across the drift swings from frame 9, reaches o = (109, 56) at
+       frame 43, and from frame 44 every solve is rejected with thousands of
+       events a frame. Ix and Iy were differences across the 2x2 cell, half a
+       pixel from the tap, and read the resampling blur as a shift.
+     - serious
+     - Ix and Iy are central differences of the shifted background, centred
+       on the tap at every offset. The banks hold rows r mod 4, so the four
+       rows y0 - 1 to y0 + 2 come from the four macros in one cycle, with one
+       fetch cycle at each line start. The odd-row cell rule is gone.
+     - ``scripts/mended_bench.sh`` (run ``+test=texture``, which fails on
+       release 1.4's RTL from frame 9 at ALPHA 6 and frame 11 at ALPHA 4),
+       ``drift_study`` with fine texture, ``twin_agrees``.
+   * - D2
+     - Review: with the participation rule also applied to the saturated
+       and event flags, events at (31, 100) and (10, 255) and saturated
+       samples at (0, 10) and (20, 0) at R = 32 leave their regions kept
+       (KEPT_REGIONS 0xff), where every unclamped pixel used to reject its
+       region.
+     - medium
+     - Every unclamped pixel sets the saturated and event flags on a path of
+       its own in ``motion_est``. The rule holds for the sums and the edge
+       flag only.
+     - ``check_clamped_out_of_sums`` and ``twin_agrees`` (each fails with
+       the flags taken from the participating pixels only), and the bench
+       cases of ``scripts/mended_bench.sh``.
+   * - D3
+     - Review: a frame start inside an enabled frame, after the FIFO lost a
+       frame end. The pixels of the lost frame popped in the eight cycles
+       before the new start reach ``motion_est`` after its clear, and six of
+       them entered region 0 of the new frame in a unit bench. Release 1.4
+       has the same window (eight pixels).
+     - medium
+     - None in this release. The frame-start marker would have to travel
+       with the pipeline. It is listed as open in the README.
+     - Not covered. The unit bench was not kept.
+   * - D4
+     - Review: the plan put the line-start fetch in the bus's line gap,
+       while the frame controller holds the line's first sample for that
+       cycle, and the reason given for leaving out row R - 2 at fy = 0 did
+       not hold.
+     - low
+     - The text says what happens (the sample waits, 257 core cycles a line
+       against at least 5.2 us on the bus) and that the row rule is one row
+       stricter than Iy needs at fy = 0.
+     - ``doc/spec.rst``, "Bandwidth" and "Sums and reject flags".
+
 Independent review of M1
 ========================
 
@@ -669,7 +721,9 @@ independent review.
   and ``drift_study`` then passes at R = 128 for every alpha. Along the drift
   the offset stays, and at R = 32 the study still misses at alpha 4 to 7.
   Gradients centred on the tap, tried in the model with four more taps per
-  axis, did not remove it either. This stays open.
+  axis, did not remove it either. Row D1 has since replaced the alternating
+  cell with centred gradients, and the remaining misses are listed with the
+  study's figures in ``signoff/pending``.
 - The -512 bound is stated in the specification and asserted in
   ``frame_ctrl``. A unit run with a solved shift of -512 trips the
   assertion.

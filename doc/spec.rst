@@ -50,7 +50,8 @@ Targets
    * - Drift tracking
      - residual below 1/32 pixel under a steady drift of 0.25 pixel per frame
      - reference model and bench run ``+test=drift``; missed in some scenes
-       at R = 32 (``drift_study``, see the design review, row M1)
+       at alpha 4 to 7, most often with fine texture at alpha 6 and 7
+       (``drift_study``, design review rows M1 and D1)
    * - Core clock tree
      - insertion at most 3.5 ns from the ``clk`` pad, skew at most 0.6 ns,
        flops and all twenty macro clock pins
@@ -183,23 +184,24 @@ stages at one pixel per core cycle, and events leave on the east side.
        ``clk``
      - 600
    * - ``frame_ctrl``
-     - row and column counters, frame state, copy select, frame count,
-       applied offset and drift estimate, offset update
+     - row and column counters, line-start fetch cycle, frame state, copy
+       select, frame count, applied offset and drift estimate, offset update
      - 800
    * - ``bg_store``
      - eight 2048x64 macros, tap addressing, read capture and lane select,
-       write lane replication
+       lane select, write lane replication
      - 3,000
    * - ``shifter``
-     - bilinear interpolation of the four taps, gradients Ix and Iy
+     - interpolation along y and then x, gradient Iy, the column kept from
+       the pixel before
      - 2,500
    * - ``diff_stage``
      - difference, background-scaled threshold, event flag, background
        update, event word
      - 1,500
    * - ``motion_est``
-     - gradient products, N_REGIONS region accumulators and reject flags,
-       with the frame-end solve in ``motion_solve``
+     - gradient Ix, gradient products, N_REGIONS region accumulators and
+       reject flags, with the frame-end solve in ``motion_solve``
      - 4,000 + 1,400 per region
    * - ``event_fifo``
      - 1,024 x 64 in two 512x64 macros, drop count
@@ -226,15 +228,21 @@ half, so our size script compares the logic cell count with 31,000.
 
 The receive FIFO is read, and the counters give the pixel's row r and column
 c. The tap position (r + oy, c + ox) is split into integer and fractional
-parts and clamped at the segment edge. The four taps always fall in the four
-different banks of the read copy (see `Memories`_), so all four are read in
-one cycle. Each macro's output is captured in a register beside its pins, and
-the lane of that tap is selected after it, so only a 16-bit tap travels to the
-shifter. The shifter interpolates in x and then in y, and forms Ix and Iy from
-the same 2x2 neighbourhood. The difference stage computes It, compares it
-with the threshold, pushes an event word for an event pixel and writes the
-updated background into the other copy. The motion estimator takes Ix, Iy,
-It and the flags from the same stages.
+parts and clamped at the segment edge. The taps lie in four consecutive rows,
+one in each bank of the read copy (see `Memories`_), so all four banks are
+read in one cycle. A pixel reads column x0 + 1 of the four rows. Each
+macro's output is captured in a register beside its pins, and the lane of
+that column is selected there, so only four 16-bit taps travel to the
+shifter. The shifter steps the column along y (for b) and takes its central
+difference across the four rows (for Iy), and keeps both for the next pixel,
+whose column x0 this is. It then steps along x between the kept column and
+the new one, which gives b and Iy exactly as the arithmetic below defines
+them, because bilinear interpolation is separable. The
+difference stage computes It, compares it with the threshold, pushes an
+event word for an event pixel and writes the updated background into the
+other copy. Ix needs the b of the next pixel, so the motion estimator forms
+it from the b of the pixels on either side and takes a pixel into its sums
+in the cycle in which the next pixel of the line arrives.
 
 Within a frame one copy is only read and the other only written, so the
 pipeline has no read-after-write hazard. The copies swap only after the last
@@ -250,10 +258,15 @@ frame takes 128 x 256 + 127 x 4 + 1,000 = 34,276 cycles (685.5 us), so the
 bus could carry about 1,459 frames per second. The frame rate the chip
 sustains is measured by the bench's workload run.
 
-The core takes one pixel per cycle, so a frame costs 32,768 cycles (372.4 us)
-plus at most 1,200 cycles of frame-end work. Each pixel reads one word from
-each of the four read-copy banks and writes one 16-bit lane of one write-copy
-bank in the same cycle.
+The core takes one pixel per cycle within a line and spends one more cycle
+at each line start to fetch the line's first column x0 (see `Background
+store`_). In that cycle the line's first sample waits in the frame
+controller and the receive FIFO is not popped. A frame of 128 lines thus
+costs 32,768 + 128 = 32,896 cycles (373.8 us) plus at most 1,200 cycles of
+frame-end work, against the bus's 685.5 us. A line takes 257 core cycles
+(2.92 us) against at least 5.2 us on the bus. Each pixel reads one word from
+each of the four read-copy banks and writes one 16-bit lane of one
+write-copy bank in the same cycle.
 
 An event takes four ``evt_clk`` cycles (90.9 ns) on the link, so at most
 11.0 million events per second leave the chip, one for every 4.5 pixel
@@ -272,15 +285,17 @@ frame therefore takes effect at the next frame start.
 In a normal frame, pixel (r, c) with the 14-bit sample p is handled as
 follows, with p16 = p << 2 on the 16-bit background scale:
 
-#. b, Ix and Iy are formed from the read copy at the tap position
-   (r + oy, c + ox), as in `Datapath arithmetic`_.
+#. b and Iy are formed from the read copy at the tap position
+   (r + oy, c + ox), and Ix from the b of the pixels at c - 1 and c + 1, as
+   in `Datapath arithmetic`_.
 #. It = p16 - b, and the pixel is an event when It > thr.
 #. The write copy at (r, c) gets b + (It >>> alpha), or b itself for an event
    pixel, so a flash does not leak into the background. A clamped pixel
    gets p16 instead, event or not, because its b came from the held edge tap
    (see below).
 #. An event pixel pushes its event word into the event FIFO.
-#. The motion estimator accumulates the pixel into its region.
+#. The motion estimator accumulates the pixel into its region, if the pixel
+   takes part (see `Sums and reject flags`_).
 
 In a load frame the write copy at (r, c) gets p16. A load frame has no
 events, no accumulation and no solve.
@@ -351,40 +366,34 @@ For rows, with the applied offset oy and the row count R::
     elif Y > Ymax:  y0 = R - 2,  fy = 32,  clamped
     else:           y0 = min(Y >> 5, R - 2),  fy = Y - 32*y0    (0..32)
 
-    if not clamped and fy == 0 and y0 > 0 and r is odd:
-                    y0 = y0 - 1, fy = 32
-
 Columns work alike with X = 32*c + ox and Xmax = 255*32, so x0 lies in 0 to
-254 and fx in 0 to 32, and the last rule uses the parity of c. A pixel is
-clamped when its row or its column is clamped. The weights run to 32/32
-inclusive, so the edge pixels stay exact and no address wraps. For example,
-at R = 128 and oy = 0, row 127 gives Y = Ymax, y0 = 126 and fy = 32, which
-reads row 127 exactly.
-
-The last rule changes no b, because a weight of 32 on the lower cell reads the
-same tap. It moves the gradient instead. A 2x2 difference measures the slope
-halfway between its two taps, so on a whole-pixel tap it sits half a pixel
-after the pixel. Under a drift along x the rows sit on whole pixels, and every
-Iy was taken half a pixel below its pixel. The stored background is blurred
-by the interpolation of every frame, and It then holds a curvature term that
-this offset turns into a false shift across the drift. With the rule, odd rows
-and columns take the difference half a pixel before the pixel, so the offsets
-cancel in the region sums.
+254 and fx in 0 to 32. A pixel is clamped when its row or its column is
+clamped. The weights run to 32/32 inclusive, so the edge pixels stay exact
+and no address wraps. For example, at R = 128 and oy = 0, row 127 gives
+Y = Ymax, y0 = 126 and fy = 32, which reads row 127 exactly.
 
 Taps, interpolation and gradients
 ---------------------------------
 
-The four taps are read from the read copy as 16-bit unsigned values::
+The taps are the 16-bit unsigned values B of the read copy in rows y0 - 1
+to y0 + 2 at columns x0 and x0 + 1. Each row j (-1 to 2) is interpolated
+in x first, and b and Iy are formed from the four row values::
 
-    b00 = B(y0, x0)      b01 = B(y0, x0 + 1)
-    b10 = B(y0 + 1, x0)  b11 = B(y0 + 1, x0 + 1)
+    v_j = B(y0 + j, x0)*(32 - fx) + B(y0 + j, x0 + 1)*fx              (21-bit unsigned)
 
-    top = b00*(32 - fx) + b01*fx
-    bot = b10*(32 - fx) + b11*fx
-    b   = (top*(32 - fy) + bot*fy + 512) >> 10                 (16-bit unsigned)
+    b   = (v_0*(32 - fy) + v_1*fy + 512) >> 10                       (16-bit unsigned)
+    Iy  = ((v_1 - v_-1)*(32 - fy) + (v_2 - v_0)*fy) >>> 11           (17-bit signed)
+    Ix  = (b(r, c + 1) - b(r, c - 1)) >>> 1                           (17-bit signed)
 
-    Ix  = ((b01 - b00)*(32 - fy) + (b11 - b10)*fy) >>> 5       (17-bit signed)
-    Iy  = ((b10 - b00)*(32 - fx) + (b11 - b01)*fx) >>> 5       (17-bit signed)
+b(r, c - 1) and b(r, c + 1) are the b of the pixels before and after in the
+same line. Iy is the central difference (b(r + 1) - b(r - 1))/2 of the
+shifted background before rounding, and Ix the same difference along the
+row, so both gradients are centred on the tap at every fractional offset.
+A difference across the 2x2 cell would sit up to half a pixel from the tap.
+The resampling of every frame blurs the stored background, which puts a
+curvature term into It, and a gradient taken off the tap reads that term as
+a false shift, which on fine texture makes the offset loop swing across the
+drift.
 
 Difference, threshold and update
 --------------------------------
@@ -457,10 +466,18 @@ R = 16 band 1 starts at row 8.
 Sums and reject flags
 ---------------------
 
-Only the pixels of a normal frame that are not clamped take part. Clamped
-pixels are left out of both the flags and the sums, because their gradients
-mix unrelated points. Each pixel that takes part sets the flags of its
-region, which stay set for the frame:
+A pixel of a normal frame takes part in the sums and the edge flag when it
+and both of its row neighbours (c - 1 and c + 1) exist in its line and are
+unclamped, and 1 <= y0 <= R - 3. Column 0, column 255, the pixels beside a
+clamped pixel and the rows whose tap rows y0 - 1 to y0 + 2 reach outside
+the segment thus stay out, because their gradients would mix held edge taps
+or rows that do not exist (at fy = 0 the rule is one row stricter than Iy
+needs). A pixel enters its region's sums when the next pixel of its line
+arrives, since Ix needs that pixel's b. The last pixel of a line never takes
+part, so the frame-end drain does not grow. The flags of a region stay set
+for the frame. Every unclamped pixel sets the saturated and event flags,
+whether or not it takes part, and a pixel that takes part also sets the
+edge flag:
 
 * edge, when \|Ix\| + \|Iy\| > EDGE_THRESH (a bright cloud edge),
 * saturated, when p = 16383,
@@ -557,14 +574,25 @@ Background store
 ----------------
 
 The background holds 16-bit pixels (the 14-bit sample with two fraction
-bits). Pixel (r, c) lives in bank 2 x (r mod 2) + (c mod 2), at word
-(r div 2) x 32 + (c div 2) div 4, in lane (c div 2) mod 4. Each bank thus
-holds 64 rows of 32 words, 2,048 words in all. Copy A and copy B have four
-banks each. In each frame one copy is read and the other written, and they
-swap at frame end. The four taps of any position lie in rows of different
-parity and columns of different parity, so they come from four different
-banks. For example, the taps at (y0, x0) = (5, 9) read bank 3 word 65 lane 0,
-bank 2 word 65 lane 1, bank 1 word 97 lane 0 and bank 0 word 97 lane 1.
+bits). Pixel (r, c) lives in bank r mod 4, at word (r div 4) x 64 + c div 4,
+in lane c mod 4. Each bank thus holds 32 rows of 64 words, 2,048 words in
+all. Copy A and copy B have four banks each. In each frame one copy is read
+and the other written, and they swap at frame end.
+
+The tap rows y0 - 1 to y0 + 2 are four consecutive rows, so each bank of the
+read copy gives one of them. A pixel reads only column x0 + 1, and the
+shifter keeps what it made of column x0 from the pixel before. For example,
+the pixel at (y0, x0) = (5, 9) reads rows 4 to 7 from banks 0 to 3, each at
+word 66, lane 2 (column 10), and the next pixel reads lane 3 (column 11).
+A column-clamped pixel keeps the column before, so the clamped pixels at
+the left edge all find column 0 there.
+
+At every line start, the frame's first line included, the core spends one
+cycle without a pixel, in which it reads column x0 of the line's first pixel
+in the line's four tap rows. Rows outside 0 to R - 1 (row -1 at y0 = 0, row
+R at y0 = R - 2) are read from another row of the same bank that the load
+wrote. Their values are never used, because b reads rows y0 and y0 + 1 only
+and such pixels take no part in the sums.
 
 A pixel write touches one 16-bit lane through the bit mask. One write bus
 therefore carries 16 data bits, 4 lane enables and 11 address bits. Each

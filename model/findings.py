@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Model checks for design-review findings 3 (tap clamp), 5 (drift settling), 7 (region decode) and M1."""
 
+import multiprocessing
 import os
 import sys
 
@@ -35,34 +36,56 @@ def check_tap_axis(size):
 
 def check_memory_map():
     failures = []
-    seen = set()
+    locations = {}
     for row in range(nm.MAX_ROWS):
         for column in range(nm.COLUMNS):
-            bank, word, lane = nm.memory_location(row, column)
+            location = nm.memory_location(row, column)
+            bank, word, lane = location
+            if location != (row % 4, (row // 4) * 64 + column // 4, column % 4):
+                failures.append(f"pixel ({row}, {column}) at bank {bank} word {word} lane {lane}")
             if not (0 <= bank < 4 and 0 <= word < 2048 and 0 <= lane < 4):
                 failures.append(f"pixel ({row}, {column}) outside the macros")
-            seen.add((bank, word, lane))
-    if len(seen) != nm.MAX_ROWS * nm.COLUMNS:
-        failures.append(f"memory map is not one to one ({len(seen)} locations)")
+            locations[row, column] = location
+
+    # one location per pixel, every R
+    for rows in range(nm.MIN_ROWS, nm.MAX_ROWS + 1):
+        used = {locations[row, column] for row in range(rows) for column in range(nm.COLUMNS)}
+        if len(used) != rows * nm.COLUMNS:
+            failures.append(f"R {rows}: memory map is not one to one ({len(used)} locations)")
     return failures
 
 
 def check_taps_in_memory(rows, offset_x, offset_y):
+    """Each pixel reads column x0 + 1 of rows y0 - 1 to y0 + 2, one word per bank, and finds column x0 kept from the slot before."""
     failures = []
+    last_word = ((rows - 1) // 4) * 64 + nm.COLUMNS // 4 - 1
+    column_taps = [nm.tap_axis(column, offset_x, nm.COLUMNS) for column in range(nm.COLUMNS)]
     for row in range(rows):
         y0, _, _ = nm.tap_axis(row, offset_y, rows)
-        for column in range(nm.COLUMNS):
-            x0, _, _ = nm.tap_axis(column, offset_x, nm.COLUMNS)
-            taps = [(y0, x0), (y0, x0 + 1), (y0 + 1, x0), (y0 + 1, x0 + 1)]
-            if any(not (0 <= y < rows and 0 <= x < nm.COLUMNS) for y, x in taps):
-                failures.append(f"R {rows} offsets ({offset_x}, {offset_y}) pixel ({row}, {column}): "
-                                f"taps {taps} leave the frame")
-                continue
-            banks = {nm.memory_location(y, x)[0] for y, x in taps}
-            last_word = ((rows - 1) // 2) * 32 + 31
-            if len(banks) != 4 or any(nm.memory_location(y, x)[1] > last_word for y, x in taps):
-                failures.append(f"R {rows} offsets ({offset_x}, {offset_y}) pixel ({row}, {column}): "
-                                f"banks {sorted(banks)}")
+        tap_rows = [y0 - 1, y0, y0 + 1, y0 + 2]
+        inside = [y for y in tap_rows if 0 <= y < rows]
+        where = f"R {rows} offsets ({offset_x}, {offset_y}) pixel ({row}, {{}})"
+        if not {y0, y0 + 1} <= set(inside):
+            failures.append(where.format(0) + f": rows {y0} and {y0 + 1} leave the segment")
+            continue
+        banks = [nm.memory_location(y, 0)[0] for y in tap_rows]
+        if len(set(banks)) != 4:
+            failures.append(where.format(0) + f": rows {tap_rows} in banks {banks}")
+
+        # the line-start fetch reads column x0 of the first pixel
+        kept = column_taps[0][0]
+        for column, (x0, fx, clamped) in enumerate(column_taps):
+            read = x0 + 1
+            if not 0 <= x0 < read < nm.COLUMNS:
+                failures.append(where.format(column) + f": columns {x0} and {read} leave the line")
+                break
+            words = [nm.memory_location(y, read)[1] for y in inside]
+            if max(words) > last_word:
+                failures.append(where.format(column) + f": reaches word {max(words)}, past {last_word}")
+            if fx < 32 and kept != x0:
+                failures.append(where.format(column) + f": column {x0} needed, column {kept} kept")
+            if not clamped:
+                kept = read
     return failures
 
 
@@ -80,14 +103,22 @@ def check_clamped_out_of_sums(rows, offset_x, offset_y):
               if row in (0, rows - 1) or column in (0, nm.COLUMNS - 1)]
     result = model.run_frame(scene_pixels(scene, 1, rows, border))
 
+    # Every unclamped pixel can flag saturation. Only pixels whose row has rows y0 - 1 and y0 + 2
+    # in the segment and whose row neighbours are unclamped reach the sums.
     expected = [0] * model.n_regions
     saturated = [False] * model.n_regions
     for row in range(rows):
+        if not unclamped(row, offset_y, rows):
+            continue
+        y0 = min((row * 32 + offset_y) >> 5, rows - 2)
         for column in range(nm.COLUMNS):
-            if unclamped(row, offset_y, rows) and unclamped(column, offset_x, nm.COLUMNS):
-                region = nm.region_of(row, column, rows, model.n_regions)
+            if not unclamped(column, offset_x, nm.COLUMNS):
+                continue
+            region = nm.region_of(row, column, rows, model.n_regions)
+            saturated[region] |= (row, column) in border
+            if (1 <= y0 <= rows - 3 and 0 < column < nm.COLUMNS - 1
+                    and unclamped(column - 1, offset_x, nm.COLUMNS) and unclamped(column + 1, offset_x, nm.COLUMNS)):
                 expected[region] += 1
-                saturated[region] |= (row, column) in border
     counted = [region.pixels for region in result.regions]
     flagged = [region.saturated for region in result.regions]
     if counted != expected:
@@ -115,14 +146,16 @@ def finding_3():
     for size in (16, 128, nm.COLUMNS):
         failures += check_tap_axis(size)
     failures += check_memory_map()
+    # The two offsets inside the range put the first and last rows and columns on the participation rule's edges.
+    offsets = [(offset_x, offset_y) for offset_x in (nm.OFFSET_MAX, nm.OFFSET_MIN)
+               for offset_y in (nm.OFFSET_MAX, nm.OFFSET_MIN)] + [(0, 0), (-45, 37)]
     for rows in (16, 128):
-        for offset_x in (nm.OFFSET_MAX, nm.OFFSET_MIN):
-            for offset_y in (nm.OFFSET_MAX, nm.OFFSET_MIN):
-                failures += check_taps_in_memory(rows, offset_x, offset_y)
-                found, accumulated, clamped = check_clamped_out_of_sums(rows, offset_x, offset_y)
-                failures += found
-                print(f"  R {rows:3d} offsets ({offset_x:+d}, {offset_y:+d}): "
-                      f"{clamped} pixels clamped, {accumulated} accumulated")
+        for offset_x, offset_y in offsets:
+            failures += check_taps_in_memory(rows, offset_x, offset_y)
+            found, accumulated, clamped = check_clamped_out_of_sums(rows, offset_x, offset_y)
+            failures += found
+            print(f"  R {rows:3d} offsets ({offset_x:+d}, {offset_y:+d}): "
+                  f"{clamped} pixels clamped, {accumulated} accumulated")
     return failures
 
 
@@ -234,6 +267,8 @@ class FrameTwin:
         band = np.where(np.arange(rows) >= rows // 2, n_regions // 2, 0)
         self.region = band[:, None] + np.array(nm.region_column_table(n_regions))[None, :]
         self.store = None
+        self.used = None
+        self.kept = None
 
     @staticmethod
     def taps(size, offset):
@@ -250,17 +285,23 @@ class FrameTwin:
         p16 = p << 2
         y0, fy, row_clamped = self.taps(self.rows, self.offset[1])
         x0, fx, column_clamped = self.taps(nm.COLUMNS, self.offset[0])
-        y0, fy, x0, fx = y0[:, None], fy[:, None], x0[None, :], fx[None, :]
-        source = self.store
-        b00 = source[y0, x0]
-        b01 = source[y0, x0 + 1]
-        b10 = source[y0 + 1, x0]
-        b11 = source[y0 + 1, x0 + 1]
-        top = b00 * (32 - fx) + b01 * fx
-        bottom = b10 * (32 - fx) + b11 * fx
-        b = (top * (32 - fy) + bottom * fy + 512) >> 10
-        ix = ((b01 - b00) * (32 - fy) + (b11 - b10) * fy) >> 5
-        iy = ((b10 - b00) * (32 - fx) + (b11 - b01) * fx) >> 5
+
+        # row values of rows y0 - 1 .. y0 + 2
+        # Rows outside the segment are read from row 0 or R - 1 here. Their values
+        # only reach Iy of rows that stay out of the sums.
+        fx = fx[None, :]
+        values = []
+        for step in (-1, 0, 1, 2):
+            line = self.store[np.clip(y0 + step, 0, self.rows - 1)]
+            values.append(line[:, x0] * (32 - fx) + line[:, x0 + 1] * fx)
+        above, upper, lower, below = values
+
+        # shifted background and gradients
+        fy = fy[:, None]
+        b = (upper * (32 - fy) + lower * fy + 512) >> 10
+        iy = ((lower - above) * (32 - fy) + (below - upper) * fy) >> 11
+        ix = np.zeros_like(b)
+        ix[:, 1:-1] = (b[:, 2:] - b[:, :-2]) >> 1
         difference = p16 - b
         event = difference > ((b * self.scale) >> self.shift) + self.toffset
         clamped = row_clamped[:, None] | column_clamped[None, :]
@@ -273,12 +314,20 @@ class FrameTwin:
             written = np.where(mask, choices[name], written)
         self.store = written
 
+        # participation
+        used = np.zeros_like(clamped)
+        used[:, 1:-1] = ~(clamped[:, :-2] | clamped[:, 1:-1] | clamped[:, 2:])
+        used &= ((y0 >= 1) & (y0 <= self.rows - 3))[:, None]
+        self.used = used
+
         # region flags and sums
-        used = ~clamped
+        # Saturation and events flag a region from every unclamped pixel, but the edge flag
+        # only from pixels that take part.
         region = self.region[used]
-        flagged = (np.abs(ix) + np.abs(iy) > self.edge_thresh) | (p == nm.PIXEL_MAX) | event
         flags = np.zeros(self.n_regions, dtype=bool)
-        np.logical_or.at(flags, region, flagged[used])
+        np.logical_or.at(flags, region, (np.abs(ix) + np.abs(iy) > self.edge_thresh)[used])
+        np.logical_or.at(flags, self.region[~clamped], ((p == nm.PIXEL_MAX) | event)[~clamped])
+        self.kept = sum(1 << k for k in range(self.n_regions) if not flags[k])
         kept = ~flags[region]
         sx = np.clip(ix, -nm.SUM_CLIP, nm.SUM_CLIP)[used][kept]
         sy = np.clip(iy, -nm.SUM_CLIP, nm.SUM_CLIP)[used][kept]
@@ -294,13 +343,54 @@ class FrameTwin:
         return event, clamped, shift
 
 
+# Seed 3 is left out because its base of 2,014 lets the waves fall below zero.
+FINE_SEEDS = (1, 2, 4, 5, 6, 7, 8, 9)
+FINE_NOISE = 4
+
+
+class TextureScene:
+    """A sum of cosine waves, shifted by drift pixels per frame like gc.Scene."""
+
+    def __init__(self, seed, base, waves, drift=(0.0, 0.0), noise=gc.NOISE):
+        self.seed = seed
+        self.base = base
+        self.waves = waves
+        self.drift = drift
+        self.noise = noise
+
+    def frame(self, index, rows):
+        y, x = np.mgrid[0:rows, 0:nm.COLUMNS].astype(float)
+        x += index * self.drift[0]
+        y += index * self.drift[1]
+        level = np.full(y.shape, self.base)
+        for kx, ky, amplitude, phase in self.waves:
+            level += amplitude * np.cos(2.0 * np.pi * (kx * x + ky * y) + phase)
+        return level
+
+
+def fine_scene(seed, drift):
+    """Twelve waves of 12 to 60 px in random directions, 175 to 525 counts each."""
+    rng = np.random.default_rng(seed)
+    base = rng.uniform(1500.0, 7500.0)
+    waves = []
+    for _ in range(12):
+        wavelength = rng.uniform(12.0, 60.0)
+        angle = rng.uniform(0.0, 2.0 * np.pi)
+        amplitude = rng.uniform(175.0, 525.0)
+        phase = rng.uniform(0.0, 2.0 * np.pi)
+        waves.append((np.cos(angle) / wavelength, np.sin(angle) / wavelength, amplitude, phase))
+    return TextureScene(seed, base, waves, drift, FINE_NOISE)
+
+
 def scene_frames(scene, rows, count):
     """The frames that gc.render gives for a case without spots, as arrays."""
+    # gen_cases scenes carry no noise level of their own and take gc.NOISE
+    noise = getattr(scene, "noise", gc.NOISE)
     rng = np.random.default_rng(scene.seed + 7)
     frames = []
     for index in range(count):
         level = np.rint(scene.frame(index, rows)).astype(np.int64)
-        level += rng.integers(-gc.NOISE, gc.NOISE + 1, size=level.shape)
+        level += rng.integers(-noise, noise + 1, size=level.shape)
         if level.max() > nm.PIXEL_MAX or level.min() < 0:
             raise ValueError(f"scene {scene.seed} frame {index} leaves the 14-bit range")
         frames.append(level)
@@ -320,27 +410,52 @@ def twin_run(scene, rows, count, alpha, offset=(0, 0), frames=None):
 
 def twin_agrees():
     failures = []
-    scenes = (("drift", gc.drift_scene(), 6, (0, 0)),
-              ("cloud", cloud_scene(32), 6, (8, 0)),
-              ("drift -y", gc.Scene(seed=241, drift=(0.0, -0.25)), 3, (0, -8)))
-    for name, scene, alpha, offset in scenes:
-        frames = scene_frames(scene, 32, 12)
+    scenes = (("drift", gc.drift_scene(), 32, 6, (0, 0)),
+              ("cloud", cloud_scene(32), 32, 6, (8, 0)),
+              ("drift -y", gc.Scene(seed=241, drift=(0.0, -0.25)), 32, 3, (0, -8)),
+              ("fine +y", fine_scene(FINE_SEEDS[0], (0.0, 0.25)), 128, 5, (0, 8)),
+              ("fine -x, clamped", fine_scene(FINE_SEEDS[1], (-0.25, 0.0)), 16, 4, (-45, 37)))
+    frame_count = 12
+
+    # saturated pixels in the last column and in row 13, which stay out of the sums of the clamped scene
+    saturated = {"fine -x, clamped": {3: [(5, 255)], 4: [(5, 255), (13, 100)], 9: [(13, 100)]}}
+
+    for name, scene, rows, alpha, offset in scenes:
+        frames = scene_frames(scene, rows, frame_count)
+        for index, pixels in saturated.get(name, {}).items():
+            for row, column in pixels:
+                frames[index][row, column] = nm.PIXEL_MAX
         model = nm.NardooModel()
-        model.write(nm.ROW_COUNT, 32)
+        model.write(nm.ROW_COUNT, rows)
         model.write(nm.ALPHA, alpha)
         model.write(nm.OFFSET_X, offset[0] & 0x3FF)
         model.write(nm.OFFSET_Y, offset[1] & 0x3FF)
-        reference = [model.run_frame([[int(value) for value in line] for line in pixels]) for pixels in frames]
-        results, twin = twin_run(scene, 32, 12, alpha, offset, frames)
-        for result, (event, _, shift, twin_offset, twin_drift) in zip(reference[1:], results[1:]):
-            if (len(result.events) != int(event.sum()) or result.shift != shift
-                    or result.offset != twin_offset or result.drift != twin_drift):
-                failures.append(f"{name} frame {result.index}: model {len(result.events)} events, e {result.shift}, "
-                                f"o {result.offset}; twin {int(event.sum())} events, e {shift}, o {twin_offset}")
+        model.run_frame([[int(value) for value in line] for line in frames[0]])
+        twin = FrameTwin(rows, alpha, offset)
+        twin.load(frames[0])
+        for index, pixels in enumerate(frames[1:], start=1):
+            result = model.run_frame([[int(value) for value in line] for line in pixels])
+            event, clamped, shift = twin.run(pixels)
+            model_events = sorted(((word >> 57) & 0x7F, (word >> 49) & 0xFF) for word in result.events)
+            twin_events = sorted(zip(*np.nonzero(event)))
+            model_pixels = [region.pixels for region in result.regions]
+            twin_pixels = np.bincount(twin.region[twin.used], minlength=twin.n_regions).tolist()
+            if (model_events != twin_events or result.clamped_pixels != int(clamped.sum())
+                    or model_pixels != twin_pixels or result.kept != twin.kept or result.shift != shift
+                    or result.offset != tuple(twin.offset) or result.drift != tuple(twin.drift)):
+                failures.append(f"{name} frame {index}: model {len(model_events)} events, "
+                                f"{result.clamped_pixels} clamped, pixels {model_pixels}, kept {result.kept:03x}, "
+                                f"e {result.shift}, o {result.offset}; twin {len(twin_events)} events, "
+                                f"{int(clamped.sum())} clamped, pixels {twin_pixels}, kept {twin.kept:03x}, "
+                                f"e {shift}, o {tuple(twin.offset)}")
                 break
-        if not np.array_equal(np.array(model.background(model.read_copy())[:32]), twin.store):
-            failures.append(f"{name}: backgrounds differ after 12 frames")
-    print(f"  twin and model agree on {len(scenes)} scenes of 12 frames" if not failures else "  twin disagrees")
+        if not np.array_equal(np.array(model.background(model.read_copy())[:rows]), twin.store):
+            failures.append(f"{name}: backgrounds differ after {frame_count} frames")
+    if failures:
+        print("  twin disagrees")
+    else:
+        print(f"  twin and model agree on {len(scenes)} scenes of {frame_count} frames "
+              f"(events, clamped pixels, pixels per region, kept regions, e, o, v, background)")
     return failures
 
 
@@ -404,38 +519,80 @@ def clamped_event():
 STUDY_FRAMES = 128
 STUDY_SEEDS = (202, 211, 223, 241)
 STUDY_DIRECTIONS = (("+x", (0.25, 0.0)), ("-x", (-0.25, 0.0)), ("+y", (0.0, 0.25)), ("-y", (0.0, -0.25)))
+STUDY_ALPHAS = range(2, 8)
+STUDY_PROCESSES = 8
+TEXTURES = (("coarse", STUDY_SEEDS, "gen_cases scenes, four waves of 24 to 64 px"),
+            ("fine", FINE_SEEDS, "twelve waves of 12 to 60 px, 175 to 525 counts, noise +-4"))
+
+
+def study_scene(texture, seed, drift):
+    return gc.Scene(seed=seed, drift=drift) if texture == "coarse" else fine_scene(seed, drift)
+
+
+def study_runs(job):
+    """All alphas of one scene, R and direction: (alpha, first miss, frames missed, worst error, late events)."""
+    texture, seed, rows, name = job
+    drift = dict(STUDY_DIRECTIONS)[name]
+    target = (round(drift[0] * 32), round(drift[1] * 32))
+    scene = study_scene(texture, seed, drift)
+    frames = scene_frames(scene, rows, STUDY_FRAMES)
+    runs = []
+    for alpha in STUDY_ALPHAS:
+        results, _ = twin_run(scene, rows, STUDY_FRAMES, alpha, frames=frames)
+        misses = [(index, offset) for index, (_, _, shift, offset, _) in enumerate(results)
+                  if index >= 4 and (shift != (0, 0) or offset != target)]
+        worst = max((max(abs(offset[0] - target[0]), abs(offset[1] - target[1])) for _, offset in misses),
+                    default=0)
+        events = sum(int(event.sum()) for event, _, _, _, _ in results[4:])
+        runs.append((alpha, misses[0][0] if misses else None, len(misses), worst, events))
+    return job, runs
 
 
 def drift_study():
-    """0.25 px per frame along each axis and sign, four scenes, alpha 2..7, R 32 and 128."""
+    """0.25 px per frame along each axis and sign, alpha 2..7, R 32 and 128, coarse and fine texture."""
     failures = []
+    jobs = [(texture, seed, rows, name) for texture, seeds, _ in TEXTURES for rows in (32, 128)
+            for name, _ in STUDY_DIRECTIONS for seed in seeds]
+    with multiprocessing.Pool(min(STUDY_PROCESSES, os.cpu_count() or 1)) as pool:
+        outcomes = pool.map(study_runs, jobs)
+
     table = {}
-    for rows in (32, 128):
-        for name, drift in STUDY_DIRECTIONS:
-            target = (round(drift[0] * 32), round(drift[1] * 32))
-            for seed in STUDY_SEEDS:
-                scene = gc.Scene(seed=seed, drift=drift)
-                frames = scene_frames(scene, rows, STUDY_FRAMES)
-                for alpha in range(2, 8):
-                    results, _ = twin_run(scene, rows, STUDY_FRAMES, alpha, frames=frames)
-                    misses = [(index, offset) for index, (_, _, shift, offset, _) in enumerate(results)
-                              if index >= 4 and (shift != (0, 0) or offset != target)]
-                    worst = max((max(abs(offset[0] - target[0]), abs(offset[1] - target[1]))
-                                 for _, offset in misses), default=0)
-                    cell = table.setdefault((rows, alpha, name), [0, 0, 0])
-                    cell[0] += bool(misses)
-                    cell[1] += len(misses)
-                    cell[2] = max(cell[2], worst)
-                    if misses:
-                        failures.append(f"R {rows} alpha {alpha} {name} seed {seed}: {len(misses)} frames off "
-                                        f"target from frame {misses[0][0]}, offset error up to {worst}/32 px")
-    print(f"  runs off target / frames off target / largest offset error (1/32 px), frames 4..{STUDY_FRAMES - 1}")
-    print("  R    alpha  " + "  ".join(f"{name:>9s}" for name, _ in STUDY_DIRECTIONS))
-    for rows in (32, 128):
-        for alpha in range(2, 8):
-            cells = [table[rows, alpha, name] for name, _ in STUDY_DIRECTIONS]
-            print(f"  {rows:3d}  {alpha:5d}  " + "  ".join(f"{'%d/%d/%d' % tuple(cell):>9s}" for cell in cells))
-    return failures
+    for (texture, seed, rows, name), runs in outcomes:
+        for alpha, first, missed, worst, events in runs:
+            cell = table.setdefault((texture, rows, alpha, name), [0, 0, 0, 0, 0])
+            cell[0] += bool(missed)
+            cell[1] += missed
+            cell[2] = max(cell[2], worst)
+            cell[3] += bool(events)
+            cell[4] += events
+            if missed:
+                failures.append((worst, f"{texture} seed {seed} R {rows} alpha {alpha} {name}: {missed} frames off "
+                                        f"target from frame {first}, offset error up to {worst}/32 px"))
+
+    for texture, seeds, description in TEXTURES:
+        print(f"  {texture} texture, seeds {', '.join(str(seed) for seed in seeds)} ({description})")
+        print(f"  runs off target / frames off target / largest offset error (1/32 px), "
+              f"frames 4..{STUDY_FRAMES - 1}")
+        print("  R    alpha  " + "  ".join(f"{name:>9s}" for name, _ in STUDY_DIRECTIONS))
+        for rows in (32, 128):
+            for alpha in STUDY_ALPHAS:
+                cells = [table[texture, rows, alpha, name][:3] for name, _ in STUDY_DIRECTIONS]
+                print(f"  {rows:3d}  {alpha:5d}  " + "  ".join(f"{'%d/%d/%d' % tuple(cell):>9s}" for cell in cells))
+
+    # worst case and events by texture and R
+    for texture, seeds, _ in TEXTURES:
+        for rows in (32, 128):
+            cells = {key[2:]: cell for key, cell in table.items() if key[:2] == (texture, rows)}
+            runs, frames, _, event_runs, events = (sum(column) for column in zip(*cells.values()))
+            worst = max(cell[2] for cell in cells.values())
+            alphas = ", ".join(str(alpha) for alpha in STUDY_ALPHAS
+                               if any(cells[alpha, name][3] for name, _ in STUDY_DIRECTIONS))
+            print(f"  {texture} R {rows:3d}: {runs} of {len(cells) * len(seeds)} runs off target in {frames} frames, "
+                  f"worst offset error {worst}/32 px; {event_runs} runs with events in frames "
+                  f"4..{STUDY_FRAMES - 1}{f' (alpha {alphas})' if alphas else ''}, {events} events")
+
+    # largest misses first, since only the first few are printed
+    return [failure for _, failure in sorted(failures, key=lambda failure: -failure[0])]
 
 
 # Finding 7: region decode
@@ -480,10 +637,19 @@ def main():
               ("twin_agrees", twin_agrees), ("clamped_event", clamped_event), ("drift_study", drift_study))
     for name, check in checks:
         print(f"{name}:")
-        failures = check()
+        # A check that stops on an error fails even when signoff/pending lists it.
+        try:
+            failures = check()
+            stopped = False
+        except Exception as error:
+            failures = [f"stopped: {error!r}"]
+            stopped = True
         for failure in failures[:20]:
             print(f"  FAIL {failure}")
-        if failures and name in listed:
+        if stopped:
+            print(f"{name}: FAIL")
+            status = 1
+        elif failures and name in listed:
             print(f"{name}: LISTED MISS (signoff/pending)")
         elif failures:
             print(f"{name}: FAIL")

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the bench's test cases into tests/cases/ from synthetic scenes and the reference model."""
+"""Writes the bench's test cases from synthetic scenes and the reference model (into build/mended/tests/cases unless --out says otherwise)."""
 
 import argparse
 import math
@@ -64,6 +64,30 @@ class Scene:
         shift_y = index * self.drift[1] + sum(dy for first, _, dy in self.jumps if first <= index)
         return self.value(y + shift_y, x + shift_x)
 
+    def samples(self, index, rows):
+        return np.rint(self.frame(index, rows)).astype(np.int64)
+
+
+@dataclass
+class WaveScene:
+    """Sum of cosine waves that moves drift_x px a frame in +x, rounded as floor(x + 0.5).
+
+    waves holds (wavelength in px, angle in degrees, amplitude in counts, phase in rad).
+    """
+    waves: tuple
+    base: float = 5000.0
+    drift_x: float = 0.25
+    seed: int = 0  # seeds run_case's generator, which draws nothing for a case without noise
+
+    def samples(self, index, rows):
+        y, x = np.mgrid[0:rows, 0:nm.COLUMNS].astype(np.float64)
+        level = np.full(x.shape, self.base)
+        for wavelength, angle, amplitude, phase in self.waves:
+            kx = math.cos(math.radians(angle)) / wavelength
+            ky = math.sin(math.radians(angle)) / wavelength
+            level += amplitude * np.cos(2.0 * math.pi * (kx * (x + index * self.drift_x) + ky * y) + phase)
+        return np.floor(level + 0.5).astype(np.int64)
+
 
 @dataclass
 class Case:
@@ -81,11 +105,16 @@ class Case:
     edge_equal: bool = False
     drift_limits: bool = False
     border_events: bool = False
+    noise: int = NOISE
+    pixels_from: str = None
+    target: tuple = None
+    target_from: int = None
 
 
 def render(case, index, rng):
-    level = np.rint(case.scene.frame(index, case.rows)).astype(np.int64)
-    level += rng.integers(-NOISE, NOISE + 1, size=level.shape)
+    level = case.scene.samples(index, case.rows)
+    if case.noise:
+        level += rng.integers(-case.noise, case.noise + 1, size=level.shape)
     for row, column, height, width, amplitude in case.spots.get(index, []):
         level[row:row + height, column:column + width] += amplitude
     if level.max() >= nm.PIXEL_MAX or level.min() < 0:
@@ -184,9 +213,9 @@ def build_cases():
     # must not count as an edge. The written offsets put the taps between pixels
     # and give the solve a large first shift.
     for name, seed, texture, edge, offset_x, offset_y, kept in (
-            ("edgeflag_low", 512, 400.0, 148, 9, -40, (0x001, 0x011)),
-            ("edgeflag_mid", 522, 1000.0, 812, -11, 37, (0x073, 0x073)),
-            ("edgeflag_high", 531, 3500.0, 1982, 13, -35, (0x07F, 0x077))):
+            ("edgeflag_low", 512, 400.0, 136, 9, -40, (0x001, 0x001)),
+            ("edgeflag_mid", 522, 1000.0, 793, -11, 37, (0x073, 0x073)),
+            ("edgeflag_high", 531, 3500.0, 1995, 13, -35, (0x07F, 0x077))):
         cases.append(Case(name, rows=16, frames=3, scene=Scene(seed=seed, texture=texture, gain=(0.3, 2.0)),
                           writes=[(nm.ROW_COUNT, 16), (nm.EDGE_THRESH, edge),
                                   (nm.OFFSET_X, offset_x & 0x3FF), (nm.OFFSET_Y, offset_y & 0x3FF)],
@@ -209,6 +238,16 @@ def build_cases():
                               blobs=[(4000.0, 7.5, 262.5, 6.0, 0.6)]),
                   writes=[(nm.ROW_COUNT, 16), (nm.ALPHA, 6), (nm.OFFSET_X, 16)], border_events=True)
     cases.append(border)
+
+    # Fine texture (three waves of 48 px and one of 12 px) moving 1/4 px a frame
+    # in +x, with no noise, at full size and minimum gaps from reset. The loop
+    # must hold o = v = (8, 0) from frame 3 on; the bench checks that. Both
+    # cases send the same frames, from texture_a4's pixels.hex.
+    texture = WaveScene(waves=((48.0, 20.0, 400.0, 0.3), (48.0, 80.0, 400.0, 1.7),
+                               (48.0, 140.0, 400.0, 4.1), (12.0, 45.0, 300.0, 2.0)))
+    for name, alpha, pixels_from in (("texture_a4", 4, None), ("texture_a6", 6, "texture_a4")):
+        cases.append(Case(name, rows=128, frames=48, scene=texture, writes=[(nm.ALPHA, alpha)],
+                          noise=0, pixels_from=pixels_from, target=(8, 0), target_from=3))
     return cases
 
 
@@ -222,21 +261,34 @@ def write_hex(path, words, digits):
 
 
 def gradient_peaks(model):
-    """Largest |Ix| + |Iy| of each region over the unclamped taps of the next frame."""
+    """Largest |Ix| + |Iy| of each region over the pixels of the next frame that take part.
+
+    Follows the model's normal frame: row values of rows y0 - 1 to y0 + 2, Iy centred on
+    the tap, Ix from the b of the row neighbours, and a pixel takes part only when it and
+    both row neighbours are unclamped and rows y0 - 1 and y0 + 2 lie in the segment.
+    """
     source = model.background(model.read_copy())
     rows = model.rows
     ox, oy = model.offset
+    column_taps = [nm.tap_axis(c, ox, nm.COLUMNS) for c in range(nm.COLUMNS)]
     peaks = [0] * model.n_regions
     for r in range(rows):
         y0, fy, row_clamped = nm.tap_axis(r, oy, rows)
-        for c in range(nm.COLUMNS):
-            x0, fx, column_clamped = nm.tap_axis(c, ox, nm.COLUMNS)
-            if row_clamped or column_clamped:
+        if row_clamped or not 1 <= y0 <= rows - 3:
+            continue
+        source_rows = [source[y0 + j] for j in (-1, 0, 1, 2)]
+        shifted = []
+        gradients_y = []
+        for x0, fx, _ in column_taps:
+            values = [nm.row_value(row[x0], row[x0 + 1], fx) for row in source_rows]
+            shifted.append(nm.interpolate(values[1], values[2], fy))
+            gradients_y.append(nm.gradient_y(*values, fy))
+        for c in range(1, nm.COLUMNS - 1):
+            if any(column_taps[k][2] for k in (c - 1, c, c + 1)):
                 continue
-            ix, iy = nm.gradients(source[y0][x0], source[y0][x0 + 1], source[y0 + 1][x0],
-                                  source[y0 + 1][x0 + 1], fx, fy)
+            ix = nm.gradient_x(shifted[c - 1], shifted[c + 1])
             region = nm.region_of(r, c, rows, model.n_regions)
-            peaks[region] = max(peaks[region], abs(ix) + abs(iy))
+            peaks[region] = max(peaks[region], abs(ix) + abs(gradients_y[c]))
     return peaks
 
 
@@ -262,12 +314,16 @@ def run_case(case, n_regions=8):
 
 
 def write_case(case, folder, frames, results):
+    """A case with pixels_from gets no pixels.hex: the bench reads that case's."""
     folder.mkdir(parents=True, exist_ok=True)
     meta = [case.frames, case.rows, len(case.writes)]
     meta += [(address << 16) | (data & 0xFFFF) for address, data in case.writes]
     meta += [LINE_GAP, FRAME_GAP]
     write_hex(folder / "meta.hex", meta, 6)
-    write_hex(folder / "pixels.hex", (p for pixels in frames for line in pixels for p in line), 4)
+    if case.pixels_from:
+        (folder / "pixels.hex").unlink(missing_ok=True)
+    else:
+        write_hex(folder / "pixels.hex", (p for pixels in frames for line in pixels for p in line), 4)
     write_hex(folder / "event_counts.hex", (len(result.events) for result in results), 4)
     write_hex(folder / "events.hex", (word for result in results for word in result.events), 16)
     write_hex(folder / "offsets.hex", (result.offsets_word for result in results), 10)
@@ -275,8 +331,11 @@ def write_case(case, folder, frames, results):
 
 
 def summary(case, results, folder):
-    print(f"case {case.name}: R={case.rows} frames={case.frames} "
-          f"pixels.hex {(folder / 'pixels.hex').stat().st_size} bytes")
+    if case.pixels_from:
+        pixels = f"pixels.hex of {case.pixels_from}"
+    else:
+        pixels = f"pixels.hex {(folder / 'pixels.hex').stat().st_size} bytes"
+    print(f"case {case.name}: R={case.rows} frames={case.frames} {pixels}")
     for result in results:
         kind = "load" if result.load else "normal"
         shift = "-" if result.shift is None else f"{result.shift[0]:+d},{result.shift[1]:+d}"
@@ -285,6 +344,12 @@ def summary(case, results, folder):
               f"o {result.offset[0]:+4d},{result.offset[1]:+4d} "
               f"v {result.drift[0]:+4d},{result.drift[1]:+4d} "
               f"rejected {result.solve_rejected} kept {result.kept:03x}")
+    if case.target:
+        # Reported, not raised: the bench holds the chip to the target, whatever the model does.
+        off = [result.index for result in results[case.target_from:]
+               if result.offset != case.target or result.drift != case.target]
+        print(f"  o and v at {case.target} from frame {case.target_from}: "
+              + (f"off at frames {off}" if off else "every frame"))
 
 
 def check_case(case, results):
@@ -333,17 +398,22 @@ def check_limits(case, results):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", type=Path,
-                        default=Path(__file__).resolve().parent.parent / "tests" / "cases")
+                        default=Path(__file__).resolve().parent.parent / "build" / "mended" / "tests" / "cases")
     args = parser.parse_args()
 
     total = 0
+    sent = {}
     for case in build_cases():
         frames, results = run_case(case)
         check_case(case, results)
+        if case.pixels_from and frames != sent[case.pixels_from]:
+            raise ValueError(f"{case.name}: frames differ from those of {case.pixels_from}")
+        sent[case.name] = frames
         folder = args.out / case.name
         write_case(case, folder, frames, results)
         summary(case, results, folder)
-        total += (folder / "pixels.hex").stat().st_size
+        if not case.pixels_from:
+            total += (folder / "pixels.hex").stat().st_size
     print(f"pixels.hex total {total} bytes")
     return 0
 

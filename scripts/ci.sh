@@ -26,6 +26,7 @@ step() {
 step signoff signoff run signoff/nardoo.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff
 
 # Own checks beside sign-off
+step mended_bench bash scripts/mended_bench.sh build/ci/mended
 step model python3 model/findings.py
 step proof bash -c "cd constraints && sby -f --prefix ../build/ci/proof/event_link event_link.sby > ../build/ci/proof.log 2>&1 || { tail -20 ../build/ci/proof.log; exit 1; }"
 step fourstate python3 scripts/fourstate_sim.py rtl --build build/ci/fourstate
