@@ -234,3 +234,53 @@ mutants 97 and 109 set aside by sign-off's rule): 86.7% of all and 80% in
 control. The same list came out of a ``--only mutants,coverage`` run on
 7f39657 with release 1.3's bench. The new tests did not kill survivor 12,
 which still has no test of its own.
+
+Release 1.5 RTL (d36603f)
+=========================
+
+The locked bench holds release 1.4's expected offsets, so on the mended RTL
+sign-off's ``mutants`` group stops before drawing (``with no mutant on, run
+test=workload ... does not pass``). ``scripts/mended_bench.sh`` runs the
+group in a copy of the project with the patched testbench and the mended
+model's cases (the twelve runs, without the texture run). It caught 25 of
+30 in the full draw (83.3%, limit 85%, two more proved equivalent) and
+passed the control draw. The survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Draw
+     - Change
+     - Status
+   * - 12
+     - all
+     - bit 0 of ``weighted(twist, in_fy)`` inverted in the shifter's column
+       difference
+     - new. It moves Iy by one count in about one pixel in 64 and changed no
+       run's offsets, events or kept regions. No test.
+   * - 13
+     - all
+     - bank 6's ``lane_q[3]`` stuck at 1
+     - release 1.4's survivor 12. In raster order lane 3 of every word is
+       written last, so a full line never shows it. No test.
+   * - 26
+     - all
+     - ``frame_det_min`` never reset
+     - release 1.4's survivor 17.
+   * - 28, 31
+     - all
+     - MBIST fail flag and collar read check
+     - as release 1.4's 4 and 27; the own fault-injection bench covers them.
+   * - 96
+     - control
+     - ``held_usable`` loaded when no pixel arrives
+     - new. It differs only when three or more pixels arrive back to back
+       across a clamp boundary, which needs a frame gap below the bus's
+       minimum. No test.
+   * - 106, 108
+     - control
+     - MBIST read command and collar read enable
+     - as release 1.4's 105 and 110.
+
+These reasons were worked out from the RTL and the logs and were not proved.
