@@ -207,15 +207,17 @@ def build_cases():
         regions.saturated[index] = [saturated_at]
     cases.append(regions)
 
-    # Edge flag at three thresholds. The texture grows from left to right, so the
+    # Edge flag at four thresholds. The texture grows from left to right, so the
     # regions' largest |Ix| + |Iy| spread around EDGE_THRESH, and in frame 1 one
-    # region's largest sum equals it exactly (region 0, 1 and 3 in turn), which
-    # must not count as an edge. The written offsets put the taps between pixels
+    # region's largest sum equals it exactly (region 0, 1, 3 and 2 in turn), which
+    # must not count as an edge. In edgeflag_lsb region 2's largest sum rises by
+    # one when the lowest bit of the shifter's column difference is wrong. The written offsets put the taps between pixels
     # and give the solve a large first shift.
     for name, seed, texture, edge, offset_x, offset_y, kept in (
             ("edgeflag_low", 512, 400.0, 136, 9, -40, (0x001, 0x001)),
             ("edgeflag_mid", 522, 1000.0, 793, -11, 37, (0x073, 0x073)),
-            ("edgeflag_high", 531, 3500.0, 1995, 13, -35, (0x07F, 0x077))):
+            ("edgeflag_high", 531, 3500.0, 1995, 13, -35, (0x07F, 0x077)),
+            ("edgeflag_lsb", 761, 1937.3, 940, -14, -9, (0x037, 0x033))):
         cases.append(Case(name, rows=16, frames=3, scene=Scene(seed=seed, texture=texture, gain=(0.3, 2.0)),
                           writes=[(nm.ROW_COUNT, 16), (nm.EDGE_THRESH, edge),
                                   (nm.OFFSET_X, offset_x & 0x3FF), (nm.OFFSET_Y, offset_y & 0x3FF)],

@@ -242,9 +242,13 @@ The locked bench holds release 1.4's expected offsets, so on the mended RTL
 sign-off's ``mutants`` group stops before drawing (``with no mutant on, run
 test=workload ... does not pass``). ``scripts/mended_bench.sh`` runs the
 group in a copy of the project with the patched testbench and the mended
-model's cases (the twelve runs, without the texture run). It caught 25 of
-30 in the full draw (83.3%, limit 85%, two more proved equivalent) and
-passed the control draw. The survivors:
+model's cases (the twelve runs, without the texture run). Its first draw
+left survivor 12 (below) and caught 25 of 30 in the full draw (83.3%, limit
+85%). Case ``edgeflag_lsb`` of the ``regions`` run was then added: its
+EDGE_THRESH equals region 2's largest |Ix| + |Iy| in frame 1 (940), which
+the mutant raises to 941, so region 2 is rejected in frame 1 and
+KEPT_REGIONS reads 0x033 instead of 0x037. The draw then caught 26 of 30
+(86.7%, two more proved equivalent) and passed the control draw. The survivors of the first draw:
 
 .. list-table::
    :header-rows: 1
@@ -257,8 +261,9 @@ passed the control draw. The survivors:
      - all
      - bit 0 of ``weighted(twist, in_fy)`` inverted in the shifter's column
        difference
-     - new. It moves Iy by one count in about one pixel in 64 and changed no
-       run's offsets, events or kept regions. No test.
+     - caught by ``edgeflag_lsb``. It moves Iy by one count in about one
+       pixel in 64 and changed no other run's offsets, events or kept
+       regions.
    * - 13
      - all
      - bank 6's ``lane_q[3]`` stuck at 1
