@@ -109,6 +109,7 @@ class Case:
     pixels_from: str = None
     target: tuple = None
     target_from: int = None
+    frame_gap: int = FRAME_GAP
 
 
 def render(case, index, rng):
@@ -223,6 +224,17 @@ def build_cases():
                                   (nm.OFFSET_X, offset_x & 0x3FF), (nm.OFFSET_Y, offset_y & 0x3FF)],
                           kept_frames=(None,) + kept, edge_equal=True))
 
+    # A frame gap below the bus minimum fills the receive FIFO during the solve,
+    # so the first pixels of frame 2 reach the core back to back across the
+    # clamp of columns 0 and 1. Region 0's largest |Ix| + |Iy| in frame 2 lies in
+    # row 0, columns 3 to 12, and only there is it above EDGE_THRESH, so the
+    # region is rejected only if those pixels reach the edge flag.
+    cases.append(Case("backlog", rows=16, frames=3,
+                      scene=Scene(seed=948, texture=1686.7, drift=(-2.0, 2.0)),
+                      writes=[(nm.ROW_COUNT, 16), (nm.EDGE_THRESH, 540),
+                              (nm.OFFSET_X, -64 & 0x3FF), (nm.OFFSET_Y, 64)],
+                      kept_frames=(None, 0x014, 0x010), frame_gap=110))
+
     # Offsets at their limits. The scene moves 15.8 px a frame in x from an
     # offset of 470, so the solve drives the offset, then the drift, into
     # saturation at 511. In y it drifts -0.3 px a frame with a -0.6 px step at
@@ -320,7 +332,7 @@ def write_case(case, folder, frames, results):
     folder.mkdir(parents=True, exist_ok=True)
     meta = [case.frames, case.rows, len(case.writes)]
     meta += [(address << 16) | (data & 0xFFFF) for address, data in case.writes]
-    meta += [LINE_GAP, FRAME_GAP]
+    meta += [LINE_GAP, case.frame_gap]
     write_hex(folder / "meta.hex", meta, 6)
     if case.pixels_from:
         (folder / "pixels.hex").unlink(missing_ok=True)

@@ -142,8 +142,8 @@ check) in a copy of the project and runs it on cases that
      - off at frames 38 and 39 only, o = (10, 0) and (7, 0), no event
    * - twelve runs on the mended model's cases
      - ``workload``, ``drift``, ``regions``, ``border`` and more fail
-     - all pass; coverage passes; mutants 86.7% of all (26 of 30) and the
-       control draw passes
+     - all pass; coverage passes; mutants 86.7% of all (26 of 30), control
+       survivors 106 and 108 only
 
 On the mended RTL the texture run prints::
 
@@ -156,13 +156,14 @@ The texture run takes about 55 s of simulation on its own, and the whole
 patched bench about 83 s, against the 40 s that sign-off asks for. It is
 kept out of the twelve runs that coverage and mutants repeat.
 
-The first draw of mutants on the mended cases left two new survivors. Case
-``edgeflag_lsb`` now catches 12 (bit 0 of the product that forms the
-shifter's column difference inverted, which moves Iy by one count in about
-one pixel in 64). Survivor 96 of the control draw (the held pixel's usable
-flag loaded when no pixel arrives) differs only when three or more pixels
-arrive back to back across a clamp boundary, which needs a frame gap below
-the bus's minimum, and has no test (``runs/mutants.rst``).
+The first draw of mutants on the mended cases left two new survivors, and
+each now has a case in the ``regions`` run that catches it
+(``runs/mutants.rst``). ``edgeflag_lsb`` catches 12 (bit 0 of the product
+that forms the shifter's column difference inverted, which moves Iy by one
+count in about one pixel in 64). ``backlog`` catches 96 of the control draw
+(the held pixel's usable flag loaded when no pixel arrives), with a frame
+gap below the bus minimum that makes pixels arrive back to back across a
+clamp boundary.
 
 ``model/findings.py`` widens ``drift_study`` to eight scenes of twelve waves
 of 12 to 60 px (175 to 525 counts, +-4 counts of noise) at R = 32 and 128.

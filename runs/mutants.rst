@@ -247,8 +247,16 @@ left survivor 12 (below) and caught 25 of 30 in the full draw (83.3%, limit
 85%). Case ``edgeflag_lsb`` of the ``regions`` run was then added: its
 EDGE_THRESH equals region 2's largest |Ix| + |Iy| in frame 1 (940), which
 the mutant raises to 941, so region 2 is rejected in frame 1 and
-KEPT_REGIONS reads 0x033 instead of 0x037. The draw then caught 26 of 30
-(86.7%, two more proved equivalent) and passed the control draw. The survivors of the first draw:
+KEPT_REGIONS reads 0x033 instead of 0x037. Case ``backlog`` of the same run
+then caught survivor 96: a frame gap of 110 ``pix_clk`` cycles (below the
+bus minimum, and above the 102 at which the FIFO overflowed in trials)
+fills the receive FIFO during the solve, so the first pixels of frame 2
+reach the core back to back across the clamp of columns 0 and 1, and region
+0's only edge above EDGE_THRESH lies in row 0, columns 3 to 12. The mutant
+leaves those pixels out of the edge flag, and KEPT_REGIONS reads 0x011
+instead of 0x010 in frame 2. With both cases the draw caught 26 of 30 (86.7%,
+two more proved equivalent), and the control draw left only release 1.4's
+survivors 106 and 108. The survivors of the first draw:
 
 .. list-table::
    :header-rows: 1
@@ -280,9 +288,9 @@ KEPT_REGIONS reads 0x033 instead of 0x037. The draw then caught 26 of 30
    * - 96
      - control
      - ``held_usable`` loaded when no pixel arrives
-     - new. It differs only when three or more pixels arrive back to back
-       across a clamp boundary, which needs a frame gap below the bus's
-       minimum. No test.
+     - caught by ``backlog``. It differs only when three or more pixels
+       arrive back to back across a clamp boundary, which needs a frame gap
+       below the bus's minimum.
    * - 106, 108
      - control
      - MBIST read command and collar read enable
