@@ -3,7 +3,8 @@
 # cases that model/gen_cases.py writes from the reference model, on a copy of
 # the project. The twelve runs of design.json must pass sign-off's design,
 # bench, coverage and mutants checks there (CHECKS adds others, e.g. gatesim
-# on a build's netlists), and the texture run may fail only at the frames
+# on a build's netlists, and placement with the goals, which need its die
+# area), and the texture run may fail only at the frames
 # that signoff/pending lists under mended_bench.
 set -u
 cd "$(dirname "$0")/.."
