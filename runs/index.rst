@@ -523,3 +523,30 @@ standard-cell area after the stage, macros and pads aside.
      - n/a
      - 0
      - 832,312
+   * - ``gradients.rst``, two lanes per bank (scratch synthesis)
+     - uncommitted RTL before d36603f
+     - synthesis, 37,807 logic cells; dropped for area
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not recorded
+   * - ``gradients.rst``, column kept in the shifter (scratch synthesis)
+     - d36603f
+     - synthesis, 35,242 logic cells
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not recorded
+   * - ``signoff.rst``, run 23 (closing run of release 1.5, empty build folder)
+     - d36603f (layout), 9d1bd4b (sign-off)
+     - SIGNOFF OPEN (the locked cases hold release 1.4's offsets), own checks 9 of 10, mended bench passing on rerun at d84348d; 43.11 mW, 295 balance buffers, 189 ECO hold cells
+     - +0.552 (sign-off)
+     - 0
+     - +0.081 (sign-off)
+     - n/a
+     - 0
+     - 855,856

@@ -6,42 +6,54 @@ camera at 1,000 frames per second, shifts its stored background by the
 line-of-sight offset, flags the pixels that rise above a background-scaled
 threshold as lightning events, writes back the updated background and
 estimates the next frame's offset from the same pixels. It is built flat in
-IHP SG13G2 at 88 MHz: about 33,000 logic cells, ten SRAM macros (two
+IHP SG13G2 at 88 MHz: about 35,000 logic cells, ten SRAM macros (two
 ping-pong copies of four 2048x64 banks, and a 1,024-event FIFO in two
 512x64 macros), a 74-pad ring, full scan and a March C- MBIST behind an
 IEEE 1149.1 TAP.
 
-![Routed chip of run 22: copy A banks on top, copy B below, event FIFO at the east end of the central channel](runs/route.png)
+![Routed chip of run 23: copy A banks on top, copy B below, event FIFO at the east end of the central channel](runs/route.png)
 
-**Release 1.4** (tag `v1.4`, commit e9db56f) is the chip of closing run
-22 at commit d958a0b. It mends four faults that a user of
-release 1.3 could meet at the pins (`runs/ports.rst`): the pixel receiver
-writes each sample and frame end into its FIFO on the `pix_clk` edge that
-takes it, so `pix_clk` may stop after any edge; the MBIST fail flags and
-addresses have no reset, so MBIST_STATUS reads the whole result or all
-zeros around `rst_n`; SOLVE_CYCLES changes only at a solve; and a frame
-discarded with CONTROL.enable = 0 raises no format error. Each has a bench
-test that fails on release 1.3's RTL and passes now. In a fresh clone of
-d958a0b, with its build folder empty at the start, `make signoff RECORD=1
-NUM_CORES=12 JOBS=12` (21:49 to 00:17, 2 h 28 min) printed
+**Release 1.5** (tag `v1.5`) is the chip of closing run 23, laid out at
+commit d36603f and signed off at 9d1bd4b. It mends the swing of the offset
+loop across the drift on scenes with fine texture (`runs/gradients.rst`).
+Ix and Iy are now central differences of the shifted background, centred on
+the tap at every offset, and the banks hold rows r mod 4, so the four rows
+y0 - 1 to y0 + 2 of a tap come from the four macros of the read copy in one
+cycle. On a scene with a 12 px wave at R = 128 the chip holds o = v = (8, 0)
+from frame 2 to 47 at ALPHA 4, and at ALPHA 6 to frame 37, then leaves it
+for two frames ((10, 0) and (7, 0)) without an event. Release 1.4 lost lock
+on that scene from frame 9, with thousands of events a frame.
 
-    SIGNOFF PASS nardoo: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-    9 passed, 0 failed
+The testbench and its cases are locked and hold release 1.4's expected
+offsets, so sign-off's own bench cannot judge the mended datapath. Run 23's
+`make signoff RECORD=1 NUM_CORES=12 JOBS=12` (06:33 to 07:32, on the layout
+that `make gds` built from an empty build folder, 04:49 to 06:03) printed
 
-(`runs/signoff.rst`, "Runs 21 and 22"). Run 22 draws 42.03 mW on the
-workload at the typical corner (42.89 mW at release 1.3), with 207 balance
-buffers from the tree stage (528), 209 ECO hold cells (235), 832,312 um2 of
-standard cells (834,404), clock insertion 3.043 ns and skew 0.539 ns, setup
-+0.636 ns and hold +0.092 ns. Trial run 21 built the same inputs at eight
-threads and gave the same final database. The release commit differs
-from d958a0b only in documents and records. In run 22's clone, moved to
-e9db56f with run 22's build folder, `signoff run signoff/nardoo.toml
---release -j 12` (00:23 to 01:17, 54 min) printed
+    SIGNOFF OPEN nardoo (not signed off): 22 passed; open: bench, coverage, mutants, gatesim, power, ir, goals; not applicable: frozen, rebuilt, levels, faults, record
+    9 passed, 1 failed
 
-    SIGNOFF PASS nardoo: 30 passed; not applicable: frozen, rebuilt, levels, faults
+Every open item stands in `signoff/pending`: four bench runs stop at frame
+1 or 3 on release 1.4's offsets, in the bench and in both netlist
+simulations, and coverage, mutants, power, IR and the bench goals need
+those runs. `scripts/mended_bench.sh` runs the same testbench, patched with
+the texture run, on cases that the mended model writes. The failed own
+check was that script, whose goals check lacked the die area. With
+placement added (d84348d), on run 23's build folder, sign-off's bench,
+coverage, placement, power, ir, gatesim, mutants and goals checks passed in
+the script's copy of the project, and it printed
 
-with the same figures as run 22 (`runs/signoff.rst`, "Release 1.4"). The
-table below is run 22's.
+    MENDED BENCH LISTED MISS: twelve runs: sign-off's design,bench,coverage,mutants,gatesim,power,ir,placement,goals pass; texture run off target at texture_a6:38,39; (signoff/pending)
+
+(`runs/signoff.rst`, "Run 23"). The table below is run 23's. Release 1.5
+misses the standard-cell area target by 5,786 um2 (855,856 um2 against
+850,070). Only SIGNOFF PASS is signed off, so release 1.5 is not.
+
+**Release 1.4** (tag `v1.4`, commit e9db56f) is the chip of closing run 22
+at commit d958a0b, which mended four faults at the ports of release 1.3
+(`runs/ports.rst`). `make signoff` from an empty build folder and `signoff
+run signoff/nardoo.toml --release` each printed SIGNOFF PASS
+(`runs/signoff.rst`, "Runs 21 and 22" and "Release 1.4"), with 42.03 mW,
+207 balance buffers, 209 ECO hold cells and 832,312 um2 of standard cells.
 
 **Release 1.3** (tag `v1.3`, commit 92b29f5) is the chip of closing run
 20 at commit 2feee62, with clock gates on the MBIST collars and on the SRAM
@@ -96,6 +108,7 @@ signoff/nardoo.toml --release` judges it under the release bars.
 | 1.2 | 612b306 | MBIST collars, write registers in each SRAM wrapper |
 | 1.3 | 92b29f5 | clock gates on the collars and wrapper registers, ECO round 2 inside its guides |
 | 1.4 | e9db56f | four faults at the ports mended in the RTL |
+| 1.5 | see below | Ix and Iy centred on the tap, banks of rows r mod 4; SIGNOFF OPEN on the locked cases |
 
 A copy without the tags gets them back with
 
@@ -107,7 +120,9 @@ A copy without the tags gets them back with
 
 ## RTL freeze
 
-The RTL is frozen at commit 7f39657, which mends four faults at the ports
+The RTL is frozen at commit d36603f, which makes Ix and Iy central
+differences of the shifted background (`runs/gradients.rst`). The freeze
+before it was commit 7f39657, which mends four faults at the ports
 of release 1.3 (`runs/ports.rst`): the bus pins reach the receive FIFO's
 words and clock gates directly, so each sample and frame end is written on
 the `pix_clk` edge that takes it; the MBIST fail flags and addresses have
@@ -140,41 +155,69 @@ of 3,399.84 x 2,770.74 um (9,420,073 um2).
 
 ## Targets and results
 
-Figures come from closing run 22 (`runs/signoff.rst`, "Runs 21 and 22",
-commit d958a0b: sign-off's `report.json`, its log and the own checks of
-that run), unless a row names another run.
+Figures come from closing run 23 (`runs/signoff.rst`, "Run 23": sign-off's
+`report.json` and log at 9d1bd4b on the layout of d36603f, and the own
+checks of that run). The bench, power and IR rows come from
+`scripts/mended_bench.sh` in the same run's build folder at d84348d,
+because sign-off's runs on the locked cases stop on release 1.4's offsets.
 
 | target | specification | result | from |
 |---|---|---|---|
-| frame rate at R = 128 | at least 1,000 frames/s | 1,459 frames/s (the bus at its minimum gaps) | bench `+test=workload`, run 22 |
-| solve time after frame end | at most 1,200 cycles | 205 cycles | bench `+test=workload`, run 22 |
-| full MBIST run | under 50,000 cycles | 20,705 cycles (RTL bench); 20,554 to 20,555 on the routed netlist from Update-DR to the scan that reads done, with every macro's flag and first failing address right under 11 injected faults, and the whole result or all zeros in captures at `rst_n` | bench `+test=mbist`; `scripts/mbist_sim.py` on run 22's netlist |
-| size | about 31,000 cells | 32,945 logic cells at N_REGIONS = 8 (106%) | sign-off `size` and `scripts/size_check.py`, run 22 |
-| utilization | 52% over the core, macros included | 52.4% placed; 53.8% with the routed database's cells (sign-off `report.json`) | `scripts/floorplan_check.py` and sign-off, run 22 |
-| setup, every mode and corner, 5% OCV | 88 MHz, 0.35 ns uncertainty | met: +0.636 ns at worst (slow corner, func, bist and tap modes: region 0's `rejected` into the solver's `shift_y[1]`); +1.219 ns in shift and capture | sign-off `slack`, run 22 |
-| MBIST paths | at least 2.5 ns of setup slack, no repair chain over 8 stages | +3.915 ns engine to collars, +8.914 ns collars to pins, +7.034 ns and +6.602 ns from read data to the fail flags; deepest BIST chain 8 stages | `scripts/bist_slack.py`, `scripts/net_spans.py`, run 22 |
-| hold, every mode and corner | 0.05 ns uncertainty | met: +0.092 ns at worst (fast corner, every mode: `u_bg_store/side_b[27]` into `side_c[27]`) | sign-off `slack`, run 22 |
-| clock insertion and skew | at most 3.5 ns and 0.6 ns | 3.043 ns and 0.539 ns; macro clock pins 2.613 to 2.738 ns | `scripts/clock_check.py` on the routed, extracted database, run 22 |
-| port registers, clock slew | sign-off `clocks` | 43 of 43 | sign-off `clocks`, run 22 |
-| slew and capacitance | Liberty and SDC limits | no pin over, every mode and corner (46 of 46) | sign-off `electrical`, run 22 |
-| static IR drop | 1.6% at the workload's power | 0.25% (2.99 mV), fed at the pads; 42.03 mW on the workload at the typical corner | sign-off `ir` and `power`, run 22 |
-| routing, LVS | no open, no short | routing passes (5 of 5, 0 violations); LVS passes (25 of 25) | sign-off `routing` and `lvs`, run 22 |
-| DRC and density | no marker | main, front-end, well and density decks pass (3 of 3); the kit's bond-pad Pad.fR markers inside the pad cells (1,018) are not counted by sign-off | sign-off `drc`, run 22 |
-| antennas | the kit's rule | sign-off `antenna` passes; the stricter deck for macro and pad pins finds 0 markers (`runs/antenna.rst`, "Run 22") | sign-off `antenna`, run 22; `scripts/antenna_strict.sh` on run 22's GDS |
-| equivalence, RTL to netlist | sign-off `rtl`, `equiv` | both pass (6 of 6 each) | sign-off, run 22 |
-| netlist simulations | sign-off `gatesim`; own scan, MBIST and four-state runs | 24 of 24; SCAN PASS (8 chains of 706 to 707 flops), MBIST PASS, FOURSTATE PASS | sign-off `gatesim`, own checks, run 22 |
-| bench coverage | 90% of lines and branches | 98.4% of lines and 95.5% of branches | sign-off `coverage`, run 22 |
-| mutants | 85% of all, 70% in control | 86.7% and 80%; survivors in `runs/mutants.rst` | sign-off `mutants`, run 22 |
-| power, since release 1.3 | at most 50.0 mW on the workload, typical corner | 42.03 mW (clock network 14.50, registers 10.82, SRAM macros 7.22, pads 7.03) | sign-off `power` and `scripts/power_split.py`, run 22 (`runs/power.rst`) |
-| clock and hold cells, since release 1.3 | at most 700 balance buffers, 350 ECO hold cells | 207 balance buffers; 209 ECO hold cells (199 `eco_hold_`, 10 of the resizer) | tree stage and ECO logs, run 22 |
-| standard-cell area, since release 1.3 | below 850,070 um2 | 832,312 um2 | sign-off `report.json`, run 22 |
-| hand-off views | each view against the database | VIEW CHECK PASS (0 failures, 13 notes) on run 22's database (`runs/views.rst`, "Run 22") | `make view_check`, run 22 |
-| drift tracking, 0.25 px per frame | residual below 1/32 px | missed in 20 of 192 study runs at R = 32 (worst 6/32 px at alpha 7), none at R = 128 | `model/findings.py`, `drift_study` |
+| frame rate at R = 128 | at least 1,000 frames/s | 1,459 frames/s (the bus at its minimum gaps) | mended bench `+test=workload`, run 23 |
+| solve time after frame end | at most 1,200 cycles | 205 cycles | mended bench `+test=workload`, run 23 |
+| full MBIST run | under 50,000 cycles | 20,705 cycles (RTL bench); 20,554 to 20,555 on the routed netlist from Update-DR to the scan that reads done, with every macro's flag and first failing address right under 11 injected faults, and the whole result or all zeros in captures at `rst_n` | bench `+test=mbist`; `scripts/mbist_sim.py` on run 23's netlist |
+| size | about 31,000 cells | 35,242 logic cells at N_REGIONS = 8 (114%) | sign-off `size` and `scripts/size_check.py`, run 23 |
+| utilization | 52% over the core, macros included | 54.0% with the routed database's cells (sign-off `report.json`); the placement gate passes | `scripts/floorplan_check.py` and sign-off, run 23 |
+| setup, every mode and corner, 5% OCV | 88 MHz, 0.35 ns uncertainty | met: +0.552 ns at worst (slow corner, func, bist and tap: `motion_est`'s `product[1][0]` into region 3's `total[1][39]`); +1.637 ns in shift and capture | sign-off `slack`, run 23 |
+| MBIST paths | at least 2.5 ns of setup slack, no repair chain over 8 stages | +3.992 ns engine to collars, +7.722 ns collars to pins, +4.458 ns read data to the collar checks, +6.170 ns to the fail flags; deepest BIST chain 6 stages | `scripts/bist_slack.py`, `scripts/net_spans.py`, run 23 |
+| hold, every mode and corner | 0.05 ns uncertainty | met: +0.081 ns at worst (fast corner: bank 1's `data_q[5]` into `A_DIN[37]`) | sign-off `slack`, run 23 |
+| clock insertion and skew | at most 3.5 ns and 0.6 ns | 3.059 ns and 0.500 ns; macro clock pins 2.595 to 2.743 ns | `scripts/clock_check.py` on the routed, extracted database, run 23 |
+| port registers, clock slew | sign-off `clocks` | 43 of 43 | sign-off `clocks`, run 23 |
+| slew and capacitance | Liberty and SDC limits | no pin over, every mode and corner (46 of 46) | sign-off `electrical`, run 23 |
+| static IR drop | 1.6% at the workload's power | 0.26% (3.17 mV) on VDD and 0.25% on VSS, fed at the pads | sign-off `ir` in the mended bench, run 23 |
+| routing, LVS | no open, no short | routing passes (5 of 5, 0 violations); LVS passes (25 of 25) | sign-off `routing` and `lvs`, run 23 |
+| DRC and density | no marker | main, front-end, well and density decks pass (3 of 3) | sign-off `drc`, run 23 |
+| antennas | the kit's rule | sign-off `antenna` passes; the stricter deck was not run on run 23's GDS | sign-off `antenna`, run 23 |
+| equivalence, RTL to netlist | sign-off `rtl`, `equiv` | both pass (6 of 6 each) | sign-off, run 23 |
+| netlist simulations | sign-off `gatesim`; own scan, MBIST and four-state runs | 24 of 24 on the mended cases (16 of 24 on the locked ones, listed); SCAN PASS (8 chains of 706 to 707 flops), MBIST PASS, FOURSTATE PASS | mended bench and own checks, run 23 |
+| bench coverage | 90% of lines and branches | 98.5% of lines and 95.6% of branches on the mended cases | sign-off `coverage` in the mended bench, run 23 |
+| mutants | 85% of all, 70% in control | 86.7% and 90% on the mended cases; survivors in `runs/mutants.rst` | sign-off `mutants` in the mended bench, run 23 |
+| power, since release 1.3 | at most 50.0 mW on the workload, typical corner | 43.11 mW (clock network 15.37, registers 10.80, SRAM macros 7.24, pads 7.03) | sign-off `power` in the mended bench, run 23 |
+| clock and hold cells, since release 1.3 | at most 700 balance buffers, 350 ECO hold cells | 295 balance buffers; 189 ECO hold cells (177 `eco_hold_`, 12 of the resizer) | tree stage and ECO logs, run 23 |
+| standard-cell area, since release 1.3 | below 850,070 um2 | **missed**: 855,856 um2 | sign-off `report.json`, run 23 |
+| hand-off views | each view against the database | not run on run 23 (VIEW CHECK PASS on run 22's database) | `make view_check`, run 22 |
+| drift tracking, 0.25 px per frame | residual below 1/32 px | missed. Coarse texture (four waves of 24 to 64 px): 22 of 96 study runs at R = 32 (worst 3/32 px) and 6 of 96 at R = 128 (worst 2/32 px). Fine texture (twelve waves of 12 to 60 px): 68 of 192 at R = 32 (worst 16/32 px) and 57 of 192 at R = 128 (worst 34/32 px); at alpha 6 and 7, 27 of these runs raise events from frame 4 on | `model/findings.py`, `drift_study` |
+| the issue's fine-texture scene, R = 128 | o = v = (8, 0) from frame 3 | ALPHA 4: on target to frame 47. ALPHA 6: off at frames 38 and 39 ((10, 0), (7, 0)), no event | mended bench `+test=texture`, run 23 |
 
 ## What is closed and what is open
 
 Closed, each with its record in `runs/`:
 
+- the swing of the offset loop across the drift on fine texture
+  (`runs/gradients.rst`, review row D1): Ix and Iy centred on the tap at
+  every offset (RTL d36603f). The texture run (`tests/mended.patch`,
+  `scripts/mended_bench.sh`) fails on release 1.4's RTL from frame 9 at
+  ALPHA 6 and frame 11 at ALPHA 4, and on the mended RTL holds (8, 0) at
+  ALPHA 4 and raises no event at either alpha (its two ALPHA 6 frames are
+  open, below);
+- the review of the change (`doc/design_review.rst`, rows D1 to D4): D2,
+  the saturated and event flags taken only from pixels in the sums, is
+  mended, so every unclamped pixel sets them again; D4 is a correction of
+  the text; D3 stays open (below);
+- release 1.5's figures in run 23, each within its limit: setup +0.552 ns
+  and hold +0.081 ns in every mode and corner, clock insertion 3.059 ns
+  and skew 0.500 ns, 43.11 mW on the workload (at most 50.0), IR 0.26%,
+  295 balance buffers (at most 700), 189 ECO hold cells (at most 350), BIST
+  paths +3.992 ns or more with no chain over 6 stages, eight scan chains of
+  706 to 707 flops, the MBIST run on the routed netlist; the twelve bench
+  runs on the mended model's cases pass in RTL and on both netlists, with
+  98.5% and 95.6% coverage and 86.7% and 90% of the mutants caught;
+- the two mutants that the mended RTL added to the survivors: 12 (the
+  shifter's lowest product bit) is caught by case `edgeflag_lsb` and 96
+  (the held pixel's usable flag) by case `backlog` (`runs/mutants.rst`);
+- CI: `.ci/run` in a fresh clone of 5adf3aa with an empty HOME printed
+  `17 passed, 0 failed` (05:41 to 05:58), with the mended bench as a step
+  of its own;
 - the sign-off verdict of release 1.4: SIGNOFF PASS in closing run 22 at
   commit d958a0b from an empty build folder in a fresh clone, with the own
   checks 9 of 9 (`runs/signoff.rst`, "Runs 21 and 22"), and SIGNOFF PASS
@@ -235,19 +278,20 @@ Closed, each with its record in `runs/`:
   the trunk from the `clk` pad along the channel, its taps, the strip tap,
   the gate buffers and, from a12c7d1, a repeater for each clock pin more
   than 500 um from its leaf driver (7 for 10 pins in run 15; 300 um since
-  fe01cbc, 20 for 32 pins in runs 18 and 20); 3.043 ns and 0.539 ns on
-  run 22's final extracted database (3.084 and 0.535 ns in run 20), within
+  fe01cbc, 20 for 32 pins in runs 18 and 20); 3.059 ns and 0.500 ns on
+  run 23's final extracted database (3.043 and 0.539 ns in run 22), within
   3.5 ns and 0.6 ns;
   macro clocks stay off nets below a clock gate (`FLW-1081`, since 39ec211);
-- setup and hold in every mode and corner: +0.636 ns and +0.092 ns in
-  run 22 (+0.638 ns and +0.094 ns in run 20, release 1.3). The
+- setup and hold in every mode and corner: +0.552 ns and +0.081 ns in
+  run 23 (+0.636 ns and +0.092 ns in run 22, release 1.4). The
   ECO's hold delay cells go on the missing endpoints' own pins, with 0.2 ns
   of margin at SRAM pins (`flow/eco_pin_hold.tcl`, `runs/eco.rst`);
 - slew and capacitance (`runs/electrical.rst`), the RTL comparison
   (`runs/synthesis.rst`), routing, LVS and parasitics;
 - DRC with the density deck (three decks pass);
 - the hand-off views' check on run 22's database (`runs/views.rst`, "Run
-  22"), and the pin list and scan description regenerated from it;
+  22"); the pin list and scan description are regenerated from run 23's
+  database (`make docs`);
 - the single-corner reading of -1.29 ns at `spi_miso` was traced to a
   script outside the repository that read the SDC without
   `::clock_tree_built`; sign-off's +1.34 ns is right, no constraint
@@ -272,31 +316,53 @@ Closed, each with its record in `runs/`:
 
 Open:
 
-- the stricter antenna deck found no marker on the GDS of runs 18, 20 and
-  22 (`runs/antenna.rst`), so `scripts/antenna_trace.py`'s reading of output
-  pins (for run 16's marker inside a flip-flop) has not met a real report;
-  run 16's 66 markers were not traced and its GDS is gone;
-- the bench takes 37.9 s for its twelve runs on a quiet machine and 44 to
-  47 s while layout runs share it, against the 40 s that sign-off asks
-  for (`runs/ports.rst`, "Bench time");
-- the endpoints under exceptions fell from 5,832 to 5,310 with the RTL
-  (`runs/signoff.rst`, "Runs 21 and 22"); the count was not traced to each
-  exception;
-- the mutants of the release 1.3 and 1.4 RTL: 86.7% and 80% caught (runs
-  16 to 22, limits 85% and 70%, the same survivors); the survivors are
-  listed in `runs/mutants.rst`, and survivor 12 (bank 6's lane 3 write
-  enable stuck at 1) is not worked out and has no test;
-- the drift target at R = 32 (`drift_study`, `drift_long_run` in
-  `signoff/pending`, rows of the project's own that sign-off does not
-  read), so `signoff/pending` is not empty;
-- mutants on the release 1.2 RTL: 86.7% and 90% caught (limits 85% and
-  70%), with survivors traced in `runs/mutants.rst`, four of them MBIST
-  faults that the own fault-injection bench catches;
-- release 1.2's tree stage raised pins towards a latest sink that its own
-  first round moved (1,389 buffers in run 15); the fixed window top of
-  commit 8b5db6b left 161 in run 16, 528 in runs 18 to 20 and 207 in runs
-  21 and 22; the spread between runs follows the placement and was not
-  worked further;
+- release 1.5 is not signed off: SIGNOFF OPEN in run 23. The locked
+  testbench and cases hold the offsets of release 1.4's datapath, so the
+  bench runs `workload`, `drift`, `regions` and `border` stop on the offset
+  registers, in RTL and on both netlists, and sign-off's coverage,
+  mutants, power, IR and bench goals cannot run on them (`signoff/pending`).
+  The mended bench runs those checks on the same testbench with
+  `tests/mended.patch` and the mended model's cases; the lock would need
+  that patch and those cases for sign-off to judge them. The release bars
+  (`signoff run --release`) allow nothing open and were not run;
+- the standard-cell area target is missed: 855,856 um2 against below
+  850,070 (5,786 um2 over). Synthesis puts about 16,700 um2 more in the
+  datapath than release 1.4, most in the shifter's wider products
+  (`runs/gradients.rst`);
+- the texture run at ALPHA 6 leaves o = v = (8, 0) at frames 38 and 39
+  ((10, 0), (7, 0), no event), as the model does (`signoff/pending`, row
+  `mended_bench`): linear resampling damps and delays the 12 px wave in the
+  stored background, and the solve reads that as 1/32 px along the drift;
+- fine texture along the drift still swings at alpha 6 and 7, from the
+  same damping: the gradients come from the damped background and It from
+  the sharp sample, so the solve overstates a shift in fine texture. In the
+  model's twin a 12 px wave along x at ALPHA 6 loses lock from frame 11
+  with thousands of events a frame (release 1.4: from frame 53), and in
+  `drift_study` 27 of the 384 fine-texture runs raise events from frame 4
+  on at alpha 6 and 7, 10 of them ending with every solve rejected; no run
+  at alpha 5 or below does (`runs/gradients.rst`);
+- the drift target in `drift_study` and `drift_long_run` (`signoff/pending`,
+  figures in the table above), so `signoff/pending` has rows of the
+  project's own;
+- review row D3: a frame start inside an enabled frame, after the FIFO has
+  lost a frame end, lets up to six pixels of the lost frame into region 0
+  of the new frame (eight at release 1.4); not mended and not tested;
+- the bench's time: the twelve runs took 25 s in run 23's mended bench, but
+  the texture run takes about 60 s on its own (48 frames at R = 128, twice),
+  against the 40 s that sign-off asks for, so it is kept out of the runs
+  that coverage, mutants and gatesim repeat;
+- not run on run 23: the stricter antenna deck, `scripts/power_split.py`
+  and the hand-off view check (`make view_check`); the stricter deck found
+  no marker on the GDS of runs 18, 20 and 22, so
+  `scripts/antenna_trace.py`'s reading of output pins has not met a real
+  report;
+- the endpoints under exceptions (5,294 in run 23, 5,310 in run 22) were
+  not traced to each exception;
+- the mutants: survivor 13 of the mended bench's draw (bank 6's lane 3
+  write enable stuck at 1, release 1.4's survivor 12) has no test; the
+  others are listed in `runs/mutants.rst`;
+- the tree stage's balance buffers follow the placement (295 in run 23,
+  207 in run 22, 528 in runs 18 to 20) and were not worked further;
 - the kit's extra DRC rules are left out (`[decks] extra_rules = false`,
   as at a release of over 10,000 cells).
 
@@ -313,7 +379,10 @@ The test command is
     make ci
 
 which runs sign-off's source groups (lock, design, bench, coverage, mutants),
-the model's checks, the event-link proof, the four-state reset check on the
+the mended bench (`scripts/mended_bench.sh`: the testbench with
+`tests/mended.patch` on cases that `model/gen_cases.py` writes from the
+mended model, through sign-off's design, bench, coverage and mutants checks,
+and the texture run), the model's checks, the event-link proof, the four-state reset check on the
 RTL, the documents, the flow through global placement with its gate, the size
 and floorplan checks, and `signoff run --early` on the placed database. It
 prints `N passed, N failed`.
@@ -325,14 +394,19 @@ stamped by the content of its inputs) and runs `signoff run
 signoff/nardoo.toml` with every group, then the own checks on the final
 routed netlist and database: scan shift through every chain, MBIST with and
 without injected macro faults, four-state reset, clock, utilization and
-size, and from commit 4b5b2b5 the MBIST paths' slack and repair chains. Run 15 took 2 h 2 min at twelve threads: 1 h 13 min from an empty folder to the GDS, then 46 min of sign-off and 3 of own checks. `make handoff` writes the
+size, from commit 4b5b2b5 the MBIST paths' slack and repair chains, and
+from d84348d the mended bench with gatesim, power, IR, placement and the
+goals on the build's netlists. Run 23's sign-off and own checks took 59 min
+at twelve threads after a 75 min layout. Run 15 took 2 h 2 min at twelve threads: 1 h 13 min from an empty folder to the GDS, then 46 min of sign-off and 3 of own checks. `make handoff` writes the
 hand-off views to `build/flow/handoff`, `make view_check` compares them with
 the database, and `make docs` regenerates the pin list and the scan
 description from the final database. Stage targets: `make synth`,
 `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `eco`, `eco_final`,
 `gds`, `clock_check`, `route_image`.
 
-Own checks beside sign-off: `python3 model/findings.py`,
+Own checks beside sign-off: `bash scripts/mended_bench.sh [FOLDER]`
+(`CHECKS=` and `MENDED_BUILD=` add groups and a build folder),
+`python3 model/findings.py`,
 `python3 scripts/fourstate_sim.py rtl|NETLIST`,
 `python3 scripts/mbist_sim.py rtl|NETLIST`, `scripts/scan_shift_sim.py`,
 `scripts/clock_check.py`, `scripts/size_check.py`,
@@ -353,8 +427,8 @@ flow variant of the build folder.
 | `doc/` | specification, interface, integration notes, review table, pin list, scan and BIST descriptions |
 | `rtl/` | SystemVerilog, one module per file; top `nardoo_chip` |
 | `tb/` | the top-level testbench |
-| `model/` | Python reference model, case generator, finding checks |
-| `tests/` | generated bench cases, own simulation benches |
+| `model/` | Python reference model, case generator (the mended bench's cases), finding checks |
+| `tests/` | the locked bench cases (release 1.4's model), the mended bench's testbench patch, own simulation benches |
 | `constraints/` | SDC by clock, interface and mode; the event-link proof |
 | `flow/` | OpenROAD-flow-scripts settings and hooks, fill scripts |
 | `signoff/` | sign-off configuration, locked limits, pending items |
