@@ -13,7 +13,7 @@ IEEE 1149.1 TAP.
 
 ![Routed chip of run 23: copy A banks on top, copy B below, event FIFO at the east end of the central channel](runs/route.png)
 
-**Release 1.5** (tag `v1.5`) is the chip of closing run 23, laid out at
+**Release 1.5** (tag `v1.5`, commit 849d908) is the chip of closing run 23, laid out at
 commit d36603f and signed off at 9d1bd4b. It mends the swing of the offset
 loop across the drift on scenes with fine texture (`runs/gradients.rst`).
 Ix and Iy are now central differences of the shifted background, centred on
@@ -108,7 +108,7 @@ signoff/nardoo.toml --release` judges it under the release bars.
 | 1.2 | 612b306 | MBIST collars, write registers in each SRAM wrapper |
 | 1.3 | 92b29f5 | clock gates on the collars and wrapper registers, ECO round 2 inside its guides |
 | 1.4 | e9db56f | four faults at the ports mended in the RTL |
-| 1.5 | see below | Ix and Iy centred on the tap, banks of rows r mod 4; SIGNOFF OPEN on the locked cases |
+| 1.5 | 849d908 | Ix and Iy centred on the tap, banks of rows r mod 4; SIGNOFF OPEN on the locked cases |
 
 A copy without the tags gets them back with
 
@@ -117,6 +117,7 @@ A copy without the tags gets them back with
     git tag v1.2 612b306
     git tag v1.3 92b29f5
     git tag v1.4 e9db56f
+    git tag v1.5 849d908
 
 ## RTL freeze
 
