@@ -14,7 +14,7 @@ IEEE 1149.1 TAP.
 ![Routed chip of run 23: copy A banks on top, copy B below, event FIFO at the east end of the central channel](runs/route.png)
 
 **Release 1.5** (tag `v1.5`, commit 849d908) is the chip of closing run 23, laid out at
-commit d36603f and signed off at 9d1bd4b. It mends the swing of the offset
+commit d36603f and judged by sign-off at 9d1bd4b. It mends the swing of the offset
 loop across the drift on scenes with fine texture (`runs/gradients.rst`).
 Ix and Iy are now central differences of the shifted background, centred on
 the tap at every offset, and the banks hold rows r mod 4, so the four rows
@@ -218,7 +218,8 @@ Closed, each with its record in `runs/`:
   (the held pixel's usable flag) by case `backlog` (`runs/mutants.rst`);
 - CI: `.ci/run` in a fresh clone of 5adf3aa with an empty HOME printed
   `17 passed, 0 failed` (05:41 to 05:58), with the mended bench as a step
-  of its own;
+  of its own, and in a fresh clone of 613932b (release 1.5 and its records)
+  `17 passed, 0 failed` (07:53 to 08:11);
 - the sign-off verdict of release 1.4: SIGNOFF PASS in closing run 22 at
   commit d958a0b from an empty build folder in a fresh clone, with the own
   checks 9 of 9 (`runs/signoff.rst`, "Runs 21 and 22"), and SIGNOFF PASS
