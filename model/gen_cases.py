@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the bench's test cases from synthetic scenes and the reference model (into build/mended/tests/cases unless --out says otherwise)."""
+"""Writes the bench's test cases into tests/cases/ from synthetic scenes and the reference model."""
 
 import argparse
 import math
@@ -109,7 +109,9 @@ class Case:
     pixels_from: str = None
     target: tuple = None
     target_from: int = None
+    quiet_from: int = None
     frame_gap: int = FRAME_GAP
+    frame_writes: list = field(default_factory=list)
 
 
 def render(case, index, rng):
@@ -208,32 +210,27 @@ def build_cases():
         regions.saturated[index] = [saturated_at]
     cases.append(regions)
 
-    # Edge flag at four thresholds. The texture grows from left to right, so the
+    # Edge flag at three thresholds. The texture grows from left to right, so the
     # regions' largest |Ix| + |Iy| spread around EDGE_THRESH, and in frame 1 one
-    # region's largest sum equals it exactly (region 0, 1, 3 and 2 in turn), which
-    # must not count as an edge. In edgeflag_lsb region 2's largest sum rises by
-    # one when the lowest bit of the shifter's column difference is wrong. The written offsets put the taps between pixels
+    # region's largest sum equals it exactly (region 0, 1 and 3 in turn), which
+    # must not count as an edge. The written offsets put the taps between pixels
     # and give the solve a large first shift.
-    for name, seed, texture, edge, offset_x, offset_y, kept in (
-            ("edgeflag_low", 512, 400.0, 136, 9, -40, (0x001, 0x001)),
-            ("edgeflag_mid", 522, 1000.0, 793, -11, 37, (0x073, 0x073)),
-            ("edgeflag_high", 531, 3500.0, 1995, 13, -35, (0x07F, 0x077)),
-            ("edgeflag_lsb", 761, 1937.3, 940, -14, -9, (0x037, 0x033))):
+    for name, seed, texture, edge, offset_x, offset_y in (
+            ("edgeflag_low", 512, 400.0, 148, 9, -40),
+            ("edgeflag_mid", 522, 1000.0, 812, -11, 37),
+            ("edgeflag_high", 531, 3500.0, 1982, 13, -35)):
         cases.append(Case(name, rows=16, frames=3, scene=Scene(seed=seed, texture=texture, gain=(0.3, 2.0)),
                           writes=[(nm.ROW_COUNT, 16), (nm.EDGE_THRESH, edge),
                                   (nm.OFFSET_X, offset_x & 0x3FF), (nm.OFFSET_Y, offset_y & 0x3FF)],
-                          kept_frames=(None,) + kept, edge_equal=True))
+                          edge_equal=True))
 
     # A frame gap below the bus minimum fills the receive FIFO during the solve,
-    # so the first pixels of frame 2 reach the core back to back across the
-    # clamp of columns 0 and 1. Region 0's largest |Ix| + |Iy| in frame 2 lies in
-    # row 0, columns 3 to 12, and only there is it above EDGE_THRESH, so the
-    # region is rejected only if those pixels reach the edge flag.
+    # so the first pixels of frame 2 reach the core back to back.
     cases.append(Case("backlog", rows=16, frames=3,
                       scene=Scene(seed=948, texture=1686.7, drift=(-2.0, 2.0)),
                       writes=[(nm.ROW_COUNT, 16), (nm.EDGE_THRESH, 540),
                               (nm.OFFSET_X, -64 & 0x3FF), (nm.OFFSET_Y, 64)],
-                      kept_frames=(None, 0x014, 0x010), frame_gap=110))
+                      frame_gap=110))
 
     # Offsets at their limits. The scene moves 15.8 px a frame in x from an
     # offset of 470, so the solve drives the offset, then the drift, into
@@ -261,7 +258,37 @@ def build_cases():
                                (48.0, 140.0, 400.0, 4.1), (12.0, 45.0, 300.0, 2.0)))
     for name, alpha, pixels_from in (("texture_a4", 4, None), ("texture_a6", 6, "texture_a4")):
         cases.append(Case(name, rows=128, frames=48, scene=texture, writes=[(nm.ALPHA, alpha)],
-                          noise=0, pixels_from=pixels_from, target=(8, 0), target_from=3))
+                          noise=0, pixels_from=pixels_from, target=(8, 0), target_from=3, quiet_from=3))
+
+    # Twelve waves of 12 to 58 px moving 1/4 px a frame in +x, with no noise.
+    # Resampling the stored background at the fractional offset every frame
+    # would damp the 12 and 13 px waves until the sharp crests become events.
+    # In fine_held_a6 and fine_held_a7 OFFSET_X = 8 and OFFSET_Y = 0 are
+    # written in every frame, so every frame runs at the exact offset.
+    held = WaveScene(base=6505.9, waves=(
+        (29.21, 43.1, 437.2, 3.299), (13.36, -40.2, 452.9, 2.349), (41.23, -77.5, 312.3, 4.046),
+        (46.98, 170.4, 301.9, 0.600), (17.08, 156.3, 523.3, 1.168), (52.42, 31.8, 308.6, 6.189),
+        (37.60, 175.1, 246.6, 2.807), (48.22, 108.3, 310.9, 1.936), (57.74, -3.0, 503.9, 2.314),
+        (21.99, 120.3, 223.4, 5.441), (12.24, -51.3, 469.6, 5.453), (46.65, -68.5, 517.9, 5.652)))
+    for name, alpha, pixels_from in (("fine_held_a6", 6, None), ("fine_held_a7", 7, "fine_held_a6")):
+        cases.append(Case(name, rows=128, frames=64, scene=held, writes=[(nm.ALPHA, alpha)],
+                          frame_writes=[(nm.OFFSET_X, 8), (nm.OFFSET_Y, 0)], noise=0,
+                          pixels_from=pixels_from, target=(8, 0), target_from=1, quiet_from=1))
+
+    # The same scene at R = 32 and ALPHA 7, with the loop left to itself. An
+    # overstated solve makes each correction across the drift overshoot the last.
+    cases.append(Case("fine_r32", rows=32, frames=64, scene=held, writes=[(nm.ROW_COUNT, 32), (nm.ALPHA, 7)],
+                      noise=0, target=(8, 0), target_from=3, quiet_from=3))
+
+    # Another twelve waves at ALPHA 4, where a lag of the damped background along
+    # the drift reads as a 1/32 px step.
+    steps = WaveScene(base=6440.6, waves=(
+        (20.61, -70.5, 302.1, 6.120), (31.79, -172.7, 472.7, 4.908), (12.61, 64.2, 411.1, 4.635),
+        (28.75, 68.0, 248.0, 3.403), (49.30, 122.3, 323.8, 4.147), (25.75, -104.6, 273.2, 4.320),
+        (37.48, -70.0, 256.5, 3.404), (27.07, -44.9, 254.0, 4.046), (42.76, 76.8, 238.7, 1.620),
+        (12.15, 3.4, 491.3, 0.204), (14.69, -147.0, 400.3, 4.456), (46.69, -167.9, 420.8, 1.253)))
+    cases.append(Case("fine_r128", rows=128, frames=32, scene=steps, writes=[(nm.ALPHA, 4)],
+                      noise=0, target=(8, 0), target_from=3, quiet_from=3))
     return cases
 
 
@@ -275,34 +302,21 @@ def write_hex(path, words, digits):
 
 
 def gradient_peaks(model):
-    """Largest |Ix| + |Iy| of each region over the pixels of the next frame that take part.
-
-    Follows the model's normal frame: row values of rows y0 - 1 to y0 + 2, Iy centred on
-    the tap, Ix from the b of the row neighbours, and a pixel takes part only when it and
-    both row neighbours are unclamped and rows y0 - 1 and y0 + 2 lie in the segment.
-    """
+    """Largest |Ix| + |Iy| of each region over the unclamped taps of the next frame."""
     source = model.background(model.read_copy())
     rows = model.rows
-    ox, oy = model.offset
-    column_taps = [nm.tap_axis(c, ox, nm.COLUMNS) for c in range(nm.COLUMNS)]
+    ox, oy = (offset + phase for offset, phase in zip(model.offset, model.phase))
     peaks = [0] * model.n_regions
     for r in range(rows):
         y0, fy, row_clamped = nm.tap_axis(r, oy, rows)
-        if row_clamped or not 1 <= y0 <= rows - 3:
-            continue
-        source_rows = [source[y0 + j] for j in (-1, 0, 1, 2)]
-        shifted = []
-        gradients_y = []
-        for x0, fx, _ in column_taps:
-            values = [nm.row_value(row[x0], row[x0 + 1], fx) for row in source_rows]
-            shifted.append(nm.interpolate(values[1], values[2], fy))
-            gradients_y.append(nm.gradient_y(*values, fy))
-        for c in range(1, nm.COLUMNS - 1):
-            if any(column_taps[k][2] for k in (c - 1, c, c + 1)):
+        for c in range(nm.COLUMNS):
+            x0, fx, column_clamped = nm.tap_axis(c, ox, nm.COLUMNS)
+            if row_clamped or column_clamped:
                 continue
-            ix = nm.gradient_x(shifted[c - 1], shifted[c + 1])
+            ix, iy = nm.gradients(source[y0][x0], source[y0][x0 + 1], source[y0 + 1][x0],
+                                  source[y0 + 1][x0 + 1], fx, fy)
             region = nm.region_of(r, c, rows, model.n_regions)
-            peaks[region] = max(peaks[region], abs(ix) + abs(gradients_y[c]))
+            peaks[region] = max(peaks[region], abs(ix) + abs(iy))
     return peaks
 
 
@@ -322,6 +336,10 @@ def run_case(case, n_regions=8):
         result = model.run_frame(pixels)
         if result.rows != case.rows or result.discarded or result.format_error:
             raise ValueError(f"{case.name} frame {index}: model saw R={result.rows}")
+
+        # written during the frame, so they take effect at the next frame start
+        for address, data in case.frame_writes:
+            model.write(address, data)
         frames.append(pixels)
         results.append(result)
     return frames, results
@@ -333,6 +351,9 @@ def write_case(case, folder, frames, results):
     meta = [case.frames, case.rows, len(case.writes)]
     meta += [(address << 16) | (data & 0xFFFF) for address, data in case.writes]
     meta += [LINE_GAP, case.frame_gap]
+    if case.frame_writes:
+        meta += [len(case.frame_writes)]
+        meta += [(address << 16) | (data & 0xFFFF) for address, data in case.frame_writes]
     write_hex(folder / "meta.hex", meta, 6)
     if case.pixels_from:
         (folder / "pixels.hex").unlink(missing_ok=True)
@@ -364,6 +385,10 @@ def summary(case, results, folder):
                if result.offset != case.target or result.drift != case.target]
         print(f"  o and v at {case.target} from frame {case.target_from}: "
               + (f"off at frames {off}" if off else "every frame"))
+    if case.quiet_from is not None:
+        noisy = [result.index for result in results[case.quiet_from:] if result.events]
+        print(f"  no event from frame {case.quiet_from}: "
+              + (f"events in frames {noisy}" if noisy else "none"))
 
 
 def check_case(case, results):
@@ -412,12 +437,18 @@ def check_limits(case, results):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", type=Path,
-                        default=Path(__file__).resolve().parent.parent / "build" / "mended" / "tests" / "cases")
+                        default=Path(__file__).resolve().parent.parent / "tests" / "cases")
+    parser.add_argument("--only", nargs="*", help="write these cases alone")
     args = parser.parse_args()
 
     total = 0
     sent = {}
-    for case in build_cases():
+    cases = build_cases()
+    if args.only:
+        # a case that borrows pixels needs its source case as well
+        wanted = set(args.only) | {case.pixels_from for case in cases if case.name in args.only and case.pixels_from}
+        cases = [case for case in cases if case.name in wanted]
+    for case in cases:
         frames, results = run_case(case)
         check_case(case, results)
         if case.pixels_from and frames != sent[case.pixels_from]:

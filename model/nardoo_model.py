@@ -76,43 +76,61 @@ def tap_axis(position, offset, size):
     """Return (index, weight, clamped) of one tap axis for a position and a 1/32 pixel offset."""
     coordinate = position * 32 + offset
     if coordinate < 0:
-        return 0, 0, True
+        # the edge cell, extrapolated by at most one pixel
+        return 0, max(coordinate, -32), True
     if coordinate > (size - 1) * 32:
-        return size - 2, 32, True
+        return size - 2, min(coordinate - 32 * (size - 2), 64), True
     index = min(coordinate >> 5, size - 2)
-    return index, coordinate - 32 * index, False
+    weight = coordinate - 32 * index
+    if weight == 0 and index > 0 and position & 1:
+        # the cell below, so the 2x2 differences alternate around the tap
+        return index - 1, 32, False
+    return index, weight, False
 
 
-def row_value(left, right, fx):
-    return left * (32 - fx) + right * fx
+def grid_phase(offset):
+    """Phase of the written background in 1/32 pixel (-16..15) after a frame read at offset + phase."""
+    return offset - 32 * ((offset + 16) >> 5)
 
 
-def interpolate(upper, lower, fy):
-    """b from the row values of rows y0 and y0 + 1."""
-    return (upper * (32 - fy) + lower * fy + 512) >> 10
+def interpolate(b00, b01, b10, b11, fx, fy):
+    top = b00 * (32 - fx) + b01 * fx
+    bottom = b10 * (32 - fx) + b11 * fx
+    return clip((top * (32 - fy) + bottom * fy + 512) >> 10, 0, 0xFFFF)
 
 
-def gradient_y(above, upper, lower, below, fy):
-    """Central difference across rows y0 - 1 to y0 + 2, centred on the tap."""
-    return ((lower - above) * (32 - fy) + (below - upper) * fy) >> 11
+def gradients(b00, b01, b10, b11, fx, fy):
+    ix = ((b01 - b00) * (32 - fy) + (b11 - b10) * fy) >> 5
+    iy = ((b10 - b00) * (32 - fx) + (b11 - b01) * fx) >> 5
+    return ix, iy
 
 
-def gradient_x(b_left, b_right):
-    """Central difference of the shifted background of the pixels before and after."""
-    return (b_right - b_left) >> 1
+def nearest_tap(b00, b01, b10, b11, fx, fy):
+    if fy >= 16:
+        return b11 if fx >= 16 else b10
+    return b01 if fx >= 16 else b00
 
 
 def threshold(b, scale, shift, offset):
     return ((b * scale) >> shift) + offset
 
 
-def updated_background(b, difference, alpha, event, clamped=False, p16=None):
-    """A clamped pixel restarts from its sample even when it is an event, because its b is the held edge tap."""
+def updated_background(tap, difference, alpha, event, clamped=False, p16=None, correction=0):
+    """The nearest tap keeps its place in the grid, so the stored background is never resampled.
+
+    A clamped pixel restarts from its sample, moved to the grid's phase by the gradient.
+    """
     if clamped:
-        return p16
-    if event:
-        return b
-    return b + (difference >> alpha)
+        value = p16 - correction
+    elif event:
+        value = tap
+    else:
+        value = tap + (difference >> alpha)
+    return clip(value, 0, 0xFFFF)
+
+
+def clamp_correction(ix, iy, phase):
+    return (phase[0] * ix + phase[1] * iy) >> 5
 
 
 def event_word(row, column, frame_count, difference, b):
@@ -122,9 +140,9 @@ def event_word(row, column, frame_count, difference, b):
 
 def memory_location(row, column):
     """Bank, word and lane of pixel (row, column) in one background copy."""
-    bank = row % 4
-    word = (row // 4) * 64 + column // 4
-    lane = column % 4
+    bank = 2 * (row % 2) + (column % 2)
+    word = (row // 2) * 32 + (column // 2) // 4
+    lane = (column // 2) % 4
     return bank, word, lane
 
 
@@ -245,6 +263,7 @@ class NardooModel:
         self.load_request = False
         self.offset = [0, 0]
         self.drift = [0, 0]
+        self.phase = [0, 0]
         self.rows = RESET_VALUES[ROW_COUNT]
         self.load_mode = True
         self.load_frames_done = 0
@@ -338,8 +357,9 @@ class NardooModel:
 
         if load:
             self._load_frame(samples)
+            phase = [0, 0]
         else:
-            self._normal_frame(samples, result)
+            phase = self._normal_frame(samples, result)
 
         # Frame end
         if load:
@@ -351,6 +371,7 @@ class NardooModel:
         elif solve_enable:
             self._solve(result)
         self.write_copy ^= 1
+        self.phase = phase
         self.frame_count = (self.frame_count + 1) & 0xFFFF
         self._finish(result)
         return result
@@ -384,7 +405,9 @@ class NardooModel:
         rows = self.rows
         source = self.copies[self.write_copy ^ 1]
         target = self.copies[self.write_copy]
-        ox, oy = self.offset
+        # The written background sits at the phase of this frame's taps to the nearest pixel.
+        ox, oy = (offset + phase for offset, phase in zip(self.offset, self.phase))
+        phase = [grid_phase(ox), grid_phase(oy)]
         alpha = self.registers[ALPHA]
         scale = self.registers[THRESH_SCALE] & 0xFF
         shift = self.registers[THRESH_SCALE] >> 8
@@ -398,50 +421,36 @@ class NardooModel:
 
         for r, line in enumerate(samples):
             y0, fy, row_clamped = tap_axis(r, oy, rows)
-            # Rows y0 - 1 and y0 + 2 only feed Iy, and a row without both stays out of the sums.
-            rows_inside = 1 <= y0 <= rows - 3
-            source_rows = [source[y0 + j] if 0 <= y0 + j < rows else None for j in (-1, 0, 1, 2)]
+            upper = source[y0]
+            lower = source[y0 + 1]
             band = half if r >= rows // 2 else 0
             out = target[r]
-            shifted = []
-            gradients_y = []
-            differences = []
-            clamped_flags = []
             for c, p in enumerate(line):
                 x0, fx, column_clamped = column_taps[c]
-                values = [None if row is None else row_value(row[x0], row[x0 + 1], fx)
-                          for row in source_rows]
-                b = interpolate(values[1], values[2], fy)
+                b00 = upper[x0]
+                b01 = upper[x0 + 1]
+                b10 = lower[x0]
+                b11 = lower[x0 + 1]
+                b = interpolate(b00, b01, b10, b11, fx, fy)
+                ix, iy = gradients(b00, b01, b10, b11, fx, fy)
                 difference = (p << 2) - b
                 event = difference > threshold(b, scale, shift, toffset)
-                clamped = row_clamped or column_clamped
-                out[c] = updated_background(b, difference, alpha, event, clamped, p << 2)
+                out[c] = updated_background(nearest_tap(b00, b01, b10, b11, fx, fy), difference, alpha,
+                                            event, row_clamped or column_clamped, p << 2,
+                                            clamp_correction(ix, iy, phase))
                 if event:
                     events.append(event_word(r, c, count, difference, b))
-                if clamped:
-                    result.clamped_pixels += 1
-                else:
-                    # every unclamped pixel rejects its region for saturation or an event
-                    region = regions[band + self.column_region[c]]
-                    if p == PIXEL_MAX:
-                        region.saturated = True
-                    if event:
-                        region.event = True
-                shifted.append(b)
-                gradients_y.append(gradient_y(*values, fy) if rows_inside else 0)
-                differences.append(difference)
-                clamped_flags.append(clamped)
 
-            # A pixel takes part in the sums and the edge flag when it and both row neighbours are unclamped.
-            for c in range(1, len(line) - 1):
-                if not rows_inside or clamped_flags[c - 1] or clamped_flags[c] or clamped_flags[c + 1]:
+                if row_clamped or column_clamped:
+                    result.clamped_pixels += 1
                     continue
-                ix = gradient_x(shifted[c - 1], shifted[c + 1])
-                iy = gradients_y[c]
-                difference = differences[c]
                 region = regions[band + self.column_region[c]]
                 if abs(ix) + abs(iy) > edge_thresh:
                     region.edge = True
+                if p == PIXEL_MAX:
+                    region.saturated = True
+                if event:
+                    region.event = True
                 sx = clip(ix, -SUM_CLIP, SUM_CLIP)
                 sy = clip(iy, -SUM_CLIP, SUM_CLIP)
                 st = clip(difference, -SUM_CLIP, SUM_CLIP)
@@ -458,6 +467,7 @@ class NardooModel:
             for total in region.sums:
                 assert -(1 << 39) <= total < (1 << 39), "region sum outside 40 bits"
         result.regions = regions
+        return phase
 
     def _solve(self, result):
         result.solved = True
