@@ -1,20 +1,18 @@
 // Background store. Two copies of four banks hold the background, and each
-// frame one copy is read while the other is written. Bank k holds the rows
-// r mod 4 = k, so the four rows y0 - 1 to y0 + 2 of a tap come from the four
-// banks of the read copy in one cycle. A pixel reads the column x0 + 1 of each
-// row, and the shifter keeps what it made of the column before. The fetch
-// cycle at each line start reads the column x0 of the line's first pixel. The
-// lane of each bank is selected beside its macros, so only 16-bit taps travel
-// to the shifter. Writes from the difference stage reach one lane of one bank
-// of the write copy through the bit mask.
+// frame one copy is read while the other is written. We turn the pixel
+// position and offset into a clamped tap position, read the four taps from the
+// four banks of the read copy in one cycle, and select each bank's lane beside
+// its macros, so only 16-bit taps travel to the shifter. Writes from the
+// difference stage reach one lane of one bank of the write copy through the
+// bit mask.
 module bg_store (
   input  logic             clk,
   input  logic             rst_n,
 
   // frame settings
   input  logic [7:0]       frame_rows,
-  input  logic [9:0]       offset_x,
-  input  logic [9:0]       offset_y,
+  input  logic [10:0]      tap_offset_x,
+  input  logic [10:0]      tap_offset_y,
   input  logic             copy_select,
   input  logic             frame_load,
   input  logic             bist_active,
@@ -22,23 +20,19 @@ module bg_store (
 
   // pixel in
   input  logic             pix_valid,
-  input  logic             pix_fetch,
   input  logic [6:0]       pix_row,
   input  logic [7:0]       pix_col,
   input  logic [13:0]      pix_data,
 
   // taps out
   output logic             tap_valid,
-  output logic             tap_fetch,
-  output logic [15:0]      tap_above,
-  output logic [15:0]      tap_upper,
-  output logic [15:0]      tap_lower,
-  output logic [15:0]      tap_below,
-  output logic [5:0]       tap_fx,
-  output logic [5:0]       tap_fy,
+  output logic [15:0]      tap_00,
+  output logic [15:0]      tap_01,
+  output logic [15:0]      tap_10,
+  output logic [15:0]      tap_11,
+  output logic signed [7:0] tap_fx,
+  output logic signed [7:0] tap_fy,
   output logic             tap_clamped,
-  output logic             tap_column_clamped,
-  output logic             tap_outside,
   output logic [6:0]       tap_row,
   output logic [7:0]       tap_col,
   output logic [13:0]      tap_data,
@@ -54,137 +48,139 @@ module bg_store (
   output logic [7:0]       bist_mismatch
 );
 
-  // Macro m is copy m / 4 (A, B), bank m % 4. Pixel (r, c) is in bank r[1:0],
-  // word {r[6:2], c[7:2]}, lane c[1:0].
+  // Macro m is copy m / 4 (A, B), bank m % 4. Pixel (r, c) is in bank
+  // 2 * r[0] + c[0], word {r[6:1], c[7:3]}, lane c[2:1].
 
   // tap position
   logic signed [13:0] row_pos;
   logic signed [14:0] col_pos;
   logic        [12:0] row_last;
   logic        [6:0]  rows_minus_two;
+  logic signed [13:0] row_beyond;
+  logic signed [14:0] col_beyond;
   logic        [6:0]  y0;
   logic        [7:0]  x0;
-  logic        [7:0]  x0_next;
-  logic        [5:0]  fy;
-  logic        [5:0]  fx;
+  logic signed [7:0]  fy;
+  logic signed [7:0]  fx;
   logic               row_clamped;
   logic               col_clamped;
-  logic               rows_outside;
+  logic               row_odd_whole;
+  logic               col_odd_whole;
 
-  logic               a_read;
+  logic               a_valid;
   logic        [6:0]  a_row;
   logic        [7:0]  a_col;
   logic        [13:0] a_data;
   logic        [6:0]  a_y0;
-  logic        [7:0]  a_column;
-  logic        [5:0]  a_fy;
-  logic        [5:0]  a_fx;
+  logic        [7:0]  a_x0;
+  logic signed [7:0]  a_fy;
+  logic signed [7:0]  a_fx;
   logic               a_clamped;
-  logic               a_column_clamped;
-  logic               a_outside;
-  logic               a_fetch;
 
-  assign row_pos = $signed({2'b00, pix_row, 5'b00000}) + 14'($signed(offset_y));
-  assign col_pos = $signed({2'b00, pix_col, 5'b00000}) + 15'($signed(offset_x));
+  assign row_pos = $signed({2'b00, pix_row, 5'b00000}) + 14'($signed(tap_offset_y));
+  assign col_pos = $signed({2'b00, pix_col, 5'b00000}) + 15'($signed(tap_offset_x));
   assign row_last = {frame_rows - 8'd1, 5'b00000};
   assign rows_minus_two = 7'(frame_rows - 8'd2);
+
+  // A clamped tap keeps the edge cell and extrapolates it by up to one pixel,
+  // so the weight runs from -32 to 64. Held at the edge tap instead, the
+  // leading border would compare each new sample with a background up to one
+  // pixel behind it.
+  assign row_beyond = row_pos - $signed({2'b00, rows_minus_two, 5'b00000});
+  assign col_beyond = col_pos - 15'sd8128;
+
+  // A tap on a whole pixel at an odd row or column takes the cell below it
+  // with weight 32. The 2x2 differences then sit half a pixel after the tap
+  // on even and half a pixel before it on odd positions, and the offsets
+  // cancel in the region sums instead of biasing the solve across the drift.
+  assign row_odd_whole = pix_row[0] & (row_pos[4:0] == 5'd0) & (row_pos[11:5] != 7'd0);
+  assign col_odd_whole = pix_col[0] & (col_pos[4:0] == 5'd0) & (col_pos[12:5] != 8'd0);
 
   always_comb begin
     if (row_pos < 0) begin
       y0 = '0;
-      fy = '0;
+      fy = (row_pos < -14'sd32) ? -8'sd32 : 8'(row_pos);
       row_clamped = 1'b1;
     end else if (row_pos >= $signed({1'b0, row_last})) begin
       y0 = rows_minus_two;
-      fy = 6'd32;
+      fy = (row_beyond > 14'sd64) ? 8'sd64 : 8'(row_beyond);
       row_clamped = row_pos != $signed({1'b0, row_last});
+    end else if (row_odd_whole) begin
+      y0 = row_pos[11:5] - 7'd1;
+      fy = 8'sd32;
+      row_clamped = 1'b0;
     end else begin
       y0 = row_pos[11:5];
-      fy = {1'b0, row_pos[4:0]};
+      fy = $signed({3'b000, row_pos[4:0]});
       row_clamped = 1'b0;
     end
 
     if (col_pos < 0) begin
       x0 = '0;
-      fx = '0;
+      fx = (col_pos < -15'sd32) ? -8'sd32 : 8'(col_pos);
       col_clamped = 1'b1;
     end else if (col_pos >= 15'sd8160) begin
       x0 = 8'd254;
-      fx = 6'd32;
+      fx = (col_beyond > 15'sd64) ? 8'sd64 : 8'(col_beyond);
       col_clamped = col_pos != 15'sd8160;
+    end else if (col_odd_whole) begin
+      x0 = col_pos[12:5] - 8'd1;
+      fx = 8'sd32;
+      col_clamped = 1'b0;
     end else begin
       x0 = col_pos[12:5];
-      fx = {1'b0, col_pos[4:0]};
+      fx = $signed({3'b000, col_pos[4:0]});
       col_clamped = 1'b0;
     end
   end
 
-  // Iy needs rows y0 - 1 and y0 + 2 inside the segment
-  assign rows_outside = (y0 == 7'd0) | ({1'b0, y0} + 8'd3 > frame_rows);
-  assign x0_next = x0 + 8'd1;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      a_read <= 1'b0;
+      a_valid <= 1'b0;
     end else begin
-      a_read <= pix_valid | pix_fetch;
+      a_valid <= pix_valid;
     end
   end
 
-  // A pixel reads column x0 + 1, and the line-start fetch column x0.
   always_ff @(posedge clk) begin
     a_row <= pix_row;
     a_col <= pix_col;
     a_data <= pix_data;
     a_y0 <= y0;
-    a_column <= pix_fetch ? x0 : x0_next;
+    a_x0 <= x0;
     a_fy <= fy;
     a_fx <= fx;
     a_clamped <= row_clamped | col_clamped;
-    a_column_clamped <= col_clamped;
-    a_outside <= rows_outside;
-    a_fetch <= pix_fetch;
   end
 
   // bank addresses
-  // Bank k reads whichever of rows y0 - 1 to y0 + 2 it holds. A row outside
-  // the segment is read from another row of the bank, and its value is never
-  // used, so every address stays inside the rows written by the load.
-  logic [7:0]  row_base;
+  // Banks of even row parity hold row y0 or y0 + 1, whichever is even, and
+  // likewise for columns, so each bank needs only a rounded half position.
+  logic [5:0]  half_row_even;
+  logic [5:0]  half_row_odd;
+  logic [6:0]  half_col_even;
+  logic [6:0]  half_col_odd;
   logic [10:0] read_addr [4];
   logic [10:0] write_addr;
   logic [1:0]  write_bank;
   logic [3:0]  write_lane;
 
-  assign row_base = {1'b0, a_y0} - 8'd1;
+  assign half_row_even = a_y0[6:1] + {5'd0, a_y0[0]};
+  assign half_row_odd = a_y0[6:1];
+  assign half_col_even = a_x0[7:1] + {6'd0, a_x0[0]};
+  assign half_col_odd = a_x0[7:1];
 
-  for (genvar k = 0; k < 4; k++) begin : g_bank_row
-    logic [1:0] step;
-    logic [7:0] row;
-    logic [7:0] row_read;
+  assign read_addr[0] = {half_row_even, half_col_even[6:2]};
+  assign read_addr[1] = {half_row_even, half_col_odd[6:2]};
+  assign read_addr[2] = {half_row_odd, half_col_even[6:2]};
+  assign read_addr[3] = {half_row_odd, half_col_odd[6:2]};
 
-    assign step = 2'(k) - row_base[1:0];
-    assign row = row_base + {6'd0, step};
-
-    always_comb begin
-      if (row == 8'd255) begin
-        row_read = 8'd3;
-      end else if (row >= frame_rows) begin
-        row_read = row - 8'd4;
-      end else begin
-        row_read = row;
-      end
-    end
-
-    assign read_addr[k] = {row_read[6:2], a_column[7:2]};
-  end
-
-  assign write_addr = {write_row[6:2], write_col[7:2]};
-  assign write_bank = write_row[1:0];
+  assign write_addr = {write_row[6:1], write_col[7:3]};
+  assign write_bank = {write_row[0], write_col[0]};
 
   always_comb begin
     write_lane = '0;
-    write_lane[write_col[1:0]] = 1'b1;
+    write_lane[write_col[2:1]] = 1'b1;
   end
 
   // macro input registers
@@ -202,7 +198,7 @@ module bg_store (
     logic write_here;
 
     assign is_read = copy_select == m[2];
-    assign read_here = is_read & a_read & ~frame_load;
+    assign read_here = is_read & a_valid & ~frame_load;
     assign write_here = ~is_read & write_valid & (write_bank == m[1:0]);
     assign write_next[m] = write_here;
 
@@ -250,7 +246,7 @@ module bg_store (
   end
 
   // sideband through the read
-  localparam int SIDE_WIDTH = 7 + 8 + 14 + 6 + 6 + 1 + 1 + 1 + 1 + 2 + 2;
+  localparam int SIDE_WIDTH = 7 + 8 + 14 + 8 + 8 + 1 + 2 + 2 + 2;
 
   logic [SIDE_WIDTH-1:0] side_b;
   logic [SIDE_WIDTH-1:0] side_c;
@@ -268,7 +264,7 @@ module bg_store (
       valid_e <= 1'b0;
       tap_valid <= 1'b0;
     end else begin
-      valid_b <= a_read;
+      valid_b <= a_valid;
       valid_c <= valid_b;
       valid_d <= valid_c;
       valid_e <= valid_d;
@@ -277,8 +273,7 @@ module bg_store (
   end
 
   always_ff @(posedge clk) begin
-    side_b <= {a_row, a_col, a_data, a_fx, a_fy, a_clamped, a_column_clamped, a_outside, a_fetch,
-               a_column[1:0], row_base[1:0]};
+    side_b <= {a_row, a_col, a_data, a_fx, a_fy, a_clamped, a_y0[0], a_x0[0], half_col_even[1:0], half_col_odd[1:0]};
     side_c <= side_b;
     side_d <= side_c;
   end
@@ -286,40 +281,39 @@ module bg_store (
   logic [6:0]  d_row;
   logic [7:0]  d_col;
   logic [13:0] d_data;
-  logic [5:0]  d_fx;
-  logic [5:0]  d_fy;
+  logic [7:0]  d_fx;
+  logic [7:0]  d_fy;
   logic        d_clamped;
-  logic        d_column_clamped;
-  logic        d_outside;
-  logic        d_fetch;
-  logic [1:0]  d_lane;
-  logic [1:0]  d_base;
+  logic        d_parity_y;
+  logic        d_parity_x;
+  logic [1:0]  d_lane_even;
+  logic [1:0]  d_lane_odd;
 
-  assign {d_row, d_col, d_data, d_fx, d_fy, d_clamped, d_column_clamped, d_outside, d_fetch,
-          d_lane, d_base} = side_d;
+  assign {d_row, d_col, d_data, d_fx, d_fy, d_clamped, d_parity_y, d_parity_x, d_lane_even, d_lane_odd} = side_d;
 
   // lane select beside the macros
   logic [15:0] lane_q [4];
   logic [6:0]  e_row;
   logic [7:0]  e_col;
   logic [13:0] e_data;
-  logic [5:0]  e_fx;
-  logic [5:0]  e_fy;
+  logic [7:0]  e_fx;
+  logic [7:0]  e_fy;
   logic        e_clamped;
-  logic        e_column_clamped;
-  logic        e_outside;
-  logic        e_fetch;
-  logic [1:0]  e_base;
+  logic        e_parity_y;
+  logic        e_parity_x;
 
   // The selects are one-hot, so an AND-OR replaces the mux trees.
   for (genvar k = 0; k < 4; k++) begin : g_lane
+    logic [1:0]  lane;
     logic [7:0]  select;
     logic [15:0] word;
+
+    assign lane = k[0] ? d_lane_odd : d_lane_even;
 
     always_comb begin
       for (int c = 0; c < 2; c++) begin
         for (int l = 0; l < 4; l++) begin
-          select[4 * c + l] = (copy_select == c[0]) & (d_lane == l[1:0]);
+          select[4 * c + l] = (copy_select == c[0]) & (lane == l[1:0]);
         end
       end
 
@@ -343,36 +337,34 @@ module bg_store (
     e_fx <= d_fx;
     e_fy <= d_fy;
     e_clamped <= d_clamped;
-    e_column_clamped <= d_column_clamped;
-    e_outside <= d_outside;
-    e_fetch <= d_fetch;
-    e_base <= d_base;
+    e_parity_y <= d_parity_y;
+    e_parity_x <= d_parity_x;
   end
 
-  // row routing
-  // Row j (y0 - 1 + j) sits in bank (y0 - 1 + j) mod 4.
+  // tap routing
+  // Tap 00 comes from bank {y0[0], x0[0]}, and the other three from the banks
+  // with one or both parities flipped.
+  logic [3:0]  route [4];
   logic [15:0] routed [4];
 
   always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      routed[j] = '0;
+    for (int t = 0; t < 4; t++) begin
+      routed[t] = '0;
       for (int k = 0; k < 4; k++) begin
-        routed[j] = routed[j] | (lane_q[k] & {16{e_base + 2'(j) == k[1:0]}});
+        route[t][k] = ({e_parity_y, e_parity_x} ^ t[1:0]) == k[1:0];
+        routed[t] = routed[t] | (lane_q[k] & {16{route[t][k]}});
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    tap_above <= routed[0];
-    tap_upper <= routed[1];
-    tap_lower <= routed[2];
-    tap_below <= routed[3];
-    tap_fetch <= e_fetch;
-    tap_fx <= e_fx;
-    tap_fy <= e_fy;
+    tap_00 <= routed[0];
+    tap_01 <= routed[1];
+    tap_10 <= routed[2];
+    tap_11 <= routed[3];
+    tap_fx <= $signed(e_fx);
+    tap_fy <= $signed(e_fy);
     tap_clamped <= e_clamped;
-    tap_column_clamped <= e_column_clamped;
-    tap_outside <= e_outside;
     tap_row <= e_row;
     tap_col <= e_col;
     tap_data <= e_data;

@@ -1,9 +1,11 @@
 // Difference stage. We subtract the shifted background from the pixel,
 // compare the difference with the background-scaled threshold and form the new
-// background: the pixel in a load frame and for a clamped pixel, event or not,
-// the old value for any other event pixel, and otherwise a step of
-// (p - b) / 2^alpha towards the pixel. Event pixels leave as 64-bit event
-// words, and the motion estimator reads the same output register.
+// background from the nearest tap, so the stored copy is moved by whole pixels
+// and never resampled: the tap itself for an event pixel, and otherwise a step
+// of (p - b) / 2^alpha from it. A load frame writes the pixel, and a clamped
+// pixel writes the pixel moved to the grid phase along the gradients. Event
+// pixels leave as 64-bit event words, and the motion estimator reads the same
+// output register.
 module diff_stage (
   input  logic               clk,
   input  logic               rst_n,
@@ -15,13 +17,16 @@ module diff_stage (
   input  logic        [3:0]  frame_shift,
   input  logic        [15:0] frame_offset,
   input  logic        [15:0] frame_count,
+  input  logic signed [4:0]  grid_phase_x,
+  input  logic signed [4:0]  grid_phase_y,
 
   // from the shifter
   input  logic               in_valid,
   input  logic        [15:0] background,
-  input  logic signed [16:0] grad_y,
+  input  logic        [15:0] nearest,
+  input  logic signed [18:0] grad_x,
+  input  logic signed [18:0] grad_y,
   input  logic               in_clamped,
-  input  logic               in_outside,
   input  logic        [6:0]  in_row,
   input  logic        [7:0]  in_col,
   input  logic        [13:0] in_data,
@@ -32,10 +37,9 @@ module diff_stage (
   output logic        [7:0]  out_col,
   output logic        [15:0] write_data,
   output logic               out_clamped,
-  output logic               out_outside,
   output logic               out_saturated,
   output logic               out_event,
-  output logic        [15:0] out_background,
+  output logic signed [16:0] out_ix,
   output logic signed [16:0] out_iy,
   output logic signed [16:0] out_it,
 
@@ -50,7 +54,11 @@ module diff_stage (
   logic        [23:0] product;
   logic        [31:0] margin_scaled;
   logic               is_event;
-  logic        [15:0] updated;
+  logic signed [17:0] updated;
+  logic signed [24:0] correction_sum;
+  logic signed [19:0] correction;
+  logic signed [20:0] restarted;
+  logic        [15:0] out_background;
 
   assign pixel = {in_data, 2'b00};
   assign diff = $signed({1'b0, pixel}) - $signed({1'b0, background});
@@ -64,8 +72,26 @@ module diff_stage (
   assign margin_scaled = 32'(margin[15:0]) << frame_shift;
   assign is_event = in_valid & ~frame_load & (margin > 0) & (32'(product) < margin_scaled);
 
-  // b + (It >>> alpha) lies between b and p, so 16 bits hold it.
-  assign updated = background + 16'(diff >>> frame_alpha);
+  // The step is taken from the nearest tap, not from b, so it may leave the
+  // 16-bit range and is clipped.
+  assign updated = $signed({2'b00, nearest}) + 18'(diff >>> frame_alpha);
+
+  // A clamped pixel's sample lies on the pixel grid, and the write copy lies
+  // on the grid of the nearest taps, which is the pixel grid moved by the
+  // phase. The 2x2 gradients move the sample there.
+  assign correction_sum = 25'(grad_x * grid_phase_x) + 25'(grad_y * grid_phase_y);
+  assign correction = 20'(correction_sum >>> 5);
+  assign restarted = $signed({5'b00000, pixel}) - 21'(correction);
+
+  function automatic logic [15:0] clip(input logic signed [20:0] value);
+    if (value < 0) begin
+      clip = '0;
+    end else if (value > 21'sd65535) begin
+      clip = 16'hffff;
+    end else begin
+      clip = value[15:0];
+    end
+  endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -81,19 +107,19 @@ module diff_stage (
     out_row <= in_row;
     out_col <= in_col;
     out_clamped <= in_clamped;
-    out_outside <= in_outside;
     out_saturated <= in_data == 14'h3fff;
-    out_iy <= grad_y;
+    out_ix <= 17'(grad_x);
+    out_iy <= 17'(grad_y);
     out_it <= diff;
     out_background <= background;
     if (frame_load) begin
       write_data <= pixel;
     end else if (in_clamped) begin
-      write_data <= pixel;
+      write_data <= clip(restarted);
     end else if (is_event) begin
-      write_data <= background;
+      write_data <= nearest;
     end else begin
-      write_data <= updated;
+      write_data <= clip(21'(updated));
     end
   end
 

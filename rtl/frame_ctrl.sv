@@ -58,10 +58,11 @@ module frame_ctrl (
   output logic [15:0] frame_count,
   output logic [9:0]  offset_x,
   output logic [9:0]  offset_y,
+  output logic [10:0] tap_offset_x,
+  output logic [10:0] tap_offset_y,
 
   // pixel to the pipeline
   output logic        pix_valid,
-  output logic        pix_fetch,
   output logic [6:0]  pix_row,
   output logic [7:0]  pix_col,
   output logic [13:0] pix_data,
@@ -107,9 +108,6 @@ module frame_ctrl (
   logic        drained;
   logic        solve_needed;
   logic        update;
-  logic        line_begin;
-  logic        hold;
-  logic        held_valid;
 
   logic [6:0]  row_q;
   logic [8:0]  col_count;
@@ -147,10 +145,7 @@ module frame_ctrl (
   assign word_first = rd_word[15] & ~word_end;
   assign word_line = rd_word[14] & ~word_end;
 
-  // The cycle after a line's first sample is taken, the background store
-  // fetches the word of that line's first tap and the sample waits, so the
-  // FIFO is not popped.
-  assign rd_pop = ((state == IDLE) | (state == FRAME)) & ~hold;
+  assign rd_pop = (state == IDLE) | (state == FRAME);
 
   // A frame start while MBIST waits or runs is dropped with its frame.
   assign restart_blocked = bist_pending | bist_active;
@@ -272,43 +267,27 @@ module frame_ctrl (
   end
 
   // pixel output
-  assign line_begin = start | (sample_take & word_line & accept);
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pix_valid <= 1'b0;
-      pix_fetch <= 1'b0;
-      hold <= 1'b0;
-      held_valid <= 1'b0;
+    end else if (start) begin
+      pix_valid <= enable;
     end else begin
-      hold <= line_begin;
-      pix_fetch <= line_begin;
-      if (start) begin
-        held_valid <= enable;
-      end else begin
-        held_valid <= accept & frame_enable;
-      end
-      if (hold) begin
-        pix_valid <= held_valid;
-      end else begin
-        pix_valid <= accept & frame_enable & ~line_begin;
-      end
+      pix_valid <= accept & frame_enable;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!hold) begin
-      pix_data <= rd_word[13:0];
-      if (start) begin
-        pix_row <= '0;
-        pix_col <= '0;
-      end else if (word_line) begin
-        pix_row <= row_q + 7'd1;
-        pix_col <= '0;
-      end else begin
-        pix_row <= row_q;
-        pix_col <= col_count[7:0];
-      end
+    pix_data <= rd_word[13:0];
+    if (start) begin
+      pix_row <= '0;
+      pix_col <= '0;
+    end else if (word_line) begin
+      pix_row <= row_q + 7'd1;
+      pix_col <= '0;
+    end else begin
+      pix_row <= row_q;
+      pix_col <= col_count[7:0];
     end
   end
 
@@ -482,6 +461,27 @@ module frame_ctrl (
       if (update & solve_needed) begin
         status_rejected <= solve_rejected;
       end
+    end
+  end
+
+  // grid phase
+  // The write copy takes each pixel's nearest tap, so it lies on the grid of
+  // the taps moved to the nearest whole pixel. The next frame reads it at the
+  // offset plus the remainder, which is the tap offset's low five bits as a
+  // signed value (-16 to 15). A load writes the samples on the pixel grid.
+  logic signed [4:0] phase_x;
+  logic signed [4:0] phase_y;
+
+  assign tap_offset_x = 11'($signed(offset_x)) + 11'(phase_x);
+  assign tap_offset_y = 11'($signed(offset_y)) + 11'(phase_y);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_x <= '0;
+      phase_y <= '0;
+    end else if (update) begin
+      phase_x <= frame_load ? 5'sd0 : $signed(tap_offset_x[4:0]);
+      phase_y <= frame_load ? 5'sd0 : $signed(tap_offset_y[4:0]);
     end
   end
 

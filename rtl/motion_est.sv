@@ -1,8 +1,7 @@
 // Motion estimator.
 //
-// We hold each pixel of a normal frame until the next pixel of its line
-// arrives, take Ix as half the difference of its neighbours' shifted
-// background, clip the gradients and the difference, form the five products Ix Ix, Iy Iy, Ix Iy, Ix It and Iy It in
+// We clip the gradients and the difference of every unclamped pixel of a
+// normal frame, form the five products Ix Ix, Iy Iy, Ix Iy, Ix It and Iy It in
 // a two-stage multiplier bank and add them into the sums of the pixel's
 // region. Every region has its own adders and its own clock gate, so the
 // one-cycle loop is an adder and the frame clear only. A region that sees an
@@ -23,10 +22,9 @@ module motion_est #(
   input  logic [6:0]            pix_row,
   input  logic [7:0]            pix_col,
   input  logic                  pix_clamped,
-  input  logic                  pix_outside,
   input  logic                  pix_saturated,
   input  logic                  pix_event,
-  input  logic [15:0]           background,
+  input  logic signed [16:0]    ix,
   input  logic signed [16:0]    iy,
   input  logic signed [16:0]    it,
   input  logic                  solve_start,
@@ -208,63 +206,13 @@ module motion_est #(
       clear <= frame_start;
   end
 
-  // Held pixel. A pixel takes part when it and both its line neighbours are
-  // unclamped and its rows y0 - 1 to y0 + 2 lie in the segment, so it waits
-  // here for the next pixel, whose b gives its Ix. The last pixel of a line
-  // has no right neighbour and never leaves, so the drain is no longer.
-  // Pixels still in flight at a frame start belong to an abandoned frame, so
-  // frame_start drops them at every stage.
-
-  logic               arrive;
-  logic               usable;
-  logic               adjacent;
-  logic               take;
-  logic signed [16:0] gradient_x;
-
-  logic               held_valid;
-  logic               held_usable;
-  logic               held_left;
-  logic [6:0]         held_row;
-  logic [7:0]         held_col;
-  logic [15:0]        held_background;
-  logic [15:0]        left_background;
-  logic signed [16:0] held_iy;
-  logic signed [16:0] held_it;
-
-  assign arrive = pix_valid & acc_enable & ~frame_start;
-  assign usable = ~pix_clamped & ~pix_outside;
-  assign adjacent = held_valid & (pix_row == held_row) & ({1'b0, pix_col} == {1'b0, held_col} + 9'd1);
-  assign take = arrive & adjacent & held_usable & held_left & usable;
-  assign gradient_x = 17'(($signed({1'b0, background}) - $signed({1'b0, left_background})) >>> 1);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      held_valid <= 1'b0;
-    end else if (frame_start) begin
-      held_valid <= 1'b0;
-    end else if (arrive) begin
-      held_valid <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (arrive) begin
-      held_usable <= usable;
-      held_left <= adjacent & held_usable;
-      held_row <= pix_row;
-      held_col <= pix_col;
-      held_background <= background;
-      left_background <= held_background;
-      held_iy <= iy;
-      held_it <= it;
-    end
-  end
-
-  // Input register
+  // Input register. Pixels still in flight at a frame start belong to an
+  // abandoned frame, so frame_start drops them at every stage.
 
   logic               in_valid;
   logic [6:0]         in_row;
   logic [7:0]         in_col;
+  logic               in_flagged;
   logic signed [16:0] in_ix;
   logic signed [16:0] in_iy;
   logic signed [16:0] in_it;
@@ -273,15 +221,16 @@ module motion_est #(
     if (!rst_n)
       in_valid <= 1'b0;
     else
-      in_valid <= take;
+      in_valid <= pix_valid & ~pix_clamped & acc_enable & ~frame_start;
   end
 
   always_ff @(posedge clk) begin
-    in_row <= held_row;
-    in_col <= held_col;
-    in_ix <= gradient_x;
-    in_iy <= held_iy;
-    in_it <= held_it;
+    in_row <= pix_row;
+    in_col <= pix_col;
+    in_flagged <= pix_saturated | pix_event;
+    in_ix <= ix;
+    in_iy <= iy;
+    in_it <= it;
   end
 
   // Clip, edge test, region and the first half of the multiplier bank
@@ -309,38 +258,12 @@ module motion_est #(
 
   always_ff @(posedge clk) begin
     partial_region <= region_of(in_col, {1'b0, in_row} >= row_count >> 1);
-    partial_reject <= edge_found;
+    partial_reject <= in_flagged | edge_found;
     partial[0] <= square(12'(clipped_x[12] ? -clipped_x : clipped_x));
     partial[1] <= square(12'(clipped_y[12] ? -clipped_y : clipped_y));
     partial[2] <= booth_product(clipped_x, clipped_y);
     partial[3] <= booth_product(clipped_x, clipped_t);
     partial[4] <= booth_product(clipped_y, clipped_t);
-  end
-
-  // Saturation and event flags
-  // Every unclamped pixel rejects its region for these, whether or not it
-  // takes part in the sums, so they bypass the held pixel and the multipliers.
-
-  logic                   flag_valid;
-  logic [REGION_BITS-1:0] flag_region;
-  logic [N_REGIONS-1:0]   flag_load;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      flag_valid <= 1'b0;
-    else
-      flag_valid <= arrive & ~pix_clamped & (pix_saturated | pix_event);
-  end
-
-  always_ff @(posedge clk)
-    flag_region <= region_of(pix_col, {1'b0, pix_row} >= row_count >> 1);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      flag_load <= '0;
-    else
-      for (int r = 0; r < N_REGIONS; r++)
-        flag_load[r] <= flag_valid & ~frame_start & (flag_region == REGION_BITS'(r));
   end
 
   // Final add of the multiplier bank, and the region load enables
@@ -380,7 +303,6 @@ module motion_est #(
 
   for (genvar r = 0; r < N_REGIONS; r++) begin : g_region
     logic                region_clk;
-    logic                flag_clk;
     logic                rejected;
     logic [SUM_BITS-1:0] total [TERMS];
 
@@ -391,19 +313,11 @@ module motion_est #(
       .gclk        (region_clk)
     );
 
-    clock_gate u_flag_gate (
-      .clk         (clk),
-      .enable      (load[r] | flag_load[r] | clear),
-      .test_enable (scan_en),
-      .gclk        (flag_clk)
-    );
-
-    always_ff @(posedge flag_clk)
-      rejected <= ~clear & (rejected | (load[r] & product_reject) | flag_load[r]);
-
-    always_ff @(posedge region_clk)
+    always_ff @(posedge region_clk) begin
+      rejected <= ~clear & (rejected | product_reject);
       for (int j = 0; j < TERMS; j++)
         total[j] <= clear ? '0 : accumulate(total[j], product[j]);
+    end
 
     assign region_kept[r] = ~rejected;
 

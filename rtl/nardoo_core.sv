@@ -96,6 +96,8 @@ module nardoo_core #(
   logic [FRAME_COUNT_WIDTH-1:0] frame_count;
   logic [OFFSET_WIDTH-1:0]     offset_x;
   logic [OFFSET_WIDTH-1:0]     offset_y;
+  logic [OFFSET_WIDTH:0]       tap_offset_x;
+  logic [OFFSET_WIDTH:0]       tap_offset_y;
   logic [OFFSET_WIDTH-1:0]     drift_x;
   logic [OFFSET_WIDTH-1:0]     drift_y;
   logic                        load_mode;
@@ -106,31 +108,28 @@ module nardoo_core #(
 
   // pipeline
   logic                          pix_valid;
-  logic                          pix_fetch;
   logic [ROW_WIDTH-1:0]          pix_row;
   logic [COLUMN_WIDTH-1:0]       pix_col;
   logic [PIXEL_WIDTH-1:0]        pix_sample;
 
   logic                          tap_valid;
-  logic                          tap_fetch;
-  logic [BACKGROUND_WIDTH-1:0]   tap_above;
-  logic [BACKGROUND_WIDTH-1:0]   tap_upper;
-  logic [BACKGROUND_WIDTH-1:0]   tap_lower;
-  logic [BACKGROUND_WIDTH-1:0]   tap_below;
-  logic [5:0]                    tap_fx;
-  logic [5:0]                    tap_fy;
+  logic [BACKGROUND_WIDTH-1:0]   tap_00;
+  logic [BACKGROUND_WIDTH-1:0]   tap_01;
+  logic [BACKGROUND_WIDTH-1:0]   tap_10;
+  logic [BACKGROUND_WIDTH-1:0]   tap_11;
+  logic signed [7:0]             tap_fx;
+  logic signed [7:0]             tap_fy;
   logic                          tap_clamped;
-  logic                          tap_column_clamped;
-  logic                          tap_outside;
   logic [ROW_WIDTH-1:0]          tap_row;
   logic [COLUMN_WIDTH-1:0]       tap_col;
   logic [PIXEL_WIDTH-1:0]        tap_data;
 
   logic                          shift_valid;
   logic [BACKGROUND_WIDTH-1:0]   shift_background;
-  logic [DIFF_WIDTH-1:0]         shift_grad_y;
+  logic [BACKGROUND_WIDTH-1:0]   shift_nearest;
+  logic signed [DIFF_WIDTH+1:0]  shift_grad_x;
+  logic signed [DIFF_WIDTH+1:0]  shift_grad_y;
   logic                          shift_clamped;
-  logic                          shift_outside;
   logic [ROW_WIDTH-1:0]          shift_row;
   logic [COLUMN_WIDTH-1:0]       shift_col;
   logic [PIXEL_WIDTH-1:0]        shift_data;
@@ -140,10 +139,9 @@ module nardoo_core #(
   logic [COLUMN_WIDTH-1:0]       diff_col;
   logic [BACKGROUND_WIDTH-1:0]   diff_write_data;
   logic                          diff_clamped;
-  logic                          diff_outside;
   logic                          diff_saturated;
   logic                          diff_event;
-  logic [BACKGROUND_WIDTH-1:0]   diff_background;
+  logic [DIFF_WIDTH-1:0]         diff_ix;
   logic [DIFF_WIDTH-1:0]         diff_iy;
   logic [DIFF_WIDTH-1:0]         diff_it;
   logic                          event_push;
@@ -235,8 +233,9 @@ module nardoo_core #(
     .frame_count       (frame_count),
     .offset_x          (offset_x),
     .offset_y          (offset_y),
+    .tap_offset_x      (tap_offset_x),
+    .tap_offset_y      (tap_offset_y),
     .pix_valid         (pix_valid),
-    .pix_fetch         (pix_fetch),
     .pix_row           (pix_row),
     .pix_col           (pix_col),
     .pix_data          (pix_sample),
@@ -254,28 +253,24 @@ module nardoo_core #(
     .clk         (clk),
     .rst_n       (rst_core_n),
     .frame_rows  (frame_rows),
-    .offset_x    (offset_x),
-    .offset_y    (offset_y),
+    .tap_offset_x (tap_offset_x),
+    .tap_offset_y (tap_offset_y),
     .copy_select (copy_select),
     .frame_load  (frame_load),
     .bist_active (bist_active),
     .scan_en     (scan_en),
     .pix_valid   (pix_valid),
-    .pix_fetch   (pix_fetch),
     .pix_row     (pix_row),
     .pix_col     (pix_col),
     .pix_data    (pix_sample),
     .tap_valid   (tap_valid),
-    .tap_fetch   (tap_fetch),
-    .tap_above   (tap_above),
-    .tap_upper   (tap_upper),
-    .tap_lower   (tap_lower),
-    .tap_below   (tap_below),
+    .tap_00      (tap_00),
+    .tap_01      (tap_01),
+    .tap_10      (tap_10),
+    .tap_11      (tap_11),
     .tap_fx      (tap_fx),
     .tap_fy      (tap_fy),
     .tap_clamped (tap_clamped),
-    .tap_column_clamped (tap_column_clamped),
-    .tap_outside (tap_outside),
     .tap_row     (tap_row),
     .tap_col     (tap_col),
     .tap_data    (tap_data),
@@ -291,24 +286,22 @@ module nardoo_core #(
     .clk         (clk),
     .rst_n       (rst_core_n),
     .in_valid    (tap_valid),
-    .in_fetch    (tap_fetch),
-    .tap_above   (tap_above),
-    .tap_upper   (tap_upper),
-    .tap_lower   (tap_lower),
-    .tap_below   (tap_below),
+    .tap_00      (tap_00),
+    .tap_01      (tap_01),
+    .tap_10      (tap_10),
+    .tap_11      (tap_11),
     .in_fx       (tap_fx),
     .in_fy       (tap_fy),
     .in_clamped  (tap_clamped),
-    .in_column_clamped (tap_column_clamped),
-    .in_outside  (tap_outside),
     .in_row      (tap_row),
     .in_col      (tap_col),
     .in_data     (tap_data),
     .out_valid   (shift_valid),
     .background  (shift_background),
+    .nearest     (shift_nearest),
+    .grad_x      (shift_grad_x),
     .grad_y      (shift_grad_y),
     .out_clamped (shift_clamped),
-    .out_outside (shift_outside),
     .out_row     (shift_row),
     .out_col     (shift_col),
     .out_data    (shift_data)
@@ -323,11 +316,14 @@ module nardoo_core #(
     .frame_shift   (frame_shift),
     .frame_offset  (frame_offset),
     .frame_count   (frame_count),
+    .grid_phase_x  (tap_offset_x[4:0]),
+    .grid_phase_y  (tap_offset_y[4:0]),
     .in_valid      (shift_valid),
     .background    (shift_background),
+    .nearest       (shift_nearest),
+    .grad_x        (shift_grad_x),
     .grad_y        (shift_grad_y),
     .in_clamped    (shift_clamped),
-    .in_outside    (shift_outside),
     .in_row        (shift_row),
     .in_col        (shift_col),
     .in_data       (shift_data),
@@ -336,10 +332,9 @@ module nardoo_core #(
     .out_col       (diff_col),
     .write_data    (diff_write_data),
     .out_clamped   (diff_clamped),
-    .out_outside   (diff_outside),
     .out_saturated (diff_saturated),
     .out_event     (diff_event),
-    .out_background (diff_background),
+    .out_ix        (diff_ix),
     .out_iy        (diff_iy),
     .out_it        (diff_it),
     .event_push    (event_push),
@@ -361,10 +356,9 @@ module nardoo_core #(
     .pix_row        (diff_row),
     .pix_col        (diff_col),
     .pix_clamped    (diff_clamped),
-    .pix_outside    (diff_outside),
     .pix_saturated  (diff_saturated),
     .pix_event      (diff_event),
-    .background     (diff_background),
+    .ix             (diff_ix),
     .iy             (diff_iy),
     .it             (diff_it),
     .solve_start    (solve_start),
