@@ -11,6 +11,7 @@ import gen_cases as gc
 import nardoo_model as nm
 
 DRIFT_TARGET = (8, 0)
+STUDY_PROCESSES = 8
 
 
 # Finding 3: tap clamp at the largest offsets
@@ -20,18 +21,34 @@ def unclamped(position, offset, size):
 
 
 def check_tap_axis(size):
+    """Failures of one tap axis at every offset, and the cells its taps start at."""
     failures = []
+    cells = set()
     for offset in range(nm.OFFSET_MIN, nm.OFFSET_MAX + 1):
         for position in range(size):
             index, weight, clamped = nm.tap_axis(position, offset, size)
-            if not 0 <= index <= size - 2 or not 0 <= weight <= 32:
-                failures.append(f"size {size} offset {offset} position {position}: "
-                                f"index {index} weight {weight}")
+            coordinate = position * 32 + offset
+            where = f"size {size} offset {offset} position {position}: index {index} weight {weight}"
+            cells.add(index)
+            if not 0 <= index <= size - 2:
+                failures.append(where + ", outside the axis")
             elif clamped == unclamped(position, offset, size):
-                failures.append(f"size {size} offset {offset} position {position}: clamp flag {clamped}")
-            elif not clamped and index * 32 + weight != position * 32 + offset:
-                failures.append(f"size {size} offset {offset} position {position}: tap moved")
-    return failures
+                failures.append(where + f", clamp flag {clamped}")
+            elif clamped:
+                edge = 0 if coordinate < 0 else size - 2
+                if index != edge or not -32 <= weight <= 64 or weight != nm.clip(coordinate - 32 * edge, -32, 64):
+                    failures.append(where + ", not the edge cell extrapolated by up to one pixel")
+            elif not 0 <= weight <= 32 or index * 32 + weight != coordinate:
+                failures.append(where + ", tap moved")
+            elif weight == 0 and index > 0 and position % 2:
+                failures.append(where + ", odd position on the upper cell")
+            elif weight == 32 and index < size - 2 and not position % 2:
+                failures.append(where + ", even position on the lower cell")
+    return failures, cells
+
+
+def last_word(rows):
+    return ((rows - 1) // 2) * 32 + nm.COLUMNS // 8 - 1
 
 
 def check_memory_map():
@@ -41,7 +58,8 @@ def check_memory_map():
         for column in range(nm.COLUMNS):
             location = nm.memory_location(row, column)
             bank, word, lane = location
-            if location != (row % 4, (row // 4) * 64 + column // 4, column % 4):
+            expected = (2 * (row % 2) + column % 2, (row // 2) * 32 + column // 8, (column // 2) % 4)
+            if location != expected:
                 failures.append(f"pixel ({row}, {column}) at bank {bank} word {word} lane {lane}")
             if not (0 <= bank < 4 and 0 <= word < 2048 and 0 <= lane < 4):
                 failures.append(f"pixel ({row}, {column}) outside the macros")
@@ -52,40 +70,29 @@ def check_memory_map():
         used = {locations[row, column] for row in range(rows) for column in range(nm.COLUMNS)}
         if len(used) != rows * nm.COLUMNS:
             failures.append(f"R {rows}: memory map is not one to one ({len(used)} locations)")
+        if max(word for _, word, _ in used) > last_word(rows):
+            failures.append(f"R {rows}: pixels beyond word {last_word(rows)}")
     return failures
 
 
-def check_taps_in_memory(rows, offset_x, offset_y):
-    """Each pixel reads column x0 + 1 of rows y0 - 1 to y0 + 2, one word per bank, and finds column x0 kept from the slot before."""
+def check_taps_in_memory(cells):
+    """The four taps of every cell that some offset and R reads lie in four banks, below R's last word."""
     failures = []
-    last_word = ((rows - 1) // 4) * 64 + nm.COLUMNS // 4 - 1
-    column_taps = [nm.tap_axis(column, offset_x, nm.COLUMNS) for column in range(nm.COLUMNS)]
-    for row in range(rows):
-        y0, _, _ = nm.tap_axis(row, offset_y, rows)
-        tap_rows = [y0 - 1, y0, y0 + 1, y0 + 2]
-        inside = [y for y in tap_rows if 0 <= y < rows]
-        where = f"R {rows} offsets ({offset_x}, {offset_y}) pixel ({row}, {{}})"
-        if not {y0, y0 + 1} <= set(inside):
-            failures.append(where.format(0) + f": rows {y0} and {y0 + 1} leave the segment")
-            continue
-        banks = [nm.memory_location(y, 0)[0] for y in tap_rows]
-        if len(set(banks)) != 4:
-            failures.append(where.format(0) + f": rows {tap_rows} in banks {banks}")
+    columns = cells[nm.COLUMNS]
+    rows_read = set().union(*(cells[rows] for rows in range(nm.MIN_ROWS, nm.MAX_ROWS + 1)))
+    for y0 in sorted(rows_read):
+        for x0 in sorted(columns):
+            taps = [(y0, x0), (y0, x0 + 1), (y0 + 1, x0), (y0 + 1, x0 + 1)]
+            banks = [nm.memory_location(y, x)[0] for y, x in taps]
+            if len(set(banks)) != 4:
+                failures.append(f"cell ({y0}, {x0}): taps {taps} in banks {banks}")
 
-        # the line-start fetch reads column x0 of the first pixel
-        kept = column_taps[0][0]
-        for column, (x0, fx, clamped) in enumerate(column_taps):
-            read = x0 + 1
-            if not 0 <= x0 < read < nm.COLUMNS:
-                failures.append(where.format(column) + f": columns {x0} and {read} leave the line")
-                break
-            words = [nm.memory_location(y, read)[1] for y in inside]
-            if max(words) > last_word:
-                failures.append(where.format(column) + f": reaches word {max(words)}, past {last_word}")
-            if fx < 32 and kept != x0:
-                failures.append(where.format(column) + f": column {x0} needed, column {kept} kept")
-            if not clamped:
-                kept = read
+    # the lowest cell of each R
+    for rows in range(nm.MIN_ROWS, nm.MAX_ROWS + 1):
+        y0 = max(cells[rows])
+        word = max(nm.memory_location(y, x)[1] for y in (y0, y0 + 1) for x in columns | {x + 1 for x in columns})
+        if y0 + 1 >= rows or word > last_word(rows):
+            failures.append(f"R {rows}: cell row {y0} reads word {word}, last word {last_word(rows)}")
     return failures
 
 
@@ -103,22 +110,14 @@ def check_clamped_out_of_sums(rows, offset_x, offset_y):
               if row in (0, rows - 1) or column in (0, nm.COLUMNS - 1)]
     result = model.run_frame(scene_pixels(scene, 1, rows, border))
 
-    # Every unclamped pixel can flag saturation. Only pixels whose row has rows y0 - 1 and y0 + 2
-    # in the segment and whose row neighbours are unclamped reach the sums.
     expected = [0] * model.n_regions
     saturated = [False] * model.n_regions
     for row in range(rows):
-        if not unclamped(row, offset_y, rows):
-            continue
-        y0 = min((row * 32 + offset_y) >> 5, rows - 2)
         for column in range(nm.COLUMNS):
-            if not unclamped(column, offset_x, nm.COLUMNS):
-                continue
-            region = nm.region_of(row, column, rows, model.n_regions)
-            saturated[region] |= (row, column) in border
-            if (1 <= y0 <= rows - 3 and 0 < column < nm.COLUMNS - 1
-                    and unclamped(column - 1, offset_x, nm.COLUMNS) and unclamped(column + 1, offset_x, nm.COLUMNS)):
+            if unclamped(row, offset_y, rows) and unclamped(column, offset_x, nm.COLUMNS):
+                region = nm.region_of(row, column, rows, model.n_regions)
                 expected[region] += 1
+                saturated[region] |= (row, column) in border
     counted = [region.pixels for region in result.regions]
     flagged = [region.saturated for region in result.regions]
     if counted != expected:
@@ -141,17 +140,28 @@ def scene_pixels(scene, index, rows, saturated):
     return [[int(value) for value in line] for line in level]
 
 
+def pool_map(function, jobs):
+    with multiprocessing.Pool(min(STUDY_PROCESSES, os.cpu_count() or 1)) as pool:
+        return pool.map(function, jobs)
+
+
 def finding_3():
     failures = []
-    for size in (16, 128, nm.COLUMNS):
-        failures += check_tap_axis(size)
+    sizes = list(range(nm.MIN_ROWS, nm.MAX_ROWS + 1)) + [nm.COLUMNS]
+    cells = {}
+    for size, (found, used) in zip(sizes, pool_map(check_tap_axis, sizes)):
+        failures += found
+        cells[size] = used
     failures += check_memory_map()
-    # The two offsets inside the range put the first and last rows and columns on the participation rule's edges.
+    failures += check_taps_in_memory(cells)
+    print(f"  tap axes of R {nm.MIN_ROWS}..{nm.MAX_ROWS} and of the {nm.COLUMNS} columns at offsets "
+          f"{nm.OFFSET_MIN}..{nm.OFFSET_MAX}; banks of every 2x2 cell read")
+
+    # (0, 0) clamps nothing; (-45, 37) clamps two columns on the left and two rows at the bottom
     offsets = [(offset_x, offset_y) for offset_x in (nm.OFFSET_MAX, nm.OFFSET_MIN)
                for offset_y in (nm.OFFSET_MAX, nm.OFFSET_MIN)] + [(0, 0), (-45, 37)]
     for rows in (16, 128):
         for offset_x, offset_y in offsets:
-            failures += check_taps_in_memory(rows, offset_x, offset_y)
             found, accumulated, clamped = check_clamped_out_of_sums(rows, offset_x, offset_y)
             failures += found
             print(f"  R {rows:3d} offsets ({offset_x:+d}, {offset_y:+d}): "
@@ -520,7 +530,6 @@ STUDY_FRAMES = 128
 STUDY_SEEDS = (202, 211, 223, 241)
 STUDY_DIRECTIONS = (("+x", (0.25, 0.0)), ("-x", (-0.25, 0.0)), ("+y", (0.0, 0.25)), ("-y", (0.0, -0.25)))
 STUDY_ALPHAS = range(2, 8)
-STUDY_PROCESSES = 8
 TEXTURES = (("coarse", STUDY_SEEDS, "gen_cases scenes, four waves of 24 to 64 px"),
             ("fine", FINE_SEEDS, "twelve waves of 12 to 60 px, 175 to 525 counts, noise +-4"))
 
@@ -553,8 +562,7 @@ def drift_study():
     failures = []
     jobs = [(texture, seed, rows, name) for texture, seeds, _ in TEXTURES for rows in (32, 128)
             for name, _ in STUDY_DIRECTIONS for seed in seeds]
-    with multiprocessing.Pool(min(STUDY_PROCESSES, os.cpu_count() or 1)) as pool:
-        outcomes = pool.map(study_runs, jobs)
+    outcomes = pool_map(study_runs, jobs)
 
     table = {}
     for (texture, seed, rows, name), runs in outcomes:
