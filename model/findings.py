@@ -227,7 +227,7 @@ def finding_5():
 
 def drift_long_run():
     failures = []
-    # The stored background is resampled every frame, so its bias grows over about 2^alpha frames.
+    # A bias in the stored background builds up over about 2^alpha frames, so the runs are long.
     for alpha in (4, 6):
         results = drift_run(160, alpha, nm.drift_update)
         misses = [result for result in results[4:]
@@ -245,18 +245,19 @@ def drift_long_run():
 
 
 # Frame twin for long runs
-# The same normal frame as NardooModel in numpy, with the tap table, the
-# background write, the solve and the offset update taken from the model.
-# twin_agrees() holds it to the model bit for bit.
+# The same normal frame as NardooModel in numpy, with the tap table, the grid
+# phase, the write selectors, the solve and the offset update taken from the
+# model. twin_agrees() holds it to the model bit for bit.
 
 def write_selectors():
-    """Which of b, p16 and the blend the model writes, by event and clamp."""
-    b, difference, p16 = 1000, 3000, 7777
+    """Which of the nearest tap, the corrected sample and the blend the model writes, by event and clamp."""
+    tap, difference, p16, correction = 1000, 3000, 7777, 11
+    names = {tap: "tap", p16 - correction: "p16", tap + difference: "blend"}
     table = {}
     for event in (False, True):
         for clamped in (False, True):
-            value = nm.updated_background(b, difference, 0, event, clamped, p16)
-            table[event, clamped] = {b: "b", p16: "p16", b + difference: "blend"}[value]
+            value = nm.updated_background(tap, difference, 0, event, clamped, p16, correction)
+            table[event, clamped] = names[value]
     return table
 
 
@@ -266,6 +267,7 @@ class FrameTwin:
         self.alpha = alpha
         self.offset = list(offset)
         self.drift = list(offset)
+        self.phase = [0, 0]
         self.n_regions = n_regions
         defaults = nm.RESET_VALUES
         self.scale = defaults[nm.THRESH_SCALE] & 0xFF
@@ -288,55 +290,51 @@ class FrameTwin:
     def load(self, pixels):
         self.store = np.asarray(pixels, dtype=np.int64) << 2
         self.offset = list(self.drift)
+        self.phase = [0, 0]
 
     def run(self, pixels):
         """One normal frame with the solve; returns (events, clamped, shift)."""
         p = np.asarray(pixels, dtype=np.int64)
         p16 = p << 2
-        y0, fy, row_clamped = self.taps(self.rows, self.offset[1])
-        x0, fx, column_clamped = self.taps(nm.COLUMNS, self.offset[0])
+        read_x, read_y = (offset + phase for offset, phase in zip(self.offset, self.phase))
+        phase = [nm.grid_phase(read_x), nm.grid_phase(read_y)]
+        y0, fy, row_clamped = self.taps(self.rows, read_y)
+        x0, fx, column_clamped = self.taps(nm.COLUMNS, read_x)
 
-        # row values of rows y0 - 1 .. y0 + 2
-        # Rows outside the segment are read from row 0 or R - 1 here. Their values
-        # only reach Iy of rows that stay out of the sums.
-        fx = fx[None, :]
-        values = []
-        for step in (-1, 0, 1, 2):
-            line = self.store[np.clip(y0 + step, 0, self.rows - 1)]
-            values.append(line[:, x0] * (32 - fx) + line[:, x0 + 1] * fx)
-        above, upper, lower, below = values
+        # 2x2 cell
+        y0, fy, x0, fx = y0[:, None], fy[:, None], x0[None, :], fx[None, :]
+        source = self.store
+        b00 = source[y0, x0]
+        b01 = source[y0, x0 + 1]
+        b10 = source[y0 + 1, x0]
+        b11 = source[y0 + 1, x0 + 1]
 
         # shifted background and gradients
-        fy = fy[:, None]
-        b = (upper * (32 - fy) + lower * fy + 512) >> 10
-        iy = ((lower - above) * (32 - fy) + (below - upper) * fy) >> 11
-        ix = np.zeros_like(b)
-        ix[:, 1:-1] = (b[:, 2:] - b[:, :-2]) >> 1
+        top = b00 * (32 - fx) + b01 * fx
+        bottom = b10 * (32 - fx) + b11 * fx
+        b = np.clip((top * (32 - fy) + bottom * fy + 512) >> 10, 0, 0xFFFF)
+        ix = ((b01 - b00) * (32 - fy) + (b11 - b10) * fy) >> 5
+        iy = ((b10 - b00) * (32 - fx) + (b11 - b01) * fx) >> 5
         difference = p16 - b
         event = difference > ((b * self.scale) >> self.shift) + self.toffset
         clamped = row_clamped[:, None] | column_clamped[None, :]
 
         # background write
-        choices = {"b": b, "p16": p16, "blend": b + (difference >> self.alpha)}
-        written = choices[self.selectors[False, False]]
+        nearest = np.where(fy >= 16, np.where(fx >= 16, b11, b10), np.where(fx >= 16, b01, b00))
+        choices = {"tap": nearest, "p16": p16 - ((phase[0] * ix + phase[1] * iy) >> 5),
+                   "blend": nearest + (difference >> self.alpha)}
+        written = np.zeros_like(p16)
         for (is_event, is_clamped), name in self.selectors.items():
             mask = (event == is_event) & (clamped == is_clamped)
             written = np.where(mask, choices[name], written)
-        self.store = written
-
-        # participation
-        used = np.zeros_like(clamped)
-        used[:, 1:-1] = ~(clamped[:, :-2] | clamped[:, 1:-1] | clamped[:, 2:])
-        used &= ((y0 >= 1) & (y0 <= self.rows - 3))[:, None]
-        self.used = used
+        self.store = np.clip(written, 0, 0xFFFF)
 
         # region flags and sums
-        # Saturation and events flag a region from every unclamped pixel, but the edge flag
-        # only from pixels that take part.
+        used = ~clamped
+        self.used = used
         region = self.region[used]
-        flags = np.zeros(self.n_regions, dtype=bool)
-        np.logical_or.at(flags, region, (np.abs(ix) + np.abs(iy) > self.edge_thresh)[used])
-        np.logical_or.at(flags, self.region[~clamped], ((p == nm.PIXEL_MAX) | event)[~clamped])
+        flagged = (np.abs(ix) + np.abs(iy) > self.edge_thresh) | (p == nm.PIXEL_MAX) | event
+        flags = np.bincount(region, weights=flagged[used], minlength=self.n_regions) > 0
         self.kept = sum(1 << k for k in range(self.n_regions) if not flags[k])
         kept = ~flags[region]
         sx = np.clip(ix, -nm.SUM_CLIP, nm.SUM_CLIP)[used][kept]
@@ -350,6 +348,7 @@ class FrameTwin:
             for axis in range(2):
                 self.offset[axis], self.drift[axis] = nm.drift_update(
                     self.offset[axis], self.drift[axis], shift[axis], self.alpha)
+        self.phase = phase
         return event, clamped, shift
 
 
@@ -424,11 +423,13 @@ def twin_agrees():
               ("cloud", cloud_scene(32), 32, 6, (8, 0)),
               ("drift -y", gc.Scene(seed=241, drift=(0.0, -0.25)), 32, 3, (0, -8)),
               ("fine +y", fine_scene(FINE_SEEDS[0], (0.0, 0.25)), 128, 5, (0, 8)),
-              ("fine -x, clamped", fine_scene(FINE_SEEDS[1], (-0.25, 0.0)), 16, 4, (-45, 37)))
+              ("fine -x, clamped", fine_scene(FINE_SEEDS[1], (-0.25, 0.0)), 16, 4, (-45, 37)),
+              ("coarse, far offsets", gc.Scene(seed=223, drift=(0.25, -0.25)), 64, 5, (300, -200)))
     frame_count = 12
 
-    # saturated pixels in the last column and in row 13, which stay out of the sums of the clamped scene
-    saturated = {"fine -x, clamped": {3: [(5, 255)], 4: [(5, 255), (13, 100)], 9: [(13, 100)]}}
+    # Saturated pixels that are clamped in their frame (column 255 in frame 3, column 0 and
+    # row 15 in frame 4) flag no region there; the one in row 13 of frame 9 flags region 7.
+    saturated = {"fine -x, clamped": {3: [(5, 255)], 4: [(5, 0), (15, 100)], 9: [(13, 200)]}}
 
     for name, scene, rows, alpha, offset in scenes:
         frames = scene_frames(scene, rows, frame_count)
@@ -452,12 +453,14 @@ def twin_agrees():
             twin_pixels = np.bincount(twin.region[twin.used], minlength=twin.n_regions).tolist()
             if (model_events != twin_events or result.clamped_pixels != int(clamped.sum())
                     or model_pixels != twin_pixels or result.kept != twin.kept or result.shift != shift
-                    or result.offset != tuple(twin.offset) or result.drift != tuple(twin.drift)):
+                    or result.offset != tuple(twin.offset) or result.drift != tuple(twin.drift)
+                    or model.phase != twin.phase):
                 failures.append(f"{name} frame {index}: model {len(model_events)} events, "
                                 f"{result.clamped_pixels} clamped, pixels {model_pixels}, kept {result.kept:03x}, "
-                                f"e {result.shift}, o {result.offset}; twin {len(twin_events)} events, "
-                                f"{int(clamped.sum())} clamped, pixels {twin_pixels}, kept {twin.kept:03x}, "
-                                f"e {shift}, o {tuple(twin.offset)}")
+                                f"e {result.shift}, o {result.offset}, v {result.drift}, phase {model.phase}; "
+                                f"twin {len(twin_events)} events, {int(clamped.sum())} clamped, "
+                                f"pixels {twin_pixels}, kept {twin.kept:03x}, e {shift}, o {tuple(twin.offset)}, "
+                                f"v {tuple(twin.drift)}, phase {twin.phase}")
                 break
         if not np.array_equal(np.array(model.background(model.read_copy())[:rows]), twin.store):
             failures.append(f"{name}: backgrounds differ after {frame_count} frames")
@@ -465,7 +468,7 @@ def twin_agrees():
         print("  twin disagrees")
     else:
         print(f"  twin and model agree on {len(scenes)} scenes of {frame_count} frames "
-              f"(events, clamped pixels, pixels per region, kept regions, e, o, v, background)")
+              f"(events, clamped pixels, pixels per region, kept regions, e, o, v, phase, background)")
     return failures
 
 
@@ -506,21 +509,26 @@ def clamped_event():
           f"{inside} more than 3 px inside the rim")
     print(f"  events per frame: {' '.join(str(count) for count in per_frame)}")
     if inside:
-        failures.append(f"{inside} events inside the entering cloud: its clamped pixels kept the held edge tap")
+        failures.append(f"{inside} events inside the entering cloud: its clamped pixels left the background stale")
 
     # A flash on a clamped pixel is written into the background under the clamp
-    # rule. The cost is printed, not judged.
+    # rule. The cost is printed, not judged. The taps are read at 8, 16, -8 and 0
+    # in turn, so column 255 is clamped in frames 1, 2, 5, 6 and so on.
+    flash = 5
     flat = gc.Scene(seed=707, texture=300.0, drift=(0.25, 0.0))
     plain = scene_frames(flat, rows, 24)
     flashed = [pixels.copy() for pixels in plain]
-    flashed[4][16, 255] += 3000
+    flashed[flash][16, 255] += 3000
     quiet, quiet_twin = twin_run(flat, rows, 24, 6, (8, 0), plain)
     lit, lit_twin = twin_run(flat, rows, 24, 6, (8, 0), flashed)
-    seen = bool(lit[4][0][16, 255])
-    moved = max(max(abs(a - b) for a, b in zip(one[3], other[3])) for one, other in zip(lit[4:], quiet[4:]))
+    seen = bool(lit[flash][0][16, 255])
+    moved = max(max(abs(a - b) for a, b in zip(one[3], other[3]))
+                for one, other in zip(lit[flash:], quiet[flash:]))
     left = int(np.abs(lit_twin.store - quiet_twin.store).max())
-    print(f"  flash of 3000 counts on clamped pixel (16, 255) in frame 4: event {seen}, offsets moved by up to "
-          f"{moved}/32 px over frames 4..23, background still off by {left} (16-bit) in frame 23")
+    print(f"  flash of 3000 counts on clamped pixel (16, 255) in frame {flash}: event {seen}, offsets moved by "
+          f"up to {moved}/32 px over frames {flash}..23, background still off by {left} (16-bit) in frame 23")
+    if not lit[flash][1][16, 255]:
+        failures.append(f"pixel (16, 255) is not clamped in frame {flash}")
     if not seen:
         failures.append("the flash on a clamped pixel was not an event")
     return failures
