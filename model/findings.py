@@ -534,7 +534,8 @@ def clamped_event():
     return failures
 
 
-STUDY_FRAMES = 128
+STUDY_FRAMES = 200
+STUDY_TAIL = 10
 STUDY_SEEDS = (202, 211, 223, 241)
 STUDY_DIRECTIONS = (("+x", (0.25, 0.0)), ("-x", (-0.25, 0.0)), ("+y", (0.0, 0.25)), ("-y", (0.0, -0.25)))
 STUDY_ALPHAS = range(2, 8)
@@ -547,7 +548,10 @@ def study_scene(texture, seed, drift):
 
 
 def study_runs(job):
-    """All alphas of one scene, R and direction: (alpha, first miss, frames missed, worst error, late events)."""
+    """All alphas of one scene, R and direction.
+
+    Each run gives (alpha, first miss, frames missed, worst error, late events, rejected at the end).
+    """
     texture, seed, rows, name = job
     drift = dict(STUDY_DIRECTIONS)[name]
     target = (round(drift[0] * 32), round(drift[1] * 32))
@@ -561,7 +565,8 @@ def study_runs(job):
         worst = max((max(abs(offset[0] - target[0]), abs(offset[1] - target[1])) for _, offset in misses),
                     default=0)
         events = sum(int(event.sum()) for event, _, _, _, _ in results[4:])
-        runs.append((alpha, misses[0][0] if misses else None, len(misses), worst, events))
+        rejected = all(shift is None for _, _, shift, _, _ in results[-STUDY_TAIL:])
+        runs.append((alpha, misses[0][0] if misses else None, len(misses), worst, events, rejected))
     return job, runs
 
 
@@ -574,16 +579,20 @@ def drift_study():
 
     table = {}
     for (texture, seed, rows, name), runs in outcomes:
-        for alpha, first, missed, worst, events in runs:
-            cell = table.setdefault((texture, rows, alpha, name), [0, 0, 0, 0, 0])
+        for alpha, first, missed, worst, events, rejected in runs:
+            cell = table.setdefault((texture, rows, alpha, name), [0, 0, 0, 0, 0, 0])
             cell[0] += bool(missed)
             cell[1] += missed
             cell[2] = max(cell[2], worst)
             cell[3] += bool(events)
             cell[4] += events
+            cell[5] += rejected
             if missed:
                 failures.append((worst, f"{texture} seed {seed} R {rows} alpha {alpha} {name}: {missed} frames off "
                                         f"target from frame {first}, offset error up to {worst}/32 px"))
+            if rejected:
+                failures.append((worst, f"{texture} seed {seed} R {rows} alpha {alpha} {name}: every solve of the "
+                                        f"last {STUDY_TAIL} frames rejected"))
 
     for texture, seeds, description in TEXTURES:
         print(f"  {texture} texture, seeds {', '.join(str(seed) for seed in seeds)} ({description})")
@@ -595,17 +604,18 @@ def drift_study():
                 cells = [table[texture, rows, alpha, name][:3] for name, _ in STUDY_DIRECTIONS]
                 print(f"  {rows:3d}  {alpha:5d}  " + "  ".join(f"{'%d/%d/%d' % tuple(cell):>9s}" for cell in cells))
 
-    # worst case and events by texture and R
+    # worst case, events and rejected solves by texture and R
     for texture, seeds, _ in TEXTURES:
         for rows in (32, 128):
             cells = {key[2:]: cell for key, cell in table.items() if key[:2] == (texture, rows)}
-            runs, frames, _, event_runs, events = (sum(column) for column in zip(*cells.values()))
+            runs, frames, _, event_runs, events, rejected = (sum(column) for column in zip(*cells.values()))
             worst = max(cell[2] for cell in cells.values())
             alphas = ", ".join(str(alpha) for alpha in STUDY_ALPHAS
                                if any(cells[alpha, name][3] for name, _ in STUDY_DIRECTIONS))
             print(f"  {texture} R {rows:3d}: {runs} of {len(cells) * len(seeds)} runs off target in {frames} frames, "
                   f"worst offset error {worst}/32 px; {event_runs} runs with events in frames "
-                  f"4..{STUDY_FRAMES - 1}{f' (alpha {alphas})' if alphas else ''}, {events} events")
+                  f"4..{STUDY_FRAMES - 1}{f' (alpha {alphas})' if alphas else ''}, {events} events; "
+                  f"{rejected} runs with every solve of frames {STUDY_FRAMES - STUDY_TAIL}..{STUDY_FRAMES - 1} rejected")
 
     # largest misses first, since only the first few are printed
     return [failure for _, failure in sorted(failures, key=lambda failure: -failure[0])]
