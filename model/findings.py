@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Model checks for design-review findings 3 (tap clamp), 5 (drift settling), 7 (region decode) and M1."""
+"""Model checks for design-review findings 3 (tap clamp), 5 (drift settling), 7 (region decode), M1 and the solve's gain."""
 
+import copy
 import multiprocessing
 import os
 import sys
@@ -621,6 +622,70 @@ def drift_study():
     return [failure for _, failure in sorted(failures, key=lambda failure: -failure[0])]
 
 
+# Solve gain on fine texture
+
+GAIN_FRAMES = 100
+GAIN_STEP = 4
+GAIN_LIMITS = (0.75, 1.25)
+GAIN_ALPHAS = (6, 7)
+GAIN_DIRECTIONS = (("+x", (0.25, 0.0)), ("+y", (0.0, 0.25)))
+
+
+def gain_runs(job):
+    """Gains of one fine scene and direction: (alpha, axis name, offset before the step, e, gain)."""
+    seed, name = job
+    drift = dict(GAIN_DIRECTIONS)[name]
+    along = 0 if drift[0] else 1
+    target = (round(drift[0] * 32), round(drift[1] * 32))
+    scene = fine_scene(seed, drift)
+    frames = scene_frames(scene, 128, GAIN_FRAMES + 2)
+    runs = []
+    for alpha in GAIN_ALPHAS:
+        _, twin = twin_run(scene, 128, GAIN_FRAMES + 1, alpha, frames=frames[:GAIN_FRAMES + 1])
+        settled = tuple(twin.offset)
+        for axis_name, axis in (("along", along), ("across", 1 - along)):
+            stepped = copy.deepcopy(twin)
+            stepped.offset[axis] += GAIN_STEP
+            misalignment = target[axis] - stepped.offset[axis]
+            _, _, shift = stepped.run(frames[GAIN_FRAMES + 1])
+            gain = None if shift is None else shift[axis] / misalignment
+            runs.append((alpha, axis_name, settled, shift, gain))
+    return job, runs
+
+
+def solve_gain():
+    failures = []
+    jobs = [(seed, name) for name, _ in GAIN_DIRECTIONS for seed in FINE_SEEDS]
+    gains = {"along": [], "across": []}
+    settled_runs = set()
+    for (seed, name), runs in pool_map(gain_runs, jobs):
+        target = tuple(round(speed * 32) for speed in dict(GAIN_DIRECTIONS)[name])
+        for alpha, axis_name, settled, shift, gain in runs:
+            if settled == target:
+                settled_runs.add((seed, name, alpha))
+            where = f"seed {seed} alpha {alpha} {name}, offset {settled} moved {axis_name} the drift"
+            if gain is None:
+                failures.append(f"{where}: solve rejected")
+                continue
+            gains[axis_name].append(gain)
+            if not GAIN_LIMITS[0] <= gain <= GAIN_LIMITS[1]:
+                failures.append(f"{where}: e {shift}, gain {gain:.2f}")
+
+    print(f"  fine seeds {', '.join(str(seed) for seed in FINE_SEEDS)}, R 128, alpha "
+          f"{' and '.join(str(alpha) for alpha in GAIN_ALPHAS)}, drift +x and +y: {len(settled_runs)} of "
+          f"{len(jobs) * len(GAIN_ALPHAS)} runs on target after {GAIN_FRAMES} frames, then the offset "
+          f"moved by +{GAIN_STEP}/32 px")
+    for axis_name, values in gains.items():
+        if values:
+            print(f"  e / misalignment {axis_name} the drift, {len(values)} steps: "
+                  f"{min(values):.2f} to {max(values):.2f}")
+    every = gains["along"] + gains["across"]
+    if every:
+        print(f"  smallest gain {min(every):.2f}, largest {max(every):.2f} "
+              f"(limits {GAIN_LIMITS[0]:.2f} to {GAIN_LIMITS[1]:.2f})")
+    return failures
+
+
 # Finding 7: region decode
 
 def finding_7():
@@ -660,7 +725,8 @@ def main():
     status = 0
     checks = (("finding_3", finding_3), ("finding_5", finding_5),
               ("drift_long_run", drift_long_run), ("finding_7", finding_7),
-              ("twin_agrees", twin_agrees), ("clamped_event", clamped_event), ("drift_study", drift_study))
+              ("twin_agrees", twin_agrees), ("clamped_event", clamped_event), ("drift_study", drift_study),
+              ("solve_gain", solve_gain))
     for name, check in checks:
         print(f"{name}:")
         # A check that stops on an error fails even when signoff/pending lists it.
