@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Model checks for design-review findings 3 (tap clamp), 5 (drift settling), 7 (region decode) and M1."""
+"""Model checks for design-review findings 3 (tap clamp), 5 (drift settling), 7 (region decode), M1 and the solve's gain."""
 
+import copy
 import multiprocessing
 import os
 import sys
@@ -11,6 +12,7 @@ import gen_cases as gc
 import nardoo_model as nm
 
 DRIFT_TARGET = (8, 0)
+STUDY_PROCESSES = 8
 
 
 # Finding 3: tap clamp at the largest offsets
@@ -20,18 +22,34 @@ def unclamped(position, offset, size):
 
 
 def check_tap_axis(size):
+    """Failures of one tap axis at every offset, and the cells its taps start at."""
     failures = []
+    cells = set()
     for offset in range(nm.OFFSET_MIN, nm.OFFSET_MAX + 1):
         for position in range(size):
             index, weight, clamped = nm.tap_axis(position, offset, size)
-            if not 0 <= index <= size - 2 or not 0 <= weight <= 32:
-                failures.append(f"size {size} offset {offset} position {position}: "
-                                f"index {index} weight {weight}")
+            coordinate = position * 32 + offset
+            where = f"size {size} offset {offset} position {position}: index {index} weight {weight}"
+            cells.add(index)
+            if not 0 <= index <= size - 2:
+                failures.append(where + ", outside the axis")
             elif clamped == unclamped(position, offset, size):
-                failures.append(f"size {size} offset {offset} position {position}: clamp flag {clamped}")
-            elif not clamped and index * 32 + weight != position * 32 + offset:
-                failures.append(f"size {size} offset {offset} position {position}: tap moved")
-    return failures
+                failures.append(where + f", clamp flag {clamped}")
+            elif clamped:
+                edge = 0 if coordinate < 0 else size - 2
+                if index != edge or not -32 <= weight <= 64 or weight != nm.clip(coordinate - 32 * edge, -32, 64):
+                    failures.append(where + ", not the edge cell extrapolated by up to one pixel")
+            elif not 0 <= weight <= 32 or index * 32 + weight != coordinate:
+                failures.append(where + ", tap moved")
+            elif weight == 0 and index > 0 and position % 2:
+                failures.append(where + ", odd position on the upper cell")
+            elif weight == 32 and index < size - 2 and not position % 2:
+                failures.append(where + ", even position on the lower cell")
+    return failures, cells
+
+
+def last_word(rows):
+    return ((rows - 1) // 2) * 32 + nm.COLUMNS // 8 - 1
 
 
 def check_memory_map():
@@ -41,7 +59,8 @@ def check_memory_map():
         for column in range(nm.COLUMNS):
             location = nm.memory_location(row, column)
             bank, word, lane = location
-            if location != (row % 4, (row // 4) * 64 + column // 4, column % 4):
+            expected = (2 * (row % 2) + column % 2, (row // 2) * 32 + column // 8, (column // 2) % 4)
+            if location != expected:
                 failures.append(f"pixel ({row}, {column}) at bank {bank} word {word} lane {lane}")
             if not (0 <= bank < 4 and 0 <= word < 2048 and 0 <= lane < 4):
                 failures.append(f"pixel ({row}, {column}) outside the macros")
@@ -52,40 +71,29 @@ def check_memory_map():
         used = {locations[row, column] for row in range(rows) for column in range(nm.COLUMNS)}
         if len(used) != rows * nm.COLUMNS:
             failures.append(f"R {rows}: memory map is not one to one ({len(used)} locations)")
+        if max(word for _, word, _ in used) > last_word(rows):
+            failures.append(f"R {rows}: pixels beyond word {last_word(rows)}")
     return failures
 
 
-def check_taps_in_memory(rows, offset_x, offset_y):
-    """Each pixel reads column x0 + 1 of rows y0 - 1 to y0 + 2, one word per bank, and finds column x0 kept from the slot before."""
+def check_taps_in_memory(cells):
+    """The four taps of every cell that some offset and R reads lie in four banks, below R's last word."""
     failures = []
-    last_word = ((rows - 1) // 4) * 64 + nm.COLUMNS // 4 - 1
-    column_taps = [nm.tap_axis(column, offset_x, nm.COLUMNS) for column in range(nm.COLUMNS)]
-    for row in range(rows):
-        y0, _, _ = nm.tap_axis(row, offset_y, rows)
-        tap_rows = [y0 - 1, y0, y0 + 1, y0 + 2]
-        inside = [y for y in tap_rows if 0 <= y < rows]
-        where = f"R {rows} offsets ({offset_x}, {offset_y}) pixel ({row}, {{}})"
-        if not {y0, y0 + 1} <= set(inside):
-            failures.append(where.format(0) + f": rows {y0} and {y0 + 1} leave the segment")
-            continue
-        banks = [nm.memory_location(y, 0)[0] for y in tap_rows]
-        if len(set(banks)) != 4:
-            failures.append(where.format(0) + f": rows {tap_rows} in banks {banks}")
+    columns = cells[nm.COLUMNS]
+    rows_read = set().union(*(cells[rows] for rows in range(nm.MIN_ROWS, nm.MAX_ROWS + 1)))
+    for y0 in sorted(rows_read):
+        for x0 in sorted(columns):
+            taps = [(y0, x0), (y0, x0 + 1), (y0 + 1, x0), (y0 + 1, x0 + 1)]
+            banks = [nm.memory_location(y, x)[0] for y, x in taps]
+            if len(set(banks)) != 4:
+                failures.append(f"cell ({y0}, {x0}): taps {taps} in banks {banks}")
 
-        # the line-start fetch reads column x0 of the first pixel
-        kept = column_taps[0][0]
-        for column, (x0, fx, clamped) in enumerate(column_taps):
-            read = x0 + 1
-            if not 0 <= x0 < read < nm.COLUMNS:
-                failures.append(where.format(column) + f": columns {x0} and {read} leave the line")
-                break
-            words = [nm.memory_location(y, read)[1] for y in inside]
-            if max(words) > last_word:
-                failures.append(where.format(column) + f": reaches word {max(words)}, past {last_word}")
-            if fx < 32 and kept != x0:
-                failures.append(where.format(column) + f": column {x0} needed, column {kept} kept")
-            if not clamped:
-                kept = read
+    # the lowest cell of each R
+    for rows in range(nm.MIN_ROWS, nm.MAX_ROWS + 1):
+        y0 = max(cells[rows])
+        word = max(nm.memory_location(y, x)[1] for y in (y0, y0 + 1) for x in columns | {x + 1 for x in columns})
+        if y0 + 1 >= rows or word > last_word(rows):
+            failures.append(f"R {rows}: cell row {y0} reads word {word}, last word {last_word(rows)}")
     return failures
 
 
@@ -103,22 +111,14 @@ def check_clamped_out_of_sums(rows, offset_x, offset_y):
               if row in (0, rows - 1) or column in (0, nm.COLUMNS - 1)]
     result = model.run_frame(scene_pixels(scene, 1, rows, border))
 
-    # Every unclamped pixel can flag saturation. Only pixels whose row has rows y0 - 1 and y0 + 2
-    # in the segment and whose row neighbours are unclamped reach the sums.
     expected = [0] * model.n_regions
     saturated = [False] * model.n_regions
     for row in range(rows):
-        if not unclamped(row, offset_y, rows):
-            continue
-        y0 = min((row * 32 + offset_y) >> 5, rows - 2)
         for column in range(nm.COLUMNS):
-            if not unclamped(column, offset_x, nm.COLUMNS):
-                continue
-            region = nm.region_of(row, column, rows, model.n_regions)
-            saturated[region] |= (row, column) in border
-            if (1 <= y0 <= rows - 3 and 0 < column < nm.COLUMNS - 1
-                    and unclamped(column - 1, offset_x, nm.COLUMNS) and unclamped(column + 1, offset_x, nm.COLUMNS)):
+            if unclamped(row, offset_y, rows) and unclamped(column, offset_x, nm.COLUMNS):
+                region = nm.region_of(row, column, rows, model.n_regions)
                 expected[region] += 1
+                saturated[region] |= (row, column) in border
     counted = [region.pixels for region in result.regions]
     flagged = [region.saturated for region in result.regions]
     if counted != expected:
@@ -141,17 +141,28 @@ def scene_pixels(scene, index, rows, saturated):
     return [[int(value) for value in line] for line in level]
 
 
+def pool_map(function, jobs):
+    with multiprocessing.Pool(min(STUDY_PROCESSES, os.cpu_count() or 1)) as pool:
+        return pool.map(function, jobs)
+
+
 def finding_3():
     failures = []
-    for size in (16, 128, nm.COLUMNS):
-        failures += check_tap_axis(size)
+    sizes = list(range(nm.MIN_ROWS, nm.MAX_ROWS + 1)) + [nm.COLUMNS]
+    cells = {}
+    for size, (found, used) in zip(sizes, pool_map(check_tap_axis, sizes)):
+        failures += found
+        cells[size] = used
     failures += check_memory_map()
-    # The two offsets inside the range put the first and last rows and columns on the participation rule's edges.
+    failures += check_taps_in_memory(cells)
+    print(f"  tap axes of R {nm.MIN_ROWS}..{nm.MAX_ROWS} and of the {nm.COLUMNS} columns at offsets "
+          f"{nm.OFFSET_MIN}..{nm.OFFSET_MAX}; banks of every 2x2 cell read")
+
+    # (0, 0) clamps nothing; (-45, 37) clamps two columns on the left and two rows at the bottom
     offsets = [(offset_x, offset_y) for offset_x in (nm.OFFSET_MAX, nm.OFFSET_MIN)
                for offset_y in (nm.OFFSET_MAX, nm.OFFSET_MIN)] + [(0, 0), (-45, 37)]
     for rows in (16, 128):
         for offset_x, offset_y in offsets:
-            failures += check_taps_in_memory(rows, offset_x, offset_y)
             found, accumulated, clamped = check_clamped_out_of_sums(rows, offset_x, offset_y)
             failures += found
             print(f"  R {rows:3d} offsets ({offset_x:+d}, {offset_y:+d}): "
@@ -217,7 +228,7 @@ def finding_5():
 
 def drift_long_run():
     failures = []
-    # The stored background is resampled every frame, so its bias grows over about 2^alpha frames.
+    # A bias in the stored background builds up over about 2^alpha frames, so the runs are long.
     for alpha in (4, 6):
         results = drift_run(160, alpha, nm.drift_update)
         misses = [result for result in results[4:]
@@ -235,18 +246,19 @@ def drift_long_run():
 
 
 # Frame twin for long runs
-# The same normal frame as NardooModel in numpy, with the tap table, the
-# background write, the solve and the offset update taken from the model.
-# twin_agrees() holds it to the model bit for bit.
+# The same normal frame as NardooModel in numpy, with the tap table, the grid
+# phase, the write selectors, the solve and the offset update taken from the
+# model. twin_agrees() holds it to the model bit for bit.
 
 def write_selectors():
-    """Which of b, p16 and the blend the model writes, by event and clamp."""
-    b, difference, p16 = 1000, 3000, 7777
+    """Which of the nearest tap, the corrected sample and the blend the model writes, by event and clamp."""
+    tap, difference, p16, correction = 1000, 3000, 7777, 11
+    names = {tap: "tap", p16 - correction: "p16", tap + difference: "blend"}
     table = {}
     for event in (False, True):
         for clamped in (False, True):
-            value = nm.updated_background(b, difference, 0, event, clamped, p16)
-            table[event, clamped] = {b: "b", p16: "p16", b + difference: "blend"}[value]
+            value = nm.updated_background(tap, difference, 0, event, clamped, p16, correction)
+            table[event, clamped] = names[value]
     return table
 
 
@@ -256,6 +268,7 @@ class FrameTwin:
         self.alpha = alpha
         self.offset = list(offset)
         self.drift = list(offset)
+        self.phase = [0, 0]
         self.n_regions = n_regions
         defaults = nm.RESET_VALUES
         self.scale = defaults[nm.THRESH_SCALE] & 0xFF
@@ -278,55 +291,51 @@ class FrameTwin:
     def load(self, pixels):
         self.store = np.asarray(pixels, dtype=np.int64) << 2
         self.offset = list(self.drift)
+        self.phase = [0, 0]
 
     def run(self, pixels):
         """One normal frame with the solve; returns (events, clamped, shift)."""
         p = np.asarray(pixels, dtype=np.int64)
         p16 = p << 2
-        y0, fy, row_clamped = self.taps(self.rows, self.offset[1])
-        x0, fx, column_clamped = self.taps(nm.COLUMNS, self.offset[0])
+        read_x, read_y = (offset + phase for offset, phase in zip(self.offset, self.phase))
+        phase = [nm.grid_phase(read_x), nm.grid_phase(read_y)]
+        y0, fy, row_clamped = self.taps(self.rows, read_y)
+        x0, fx, column_clamped = self.taps(nm.COLUMNS, read_x)
 
-        # row values of rows y0 - 1 .. y0 + 2
-        # Rows outside the segment are read from row 0 or R - 1 here. Their values
-        # only reach Iy of rows that stay out of the sums.
-        fx = fx[None, :]
-        values = []
-        for step in (-1, 0, 1, 2):
-            line = self.store[np.clip(y0 + step, 0, self.rows - 1)]
-            values.append(line[:, x0] * (32 - fx) + line[:, x0 + 1] * fx)
-        above, upper, lower, below = values
+        # 2x2 cell
+        y0, fy, x0, fx = y0[:, None], fy[:, None], x0[None, :], fx[None, :]
+        source = self.store
+        b00 = source[y0, x0]
+        b01 = source[y0, x0 + 1]
+        b10 = source[y0 + 1, x0]
+        b11 = source[y0 + 1, x0 + 1]
 
         # shifted background and gradients
-        fy = fy[:, None]
-        b = (upper * (32 - fy) + lower * fy + 512) >> 10
-        iy = ((lower - above) * (32 - fy) + (below - upper) * fy) >> 11
-        ix = np.zeros_like(b)
-        ix[:, 1:-1] = (b[:, 2:] - b[:, :-2]) >> 1
+        top = b00 * (32 - fx) + b01 * fx
+        bottom = b10 * (32 - fx) + b11 * fx
+        b = np.clip((top * (32 - fy) + bottom * fy + 512) >> 10, 0, 0xFFFF)
+        ix = ((b01 - b00) * (32 - fy) + (b11 - b10) * fy) >> 5
+        iy = ((b10 - b00) * (32 - fx) + (b11 - b01) * fx) >> 5
         difference = p16 - b
         event = difference > ((b * self.scale) >> self.shift) + self.toffset
         clamped = row_clamped[:, None] | column_clamped[None, :]
 
         # background write
-        choices = {"b": b, "p16": p16, "blend": b + (difference >> self.alpha)}
-        written = choices[self.selectors[False, False]]
+        nearest = np.where(fy >= 16, np.where(fx >= 16, b11, b10), np.where(fx >= 16, b01, b00))
+        choices = {"tap": nearest, "p16": p16 - ((phase[0] * ix + phase[1] * iy) >> 5),
+                   "blend": nearest + (difference >> self.alpha)}
+        written = np.zeros_like(p16)
         for (is_event, is_clamped), name in self.selectors.items():
             mask = (event == is_event) & (clamped == is_clamped)
             written = np.where(mask, choices[name], written)
-        self.store = written
-
-        # participation
-        used = np.zeros_like(clamped)
-        used[:, 1:-1] = ~(clamped[:, :-2] | clamped[:, 1:-1] | clamped[:, 2:])
-        used &= ((y0 >= 1) & (y0 <= self.rows - 3))[:, None]
-        self.used = used
+        self.store = np.clip(written, 0, 0xFFFF)
 
         # region flags and sums
-        # Saturation and events flag a region from every unclamped pixel, but the edge flag
-        # only from pixels that take part.
+        used = ~clamped
+        self.used = used
         region = self.region[used]
-        flags = np.zeros(self.n_regions, dtype=bool)
-        np.logical_or.at(flags, region, (np.abs(ix) + np.abs(iy) > self.edge_thresh)[used])
-        np.logical_or.at(flags, self.region[~clamped], ((p == nm.PIXEL_MAX) | event)[~clamped])
+        flagged = (np.abs(ix) + np.abs(iy) > self.edge_thresh) | (p == nm.PIXEL_MAX) | event
+        flags = np.bincount(region, weights=flagged[used], minlength=self.n_regions) > 0
         self.kept = sum(1 << k for k in range(self.n_regions) if not flags[k])
         kept = ~flags[region]
         sx = np.clip(ix, -nm.SUM_CLIP, nm.SUM_CLIP)[used][kept]
@@ -340,6 +349,7 @@ class FrameTwin:
             for axis in range(2):
                 self.offset[axis], self.drift[axis] = nm.drift_update(
                     self.offset[axis], self.drift[axis], shift[axis], self.alpha)
+        self.phase = phase
         return event, clamped, shift
 
 
@@ -414,11 +424,13 @@ def twin_agrees():
               ("cloud", cloud_scene(32), 32, 6, (8, 0)),
               ("drift -y", gc.Scene(seed=241, drift=(0.0, -0.25)), 32, 3, (0, -8)),
               ("fine +y", fine_scene(FINE_SEEDS[0], (0.0, 0.25)), 128, 5, (0, 8)),
-              ("fine -x, clamped", fine_scene(FINE_SEEDS[1], (-0.25, 0.0)), 16, 4, (-45, 37)))
+              ("fine -x, clamped", fine_scene(FINE_SEEDS[1], (-0.25, 0.0)), 16, 4, (-45, 37)),
+              ("coarse, far offsets", gc.Scene(seed=223, drift=(0.25, -0.25)), 64, 5, (300, -200)))
     frame_count = 12
 
-    # saturated pixels in the last column and in row 13, which stay out of the sums of the clamped scene
-    saturated = {"fine -x, clamped": {3: [(5, 255)], 4: [(5, 255), (13, 100)], 9: [(13, 100)]}}
+    # Saturated pixels that are clamped in their frame (column 255 in frame 3, column 0 and
+    # row 15 in frame 4) flag no region there; the one in row 13 of frame 9 flags region 7.
+    saturated = {"fine -x, clamped": {3: [(5, 255)], 4: [(5, 0), (15, 100)], 9: [(13, 200)]}}
 
     for name, scene, rows, alpha, offset in scenes:
         frames = scene_frames(scene, rows, frame_count)
@@ -442,12 +454,14 @@ def twin_agrees():
             twin_pixels = np.bincount(twin.region[twin.used], minlength=twin.n_regions).tolist()
             if (model_events != twin_events or result.clamped_pixels != int(clamped.sum())
                     or model_pixels != twin_pixels or result.kept != twin.kept or result.shift != shift
-                    or result.offset != tuple(twin.offset) or result.drift != tuple(twin.drift)):
+                    or result.offset != tuple(twin.offset) or result.drift != tuple(twin.drift)
+                    or model.phase != twin.phase):
                 failures.append(f"{name} frame {index}: model {len(model_events)} events, "
                                 f"{result.clamped_pixels} clamped, pixels {model_pixels}, kept {result.kept:03x}, "
-                                f"e {result.shift}, o {result.offset}; twin {len(twin_events)} events, "
-                                f"{int(clamped.sum())} clamped, pixels {twin_pixels}, kept {twin.kept:03x}, "
-                                f"e {shift}, o {tuple(twin.offset)}")
+                                f"e {result.shift}, o {result.offset}, v {result.drift}, phase {model.phase}; "
+                                f"twin {len(twin_events)} events, {int(clamped.sum())} clamped, "
+                                f"pixels {twin_pixels}, kept {twin.kept:03x}, e {shift}, o {tuple(twin.offset)}, "
+                                f"v {tuple(twin.drift)}, phase {twin.phase}")
                 break
         if not np.array_equal(np.array(model.background(model.read_copy())[:rows]), twin.store):
             failures.append(f"{name}: backgrounds differ after {frame_count} frames")
@@ -455,7 +469,7 @@ def twin_agrees():
         print("  twin disagrees")
     else:
         print(f"  twin and model agree on {len(scenes)} scenes of {frame_count} frames "
-              f"(events, clamped pixels, pixels per region, kept regions, e, o, v, background)")
+              f"(events, clamped pixels, pixels per region, kept regions, e, o, v, phase, background)")
     return failures
 
 
@@ -496,31 +510,36 @@ def clamped_event():
           f"{inside} more than 3 px inside the rim")
     print(f"  events per frame: {' '.join(str(count) for count in per_frame)}")
     if inside:
-        failures.append(f"{inside} events inside the entering cloud: its clamped pixels kept the held edge tap")
+        failures.append(f"{inside} events inside the entering cloud: its clamped pixels left the background stale")
 
     # A flash on a clamped pixel is written into the background under the clamp
-    # rule. The cost is printed, not judged.
+    # rule. The cost is printed, not judged. The taps are read at 8, 16, -8 and 0
+    # in turn, so column 255 is clamped in frames 1, 2, 5, 6 and so on.
+    flash = 5
     flat = gc.Scene(seed=707, texture=300.0, drift=(0.25, 0.0))
     plain = scene_frames(flat, rows, 24)
     flashed = [pixels.copy() for pixels in plain]
-    flashed[4][16, 255] += 3000
+    flashed[flash][16, 255] += 3000
     quiet, quiet_twin = twin_run(flat, rows, 24, 6, (8, 0), plain)
     lit, lit_twin = twin_run(flat, rows, 24, 6, (8, 0), flashed)
-    seen = bool(lit[4][0][16, 255])
-    moved = max(max(abs(a - b) for a, b in zip(one[3], other[3])) for one, other in zip(lit[4:], quiet[4:]))
+    seen = bool(lit[flash][0][16, 255])
+    moved = max(max(abs(a - b) for a, b in zip(one[3], other[3]))
+                for one, other in zip(lit[flash:], quiet[flash:]))
     left = int(np.abs(lit_twin.store - quiet_twin.store).max())
-    print(f"  flash of 3000 counts on clamped pixel (16, 255) in frame 4: event {seen}, offsets moved by up to "
-          f"{moved}/32 px over frames 4..23, background still off by {left} (16-bit) in frame 23")
+    print(f"  flash of 3000 counts on clamped pixel (16, 255) in frame {flash}: event {seen}, offsets moved by "
+          f"up to {moved}/32 px over frames {flash}..23, background still off by {left} (16-bit) in frame 23")
+    if not lit[flash][1][16, 255]:
+        failures.append(f"pixel (16, 255) is not clamped in frame {flash}")
     if not seen:
         failures.append("the flash on a clamped pixel was not an event")
     return failures
 
 
-STUDY_FRAMES = 128
+STUDY_FRAMES = 200
+STUDY_TAIL = 10
 STUDY_SEEDS = (202, 211, 223, 241)
 STUDY_DIRECTIONS = (("+x", (0.25, 0.0)), ("-x", (-0.25, 0.0)), ("+y", (0.0, 0.25)), ("-y", (0.0, -0.25)))
 STUDY_ALPHAS = range(2, 8)
-STUDY_PROCESSES = 8
 TEXTURES = (("coarse", STUDY_SEEDS, "gen_cases scenes, four waves of 24 to 64 px"),
             ("fine", FINE_SEEDS, "twelve waves of 12 to 60 px, 175 to 525 counts, noise +-4"))
 
@@ -530,7 +549,10 @@ def study_scene(texture, seed, drift):
 
 
 def study_runs(job):
-    """All alphas of one scene, R and direction: (alpha, first miss, frames missed, worst error, late events)."""
+    """All alphas of one scene, R and direction.
+
+    Each run gives (alpha, first miss, frames missed, worst error, late events, rejected at the end).
+    """
     texture, seed, rows, name = job
     drift = dict(STUDY_DIRECTIONS)[name]
     target = (round(drift[0] * 32), round(drift[1] * 32))
@@ -544,7 +566,8 @@ def study_runs(job):
         worst = max((max(abs(offset[0] - target[0]), abs(offset[1] - target[1])) for _, offset in misses),
                     default=0)
         events = sum(int(event.sum()) for event, _, _, _, _ in results[4:])
-        runs.append((alpha, misses[0][0] if misses else None, len(misses), worst, events))
+        rejected = all(shift is None for _, _, shift, _, _ in results[-STUDY_TAIL:])
+        runs.append((alpha, misses[0][0] if misses else None, len(misses), worst, events, rejected))
     return job, runs
 
 
@@ -553,21 +576,24 @@ def drift_study():
     failures = []
     jobs = [(texture, seed, rows, name) for texture, seeds, _ in TEXTURES for rows in (32, 128)
             for name, _ in STUDY_DIRECTIONS for seed in seeds]
-    with multiprocessing.Pool(min(STUDY_PROCESSES, os.cpu_count() or 1)) as pool:
-        outcomes = pool.map(study_runs, jobs)
+    outcomes = pool_map(study_runs, jobs)
 
     table = {}
     for (texture, seed, rows, name), runs in outcomes:
-        for alpha, first, missed, worst, events in runs:
-            cell = table.setdefault((texture, rows, alpha, name), [0, 0, 0, 0, 0])
+        for alpha, first, missed, worst, events, rejected in runs:
+            cell = table.setdefault((texture, rows, alpha, name), [0, 0, 0, 0, 0, 0])
             cell[0] += bool(missed)
             cell[1] += missed
             cell[2] = max(cell[2], worst)
             cell[3] += bool(events)
             cell[4] += events
+            cell[5] += rejected
             if missed:
                 failures.append((worst, f"{texture} seed {seed} R {rows} alpha {alpha} {name}: {missed} frames off "
                                         f"target from frame {first}, offset error up to {worst}/32 px"))
+            if rejected:
+                failures.append((worst, f"{texture} seed {seed} R {rows} alpha {alpha} {name}: every solve of the "
+                                        f"last {STUDY_TAIL} frames rejected"))
 
     for texture, seeds, description in TEXTURES:
         print(f"  {texture} texture, seeds {', '.join(str(seed) for seed in seeds)} ({description})")
@@ -579,20 +605,85 @@ def drift_study():
                 cells = [table[texture, rows, alpha, name][:3] for name, _ in STUDY_DIRECTIONS]
                 print(f"  {rows:3d}  {alpha:5d}  " + "  ".join(f"{'%d/%d/%d' % tuple(cell):>9s}" for cell in cells))
 
-    # worst case and events by texture and R
+    # worst case, events and rejected solves by texture and R
     for texture, seeds, _ in TEXTURES:
         for rows in (32, 128):
             cells = {key[2:]: cell for key, cell in table.items() if key[:2] == (texture, rows)}
-            runs, frames, _, event_runs, events = (sum(column) for column in zip(*cells.values()))
+            runs, frames, _, event_runs, events, rejected = (sum(column) for column in zip(*cells.values()))
             worst = max(cell[2] for cell in cells.values())
             alphas = ", ".join(str(alpha) for alpha in STUDY_ALPHAS
                                if any(cells[alpha, name][3] for name, _ in STUDY_DIRECTIONS))
             print(f"  {texture} R {rows:3d}: {runs} of {len(cells) * len(seeds)} runs off target in {frames} frames, "
                   f"worst offset error {worst}/32 px; {event_runs} runs with events in frames "
-                  f"4..{STUDY_FRAMES - 1}{f' (alpha {alphas})' if alphas else ''}, {events} events")
+                  f"4..{STUDY_FRAMES - 1}{f' (alpha {alphas})' if alphas else ''}, {events} events; "
+                  f"{rejected} runs with every solve of frames {STUDY_FRAMES - STUDY_TAIL}..{STUDY_FRAMES - 1} rejected")
 
     # largest misses first, since only the first few are printed
     return [failure for _, failure in sorted(failures, key=lambda failure: -failure[0])]
+
+
+# Solve gain on fine texture
+
+GAIN_FRAMES = 100
+GAIN_STEP = 4
+GAIN_LIMITS = (0.75, 1.25)
+GAIN_ALPHAS = (6, 7)
+GAIN_DIRECTIONS = (("+x", (0.25, 0.0)), ("+y", (0.0, 0.25)))
+
+
+def gain_runs(job):
+    """Gains of one fine scene and direction: (alpha, axis name, offset before the step, e, gain)."""
+    seed, name = job
+    drift = dict(GAIN_DIRECTIONS)[name]
+    along = 0 if drift[0] else 1
+    target = (round(drift[0] * 32), round(drift[1] * 32))
+    scene = fine_scene(seed, drift)
+    frames = scene_frames(scene, 128, GAIN_FRAMES + 2)
+    runs = []
+    for alpha in GAIN_ALPHAS:
+        _, twin = twin_run(scene, 128, GAIN_FRAMES + 1, alpha, frames=frames[:GAIN_FRAMES + 1])
+        settled = tuple(twin.offset)
+        for axis_name, axis in (("along", along), ("across", 1 - along)):
+            stepped = copy.deepcopy(twin)
+            stepped.offset[axis] += GAIN_STEP
+            misalignment = target[axis] - stepped.offset[axis]
+            _, _, shift = stepped.run(frames[GAIN_FRAMES + 1])
+            gain = None if shift is None else shift[axis] / misalignment
+            runs.append((alpha, axis_name, settled, shift, gain))
+    return job, runs
+
+
+def solve_gain():
+    failures = []
+    jobs = [(seed, name) for name, _ in GAIN_DIRECTIONS for seed in FINE_SEEDS]
+    gains = {"along": [], "across": []}
+    settled_runs = set()
+    for (seed, name), runs in pool_map(gain_runs, jobs):
+        target = tuple(round(speed * 32) for speed in dict(GAIN_DIRECTIONS)[name])
+        for alpha, axis_name, settled, shift, gain in runs:
+            if settled == target:
+                settled_runs.add((seed, name, alpha))
+            where = f"seed {seed} alpha {alpha} {name}, offset {settled} moved {axis_name} the drift"
+            if gain is None:
+                failures.append(f"{where}: solve rejected")
+                continue
+            gains[axis_name].append(gain)
+            if not GAIN_LIMITS[0] <= gain <= GAIN_LIMITS[1]:
+                failures.append(f"{where}: e {shift}, gain {gain:.2f}")
+
+    print(f"  fine seeds {', '.join(str(seed) for seed in FINE_SEEDS)}, R 128, alpha "
+          f"{' and '.join(str(alpha) for alpha in GAIN_ALPHAS)}, drift +x and +y: {len(settled_runs)} of "
+          f"{len(jobs) * len(GAIN_ALPHAS)} runs on target after {GAIN_FRAMES} frames, then the offset "
+          f"moved by +{GAIN_STEP}/32 px")
+    for axis_name, values in gains.items():
+        if values:
+            print(f"  e / misalignment {axis_name} the drift, {len(values)} steps: "
+                  f"{min(values):.2f} to {max(values):.2f}")
+    every = gains["along"] + gains["across"]
+    if every:
+        print(f"  smallest gain {min(every):.2f}, largest {max(every):.2f} "
+              f"(limits {GAIN_LIMITS[0]:.2f} to {GAIN_LIMITS[1]:.2f})")
+    return failures
 
 
 # Finding 7: region decode
@@ -634,7 +725,8 @@ def main():
     status = 0
     checks = (("finding_3", finding_3), ("finding_5", finding_5),
               ("drift_long_run", drift_long_run), ("finding_7", finding_7),
-              ("twin_agrees", twin_agrees), ("clamped_event", clamped_event), ("drift_study", drift_study))
+              ("twin_agrees", twin_agrees), ("clamped_event", clamped_event), ("drift_study", drift_study),
+              ("solve_gain", solve_gain))
     for name, check in checks:
         print(f"{name}:")
         # A check that stops on an error fails even when signoff/pending lists it.
