@@ -93,10 +93,29 @@ def grid_phase(offset):
     return offset - 32 * ((offset + 16) >> 5)
 
 
+def edge_cell(b00, b01, b10, b11, fx, fy):
+    """Move a clamped tap's cell one pixel outward onto extrapolated taps, so the weights lie in 0..32.
+
+    Returns (b00, b01, b10, b11, fx, fy) of the cell that interpolation uses.
+    """
+    def outside(inner, edge):
+        return clip(2 * edge - inner, 0, 0xFFFF)
+
+    if fx < 0:
+        b00, b01, b10, b11, fx = outside(b01, b00), b00, outside(b11, b10), b10, fx + 32
+    elif fx > 32:
+        b00, b01, b10, b11, fx = b01, outside(b00, b01), b11, outside(b10, b11), fx - 32
+    if fy < 0:
+        b00, b01, b10, b11, fy = outside(b10, b00), outside(b11, b01), b00, b01, fy + 32
+    elif fy > 32:
+        b00, b01, b10, b11, fy = b10, b11, outside(b00, b10), outside(b01, b11), fy - 32
+    return b00, b01, b10, b11, fx, fy
+
+
 def interpolate(b00, b01, b10, b11, fx, fy):
     top = b00 * (32 - fx) + b01 * fx
     bottom = b10 * (32 - fx) + b11 * fx
-    return clip((top * (32 - fy) + bottom * fy + 512) >> 10, 0, 0xFFFF)
+    return (top * (32 - fy) + bottom * fy + 512) >> 10
 
 
 def gradients(b00, b01, b10, b11, fx, fy):
@@ -111,26 +130,24 @@ def nearest_tap(b00, b01, b10, b11, fx, fy):
     return b01 if fx >= 16 else b00
 
 
+def whole_offset(offset, phase):
+    """True when the grid phase would stay put off the pixel grid on this axis."""
+    return offset % 32 == 0 and phase != 0
+
+
 def threshold(b, scale, shift, offset):
     return ((b * scale) >> shift) + offset
 
 
-def updated_background(tap, difference, alpha, event, clamped=False, p16=None, correction=0):
-    """The nearest tap keeps its place in the grid, so the stored background is never resampled.
-
-    A clamped pixel restarts from its sample, moved to the grid's phase by the gradient.
-    """
+def updated_background(base, difference, alpha, event, clamped=False):
+    """base is the nearest tap, or b in a frame that resamples; a clamped pixel takes the whole step."""
     if clamped:
-        value = p16 - correction
+        value = base + difference
     elif event:
-        value = tap
+        value = base
     else:
-        value = tap + (difference >> alpha)
+        value = base + (difference >> alpha)
     return clip(value, 0, 0xFFFF)
-
-
-def clamp_correction(ix, iy, phase):
-    return (phase[0] * ix + phase[1] * iy) >> 5
 
 
 def event_word(row, column, frame_count, difference, b):
@@ -405,9 +422,11 @@ class NardooModel:
         rows = self.rows
         source = self.copies[self.write_copy ^ 1]
         target = self.copies[self.write_copy]
-        # The written background sits at the phase of this frame's taps to the nearest pixel.
+        # The written background sits at the phase of this frame's taps to the nearest pixel,
+        # except in a frame that resamples it onto the pixel grid.
+        resample = any(whole_offset(offset, phase) for offset, phase in zip(self.offset, self.phase))
         ox, oy = (offset + phase for offset, phase in zip(self.offset, self.phase))
-        phase = [grid_phase(ox), grid_phase(oy)]
+        phase = [0, 0] if resample else [grid_phase(ox), grid_phase(oy)]
         alpha = self.registers[ALPHA]
         scale = self.registers[THRESH_SCALE] & 0xFF
         shift = self.registers[THRESH_SCALE] >> 8
@@ -427,17 +446,13 @@ class NardooModel:
             out = target[r]
             for c, p in enumerate(line):
                 x0, fx, column_clamped = column_taps[c]
-                b00 = upper[x0]
-                b01 = upper[x0 + 1]
-                b10 = lower[x0]
-                b11 = lower[x0 + 1]
-                b = interpolate(b00, b01, b10, b11, fx, fy)
-                ix, iy = gradients(b00, b01, b10, b11, fx, fy)
+                cell = edge_cell(upper[x0], upper[x0 + 1], lower[x0], lower[x0 + 1], fx, fy)
+                b = interpolate(*cell)
+                ix, iy = gradients(*cell)
                 difference = (p << 2) - b
                 event = difference > threshold(b, scale, shift, toffset)
-                out[c] = updated_background(nearest_tap(b00, b01, b10, b11, fx, fy), difference, alpha,
-                                            event, row_clamped or column_clamped, p << 2,
-                                            clamp_correction(ix, iy, phase))
+                base = b if resample else nearest_tap(*cell)
+                out[c] = updated_background(base, difference, alpha, event, row_clamped or column_clamped)
                 if event:
                     events.append(event_word(r, c, count, difference, b))
 

@@ -30,8 +30,8 @@ module bg_store (
   output logic [15:0]      tap_01,
   output logic [15:0]      tap_10,
   output logic [15:0]      tap_11,
-  output logic signed [7:0] tap_fx,
-  output logic signed [7:0] tap_fy,
+  output logic [5:0]       tap_fx,
+  output logic [5:0]       tap_fy,
   output logic             tap_clamped,
   output logic [6:0]       tap_row,
   output logic [7:0]       tap_col,
@@ -60,10 +60,12 @@ module bg_store (
   logic signed [14:0] col_beyond;
   logic        [6:0]  y0;
   logic        [7:0]  x0;
-  logic signed [7:0]  fy;
-  logic signed [7:0]  fx;
+  logic        [5:0]  fy;
+  logic        [5:0]  fx;
   logic               row_clamped;
   logic               col_clamped;
+  logic        [1:0]  row_outward;
+  logic        [1:0]  col_outward;
   logic               row_odd_whole;
   logic               col_odd_whole;
 
@@ -73,21 +75,23 @@ module bg_store (
   logic        [13:0] a_data;
   logic        [6:0]  a_y0;
   logic        [7:0]  a_x0;
-  logic signed [7:0]  a_fy;
-  logic signed [7:0]  a_fx;
+  logic        [5:0]  a_fy;
+  logic        [5:0]  a_fx;
   logic               a_clamped;
+  logic        [1:0]  a_row_outward;
+  logic        [1:0]  a_col_outward;
 
   assign row_pos = $signed({2'b00, pix_row, 5'b00000}) + 14'($signed(tap_offset_y));
   assign col_pos = $signed({2'b00, pix_col, 5'b00000}) + 15'($signed(tap_offset_x));
   assign row_last = {frame_rows - 8'd1, 5'b00000};
   assign rows_minus_two = 7'(frame_rows - 8'd2);
 
-  // A clamped tap keeps the edge cell and extrapolates it by up to one pixel,
-  // so the weight runs from -32 to 64. Held at the edge tap instead, the
-  // leading border would compare each new sample with a background up to one
-  // pixel behind it.
-  assign row_beyond = row_pos - $signed({2'b00, rows_minus_two, 5'b00000});
-  assign col_beyond = col_pos - 15'sd8128;
+  // A clamped tap moves its cell one pixel outward, onto taps extrapolated
+  // from the edge cell (outward bit 1 low side, bit 0 high side), and holds
+  // beyond that pixel. Held at the edge tap instead, the leading border would
+  // compare each new sample with a background up to one pixel behind it.
+  assign row_beyond = row_pos - $signed({1'b0, row_last});
+  assign col_beyond = col_pos - 15'sd8160;
 
   // A tap on a whole pixel at an odd row or column takes the cell below it
   // with weight 32. The 2x2 differences then sit half a pixel after the tap
@@ -97,39 +101,53 @@ module bg_store (
   assign col_odd_whole = pix_col[0] & (col_pos[4:0] == 5'd0) & (col_pos[12:5] != 8'd0);
 
   always_comb begin
+    row_outward = 2'b00;
     if (row_pos < 0) begin
       y0 = '0;
-      fy = (row_pos < -14'sd32) ? -8'sd32 : 8'(row_pos);
+      fy = (row_pos < -14'sd32) ? 6'd0 : 6'(row_pos + 14'sd32);
       row_clamped = 1'b1;
-    end else if (row_pos >= $signed({1'b0, row_last})) begin
+      row_outward = 2'b10;
+    end else if (row_pos > $signed({1'b0, row_last})) begin
       y0 = rows_minus_two;
-      fy = (row_beyond > 14'sd64) ? 8'sd64 : 8'(row_beyond);
-      row_clamped = row_pos != $signed({1'b0, row_last});
+      fy = (row_beyond > 14'sd32) ? 6'd32 : 6'(row_beyond);
+      row_clamped = 1'b1;
+      row_outward = 2'b01;
+    end else if (row_pos == $signed({1'b0, row_last})) begin
+      y0 = rows_minus_two;
+      fy = 6'd32;
+      row_clamped = 1'b0;
     end else if (row_odd_whole) begin
       y0 = row_pos[11:5] - 7'd1;
-      fy = 8'sd32;
+      fy = 6'd32;
       row_clamped = 1'b0;
     end else begin
       y0 = row_pos[11:5];
-      fy = $signed({3'b000, row_pos[4:0]});
+      fy = {1'b0, row_pos[4:0]};
       row_clamped = 1'b0;
     end
 
+    col_outward = 2'b00;
     if (col_pos < 0) begin
       x0 = '0;
-      fx = (col_pos < -15'sd32) ? -8'sd32 : 8'(col_pos);
+      fx = (col_pos < -15'sd32) ? 6'd0 : 6'(col_pos + 15'sd32);
       col_clamped = 1'b1;
-    end else if (col_pos >= 15'sd8160) begin
+      col_outward = 2'b10;
+    end else if (col_pos > 15'sd8160) begin
       x0 = 8'd254;
-      fx = (col_beyond > 15'sd64) ? 8'sd64 : 8'(col_beyond);
-      col_clamped = col_pos != 15'sd8160;
+      fx = (col_beyond > 15'sd32) ? 6'd32 : 6'(col_beyond);
+      col_clamped = 1'b1;
+      col_outward = 2'b01;
+    end else if (col_pos == 15'sd8160) begin
+      x0 = 8'd254;
+      fx = 6'd32;
+      col_clamped = 1'b0;
     end else if (col_odd_whole) begin
       x0 = col_pos[12:5] - 8'd1;
-      fx = 8'sd32;
+      fx = 6'd32;
       col_clamped = 1'b0;
     end else begin
       x0 = col_pos[12:5];
-      fx = $signed({3'b000, col_pos[4:0]});
+      fx = {1'b0, col_pos[4:0]};
       col_clamped = 1'b0;
     end
   end
@@ -151,6 +169,8 @@ module bg_store (
     a_fy <= fy;
     a_fx <= fx;
     a_clamped <= row_clamped | col_clamped;
+    a_row_outward <= row_outward;
+    a_col_outward <= col_outward;
   end
 
   // bank addresses
@@ -246,7 +266,7 @@ module bg_store (
   end
 
   // sideband through the read
-  localparam int SIDE_WIDTH = 7 + 8 + 14 + 8 + 8 + 1 + 2 + 2 + 2;
+  localparam int SIDE_WIDTH = 7 + 8 + 14 + 6 + 6 + 1 + 2 + 2 + 2 + 2 + 2;
 
   logic [SIDE_WIDTH-1:0] side_b;
   logic [SIDE_WIDTH-1:0] side_c;
@@ -273,7 +293,8 @@ module bg_store (
   end
 
   always_ff @(posedge clk) begin
-    side_b <= {a_row, a_col, a_data, a_fx, a_fy, a_clamped, a_y0[0], a_x0[0], half_col_even[1:0], half_col_odd[1:0]};
+    side_b <= {a_row, a_col, a_data, a_fx, a_fy, a_clamped, a_row_outward, a_col_outward, a_y0[0], a_x0[0],
+               half_col_even[1:0], half_col_odd[1:0]};
     side_c <= side_b;
     side_d <= side_c;
   end
@@ -281,24 +302,29 @@ module bg_store (
   logic [6:0]  d_row;
   logic [7:0]  d_col;
   logic [13:0] d_data;
-  logic [7:0]  d_fx;
-  logic [7:0]  d_fy;
+  logic [5:0]  d_fx;
+  logic [5:0]  d_fy;
   logic        d_clamped;
+  logic [1:0]  d_row_outward;
+  logic [1:0]  d_col_outward;
   logic        d_parity_y;
   logic        d_parity_x;
   logic [1:0]  d_lane_even;
   logic [1:0]  d_lane_odd;
 
-  assign {d_row, d_col, d_data, d_fx, d_fy, d_clamped, d_parity_y, d_parity_x, d_lane_even, d_lane_odd} = side_d;
+  assign {d_row, d_col, d_data, d_fx, d_fy, d_clamped, d_row_outward, d_col_outward, d_parity_y, d_parity_x,
+          d_lane_even, d_lane_odd} = side_d;
 
   // lane select beside the macros
   logic [15:0] lane_q [4];
   logic [6:0]  e_row;
   logic [7:0]  e_col;
   logic [13:0] e_data;
-  logic [7:0]  e_fx;
-  logic [7:0]  e_fy;
+  logic [5:0]  e_fx;
+  logic [5:0]  e_fy;
   logic        e_clamped;
+  logic [1:0]  e_row_outward;
+  logic [1:0]  e_col_outward;
   logic        e_parity_y;
   logic        e_parity_x;
 
@@ -337,6 +363,8 @@ module bg_store (
     e_fx <= d_fx;
     e_fy <= d_fy;
     e_clamped <= d_clamped;
+    e_row_outward <= d_row_outward;
+    e_col_outward <= d_col_outward;
     e_parity_y <= d_parity_y;
     e_parity_x <= d_parity_x;
   end
@@ -357,13 +385,57 @@ module bg_store (
     end
   end
 
+  // edge cell
+  // An outward cell takes the edge taps and 2 x edge - inner beyond them,
+  // clipped to 16 bits, along x first and then along y.
+  function automatic logic [15:0] beyond(input logic [15:0] inner, input logic [15:0] edge_tap);
+    logic signed [17:0] value;
+    value = $signed({1'b0, edge_tap, 1'b0}) - $signed({2'b00, inner});
+    if (value < 0) begin
+      beyond = '0;
+    end else if (value > 18'sd65535) begin
+      beyond = 16'hffff;
+    end else begin
+      beyond = value[15:0];
+    end
+  endfunction
+
+  logic [15:0] across_top;
+  logic [15:0] across_bottom;
+  logic [15:0] row_taps [4];
+  logic [15:0] across_left;
+  logic [15:0] across_right;
+  logic [15:0] cell_taps [4];
+
+  assign across_top = e_col_outward[1] ? beyond(routed[1], routed[0]) : beyond(routed[0], routed[1]);
+  assign across_bottom = e_col_outward[1] ? beyond(routed[3], routed[2]) : beyond(routed[2], routed[3]);
+
+  always_comb begin
+    case (e_col_outward)
+      2'b10: row_taps = '{across_top, routed[0], across_bottom, routed[2]};
+      2'b01: row_taps = '{routed[1], across_top, routed[3], across_bottom};
+      default: row_taps = routed;
+    endcase
+  end
+
+  assign across_left = e_row_outward[1] ? beyond(row_taps[2], row_taps[0]) : beyond(row_taps[0], row_taps[2]);
+  assign across_right = e_row_outward[1] ? beyond(row_taps[3], row_taps[1]) : beyond(row_taps[1], row_taps[3]);
+
+  always_comb begin
+    case (e_row_outward)
+      2'b10: cell_taps = '{across_left, across_right, row_taps[0], row_taps[1]};
+      2'b01: cell_taps = '{row_taps[2], row_taps[3], across_left, across_right};
+      default: cell_taps = row_taps;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
-    tap_00 <= routed[0];
-    tap_01 <= routed[1];
-    tap_10 <= routed[2];
-    tap_11 <= routed[3];
-    tap_fx <= $signed(e_fx);
-    tap_fy <= $signed(e_fy);
+    tap_00 <= cell_taps[0];
+    tap_01 <= cell_taps[1];
+    tap_10 <= cell_taps[2];
+    tap_11 <= cell_taps[3];
+    tap_fx <= e_fx;
+    tap_fy <= e_fy;
     tap_clamped <= e_clamped;
     tap_row <= e_row;
     tap_col <= e_col;

@@ -1,11 +1,11 @@
 // Difference stage. We subtract the shifted background from the pixel,
 // compare the difference with the background-scaled threshold and form the new
-// background from the nearest tap, so the stored copy is moved by whole pixels
-// and never resampled: the tap itself for an event pixel, and otherwise a step
-// of (p - b) / 2^alpha from it. A load frame writes the pixel, and a clamped
-// pixel writes the pixel moved to the grid phase along the gradients. Event
-// pixels leave as 64-bit event words, and the motion estimator reads the same
-// output register.
+// background from the tap nearest the position, so the stored copy is moved
+// by whole pixels and never resampled: the tap for an event pixel, and
+// otherwise a step of (p - b) / 2^alpha from it. A clamped pixel takes the
+// whole step, and a load frame writes the pixel. In a frame that resamples,
+// b stands in for the tap. Event pixels leave as 64-bit event words,
+// and the motion estimator reads the same output register.
 module diff_stage (
   input  logic               clk,
   input  logic               rst_n,
@@ -17,15 +17,14 @@ module diff_stage (
   input  logic        [3:0]  frame_shift,
   input  logic        [15:0] frame_offset,
   input  logic        [15:0] frame_count,
-  input  logic signed [4:0]  grid_phase_x,
-  input  logic signed [4:0]  grid_phase_y,
+  input  logic               grid_resample,
 
   // from the shifter
   input  logic               in_valid,
   input  logic        [15:0] background,
   input  logic        [15:0] nearest,
-  input  logic signed [18:0] grad_x,
-  input  logic signed [18:0] grad_y,
+  input  logic signed [16:0] grad_x,
+  input  logic signed [16:0] grad_y,
   input  logic               in_clamped,
   input  logic        [6:0]  in_row,
   input  logic        [7:0]  in_col,
@@ -54,10 +53,9 @@ module diff_stage (
   logic        [23:0] product;
   logic        [31:0] margin_scaled;
   logic               is_event;
+  logic        [15:0] start;
   logic signed [17:0] updated;
-  logic signed [24:0] correction_sum;
-  logic signed [19:0] correction;
-  logic signed [20:0] restarted;
+  logic signed [17:0] restarted;
   logic        [15:0] out_background;
 
   assign pixel = {in_data, 2'b00};
@@ -72,21 +70,16 @@ module diff_stage (
   assign margin_scaled = 32'(margin[15:0]) << frame_shift;
   assign is_event = in_valid & ~frame_load & (margin > 0) & (32'(product) < margin_scaled);
 
-  // The step is taken from the nearest tap, not from b, so it may leave the
-  // 16-bit range and is clipped.
-  assign updated = $signed({2'b00, nearest}) + 18'(diff >>> frame_alpha);
+  // The step is taken from the tap, not from b, so it may leave the 16-bit
+  // range and is clipped.
+  assign start = grid_resample ? background : nearest;
+  assign updated = $signed({2'b00, start}) + 18'(diff >>> frame_alpha);
+  assign restarted = $signed({2'b00, start}) + 18'(diff);
 
-  // A clamped pixel's sample lies on the pixel grid, and the write copy lies
-  // on the grid of the nearest taps, which is the pixel grid moved by the
-  // phase. The 2x2 gradients move the sample there.
-  assign correction_sum = 25'(grad_x * grid_phase_x) + 25'(grad_y * grid_phase_y);
-  assign correction = 20'(correction_sum >>> 5);
-  assign restarted = $signed({5'b00000, pixel}) - 21'(correction);
-
-  function automatic logic [15:0] clip(input logic signed [20:0] value);
+  function automatic logic [15:0] clip(input logic signed [17:0] value);
     if (value < 0) begin
       clip = '0;
-    end else if (value > 21'sd65535) begin
+    end else if (value > 18'sd65535) begin
       clip = 16'hffff;
     end else begin
       clip = value[15:0];
@@ -108,8 +101,8 @@ module diff_stage (
     out_col <= in_col;
     out_clamped <= in_clamped;
     out_saturated <= in_data == 14'h3fff;
-    out_ix <= 17'(grad_x);
-    out_iy <= 17'(grad_y);
+    out_ix <= grad_x;
+    out_iy <= grad_y;
     out_it <= diff;
     out_background <= background;
     if (frame_load) begin
@@ -117,9 +110,9 @@ module diff_stage (
     end else if (in_clamped) begin
       write_data <= clip(restarted);
     end else if (is_event) begin
-      write_data <= nearest;
+      write_data <= start;
     end else begin
-      write_data <= clip(21'(updated));
+      write_data <= clip(updated);
     end
   end
 

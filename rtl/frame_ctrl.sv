@@ -60,6 +60,7 @@ module frame_ctrl (
   output logic [9:0]  offset_y,
   output logic [10:0] tap_offset_x,
   output logic [10:0] tap_offset_y,
+  output logic        grid_resample,
 
   // pixel to the pipeline
   output logic        pix_valid,
@@ -475,13 +476,20 @@ module frame_ctrl (
   assign tap_offset_x = 11'($signed(offset_x)) + 11'(phase_x);
   assign tap_offset_y = 11'($signed(offset_y)) + 11'(phase_y);
 
+  // An offset of whole pixels would hold a phase off the grid for good, and
+  // at half a pixel the taps never see a pattern that alternates from pixel
+  // to pixel, so noise would pile up there. Such a frame writes b instead and
+  // puts the copy back on the pixel grid.
+  assign grid_resample = ((offset_x[4:0] == 5'd0) & (phase_x != 5'sd0))
+                       | ((offset_y[4:0] == 5'd0) & (phase_y != 5'sd0));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase_x <= '0;
       phase_y <= '0;
     end else if (update) begin
-      phase_x <= frame_load ? 5'sd0 : $signed(tap_offset_x[4:0]);
-      phase_y <= frame_load ? 5'sd0 : $signed(tap_offset_y[4:0]);
+      phase_x <= (frame_load | grid_resample) ? 5'sd0 : $signed(tap_offset_x[4:0]);
+      phase_y <= (frame_load | grid_resample) ? 5'sd0 : $signed(tap_offset_y[4:0]);
     end
   end
 

@@ -98,6 +98,7 @@ module nardoo_core #(
   logic [OFFSET_WIDTH-1:0]     offset_y;
   logic [OFFSET_WIDTH:0]       tap_offset_x;
   logic [OFFSET_WIDTH:0]       tap_offset_y;
+  logic                        grid_resample;
   logic [OFFSET_WIDTH-1:0]     drift_x;
   logic [OFFSET_WIDTH-1:0]     drift_y;
   logic                        load_mode;
@@ -117,8 +118,8 @@ module nardoo_core #(
   logic [BACKGROUND_WIDTH-1:0]   tap_01;
   logic [BACKGROUND_WIDTH-1:0]   tap_10;
   logic [BACKGROUND_WIDTH-1:0]   tap_11;
-  logic signed [7:0]             tap_fx;
-  logic signed [7:0]             tap_fy;
+  logic [5:0]                    tap_fx;
+  logic [5:0]                    tap_fy;
   logic                          tap_clamped;
   logic [ROW_WIDTH-1:0]          tap_row;
   logic [COLUMN_WIDTH-1:0]       tap_col;
@@ -127,8 +128,8 @@ module nardoo_core #(
   logic                          shift_valid;
   logic [BACKGROUND_WIDTH-1:0]   shift_background;
   logic [BACKGROUND_WIDTH-1:0]   shift_nearest;
-  logic signed [DIFF_WIDTH+1:0]  shift_grad_x;
-  logic signed [DIFF_WIDTH+1:0]  shift_grad_y;
+  logic [DIFF_WIDTH-1:0]         shift_grad_x;
+  logic [DIFF_WIDTH-1:0]         shift_grad_y;
   logic                          shift_clamped;
   logic [ROW_WIDTH-1:0]          shift_row;
   logic [COLUMN_WIDTH-1:0]       shift_col;
@@ -235,6 +236,7 @@ module nardoo_core #(
     .offset_y          (offset_y),
     .tap_offset_x      (tap_offset_x),
     .tap_offset_y      (tap_offset_y),
+    .grid_resample     (grid_resample),
     .pix_valid         (pix_valid),
     .pix_row           (pix_row),
     .pix_col           (pix_col),
@@ -316,8 +318,7 @@ module nardoo_core #(
     .frame_shift   (frame_shift),
     .frame_offset  (frame_offset),
     .frame_count   (frame_count),
-    .grid_phase_x  (tap_offset_x[4:0]),
-    .grid_phase_y  (tap_offset_y[4:0]),
+    .grid_resample (grid_resample),
     .in_valid      (shift_valid),
     .background    (shift_background),
     .nearest       (shift_nearest),
