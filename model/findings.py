@@ -251,15 +251,35 @@ def drift_long_run():
 # model. twin_agrees() holds it to the model bit for bit.
 
 def write_selectors():
-    """Which of the nearest tap, the corrected sample and the blend the model writes, by event and clamp."""
-    tap, difference, p16, correction = 1000, 3000, 7777, 11
-    names = {tap: "tap", p16 - correction: "p16", tap + difference: "blend"}
+    """Which of the base, the whole step and the blend the model writes, by event and clamp."""
+    base, difference, alpha = 1000, 3000, 2
+    names = {base: "base", base + difference: "step", base + (difference >> alpha): "blend"}
     table = {}
     for event in (False, True):
         for clamped in (False, True):
-            value = nm.updated_background(tap, difference, 0, event, clamped, p16, correction)
+            value = nm.updated_background(base, difference, alpha, event, clamped)
             table[event, clamped] = names[value]
     return table
+
+
+def edge_cells(b00, b01, b10, b11, fx, fy):
+    """nm.edge_cell over whole arrays: clamped taps move their cell one pixel outward."""
+    def outside(inner, edge):
+        return np.clip(2 * edge - inner, 0, 0xFFFF)
+
+    low, high = fx < 0, fx > 32
+    b00, b01, b10, b11 = (np.where(low, outside(b01, b00), np.where(high, b01, b00)),
+                          np.where(low, b00, np.where(high, outside(b00, b01), b01)),
+                          np.where(low, outside(b11, b10), np.where(high, b11, b10)),
+                          np.where(low, b10, np.where(high, outside(b10, b11), b11)))
+    fx = np.where(low, fx + 32, np.where(high, fx - 32, fx))
+    low, high = fy < 0, fy > 32
+    b00, b01, b10, b11 = (np.where(low, outside(b10, b00), np.where(high, b10, b00)),
+                          np.where(low, outside(b11, b01), np.where(high, b11, b01)),
+                          np.where(low, b00, np.where(high, outside(b00, b10), b10)),
+                          np.where(low, b01, np.where(high, outside(b01, b11), b11)))
+    fy = np.where(low, fy + 32, np.where(high, fy - 32, fy))
+    return b00, b01, b10, b11, fx, fy
 
 
 class FrameTwin:
@@ -297,23 +317,22 @@ class FrameTwin:
         """One normal frame with the solve; returns (events, clamped, shift)."""
         p = np.asarray(pixels, dtype=np.int64)
         p16 = p << 2
+        resample = any(nm.whole_offset(offset, phase) for offset, phase in zip(self.offset, self.phase))
         read_x, read_y = (offset + phase for offset, phase in zip(self.offset, self.phase))
-        phase = [nm.grid_phase(read_x), nm.grid_phase(read_y)]
+        phase = [0, 0] if resample else [nm.grid_phase(read_x), nm.grid_phase(read_y)]
         y0, fy, row_clamped = self.taps(self.rows, read_y)
         x0, fx, column_clamped = self.taps(nm.COLUMNS, read_x)
 
         # 2x2 cell
         y0, fy, x0, fx = y0[:, None], fy[:, None], x0[None, :], fx[None, :]
         source = self.store
-        b00 = source[y0, x0]
-        b01 = source[y0, x0 + 1]
-        b10 = source[y0 + 1, x0]
-        b11 = source[y0 + 1, x0 + 1]
+        b00, b01, b10, b11, fx, fy = edge_cells(source[y0, x0], source[y0, x0 + 1], source[y0 + 1, x0],
+                                                source[y0 + 1, x0 + 1], fx, fy)
 
         # shifted background and gradients
         top = b00 * (32 - fx) + b01 * fx
         bottom = b10 * (32 - fx) + b11 * fx
-        b = np.clip((top * (32 - fy) + bottom * fy + 512) >> 10, 0, 0xFFFF)
+        b = (top * (32 - fy) + bottom * fy + 512) >> 10
         ix = ((b01 - b00) * (32 - fy) + (b11 - b10) * fy) >> 5
         iy = ((b10 - b00) * (32 - fx) + (b11 - b01) * fx) >> 5
         difference = p16 - b
@@ -322,8 +341,8 @@ class FrameTwin:
 
         # background write
         nearest = np.where(fy >= 16, np.where(fx >= 16, b11, b10), np.where(fx >= 16, b01, b00))
-        choices = {"tap": nearest, "p16": p16 - ((phase[0] * ix + phase[1] * iy) >> 5),
-                   "blend": nearest + (difference >> self.alpha)}
+        base = b if resample else nearest
+        choices = {"base": base, "step": base + difference, "blend": base + (difference >> self.alpha)}
         written = np.zeros_like(p16)
         for (is_event, is_clamped), name in self.selectors.items():
             mask = (event == is_event) & (clamped == is_clamped)
@@ -625,7 +644,8 @@ def drift_study():
 # Solve gain on fine texture
 
 GAIN_FRAMES = 100
-GAIN_STEP = 4
+# A step of 16/32 px puts the gain on a grid of 1/16, since e is a whole count
+GAIN_STEP = 16
 GAIN_LIMITS = (0.75, 1.25)
 GAIN_ALPHAS = (6, 7)
 GAIN_DIRECTIONS = (("+x", (0.25, 0.0)), ("+y", (0.0, 0.25)))
@@ -686,6 +706,93 @@ def solve_gain():
     return failures
 
 
+# Review rows E5 and E6: a standing phase and sensor noise
+
+NOISE_SEEDS = (3, 4)
+NOISE_SIGMA = 30.0
+NOISE_ALPHAS = (0, 2, 4, 6)
+NOISE_FRAMES = 60
+
+
+def noisy_scene(seed, drift):
+    """Eight waves of 6 to 40 px, 160 counts each, on 8,000 counts, with Gaussian noise added per frame."""
+    rng = np.random.default_rng(seed)
+    waves = []
+    for _ in range(8):
+        wavelength = rng.uniform(6.0, 40.0)
+        angle = rng.uniform(0.0, 2.0 * np.pi)
+        phase = rng.uniform(0.0, 2.0 * np.pi)
+        waves.append((np.cos(angle) / wavelength, np.sin(angle) / wavelength, 160.0, phase))
+    return TextureScene(seed, 8000.0, waves, drift, 0)
+
+
+def noisy_frames(scene, rows, count, stop=None):
+    """Frames of the scene with Gaussian noise; from frame stop on the scene stands still."""
+    rng = np.random.default_rng(scene.seed + 11)
+    frames = []
+    for index in range(count):
+        level = scene.frame(index if stop is None else min(index, stop), rows)
+        level = level + rng.normal(0.0, NOISE_SIGMA, size=level.shape)
+        frames.append(np.clip(np.rint(level), 0, nm.PIXEL_MAX).astype(np.int64))
+    return frames
+
+
+def standing_runs(job):
+    seed, alpha = job
+    scene = noisy_scene(seed, (0.25, 0.0))
+    frames = noisy_frames(scene, 128, 140, stop=22)
+    twin = FrameTwin(128, alpha)
+    twin.load(frames[0])
+    kept = []
+    for pixels in frames[1:]:
+        twin.run(pixels)
+        kept.append(bin(twin.kept).count("1"))
+    settled = scene.frame(22, 128) * 4
+    error = float(np.sqrt(np.mean((twin.store - settled) ** 2)))
+    return job, min(kept[40:]), error, tuple(twin.phase)
+
+
+def standing_phase():
+    """A scene that drifts 0.25 px a frame and stops after frame 22 leaves the phase at -16 with o = 0."""
+    failures = []
+    for (seed, alpha), fewest, error, phase in pool_map(standing_runs, [(seed, alpha) for seed in NOISE_SEEDS
+                                                                      for alpha in NOISE_ALPHAS]):
+        print(f"  seed {seed} alpha {alpha}: fewest regions kept after frame 40 {fewest} of 8, "
+              f"background error {error:.0f} rms (16-bit) at frame 139, phase {phase}")
+        if fewest < 8 or error > 4 * 4 * NOISE_SIGMA:
+            failures.append(f"seed {seed} alpha {alpha}: {fewest} regions kept, error {error:.0f} rms")
+    return failures
+
+
+def noisy_runs(job):
+    seed, rows = job
+    scene = noisy_scene(seed, (0.25, 0.0))
+    frames = noisy_frames(scene, rows, NOISE_FRAMES)
+    runs = []
+    for alpha in NOISE_ALPHAS:
+        twin = FrameTwin(rows, alpha, (8, 0))
+        twin.load(frames[0])
+        errors = []
+        for pixels in frames[1:]:
+            twin.run(pixels)
+            errors.append(max(abs(twin.offset[0] - 8), abs(twin.offset[1])))
+        late = errors[3:]
+        runs.append((alpha, sum(error > 1 for error in late), len(late), max(late)))
+    return job, runs
+
+
+def noisy_drift():
+    """0.25 px a frame from o = v = (8, 0) with noise of 30 counts rms: o within 1/32 px from frame 4."""
+    failures = []
+    for (seed, rows), runs in pool_map(noisy_runs, [(seed, rows) for seed in NOISE_SEEDS for rows in (32, 128)]):
+        for alpha, off, frames, worst in runs:
+            print(f"  seed {seed} R {rows} alpha {alpha}: {off} of {frames} frames more than 1/32 px "
+                  f"off (8, 0), worst {worst}/32 px")
+            if off:
+                failures.append(f"seed {seed} R {rows} alpha {alpha}: {off} of {frames} frames off, worst {worst}/32 px")
+    return failures
+
+
 # Finding 7: region decode
 
 def finding_7():
@@ -726,7 +833,7 @@ def main():
     checks = (("finding_3", finding_3), ("finding_5", finding_5),
               ("drift_long_run", drift_long_run), ("finding_7", finding_7),
               ("twin_agrees", twin_agrees), ("clamped_event", clamped_event), ("drift_study", drift_study),
-              ("solve_gain", solve_gain))
+              ("solve_gain", solve_gain), ("standing_phase", standing_phase), ("noisy_drift", noisy_drift))
     for name, check in checks:
         print(f"{name}:")
         # A check that stops on an error fails even when signoff/pending lists it.
