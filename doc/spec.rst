@@ -50,8 +50,7 @@ Targets
    * - Drift tracking
      - residual below 1/32 pixel under a steady drift of 0.25 pixel per frame
      - reference model and bench run ``+test=drift``; missed in some scenes
-       at alpha 4 to 7, most often with fine texture at alpha 6 and 7
-       (``drift_study``, design review rows M1 and D1)
+       at R = 32 (``drift_study``, see the design review, row M1)
    * - Core clock tree
      - insertion at most 3.5 ns from the ``clk`` pad, skew at most 0.6 ns,
        flops and all twenty macro clock pins
@@ -184,24 +183,24 @@ stages at one pixel per core cycle, and events leave on the east side.
        ``clk``
      - 600
    * - ``frame_ctrl``
-     - row and column counters, line-start fetch cycle, frame state, copy
-       select, frame count, applied offset and drift estimate, offset update
+     - row and column counters, frame state, copy select, frame count,
+       applied offset, grid phase and drift estimate, offset update
      - 800
    * - ``bg_store``
      - eight 2048x64 macros, tap addressing, read capture and lane select,
-       lane select, write lane replication
+       write lane replication
      - 3,000
    * - ``shifter``
-     - interpolation along y and then x, gradient Iy, the column kept from
-       the pixel before
+     - bilinear interpolation of the four taps, gradients Ix and Iy, the
+       nearest tap
      - 2,500
    * - ``diff_stage``
      - difference, background-scaled threshold, event flag, background
-       update, event word
+       update from the nearest tap, event word
      - 1,500
    * - ``motion_est``
-     - gradient Ix, gradient products, N_REGIONS region accumulators and
-       reject flags, with the frame-end solve in ``motion_solve``
+     - gradient products, N_REGIONS region accumulators and reject flags,
+       with the frame-end solve in ``motion_solve``
      - 4,000 + 1,400 per region
    * - ``event_fifo``
      - 1,024 x 64 in two 512x64 macros, drop count
@@ -227,22 +226,17 @@ of the first synthesis, to come nearest 31,000. The sign-off ``size`` bar of
 half, so our size script compares the logic cell count with 31,000.
 
 The receive FIFO is read, and the counters give the pixel's row r and column
-c. The tap position (r + oy, c + ox) is split into integer and fractional
-parts and clamped at the segment edge. The taps lie in four consecutive rows,
-one in each bank of the read copy (see `Memories`_), so all four banks are
-read in one cycle. A pixel reads column x0 + 1 of the four rows. Each
-macro's output is captured in a register beside its pins, and the lane of
-that column is selected there, so only four 16-bit taps travel to the
-shifter. The shifter steps the column along y (for b) and takes its central
-difference across the four rows (for Iy), and keeps both for the next pixel,
-whose column x0 this is. It then steps along x between the kept column and
-the new one, which gives b and Iy exactly as the arithmetic below defines
-them, because bilinear interpolation is separable. The
-difference stage computes It, compares it with the threshold, pushes an
-event word for an event pixel and writes the updated background into the
-other copy. Ix needs the b of the next pixel, so the motion estimator forms
-it from the b of the pixels on either side and takes a pixel into its sums
-in the cycle in which the next pixel of the line arrives.
+c. The tap position (r + ty, c + tx), where t is the applied offset plus the
+grid phase, is split into integer and fractional parts and clamped at the
+segment edge. The four taps always fall in the four
+different banks of the read copy (see `Memories`_), so all four are read in
+one cycle. Each macro's output is captured in a register beside its pins, and
+the lane of that tap is selected after it, so only a 16-bit tap travels to the
+shifter. The shifter interpolates in x and then in y, and forms Ix and Iy from
+the same 2x2 neighbourhood. The difference stage computes It, compares it
+with the threshold, pushes an event word for an event pixel and writes the
+updated background, taken from the nearest tap, into the other copy. The motion estimator takes Ix, Iy,
+It and the flags from the same stages.
 
 Within a frame one copy is only read and the other only written, so the
 pipeline has no read-after-write hazard. The copies swap only after the last
@@ -258,15 +252,10 @@ frame takes 128 x 256 + 127 x 4 + 1,000 = 34,276 cycles (685.5 us), so the
 bus could carry about 1,459 frames per second. The frame rate the chip
 sustains is measured by the bench's workload run.
 
-The core takes one pixel per cycle within a line and spends one more cycle
-at each line start to fetch the line's first column x0 (see `Background
-store`_). In that cycle the line's first sample waits in the frame
-controller and the receive FIFO is not popped. A frame of 128 lines thus
-costs 32,768 + 128 = 32,896 cycles (373.8 us) plus at most 1,200 cycles of
-frame-end work, against the bus's 685.5 us. A line takes 257 core cycles
-(2.92 us) against at least 5.2 us on the bus. Each pixel reads one word from
-each of the four read-copy banks and writes one 16-bit lane of one
-write-copy bank in the same cycle.
+The core takes one pixel per cycle, so a frame costs 32,768 cycles (372.4 us)
+plus at most 1,200 cycles of frame-end work. Each pixel reads one word from
+each of the four read-copy banks and writes one 16-bit lane of one write-copy
+bank in the same cycle.
 
 An event takes four ``evt_clk`` cycles (90.9 ns) on the link, so at most
 11.0 million events per second leave the chip, one for every 4.5 pixel
@@ -285,17 +274,15 @@ frame therefore takes effect at the next frame start.
 In a normal frame, pixel (r, c) with the 14-bit sample p is handled as
 follows, with p16 = p << 2 on the 16-bit background scale:
 
-#. b and Iy are formed from the read copy at the tap position
-   (r + oy, c + ox), and Ix from the b of the pixels at c - 1 and c + 1, as
-   in `Datapath arithmetic`_.
+#. b, Ix, Iy and the nearest tap n are formed from the read copy at the tap
+   position (r + ty, c + tx), as in `Datapath arithmetic`_.
 #. It = p16 - b, and the pixel is an event when It > thr.
-#. The write copy at (r, c) gets b + (It >>> alpha), or b itself for an event
+#. The write copy at (r, c) gets n + (It >>> alpha), or n itself for an event
    pixel, so a flash does not leak into the background. A clamped pixel
-   gets p16 instead, event or not, because its b came from the held edge tap
+   gets its own sample instead, event or not, moved to the grid phase
    (see below).
 #. An event pixel pushes its event word into the event FIFO.
-#. The motion estimator accumulates the pixel into its region, if the pixel
-   takes part (see `Sums and reject flags`_).
+#. The motion estimator accumulates the pixel into its region.
 
 In a load frame the write copy at (r, c) gets p16. A load frame has no
 events, no accumulation and no solve.
@@ -355,45 +342,88 @@ no rounding except where a constant is added.
 Offsets are signed 10-bit values in 1/32 pixel (5 integer and 5 fraction
 bits), from -512 to 511, which is -16.0 to +15.96875 pixels.
 
+Grid phase
+----------
+
+The write copy takes each pixel's nearest tap, stepped by It >>> alpha, and
+never the interpolated b. The stored background is thus moved by whole pixels
+only and is never resampled. Resampled at a fractional offset in every frame,
+as in release 1.5, it lost fine texture faster than a large alpha put it
+back. At alpha = 7 a 13 px wave kept 35% of its amplitude after 200 frames at
+0.25 pixel per frame, and its crests became events.
+
+The copy that was written then lies on the grid of the taps, which is off the
+pixel grid by the remainder of the tap offset. The core keeps that remainder
+as the grid phase q = (qx, qy), in 1/32 pixel from -16 to 15, and reads the
+next frame at the tap offset t = o + q. For each axis::
+
+    t  = o + q                          (11-bit signed, -528..526)
+    q' = t - 32*((t + 16) >> 5)         after a normal frame (t's low five bits, signed)
+    q' = 0                              after a load frame and after rst_n
+
+The new phase takes effect with the copy swap, so a frame discarded with
+CONTROL.enable = 0 leaves it alone. For example, at o = (8, 0) from a load the
+phase runs 0, 8, -16, -8, 0 and repeats, and the write takes the tap left of
+the position while t's remainder is below 16 and the tap right of it
+otherwise. The phase is not visible in any register.
+
 Tap position
 ------------
 
-For rows, with the applied offset oy and the row count R::
+For rows, with the tap offset ty and the row count R::
 
-    Y    = 32*r + oy                 (signed)
+    Y    = 32*r + ty                 (signed)
     Ymax = 32*(R - 1)
-    if Y < 0:       y0 = 0,      fy = 0,   clamped
-    elif Y > Ymax:  y0 = R - 2,  fy = 32,  clamped
+    if Y < 0:       y0 = 0,      fy = max(Y, -32),               clamped
+    elif Y > Ymax:  y0 = R - 2,  fy = min(Y - 32*(R - 2), 64),   clamped
     else:           y0 = min(Y >> 5, R - 2),  fy = Y - 32*y0    (0..32)
 
-Columns work alike with X = 32*c + ox and Xmax = 255*32, so x0 lies in 0 to
-254 and fx in 0 to 32. A pixel is clamped when its row or its column is
-clamped. The weights run to 32/32 inclusive, so the edge pixels stay exact
-and no address wraps. For example, at R = 128 and oy = 0, row 127 gives
-Y = Ymax, y0 = 126 and fy = 32, which reads row 127 exactly.
+    if not clamped and fy == 0 and y0 > 0 and r is odd:
+                    y0 = y0 - 1, fy = 32
+
+Columns work alike with X = 32*c + tx and Xmax = 255*32, so x0 lies in 0 to
+254, and the last rule uses the parity of c. A pixel is clamped when its row
+or its column is clamped. Inside the segment the weights run from 0 to 32/32
+inclusive, so the edge pixels stay exact and no address wraps. For example,
+at R = 128 and ty = 0, row 127 gives Y = Ymax, y0 = 126 and fy = 32, which
+reads row 127 exactly.
+
+A clamped pixel extrapolates the edge cell by up to one pixel (weights from
+-32 to 64) and holds the value one pixel out beyond that. New scene enters
+the segment there, and a b held at the edge tap would lag the sample by the
+whole tap offset, which with the phase reaches 0.72 pixel at 0.25 pixel per
+frame. In the model's drift study such held edges raised false events on
+fine texture every fourth frame.
+
+The last rule changes no b, because a weight of 32 on the lower cell reads the
+same tap. It moves the gradient instead. A 2x2 difference measures the slope
+halfway between its two taps, so on a whole-pixel tap it sits half a pixel
+after the pixel. Under a drift along x the rows sit on whole pixels, and every
+Iy would be taken half a pixel below its pixel. With the rule, odd rows and
+columns take the difference half a pixel before the pixel, so the offsets
+cancel in the region sums.
 
 Taps, interpolation and gradients
 ---------------------------------
 
-The taps are the 16-bit unsigned values B of the read copy in rows y0 - 1
-to y0 + 2 at columns x0 and x0 + 1. Each row j (-1 to 2) is interpolated
-in x first, and b and Iy are formed from the four row values::
+The four taps are read from the read copy as 16-bit unsigned values::
 
-    v_j = B(y0 + j, x0)*(32 - fx) + B(y0 + j, x0 + 1)*fx              (21-bit unsigned)
+    b00 = B(y0, x0)      b01 = B(y0, x0 + 1)
+    b10 = B(y0 + 1, x0)  b11 = B(y0 + 1, x0 + 1)
 
-    b   = (v_0*(32 - fy) + v_1*fy + 512) >> 10                       (16-bit unsigned)
-    Iy  = ((v_1 - v_-1)*(32 - fy) + (v_2 - v_0)*fy) >>> 11           (17-bit signed)
-    Ix  = (b(r, c + 1) - b(r, c - 1)) >>> 1                           (17-bit signed)
+    top = b00*(32 - fx) + b01*fx
+    bot = b10*(32 - fx) + b11*fx
+    b   = clip((top*(32 - fy) + bot*fy + 512) >> 10)          (16-bit unsigned)
 
-b(r, c - 1) and b(r, c + 1) are the b of the pixels before and after in the
-same line. Iy is the central difference (b(r + 1) - b(r - 1))/2 of the
-shifted background before rounding, and Ix the same difference along the
-row, so both gradients are centred on the tap at every fractional offset.
-A difference across the 2x2 cell would sit up to half a pixel from the tap.
-The resampling of every frame blurs the stored background, which puts a
-curvature term into It, and a gradient taken off the tap reads that term as
-a false shift, which on fine texture makes the offset loop swing across the
-drift.
+    Ix  = ((b01 - b00)*(32 - fy) + (b11 - b10)*fy) >>> 5       (19-bit signed)
+    Iy  = ((b10 - b00)*(32 - fx) + (b11 - b01)*fx) >>> 5       (19-bit signed)
+
+    n   = b00 if fy < 16 and fx < 16,  b01 if fy < 16 and fx >= 16,
+          b10 if fy >= 16 and fx < 16, b11 if fy >= 16 and fx >= 16
+
+clip() limits a value to 0 to 65,535. Only an extrapolating clamped pixel can
+reach the clip or need more than 17 bits for Ix and Iy, and such a pixel
+takes no part in the sums. n is the nearest tap to the position.
 
 Difference, threshold and update
 --------------------------------
@@ -404,27 +434,31 @@ Difference, threshold and update
     thr   = ((b * scale) >> shift) + toffset                   (up to 25 bits)
     event = It > thr                                           (signed compare)
 
-    b_new = p16                      in a load frame
-            p16                      for a clamped pixel, event or not
-            b                        for any other event pixel
-            b + (It >>> alpha)       otherwise
+    b_new = p16                                      in a load frame
+            clip(p16 - ((qx'*Ix + qy'*Iy) >>> 5))    for a clamped pixel, event or not
+            n                                        for any other event pixel
+            clip(n + (It >>> alpha))                 otherwise
 
 scale is THRESH_SCALE[7:0], shift is THRESH_SCALE[11:8] (0 to 15), toffset is
-THRESH_OFFSET and alpha is ALPHA (0 to 7), all unsigned. b_new always lies in
-0 to 65,535. No pixel of a load frame is an event. Because thr is never
-negative, only pixels brighter than the background can be events.
+THRESH_OFFSET and alpha is ALPHA (0 to 7), all unsigned. q' is the grid phase
+that this frame writes (see `Grid phase`_). No pixel of a load frame is an
+event. Because thr is never negative, only pixels brighter than the
+background can be events.
 
-A clamped pixel restarts from its own sample. Its b was interpolated from the
-held edge tap, not from the scene at its position, so blending it would carry
-a background that falls behind the scene by the drift every frame. At alpha = 6
-and 0.25 pixel per frame that stale edge reached 16 pixels into the segment,
-raised false events along the border and biased the solve past 1/32 pixel
-after about 50 frames in the reference model.
+A clamped pixel restarts from its own sample. Its b came from the edge cell,
+not from the scene at its position, so blending it would carry a background
+that falls behind the scene by the drift every frame. At alpha = 6 and 0.25
+pixel per frame that stale edge reached 16 pixels into the segment, raised
+false events along the border and biased the solve past 1/32 pixel after about
+50 frames in the reference model. The sample lies on the pixel grid and the
+write copy on the grid moved by q', so the 2x2 gradients move the sample by
+-q' first. Stored unmoved, the border samples would sit up to half a pixel
+from their place, and the solve would read that as a shift on fine texture.
 
 The clamp rule takes precedence over the event rule. New scene enters the
 segment at the leading border, where the pixels are clamped. A bright cloud
-that arrives there is an event against the held edge, and if the event rule
-kept b, the dark edge would be written back every frame and carried inward
+that arrives there is an event against the edge, and if the event rule
+kept the tap, the dark edge would be written back every frame and carried inward
 with the drift, so the whole cloud would stay an event while it is in the
 segment. In the model check ``clamped_event`` (``model/findings.py``, a cloud
 of 4,000 counts with a 0.6 pixel rim entering at the right border, R = 32,
@@ -466,18 +500,10 @@ R = 16 band 1 starts at row 8.
 Sums and reject flags
 ---------------------
 
-A pixel of a normal frame takes part in the sums and the edge flag when it
-and both of its row neighbours (c - 1 and c + 1) exist in its line and are
-unclamped, and 1 <= y0 <= R - 3. Column 0, column 255, the pixels beside a
-clamped pixel and the rows whose tap rows y0 - 1 to y0 + 2 reach outside
-the segment thus stay out, because their gradients would mix held edge taps
-or rows that do not exist (at fy = 0 the rule is one row stricter than Iy
-needs). A pixel enters its region's sums when the next pixel of its line
-arrives, since Ix needs that pixel's b. The last pixel of a line never takes
-part, so the frame-end drain does not grow. The flags of a region stay set
-for the frame. Every unclamped pixel sets the saturated and event flags,
-whether or not it takes part, and a pixel that takes part also sets the
-edge flag:
+Only the pixels of a normal frame that are not clamped take part. Clamped
+pixels are left out of both the flags and the sums, because their gradients
+mix unrelated points. Each pixel that takes part sets the flags of its
+region, which stay set for the frame:
 
 * edge, when \|Ix\| + \|Iy\| > EDGE_THRESH (a bright cloud edge),
 * saturated, when p = 16383,
@@ -526,8 +552,8 @@ Offset update
 -------------
 
 The chip keeps a drift estimate v beside the applied offset o. The background
-that is written back is the shifted one, and it keeps the fraction 1 -
-2^-alpha of each frame's residual misalignment. The next offset must correct
+that is written back follows the taps of its frame, and it keeps the fraction
+1 - 2^-alpha of each frame's residual misalignment. The next offset must correct
 that carried error as well as the new motion. Adding the solved shift to the
 applied offset alone makes the offset oscillate for ever when alpha > 0. At
 alpha = 6 and a drift of 0.25 pixel per frame it runs 0, 0.25, 0.5, 0.5, 0.25,
@@ -574,25 +600,14 @@ Background store
 ----------------
 
 The background holds 16-bit pixels (the 14-bit sample with two fraction
-bits). Pixel (r, c) lives in bank r mod 4, at word (r div 4) x 64 + c div 4,
-in lane c mod 4. Each bank thus holds 32 rows of 64 words, 2,048 words in
-all. Copy A and copy B have four banks each. In each frame one copy is read
-and the other written, and they swap at frame end.
-
-The tap rows y0 - 1 to y0 + 2 are four consecutive rows, so each bank of the
-read copy gives one of them. A pixel reads only column x0 + 1, and the
-shifter keeps what it made of column x0 from the pixel before. For example,
-the pixel at (y0, x0) = (5, 9) reads rows 4 to 7 from banks 0 to 3, each at
-word 66, lane 2 (column 10), and the next pixel reads lane 3 (column 11).
-A column-clamped pixel keeps the column before, so the clamped pixels at
-the left edge all find column 0 there.
-
-At every line start, the frame's first line included, the core spends one
-cycle without a pixel, in which it reads column x0 of the line's first pixel
-in the line's four tap rows. Rows outside 0 to R - 1 (row -1 at y0 = 0, row
-R at y0 = R - 2) are read from another row of the same bank that the load
-wrote. Their values are never used, because b reads rows y0 and y0 + 1 only
-and such pixels take no part in the sums.
+bits). Pixel (r, c) lives in bank 2 x (r mod 2) + (c mod 2), at word
+(r div 2) x 32 + (c div 2) div 4, in lane (c div 2) mod 4. Each bank thus
+holds 64 rows of 32 words, 2,048 words in all. Copy A and copy B have four
+banks each. In each frame one copy is read and the other written, and they
+swap at frame end. The four taps of any position lie in rows of different
+parity and columns of different parity, so they come from four different
+banks. For example, the taps at (y0, x0) = (5, 9) read bank 3 word 65 lane 0,
+bank 2 word 65 lane 1, bank 1 word 97 lane 0 and bank 0 word 97 lane 1.
 
 A pixel write touches one 16-bit lane through the bit mask. One write bus
 therefore carries 16 data bits, 4 lane enables and 11 address bits. Each

@@ -406,9 +406,13 @@ module bg_store (
   logic [15:0] across_left;
   logic [15:0] across_right;
   logic [15:0] cell_taps [4];
+  logic        low_x;
+  logic        low_y;
 
-  assign across_top = e_col_outward[1] ? beyond(routed[1], routed[0]) : beyond(routed[0], routed[1]);
-  assign across_bottom = e_col_outward[1] ? beyond(routed[3], routed[2]) : beyond(routed[2], routed[3]);
+  assign low_x = e_col_outward[1];
+  assign low_y = e_row_outward[1];
+  assign across_top = beyond(low_x ? routed[1] : routed[0], low_x ? routed[0] : routed[1]);
+  assign across_bottom = beyond(low_x ? routed[3] : routed[2], low_x ? routed[2] : routed[3]);
 
   always_comb begin
     case (e_col_outward)
@@ -418,8 +422,8 @@ module bg_store (
     endcase
   end
 
-  assign across_left = e_row_outward[1] ? beyond(row_taps[2], row_taps[0]) : beyond(row_taps[0], row_taps[2]);
-  assign across_right = e_row_outward[1] ? beyond(row_taps[3], row_taps[1]) : beyond(row_taps[1], row_taps[3]);
+  assign across_left = beyond(low_y ? row_taps[2] : row_taps[0], low_y ? row_taps[0] : row_taps[2]);
+  assign across_right = beyond(low_y ? row_taps[3] : row_taps[1], low_y ? row_taps[1] : row_taps[3]);
 
   always_comb begin
     case (e_row_outward)
