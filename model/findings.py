@@ -263,22 +263,22 @@ def write_selectors():
 
 
 def edge_cells(b00, b01, b10, b11, fx, fy):
-    """nm.edge_cell over whole arrays: clamped taps move their cell one pixel outward."""
-    def outside(inner, edge):
+    """nm.edge_cell over whole arrays."""
+    def beyond(inner, edge):
         return np.clip(2 * edge - inner, 0, 0xFFFF)
 
     low, high = fx < 0, fx > 32
-    b00, b01, b10, b11 = (np.where(low, outside(b01, b00), np.where(high, b01, b00)),
-                          np.where(low, b00, np.where(high, outside(b00, b01), b01)),
-                          np.where(low, outside(b11, b10), np.where(high, b11, b10)),
-                          np.where(low, b10, np.where(high, outside(b10, b11), b11)))
-    fx = np.where(low, fx + 32, np.where(high, fx - 32, fx))
+    b00, b01, b10, b11 = (np.where(high, b01, b00),
+                          np.where(low, beyond(b01, b00), np.where(high, beyond(b00, b01), b01)),
+                          np.where(high, b11, b10),
+                          np.where(low, beyond(b11, b10), np.where(high, beyond(b10, b11), b11)))
+    fx = np.where(low, -fx, np.where(high, fx - 32, fx))
     low, high = fy < 0, fy > 32
-    b00, b01, b10, b11 = (np.where(low, outside(b10, b00), np.where(high, b10, b00)),
-                          np.where(low, outside(b11, b01), np.where(high, b11, b01)),
-                          np.where(low, b00, np.where(high, outside(b00, b10), b10)),
-                          np.where(low, b01, np.where(high, outside(b01, b11), b11)))
-    fy = np.where(low, fy + 32, np.where(high, fy - 32, fy))
+    b00, b01, b10, b11 = (np.where(high, b10, b00),
+                          np.where(high, b11, b01),
+                          np.where(low, beyond(b10, b00), np.where(high, beyond(b00, b10), b10)),
+                          np.where(low, beyond(b11, b01), np.where(high, beyond(b01, b11), b11)))
+    fy = np.where(low, -fy, np.where(high, fy - 32, fy))
     return b00, b01, b10, b11, fx, fy
 
 

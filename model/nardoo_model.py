@@ -94,21 +94,21 @@ def grid_phase(offset):
 
 
 def edge_cell(b00, b01, b10, b11, fx, fy):
-    """Move a clamped tap's cell one pixel outward onto extrapolated taps, so the weights lie in 0..32.
+    """The cell that a clamped tap interpolates: edge taps first, then taps extrapolated one pixel beyond.
 
-    Returns (b00, b01, b10, b11, fx, fy) of the cell that interpolation uses.
+    Returns (b00, b01, b10, b11, fx, fy), with the distance past the edge (0..32) as the weight.
     """
-    def outside(inner, edge):
+    def beyond(inner, edge):
         return clip(2 * edge - inner, 0, 0xFFFF)
 
     if fx < 0:
-        b00, b01, b10, b11, fx = outside(b01, b00), b00, outside(b11, b10), b10, fx + 32
+        b00, b01, b10, b11, fx = b00, beyond(b01, b00), b10, beyond(b11, b10), -fx
     elif fx > 32:
-        b00, b01, b10, b11, fx = b01, outside(b00, b01), b11, outside(b10, b11), fx - 32
+        b00, b01, b10, b11, fx = b01, beyond(b00, b01), b11, beyond(b10, b11), fx - 32
     if fy < 0:
-        b00, b01, b10, b11, fy = outside(b10, b00), outside(b11, b01), b00, b01, fy + 32
+        b00, b01, b10, b11, fy = b00, b01, beyond(b10, b00), beyond(b11, b01), -fy
     elif fy > 32:
-        b00, b01, b10, b11, fy = b10, b11, outside(b00, b10), outside(b01, b11), fy - 32
+        b00, b01, b10, b11, fy = b10, b11, beyond(b00, b10), beyond(b01, b11), fy - 32
     return b00, b01, b10, b11, fx, fy
 
 

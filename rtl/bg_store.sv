@@ -86,10 +86,12 @@ module bg_store (
   assign row_last = {frame_rows - 8'd1, 5'b00000};
   assign rows_minus_two = 7'(frame_rows - 8'd2);
 
-  // A clamped tap moves its cell one pixel outward, onto taps extrapolated
-  // from the edge cell (outward bit 1 low side, bit 0 high side), and holds
-  // beyond that pixel. Held at the edge tap instead, the leading border would
-  // compare each new sample with a background up to one pixel behind it.
+  // A clamped tap reads the edge cell and is interpolated between the edge
+  // tap and one extrapolated a pixel beyond it, by its distance past the edge
+  // (0 to 32, held beyond one pixel). On the high side the cell's two taps are
+  // routed in reverse, so the edge tap always comes first (outward bit 1 low
+  // side, bit 0 high side). Held at the edge tap instead, the leading border
+  // would compare each new sample with a background up to one pixel behind it.
   assign row_beyond = row_pos - $signed({1'b0, row_last});
   assign col_beyond = col_pos - 15'sd8160;
 
@@ -104,7 +106,7 @@ module bg_store (
     row_outward = 2'b00;
     if (row_pos < 0) begin
       y0 = '0;
-      fy = (row_pos < -14'sd32) ? 6'd0 : 6'(row_pos + 14'sd32);
+      fy = (row_pos < -14'sd32) ? 6'd32 : 6'(-row_pos);
       row_clamped = 1'b1;
       row_outward = 2'b10;
     end else if (row_pos > $signed({1'b0, row_last})) begin
@@ -129,7 +131,7 @@ module bg_store (
     col_outward = 2'b00;
     if (col_pos < 0) begin
       x0 = '0;
-      fx = (col_pos < -15'sd32) ? 6'd0 : 6'(col_pos + 15'sd32);
+      fx = (col_pos < -15'sd32) ? 6'd32 : 6'(-col_pos);
       col_clamped = 1'b1;
       col_outward = 2'b10;
     end else if (col_pos > 15'sd8160) begin
@@ -293,8 +295,8 @@ module bg_store (
   end
 
   always_ff @(posedge clk) begin
-    side_b <= {a_row, a_col, a_data, a_fx, a_fy, a_clamped, a_row_outward, a_col_outward, a_y0[0], a_x0[0],
-               half_col_even[1:0], half_col_odd[1:0]};
+    side_b <= {a_row, a_col, a_data, a_fx, a_fy, a_clamped, a_row_outward, a_col_outward,
+               a_y0[0] ^ a_row_outward[0], a_x0[0] ^ a_col_outward[0], half_col_even[1:0], half_col_odd[1:0]};
     side_c <= side_b;
     side_d <= side_c;
   end
@@ -386,8 +388,8 @@ module bg_store (
   end
 
   // edge cell
-  // An outward cell takes the edge taps and 2 x edge - inner beyond them,
-  // clipped to 16 bits, along x first and then along y.
+  // An outward axis replaces its second taps by 2 x edge - inner, clipped to
+  // 16 bits, along x first and then along y.
   function automatic logic [15:0] beyond(input logic [15:0] inner, input logic [15:0] edge_tap);
     logic signed [17:0] value;
     value = $signed({1'b0, edge_tap, 1'b0}) - $signed({2'b00, inner});
@@ -400,38 +402,23 @@ module bg_store (
     end
   endfunction
 
-  logic [15:0] across_top;
-  logic [15:0] across_bottom;
+  logic        out_x;
+  logic        out_y;
   logic [15:0] row_taps [4];
-  logic [15:0] across_left;
-  logic [15:0] across_right;
   logic [15:0] cell_taps [4];
-  logic        low_x;
-  logic        low_y;
 
-  assign low_x = e_col_outward[1];
-  assign low_y = e_row_outward[1];
-  assign across_top = beyond(low_x ? routed[1] : routed[0], low_x ? routed[0] : routed[1]);
-  assign across_bottom = beyond(low_x ? routed[3] : routed[2], low_x ? routed[2] : routed[3]);
+  assign out_x = |e_col_outward;
+  assign out_y = |e_row_outward;
 
-  always_comb begin
-    case (e_col_outward)
-      2'b10: row_taps = '{across_top, routed[0], across_bottom, routed[2]};
-      2'b01: row_taps = '{routed[1], across_top, routed[3], across_bottom};
-      default: row_taps = routed;
-    endcase
-  end
+  assign row_taps[0] = routed[0];
+  assign row_taps[1] = out_x ? beyond(routed[1], routed[0]) : routed[1];
+  assign row_taps[2] = routed[2];
+  assign row_taps[3] = out_x ? beyond(routed[3], routed[2]) : routed[3];
 
-  assign across_left = beyond(low_y ? row_taps[2] : row_taps[0], low_y ? row_taps[0] : row_taps[2]);
-  assign across_right = beyond(low_y ? row_taps[3] : row_taps[1], low_y ? row_taps[1] : row_taps[3]);
-
-  always_comb begin
-    case (e_row_outward)
-      2'b10: cell_taps = '{across_left, across_right, row_taps[0], row_taps[1]};
-      2'b01: cell_taps = '{row_taps[2], row_taps[3], across_left, across_right};
-      default: cell_taps = row_taps;
-    endcase
-  end
+  assign cell_taps[0] = row_taps[0];
+  assign cell_taps[1] = row_taps[1];
+  assign cell_taps[2] = out_y ? beyond(row_taps[2], row_taps[0]) : row_taps[2];
+  assign cell_taps[3] = out_y ? beyond(row_taps[3], row_taps[1]) : row_taps[3];
 
   always_ff @(posedge clk) begin
     tap_00 <= cell_taps[0];

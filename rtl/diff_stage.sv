@@ -54,8 +54,8 @@ module diff_stage (
   logic        [31:0] margin_scaled;
   logic               is_event;
   logic        [15:0] start;
+  logic        [2:0]  step_shift;
   logic signed [17:0] updated;
-  logic signed [17:0] restarted;
   logic        [15:0] out_background;
 
   assign pixel = {in_data, 2'b00};
@@ -73,8 +73,8 @@ module diff_stage (
   // The step is taken from the tap, not from b, so it may leave the 16-bit
   // range and is clipped.
   assign start = grid_resample ? background : nearest;
-  assign updated = $signed({2'b00, start}) + 18'(diff >>> frame_alpha);
-  assign restarted = $signed({2'b00, start}) + 18'(diff);
+  assign step_shift = in_clamped ? 3'd0 : frame_alpha;
+  assign updated = $signed({2'b00, start}) + 18'(diff >>> step_shift);
 
   function automatic logic [15:0] clip(input logic signed [17:0] value);
     if (value < 0) begin
@@ -107,9 +107,7 @@ module diff_stage (
     out_background <= background;
     if (frame_load) begin
       write_data <= pixel;
-    end else if (in_clamped) begin
-      write_data <= clip(restarted);
-    end else if (is_event) begin
+    end else if (is_event & ~in_clamped) begin
       write_data <= start;
     end else begin
       write_data <= clip(updated);
