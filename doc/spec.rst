@@ -346,11 +346,11 @@ Grid phase
 ----------
 
 The write copy takes each pixel's nearest tap, stepped by It >>> alpha, and
-never the interpolated b. The stored background is thus moved by whole pixels
+not the interpolated b. The stored background is thus moved by whole pixels
 only and is never resampled. Resampled at a fractional offset in every frame,
-as in release 1.5, it lost fine texture faster than a large alpha put it
-back. At alpha = 7 a 13 px wave kept 35% of its amplitude after 200 frames at
-0.25 pixel per frame, and its crests became events.
+as in releases 1.0 to 1.5, it lost fine texture faster than a large alpha put
+it back. At alpha = 7 a 13 px wave kept 35% of its amplitude after 200 frames
+at 0.25 pixel per frame, and its crests became events.
 
 The copy that was written then lies on the grid of the taps, which is off the
 pixel grid by the remainder of the tap offset. The core keeps that remainder
@@ -359,13 +359,22 @@ next frame at the tap offset t = o + q. For each axis::
 
     t  = o + q                          (11-bit signed, -528..526)
     q' = t - 32*((t + 16) >> 5)         after a normal frame (t's low five bits, signed)
-    q' = 0                              after a load frame and after rst_n
+    q' = 0                              after a load frame, a resampling frame and rst_n
 
 The new phase takes effect with the copy swap, so a frame discarded with
 CONTROL.enable = 0 leaves it alone. For example, at o = (8, 0) from a load the
 phase runs 0, 8, -16, -8, 0 and repeats, and the write takes the tap left of
 the position while t's remainder is below 16 and the tap right of it
 otherwise. The phase is not visible in any register.
+
+A frame resamples when, on either axis, the applied offset is a whole number
+of pixels (o mod 32 = 0) and the phase is not 0. Such a frame writes from b
+instead of the nearest tap and puts the copy back on the pixel grid. Without
+it a scene that stops after a drift can leave the phase at -16 for good. The
+taps then sit half a pixel from every pixel, b cannot see a pattern that
+alternates from pixel to pixel, and noise piles up in the copy in that
+pattern. In the model check ``standing_phase`` (30 counts of noise, alpha 0)
+this rejected every region, and one resampling frame per stop prevents it.
 
 Tap position
 ------------
@@ -386,14 +395,8 @@ Columns work alike with X = 32*c + tx and Xmax = 255*32, so x0 lies in 0 to
 or its column is clamped. Inside the segment the weights run from 0 to 32/32
 inclusive, so the edge pixels stay exact and no address wraps. For example,
 at R = 128 and ty = 0, row 127 gives Y = Ymax, y0 = 126 and fy = 32, which
-reads row 127 exactly.
-
-A clamped pixel extrapolates the edge cell by up to one pixel (weights from
--32 to 64) and holds the value one pixel out beyond that. New scene enters
-the segment there, and a b held at the edge tap would lag the sample by the
-whole tap offset, which with the phase reaches 0.72 pixel at 0.25 pixel per
-frame. In the model's drift study such held edges raised false events on
-fine texture every fourth frame.
+reads row 127 exactly. A weight below 0 or above 32 marks a clamped axis, and
+`Taps, interpolation and gradients`_ turns it into a cell one pixel outward.
 
 The last rule changes no b, because a weight of 32 on the lower cell reads the
 same tap. It moves the gradient instead. A 2x2 difference measures the slope
@@ -411,19 +414,34 @@ The four taps are read from the read copy as 16-bit unsigned values::
     b00 = B(y0, x0)      b01 = B(y0, x0 + 1)
     b10 = B(y0 + 1, x0)  b11 = B(y0 + 1, x0 + 1)
 
+A clamped axis moves the cell outward first, along x and then along y, with
+beyond(inner, edge) = clip(2*edge - inner) and clip() limiting a value to
+0 to 65,535::
+
+    fx < 0:   (b00, b01, b10, b11, fx) = (b00, beyond(b01, b00), b10, beyond(b11, b10), -fx)
+    fx > 32:  (b00, b01, b10, b11, fx) = (b01, beyond(b00, b01), b11, beyond(b10, b11), fx - 32)
+    fy < 0:   (b00, b01, b10, b11, fy) = (b00, b01, beyond(b10, b00), beyond(b11, b01), -fy)
+    fy > 32:  (b00, b01, b10, b11, fy) = (b10, b11, beyond(b00, b10), beyond(b01, b11), fy - 32)
+
+The edge tap thus comes first, the tap one pixel beyond it second, and the
+weight is the distance past the edge, held at 32 beyond one pixel. Then::
+
     top = b00*(32 - fx) + b01*fx
     bot = b10*(32 - fx) + b11*fx
-    b   = clip((top*(32 - fy) + bot*fy + 512) >> 10)          (16-bit unsigned)
+    b   = (top*(32 - fy) + bot*fy + 512) >> 10                 (16-bit unsigned)
 
-    Ix  = ((b01 - b00)*(32 - fy) + (b11 - b10)*fy) >>> 5       (19-bit signed)
-    Iy  = ((b10 - b00)*(32 - fx) + (b11 - b01)*fx) >>> 5       (19-bit signed)
+    Ix  = ((b01 - b00)*(32 - fy) + (b11 - b10)*fy) >>> 5       (17-bit signed)
+    Iy  = ((b10 - b00)*(32 - fx) + (b11 - b01)*fx) >>> 5       (17-bit signed)
 
     n   = b00 if fy < 16 and fx < 16,  b01 if fy < 16 and fx >= 16,
           b10 if fy >= 16 and fx < 16, b11 if fy >= 16 and fx >= 16
 
-clip() limits a value to 0 to 65,535. Only an extrapolating clamped pixel can
-reach the clip or need more than 17 bits for Ix and Iy, and such a pixel
-takes no part in the sums. n is the nearest tap to the position.
+n is the tap nearest to the position, ties going to the second tap. The
+extrapolated cell gives a clamped pixel the background at its own position.
+A b held at the edge tap would lag the sample by the whole tap offset, which
+with the phase reaches 0.72 pixel at 0.25 pixel per frame, and in the model's
+drift study such held edges raised false events on fine texture every fourth
+frame. Ix and Iy of a clamped pixel are not used.
 
 Difference, threshold and update
 --------------------------------
@@ -434,48 +452,49 @@ Difference, threshold and update
     thr   = ((b * scale) >> shift) + toffset                   (up to 25 bits)
     event = It > thr                                           (signed compare)
 
-    b_new = p16                                      in a load frame
-            clip(p16 - ((qx'*Ix + qy'*Iy) >>> 5))    for a clamped pixel, event or not
-            n                                        for any other event pixel
-            clip(n + (It >>> alpha))                 otherwise
+    s     = b in a resampling frame, n otherwise
+
+    b_new = p16                      in a load frame
+            clip(s + It)             for a clamped pixel, event or not
+            s                        for any other event pixel
+            clip(s + (It >>> alpha)) otherwise
 
 scale is THRESH_SCALE[7:0], shift is THRESH_SCALE[11:8] (0 to 15), toffset is
-THRESH_OFFSET and alpha is ALPHA (0 to 7), all unsigned. q' is the grid phase
-that this frame writes (see `Grid phase`_). No pixel of a load frame is an
-event. Because thr is never negative, only pixels brighter than the
-background can be events.
+THRESH_OFFSET and alpha is ALPHA (0 to 7), all unsigned. No pixel of a load
+frame is an event. Because thr is never negative, only pixels brighter than
+the background can be events.
 
-A clamped pixel restarts from its own sample. Its b came from the edge cell,
-not from the scene at its position, so blending it would carry a background
-that falls behind the scene by the drift every frame. At alpha = 6 and 0.25
-pixel per frame that stale edge reached 16 pixels into the segment, raised
-false events along the border and biased the solve past 1/32 pixel after about
-50 frames in the reference model. The sample lies on the pixel grid and the
-write copy on the grid moved by q', so the 2x2 gradients move the sample by
--q' first. Stored unmoved, the border samples would sit up to half a pixel
-from their place, and the solve would read that as a shift on fine texture.
+A clamped pixel restarts from its own sample, moved onto the grid of the write
+copy. Its b came from the edge cell, not from the scene at its position, so
+blending it would carry a background that falls behind the scene by the drift
+every frame. At alpha = 6 and 0.25 pixel per frame that stale edge reached 16
+pixels into the segment, raised false events along the border and biased the
+solve past 1/32 pixel after about 50 frames in the reference model. The sample
+lies on the pixel grid and n on the grid of the write copy, so n + It = p16 +
+(n - b) is the sample moved by the background's own step between the two.
+Stored unmoved, the border samples would sit up to half a pixel from their
+place, and the solve would read that as a shift on fine texture. In a
+resampling frame s = b, so a clamped pixel writes p16.
 
 The clamp rule takes precedence over the event rule. New scene enters the
 segment at the leading border, where the pixels are clamped. A bright cloud
-that arrives there is an event against the edge, and if the event rule
-kept the tap, the dark edge would be written back every frame and carried inward
+that arrives there is an event against the edge, and if the event rule kept
+the tap, the dark edge would be written back every frame and carried inward
 with the drift, so the whole cloud would stay an event while it is in the
 segment. In the model check ``clamped_event`` (``model/findings.py``, a cloud
 of 4,000 counts with a 0.6 pixel rim entering at the right border, R = 32,
 alpha = 6, 0.25 pixel per frame, 48 frames) the model of commit 7aca3d1,
-which puts the event rule first, gives 2,774 events, 488 of them on clamped
-pixels and 1,024 more than 3 pixels inside the rim. The clamp rule first
-gives 497 events, 40 on clamped pixels and none inside the rim. The
-remaining events lie on the rim, where the interpolated background is softer
-than the sharp rim.
+which put the event rule first, gave 2,774 events, 488 of them on clamped
+pixels and 1,024 more than 3 pixels inside the rim. The present model gives
+23 events, 15 on clamped pixels and none more than 3 pixels inside the rim.
 
 The cost falls on a flash that hits a clamped pixel. It is still an event, but
-its sample is written into the background, and its neighbours interpolate it
-for about 2^alpha frames. In the same check a flash of 3,000 counts on pixel
-(16, 255) moved the offsets by up to 9/32 pixel over the next 20 frames,
-against none with the event rule first. The clamped band is one pixel wide at
-drifts below one pixel per frame, so we accept this against a cloud that would
-never be learned.
+its sample is written into the background, and the tap keeps it, less 2^-alpha
+of the difference each frame. In the same check a flash of 3,000 counts on
+pixel (16, 255) in frame 5 leaves the offsets alone, and the background there
+is still 9,718 above the scene (16-bit scale) in frame 23. The clamped band is
+one pixel wide at drifts below one pixel per frame, so we accept this against
+a cloud that would never be learned.
 
 With the reset values (scale 16, shift 8, toffset 200) the threshold is
 b/16 + 200. A background of 10,000 counts (b = 40,000) gives thr = 2,700, so a

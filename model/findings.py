@@ -444,8 +444,10 @@ def twin_agrees():
               ("drift -y", gc.Scene(seed=241, drift=(0.0, -0.25)), 32, 3, (0, -8)),
               ("fine +y", fine_scene(FINE_SEEDS[0], (0.0, 0.25)), 128, 5, (0, 8)),
               ("fine -x, clamped", fine_scene(FINE_SEEDS[1], (-0.25, 0.0)), 16, 4, (-45, 37)),
-              ("coarse, far offsets", gc.Scene(seed=223, drift=(0.25, -0.25)), 64, 5, (300, -200)))
+              ("coarse, far offsets", gc.Scene(seed=223, drift=(0.25, -0.25)), 64, 5, (300, -200)),
+              ("whole pixels", gc.Scene(seed=202, drift=(1.0, -1.0)), 32, 4, (40, -24)))
     frame_count = 12
+    resampled = 0
 
     # Saturated pixels that are clamped in their frame (column 255 in frame 3, column 0 and
     # row 15 in frame 4) flag no region there; the one in row 13 of frame 9 flags region 7.
@@ -466,6 +468,7 @@ def twin_agrees():
         twin.load(frames[0])
         for index, pixels in enumerate(frames[1:], start=1):
             result = model.run_frame([[int(value) for value in line] for line in pixels])
+            resampled += any(nm.whole_offset(offset, phase) for offset, phase in zip(twin.offset, twin.phase))
             event, clamped, shift = twin.run(pixels)
             model_events = sorted(((word >> 57) & 0x7F, (word >> 49) & 0xFF) for word in result.events)
             twin_events = sorted(zip(*np.nonzero(event)))
@@ -487,8 +490,10 @@ def twin_agrees():
     if failures:
         print("  twin disagrees")
     else:
-        print(f"  twin and model agree on {len(scenes)} scenes of {frame_count} frames "
-              f"(events, clamped pixels, pixels per region, kept regions, e, o, v, phase, background)")
+        print(f"  twin and model agree on {len(scenes)} scenes of {frame_count} frames, {resampled} frames "
+              f"resampling (events, clamped pixels, pixels per region, kept regions, e, o, v, phase, background)")
+    if not resampled:
+        failures.append("no frame of the scenes resamples the background")
     return failures
 
 
