@@ -26,7 +26,11 @@ new balance rule, with only the requirements and the plan as input, made
 before the change was built. Rows D1 to D4 are the review of the centred
 gradients and the four-row background store of release 1.5, with only the
 requirements and the plan as input, made on the RTL and the model before the
-closing run. Row M1 came from the
+closing run. Rows E1 to E9 cover the background write of release 1.6, which
+replaced them: E1 to E4 came from the chip and the model, E7 and E8 from the
+model while the change was made, and E5, E6 and E9 from a review of the
+change with only the requirements, the specification, the model and the RTL
+as input, before the closing run. Row M1 came from the
 reference model's long runs, and its change to the background update and the
 offset update was then reviewed independently. That review is summarised
 after the table.
@@ -624,9 +628,9 @@ README.
        on the tap at every offset. The banks hold rows r mod 4, so the four
        rows y0 - 1 to y0 + 2 come from the four macros in one cycle, with one
        fetch cycle at each line start. The odd-row cell rule is gone.
-     - ``scripts/mended_bench.sh`` (run ``+test=texture``, which fails on
-       release 1.4's RTL from frame 9 at ALPHA 6 and frame 11 at ALPHA 4),
-       ``drift_study`` with fine texture, ``twin_agrees``.
+     - Replaced in release 1.6, which returned to the 2x2 cell and removed
+       the blur itself (rows E1 to E4). The texture run is now the long run
+       ``+test=long +case=texture_a4`` and ``texture_a6``.
    * - D2
      - Review: with the participation rule also applied to the saturated
        and event flags, events at (31, 100) and (10, 255) and saturated
@@ -637,9 +641,8 @@ README.
      - Every unclamped pixel sets the saturated and event flags on a path of
        its own in ``motion_est``. The rule holds for the sums and the edge
        flag only.
-     - ``check_clamped_out_of_sums`` and ``twin_agrees`` (each fails with
-       the flags taken from the participating pixels only), and the bench
-       cases of ``scripts/mended_bench.sh``.
+     - ``check_clamped_out_of_sums`` and ``twin_agrees``. Since release 1.6
+       every unclamped pixel takes part again, so the two sets are the same.
    * - D3
      - Review: a frame start inside an enabled frame, after the FIFO lost a
        frame end. The pixels of the lost frame popped in the eight cycles
@@ -656,10 +659,97 @@ README.
        cycle, and the reason given for leaving out row R - 2 at fy = 0 did
        not hold.
      - low
-     - The text says what happens (the sample waits, 257 core cycles a line
-       against at least 5.2 us on the bus) and that the row rule is one row
-       stricter than Iy needs at fy = 0.
-     - ``doc/spec.rst``, "Bandwidth" and "Sums and reject flags".
+     - The text said what happens. Release 1.6 has no line-start fetch and
+       no row rule, so the case no longer applies.
+     - None needed.
+
+   * - E1
+     - Found in the chip and the model. Fine texture (twelve waves of 12 to
+       58 px) moving 0.25 px a frame at R = 128 and ALPHA 7, with
+       OFFSET_X = 8 written in every frame: from frame 44 the events grow to
+       411 a frame and from frame 52 every region is rejected. The
+       background was resampled at the fractional offset every frame, which
+       left a 13 px wave at 65% of its amplitude by frame 44.
+     - serious
+     - Each pixel writes its nearest tap stepped by It >>> alpha, so the
+       copy moves by whole pixels and is never resampled. The core keeps the
+       grid phase and reads at o + q (``doc/spec.rst``, "Grid phase").
+     - Long runs ``fine_held_a6`` and ``fine_held_a7`` (64 frames, no event
+       allowed), ``drift_study`` over 200 frames, ``twin_agrees``.
+   * - E2
+     - Found in the chip and the model. The same scene at R = 32 and ALPHA
+       7 without offset writes: Ix and Iy came from the damped background
+       and It from the sharp sample, so the solve returned up to 1.55 times
+       the misalignment, above the loop's limit of about 4/3. The offset
+       swung across the drift from frame 39 and froze at (3, 28) once every
+       solve was rejected.
+     - serious
+     - As E1. The gradients and b now come from the same undamped copy, and
+       the gain reads 0.94 to 1.00 on the fine scenes.
+     - Long run ``fine_r32`` (64 frames), ``solve_gain``.
+   * - E3
+     - Found in the chip and the model. Another fine scene at R = 128 and
+       ALPHA 4 steps to o = (10, 0) at frames 22, 40 and 56, and the scene
+       of row D1 at ALPHA 6 at frames 38 and 39, because the damped copy lagged
+       along the drift.
+     - medium
+     - As E1.
+     - Long runs ``fine_r128``, ``texture_a4`` and ``texture_a6``.
+   * - E4
+     - Found against the requirements. Release 1.5 banked the copies by
+       row mod 4, and a pixel took column x0 from the pixel before, so the
+       four bilinear taps did not come from four macros in one cycle.
+     - low
+     - Banks by row and column parity again, as in release 1.4, with the
+       four taps read in one cycle.
+     - ``finding_3`` (every tap of every cell at every offset and R lies in
+       four different banks).
+   * - E5
+     - Review: a scene that drifts and then stands still, or moves whole
+       pixels, leaves the phase at -16 for good. The taps then sit half a
+       pixel from every pixel, b cannot see a pattern that alternates from
+       pixel to pixel, and noise piles up in it. At ALPHA 0 with 60 counts of
+       noise the background error reached 785 to 812 rms (16-bit) against
+       241, and every region was rejected.
+     - medium
+     - A frame whose offset is a whole number of pixels on an axis with a
+       phase other than 0 writes from b and returns the copy to the pixel
+       grid.
+     - ``standing_phase`` (fails without the rule: 0 regions kept and
+       12,126 rms at alpha 0), ``twin_agrees`` (three resampling frames).
+   * - E6
+     - Review: with 30 counts of noise on a weak texture the offset leaves
+       the target at every alpha from 0 to 6 and R = 16 to 128, and at low
+       alpha by more than writing b does.
+     - medium
+     - None in this release. It is listed in ``signoff/pending`` with its
+       figures and in the README.
+     - ``noisy_drift`` (fails).
+   * - E7
+     - Found in the model. A clamped pixel that writes its sample puts it on
+       the pixel grid, while the copy lies on the grid moved by the phase.
+       The drift study then left the target in most runs, worst 3/32 px.
+     - medium
+     - A clamped pixel writes n + It, the sample moved by the background's
+       own step between the two grids.
+     - ``drift_study``, ``twin_agrees``.
+   * - E8
+     - Found in the model. With the phase, a tap held at the edge lags the
+       sample by up to 0.72 pixel at 0.25 pixel per frame, and fine texture
+       drifting along y raised border events every fourth frame.
+     - medium
+     - A clamped tap interpolates between the edge tap and one extrapolated
+       a pixel beyond it.
+     - ``drift_study`` (no run with events from frame 4).
+   * - E9
+     - Review: a diagonal drift of 0.25 px a frame on both axes over a
+       texture with periods down to 4 px at R = 16 leaves the target by 21
+       to 29/32 px at ALPHA 4 and 7 (writing b: 44 to 47/32 px and about
+       30,000 events).
+     - low
+     - None in this release. Periods of 4 px lie near the limit of
+       bilinear interpolation. It is listed in the README.
+     - Not covered by a check.
 
 Independent review of M1
 ========================

@@ -49,8 +49,9 @@ Targets
        simulation of the routed netlist
    * - Drift tracking
      - residual below 1/32 pixel under a steady drift of 0.25 pixel per frame
-     - reference model and bench run ``+test=drift``; missed in some scenes
-       at R = 32 (``drift_study``, see the design review, row M1)
+     - reference model (``drift_study``, 200 frames), bench run
+       ``+test=drift`` and the long runs; missed in 2 of 768 study runs and
+       with sensor noise (``noisy_drift``), design review rows M1, E6 and E9
    * - Core clock tree
      - insertion at most 3.5 ns from the ``clk`` pad, skew at most 0.6 ns,
        flops and all twenty macro clock pins

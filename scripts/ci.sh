@@ -22,11 +22,24 @@ step() {
   fi
 }
 
+# The long runs take a few minutes on six cores, so they start first and are
+# judged at the end
+mkdir -p build/ci
+bash scripts/long_runs.sh build/ci/long > build/ci/long_runs.log 2>&1 &
+long_pid=$!
+
+long_runs_result() {
+  wait "$long_pid"
+  local status=$?
+  cat build/ci/long_runs.log
+  [ "$status" -eq 0 ] && grep -q "^LONG RUNS PASS" build/ci/long_runs.log
+}
+
 # Sign-off groups that need only the sources
 step signoff signoff run signoff/nardoo.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff
 
 # Own checks beside sign-off
-step mended_bench bash scripts/mended_bench.sh build/ci/mended
+step cases bash -c "python3 model/gen_cases.py --out build/ci/cases > build/ci/cases.log && diff -r -q tests/cases build/ci/cases"
 step model python3 model/findings.py
 step proof bash -c "cd constraints && sby -f --prefix ../build/ci/proof/event_link event_link.sby > ../build/ci/proof.log 2>&1 || { tail -20 ../build/ci/proof.log; exit 1; }"
 step fourstate python3 scripts/fourstate_sim.py rtl --build build/ci/fourstate
@@ -44,6 +57,8 @@ step signoff_size signoff run signoff/nardoo.toml --only size --out build/ci/siz
 step floorplan make floorplan_check
 step scan python3 scripts/scan_shift_sim.py --odb "$PLACED" --build build/ci/scan
 step early signoff run signoff/nardoo.toml --early "$PLACED" --out build/ci/early
+
+step long_runs long_runs_result
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"

@@ -1,10 +1,5 @@
 #!/usr/bin/env bash
-# Long runs of the testbench, apart from sign-off's twelve: each runs one case
-# of tests/cases with +test=long +case=NAME, compares it with the model's files
-# and holds it to the specification's target (o = v = (8, 0) from frame T on,
-# no event from frame Q on). The bench is built with Verilator from
-# design.json's files and the kit's own simulation models, read in place.
-# Usage: bash scripts/long_runs.sh [BUILD_FOLDER]   (default build/long)
+# Long runs of the testbench beside sign-off's twelve (usage: long_runs.sh [BUILD_FOLDER])
 set -u
 cd "$(dirname "$0")/.."
 root=$(pwd)

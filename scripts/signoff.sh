@@ -37,7 +37,7 @@ record=()
 step signoff signoff run signoff/nardoo.toml -j "$JOBS" "${record[@]}"
 
 # Own checks on the final routed netlist and database
-step mended_bench env CHECKS=design,bench,coverage,mutants,gatesim,power,ir,placement,goals MENDED_BUILD=build bash scripts/mended_bench.sh "$OUT/mended"
+step long_runs bash scripts/long_runs.sh "$OUT/long"
 step scan python3 scripts/scan_shift_sim.py --netlist "$FINAL/6_final.v" --chains "$BASE/scan_chains.json" \
   --build "$OUT/scan"
 step mbist python3 scripts/mbist_sim.py "$FINAL/6_final.v" --build "$OUT/mbist"
