@@ -110,6 +110,7 @@ class Case:
     target: tuple = None
     target_from: int = None
     quiet_from: int = None
+    resample: bool = False
     frame_gap: int = FRAME_GAP
     frame_writes: list = field(default_factory=list)
 
@@ -231,6 +232,13 @@ def build_cases():
                       writes=[(nm.ROW_COUNT, 16), (nm.EDGE_THRESH, 540),
                               (nm.OFFSET_X, -64 & 0x3FF), (nm.OFFSET_Y, 64)],
                       frame_gap=110))
+
+    # A scene moving whole pixels (1 px a frame on both axes) from offsets of
+    # 1.25 and -0.75 px: the first normal frame leaves a phase, and once the
+    # solve brings the offset to whole pixels a frame resamples the copy.
+    cases.append(Case("whole_step", rows=16, frames=5, scene=Scene(seed=202, drift=(1.0, -1.0)),
+                      writes=[(nm.ROW_COUNT, 16), (nm.ALPHA, 3), (nm.OFFSET_X, 40), (nm.OFFSET_Y, -24 & 0x3FF)],
+                      resample=True))
 
     # Offsets at their limits. The scene moves 15.8 px a frame in x from an
     # offset of 470, so the solve drives the offset, then the drift, into
@@ -410,6 +418,8 @@ def check_case(case, results):
         check_limits(case, results)
     if case.border_events:
         check_border(case, results)
+    if case.resample and not any(result.resampled for result in results):
+        raise ValueError(f"{case.name}: no frame resamples the background")
 
 
 def check_border(case, results):

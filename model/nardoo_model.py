@@ -248,6 +248,7 @@ class FrameResult:
     clamped_pixels: int = 0
     accumulated_pixels: int = 0
     solved: bool = False
+    resampled: bool = False
     shift: tuple = None
     offset: tuple = (0, 0)
     drift: tuple = (0, 0)
@@ -427,6 +428,7 @@ class NardooModel:
         resample = any(whole_offset(offset, phase) for offset, phase in zip(self.offset, self.phase))
         ox, oy = (offset + phase for offset, phase in zip(self.offset, self.phase))
         phase = [0, 0] if resample else [grid_phase(ox), grid_phase(oy)]
+        result.resampled = resample
         alpha = self.registers[ALPHA]
         scale = self.registers[THRESH_SCALE] & 0xFF
         shift = self.registers[THRESH_SCALE] >> 8
