@@ -326,6 +326,8 @@ class FrameTwin:
         # 2x2 cell
         y0, fy, x0, fx = y0[:, None], fy[:, None], x0[None, :], fx[None, :]
         source = self.store
+        second_x = np.where(fx < 0, fx < -16, np.where(fx > 32, fx >= 48, fx >= 16))
+        second_y = np.where(fy < 0, fy < -16, np.where(fy > 32, fy >= 48, fy >= 16))
         b00, b01, b10, b11, fx, fy = edge_cells(source[y0, x0], source[y0, x0 + 1], source[y0 + 1, x0],
                                                 source[y0 + 1, x0 + 1], fx, fy)
 
@@ -340,7 +342,7 @@ class FrameTwin:
         clamped = row_clamped[:, None] | column_clamped[None, :]
 
         # background write
-        nearest = np.where(fy >= 16, np.where(fx >= 16, b11, b10), np.where(fx >= 16, b01, b00))
+        nearest = np.where(second_y, np.where(second_x, b11, b10), np.where(second_x, b01, b00))
         base = b if resample else nearest
         choices = {"base": base, "step": base + difference, "blend": base + (difference >> self.alpha)}
         written = np.zeros_like(p16)

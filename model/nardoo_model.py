@@ -124,10 +124,22 @@ def gradients(b00, b01, b10, b11, fx, fy):
     return ix, iy
 
 
-def nearest_tap(b00, b01, b10, b11, fx, fy):
-    if fy >= 16:
-        return b11 if fx >= 16 else b10
-    return b01 if fx >= 16 else b00
+def nearest_second(weight):
+    """True when the whole pixel nearest the position (ties upward) is the cell's second tap.
+
+    weight is tap_axis's; an outward cell on the low side holds its second tap below the edge.
+    """
+    if weight < 0:
+        return weight < -16
+    if weight > 32:
+        return weight >= 48
+    return weight >= 16
+
+
+def nearest_tap(b00, b01, b10, b11, second_x, second_y):
+    if second_y:
+        return b11 if second_x else b10
+    return b01 if second_x else b00
 
 
 def whole_offset(offset, phase):
@@ -453,7 +465,7 @@ class NardooModel:
                 ix, iy = gradients(*cell)
                 difference = (p << 2) - b
                 event = difference > threshold(b, scale, shift, toffset)
-                base = b if resample else nearest_tap(*cell)
+                base = b if resample else nearest_tap(*cell[:4], nearest_second(fx), nearest_second(fy))
                 out[c] = updated_background(base, difference, alpha, event, row_clamped or column_clamped)
                 if event:
                     events.append(event_word(r, c, count, difference, b))

@@ -33,6 +33,8 @@ module bg_store (
   output logic [5:0]       tap_fx,
   output logic [5:0]       tap_fy,
   output logic             tap_clamped,
+  output logic             tap_near_x,
+  output logic             tap_near_y,
   output logic [6:0]       tap_row,
   output logic [7:0]       tap_col,
   output logic [13:0]      tap_data,
@@ -66,6 +68,8 @@ module bg_store (
   logic               col_clamped;
   logic        [1:0]  row_outward;
   logic        [1:0]  col_outward;
+  logic               row_near;
+  logic               col_near;
   logic               row_odd_whole;
   logic               col_odd_whole;
 
@@ -80,6 +84,8 @@ module bg_store (
   logic               a_clamped;
   logic        [1:0]  a_row_outward;
   logic        [1:0]  a_col_outward;
+  logic               a_row_near;
+  logic               a_col_near;
 
   assign row_pos = $signed({2'b00, pix_row, 5'b00000}) + 14'($signed(tap_offset_y));
   assign col_pos = $signed({2'b00, pix_col, 5'b00000}) + 15'($signed(tap_offset_x));
@@ -128,6 +134,10 @@ module bg_store (
       row_clamped = 1'b0;
     end
 
+    // The write takes the second tap when the nearest whole pixel, ties
+    // upward, is that tap. On the low side the second tap lies below the edge.
+    row_near = row_outward[1] ? (row_pos < -14'sd16) : (fy >= 6'd16);
+
     col_outward = 2'b00;
     if (col_pos < 0) begin
       x0 = '0;
@@ -152,6 +162,8 @@ module bg_store (
       fx = {1'b0, col_pos[4:0]};
       col_clamped = 1'b0;
     end
+
+    col_near = col_outward[1] ? (col_pos < -15'sd16) : (fx >= 6'd16);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -173,6 +185,8 @@ module bg_store (
     a_clamped <= row_clamped | col_clamped;
     a_row_outward <= row_outward;
     a_col_outward <= col_outward;
+    a_row_near <= row_near;
+    a_col_near <= col_near;
   end
 
   // bank addresses
@@ -268,7 +282,7 @@ module bg_store (
   end
 
   // sideband through the read
-  localparam int SIDE_WIDTH = 7 + 8 + 14 + 6 + 6 + 1 + 2 + 2 + 2 + 2 + 2;
+  localparam int SIDE_WIDTH = 7 + 8 + 14 + 6 + 6 + 1 + 2 + 2 + 2 + 2 + 2 + 2;
 
   logic [SIDE_WIDTH-1:0] side_b;
   logic [SIDE_WIDTH-1:0] side_c;
@@ -295,7 +309,7 @@ module bg_store (
   end
 
   always_ff @(posedge clk) begin
-    side_b <= {a_row, a_col, a_data, a_fx, a_fy, a_clamped, a_row_outward, a_col_outward,
+    side_b <= {a_row, a_col, a_data, a_fx, a_fy, a_clamped, a_row_outward, a_col_outward, a_row_near, a_col_near,
                a_y0[0] ^ a_row_outward[0], a_x0[0] ^ a_col_outward[0], half_col_even[1:0], half_col_odd[1:0]};
     side_c <= side_b;
     side_d <= side_c;
@@ -309,12 +323,15 @@ module bg_store (
   logic        d_clamped;
   logic [1:0]  d_row_outward;
   logic [1:0]  d_col_outward;
+  logic        d_row_near;
+  logic        d_col_near;
   logic        d_parity_y;
   logic        d_parity_x;
   logic [1:0]  d_lane_even;
   logic [1:0]  d_lane_odd;
 
-  assign {d_row, d_col, d_data, d_fx, d_fy, d_clamped, d_row_outward, d_col_outward, d_parity_y, d_parity_x,
+  assign {d_row, d_col, d_data, d_fx, d_fy, d_clamped, d_row_outward, d_col_outward, d_row_near, d_col_near,
+          d_parity_y, d_parity_x,
           d_lane_even, d_lane_odd} = side_d;
 
   // lane select beside the macros
@@ -327,6 +344,8 @@ module bg_store (
   logic        e_clamped;
   logic [1:0]  e_row_outward;
   logic [1:0]  e_col_outward;
+  logic        e_row_near;
+  logic        e_col_near;
   logic        e_parity_y;
   logic        e_parity_x;
 
@@ -367,6 +386,8 @@ module bg_store (
     e_clamped <= d_clamped;
     e_row_outward <= d_row_outward;
     e_col_outward <= d_col_outward;
+    e_row_near <= d_row_near;
+    e_col_near <= d_col_near;
     e_parity_y <= d_parity_y;
     e_parity_x <= d_parity_x;
   end
@@ -427,6 +448,8 @@ module bg_store (
     tap_11 <= cell_taps[3];
     tap_fx <= e_fx;
     tap_fy <= e_fy;
+    tap_near_x <= e_col_near;
+    tap_near_y <= e_row_near;
     tap_clamped <= e_clamped;
     tap_row <= e_row;
     tap_col <= e_col;

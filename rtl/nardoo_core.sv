@@ -121,6 +121,8 @@ module nardoo_core #(
   logic [5:0]                    tap_fx;
   logic [5:0]                    tap_fy;
   logic                          tap_clamped;
+  logic                          tap_near_x;
+  logic                          tap_near_y;
   logic [ROW_WIDTH-1:0]          tap_row;
   logic [COLUMN_WIDTH-1:0]       tap_col;
   logic [PIXEL_WIDTH-1:0]        tap_data;
@@ -273,6 +275,8 @@ module nardoo_core #(
     .tap_fx      (tap_fx),
     .tap_fy      (tap_fy),
     .tap_clamped (tap_clamped),
+    .tap_near_x  (tap_near_x),
+    .tap_near_y  (tap_near_y),
     .tap_row     (tap_row),
     .tap_col     (tap_col),
     .tap_data    (tap_data),
@@ -295,6 +299,8 @@ module nardoo_core #(
     .in_fx       (tap_fx),
     .in_fy       (tap_fy),
     .in_clamped  (tap_clamped),
+    .in_near_x   (tap_near_x),
+    .in_near_y   (tap_near_y),
     .in_row      (tap_row),
     .in_col      (tap_col),
     .in_data     (tap_data),

@@ -16,6 +16,8 @@ module shifter (
   input  logic        [5:0]  in_fx,
   input  logic        [5:0]  in_fy,
   input  logic               in_clamped,
+  input  logic               in_near_x,
+  input  logic               in_near_y,
   input  logic        [6:0]  in_row,
   input  logic        [7:0]  in_col,
   input  logic        [13:0] in_data,
@@ -75,7 +77,7 @@ module shifter (
     s1_twist <= twist;
     s1_fx <= in_fx;
     s1_fy <= in_fy;
-    case ({in_fy >= 6'd16, in_fx >= 6'd16})
+    case ({in_near_y, in_near_x})
       2'b00:   s1_nearest <= tap_00;
       2'b01:   s1_nearest <= tap_01;
       2'b10:   s1_nearest <= tap_10;
