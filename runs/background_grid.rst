@@ -65,6 +65,15 @@ last row. With Ix taken from the neighbours' b, as in release 1.5, the twin
 missed in the same two runs, so the 2x2 cell of release 1.4 came back, with
 its banking by row and column parity.
 
+The grid phase rounds the tap offset half up, so every pixel's grid point
+is the whole pixel at round-half-up of its position. The outward cell of the
+low side holds its second tap below the edge, and at exactly half a pixel
+past that edge the first version took the second tap, one pixel from the
+grid point. In ``drift_study`` that gave one fine run at R = 32, alpha 7, -y
+with 11 frames off target and 21 events. bg_store now makes the choice from
+the position itself (16d3567), and the study is back to its two misses with
+no events.
+
 A review of the change found that a scene which stops after a drift, or
 moves whole pixels, holds the phase at -16 for good. At half a pixel b
 cannot see a pattern that alternates from pixel to pixel, and noise piled up
@@ -81,7 +90,8 @@ The first RTL of the fix widened every shifter weight to -32..64 and moved
 the clamped sample with two 19x5 multipliers. The flow's synthesis gave
 35,492 logic cells. Moving the extrapolation into bg_store as clipped taps
 (edge tap first, so no reordering muxes) and writing the clamped pixel from
-n + It brought it to 34,203, against 32,945 in release 1.4.
+n + It brought it to 34,203 (3df27b8), against 32,945 in release 1.4. The
+RTL freeze adds the nearest-tap choice below and synthesizes to 34,261.
 
 .. list-table::
    :header-rows: 1
@@ -104,20 +114,26 @@ n + It brought it to 34,203, against 32,945 in release 1.4.
      - 4,405
      - 3,084
      - 1,468
-   * - RTL freeze (3df27b8)
+   * - clipped edge cell (3df27b8)
      - 34,203
      - 4,072
      - 3,633
+     - 1,803
+     - 1,457
+   * - RTL freeze (16d3567)
+     - 34,261
+     - 4,077
+     - 3,585
      - 1,803
      - 1,457
 
 Results
 -------
 
-On the frozen RTL (3df27b8) the twelve bench runs pass in sign-off's bench
-check, and ``scripts/long_runs.sh`` passes the six long runs in 34 to 124 s
-each. Every long case holds o = v = (8, 0) with no event from its first
-checked frame:
+On the frozen RTL (16d3567) the twelve bench runs pass in sign-off's bench
+check, and ``scripts/long_runs.sh`` passes the six long runs, which take 34
+to 120 s each. Every long case holds o = v = (8, 0) with no event from its
+first checked frame:
 
 .. list-table::
    :header-rows: 1
