@@ -161,7 +161,12 @@ foreach side {0 1} {
 
 # Large clock gates at the centre of their registers
 # The region gates sit together by their enable logic, up to 1.1 mm from
-# the registers they feed, so their subtrees were the latest sinks.
+# the registers they feed, so their subtrees were the latest sinks. An
+# MBIST collar's gate gets the same buffer: in run 24's first tree the event
+# FIFO collar's one-drive gate fed four tree buffers (0.12 pF, 0.59 ns with
+# a 0.76 ns slew), and its 20 registers, spread 500 um along the macro's pin
+# edge, were the latest sinks at 3.80 ns. Their centre lies inside the
+# macro, so a collar gate goes to the register nearest that centre.
 set gates_moved 0
 foreach iterm $loads {
   set gate [$iterm getInst]
@@ -178,9 +183,23 @@ foreach iterm $loads {
     set y [expr { $y + [lindex $location 1] }]
     incr count
   }
-  if { $count < 64 } continue
+  set collar [string match *u_collar.u_gate* [$gate getName]]
+  if { $count < 64 && !$collar } continue
   set x [expr { $x / $count }]
   set y [expr { $y / $count }]
+  if { $collar } {
+    set nearest ""
+    foreach sink [$gated getITerms] {
+      if { ![$sink isInputSignal] } continue
+      lassign [[$sink getInst] getLocation] sink_x sink_y
+      set distance [expr { abs($sink_x - $x) + abs($sink_y - $y) }]
+      if { $nearest eq "" || $distance < $nearest } {
+        set nearest $distance
+        set spot [list $sink_x $sink_y]
+      }
+    }
+    lassign $spot x y
+  }
   $gate setLocation $x $y
 
   # The gate's one-drive output took 0.5 ns into its tree's first buffer
@@ -198,7 +217,7 @@ foreach iterm $loads {
   [$buffer findITerm X] connect $buffered
   incr gates_moved
 }
-utl::info FLW 1113 "$gates_moved clock gates moved to the centre of their registers, each with a sixteen-drive buffer at its output"
+utl::info FLW 1113 "$gates_moved clock gates moved to the centre of their registers (a collar's to its register nearest the centre), each with a sixteen-drive buffer at its output"
 
 # Strip tap for the registers south of the bottom macro row
 # The configuration, SPI and MBIST registers in the strip under the bottom
