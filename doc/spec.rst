@@ -434,11 +434,15 @@ weight is the distance past the edge, held at 32 beyond one pixel. Then::
     Ix  = ((b01 - b00)*(32 - fy) + (b11 - b10)*fy) >>> 5       (17-bit signed)
     Iy  = ((b10 - b00)*(32 - fx) + (b11 - b01)*fx) >>> 5       (17-bit signed)
 
-    n   = b00 if fy < 16 and fx < 16,  b01 if fy < 16 and fx >= 16,
-          b10 if fy >= 16 and fx < 16, b11 if fy >= 16 and fx >= 16
+    n   = b00 if not sy and not sx,  b01 if not sy and sx,
+          b10 if sy and not sx,      b11 if sy and sx
 
-n is the tap nearest to the position, ties going to the second tap. The
-extrapolated cell gives a clamped pixel the background at its own position.
+n is the tap at the whole pixel nearest to the position, ties going to the
+higher pixel, as the grid phase rounds. sx is set when fx >= 16, except on
+an outward axis of the low side (tap_axis's weight below 0), where the
+second tap lies below the edge and sx is set only when fx > 16. sy follows
+fy alike. The extrapolated cell gives a clamped pixel the background at its
+own position.
 A b held at the edge tap would lag the sample by the whole tap offset, which
 with the phase reaches 0.72 pixel at 0.25 pixel per frame, and in the model's
 drift study such held edges raised false events on fine texture every fourth

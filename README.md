@@ -121,9 +121,15 @@ A copy without the tags gets them back with
 
 ## RTL freeze
 
-The RTL is frozen at commit d36603f, which makes Ix and Iy central
-differences of the shifted background (`runs/gradients.rst`). The freeze
-before it was commit 7f39657, which mends four faults at the ports
+The RTL is frozen at commit 16d3567. It writes the background from each
+pixel's nearest tap and keeps the grid phase, so the stored copy is never
+resampled, moves a clamped tap's cell outward onto taps extrapolated one
+pixel past the edge, and writes from b once when an offset of whole pixels
+would hold the phase off the grid (`runs/background_grid.rst`, review rows
+E1 to E9). It returns to release 1.4's banking by row and column parity and
+its 2x2 gradients. The freeze before it was commit d36603f (release 1.5),
+which made Ix and Iy central differences (`runs/gradients.rst`). The freeze
+before that was commit 7f39657, which mends four faults at the ports
 of release 1.3 (`runs/ports.rst`): the bus pins reach the receive FIFO's
 words and clock gates directly, so each sample and frame end is written on
 the `pix_clk` edge that takes it; the MBIST fail flags and addresses have
@@ -381,13 +387,12 @@ The test command is
     make ci
 
 which runs sign-off's source groups (lock, design, bench, coverage, mutants),
-the mended bench (`scripts/mended_bench.sh`: the testbench with
-`tests/mended.patch` on cases that `model/gen_cases.py` writes from the
-mended model, through sign-off's design, bench, coverage and mutants checks,
-and the texture run), the model's checks, the event-link proof, the four-state reset check on the
-RTL, the documents, the flow through global placement with its gate, the size
-and floorplan checks, and `signoff run --early` on the placed database. It
-prints `N passed, N failed`.
+the cases that `model/gen_cases.py` writes compared with `tests/cases`, the
+model's checks, the event-link proof, the four-state reset check on the
+RTL, the documents, the flow through global placement with its gate, the
+size and floorplan checks, `signoff run --early` on the placed database,
+and the six long runs of the testbench (`scripts/long_runs.sh`, started
+first and judged last). It prints `N passed, N failed`.
 
 `make antenna_strict` runs the kit's antenna deck without its diode test on
 the final GDS (101 minutes on run 6's, 54 on run 9's). `make signoff` rebuilds the chip from the sources to the filled GDS (synthesis,
@@ -397,18 +402,18 @@ signoff/nardoo.toml` with every group, then the own checks on the final
 routed netlist and database: scan shift through every chain, MBIST with and
 without injected macro faults, four-state reset, clock, utilization and
 size, from commit 4b5b2b5 the MBIST paths' slack and repair chains, and
-from d84348d the mended bench with gatesim, power, IR, placement and the
-goals on the build's netlists. Run 23's sign-off and own checks took 59 min
-at twelve threads after a 75 min layout. Run 15 took 2 h 2 min at twelve threads: 1 h 13 min from an empty folder to the GDS, then 46 min of sign-off and 3 of own checks. `make handoff` writes the
+the long runs. Run 23's sign-off and own checks took 59 min at twelve
+threads after a 75 min layout. Run 15 took 2 h 2 min at twelve threads: 1 h 13 min from an empty folder to the GDS, then 46 min of sign-off and 3 of own checks. `make handoff` writes the
 hand-off views to `build/flow/handoff`, `make view_check` compares them with
 the database, and `make docs` regenerates the pin list and the scan
 description from the final database. Stage targets: `make synth`,
 `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `eco`, `eco_final`,
 `gds`, `clock_check`, `route_image`.
 
-Own checks beside sign-off: `bash scripts/mended_bench.sh [FOLDER]`
-(`CHECKS=` and `MENDED_BUILD=` add groups and a build folder),
-`python3 model/findings.py`,
+Own checks beside sign-off: `bash scripts/long_runs.sh [FOLDER]` (the
+cases `texture_a4`, `texture_a6`, `fine_held_a6`, `fine_held_a7`, `fine_r32`
+and `fine_r128`, each as `+test=long +case=NAME`, built with Verilator and
+the kit's own simulation models), `python3 model/findings.py`,
 `python3 scripts/fourstate_sim.py rtl|NETLIST`,
 `python3 scripts/mbist_sim.py rtl|NETLIST`, `scripts/scan_shift_sim.py`,
 `scripts/clock_check.py`, `scripts/size_check.py`,
@@ -429,8 +434,8 @@ flow variant of the build folder.
 | `doc/` | specification, interface, integration notes, review table, pin list, scan and BIST descriptions |
 | `rtl/` | SystemVerilog, one module per file; top `nardoo_chip` |
 | `tb/` | the top-level testbench |
-| `model/` | Python reference model, case generator (the mended bench's cases), finding checks |
-| `tests/` | the locked bench cases (release 1.4's model), the mended bench's testbench patch, own simulation benches |
+| `model/` | Python reference model, case generator, finding checks |
+| `tests/` | the bench cases (samples and settings of the eleven locked ones are in the lock), own simulation benches |
 | `constraints/` | SDC by clock, interface and mode; the event-link proof |
 | `flow/` | OpenROAD-flow-scripts settings and hooks, fill scripts |
 | `signoff/` | sign-off configuration, locked limits, pending items |
