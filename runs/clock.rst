@@ -569,3 +569,31 @@ The step's own readings (two corners loaded, the ECO's extraction) run
 about 0.1 ns later than the clock script's, which reads the final SPEF at
 the slow corner alone; the spreads agree (0.518 ns in round 2, 0.531 ns
 on the final database).
+
+Run 24: collar gates
+--------------------
+
+On run 24's placement (RTL 16d3567) the tree stage measured the event FIFO
+collar's registers as the latest sinks::
+
+   [INFO FLW-1035] Clock balance: late pin u_core.u_event_fifo/u_mem0/u_collar.bist_men$_DFF_PN0_/CLK at 3.802 ns
+   [INFO FLW-1032] Clock balance round 1: latest sink 3.802 ns, 1259 pin groups below 3.352 ns raised by 1864 buffers
+   [INFO FLW-1033] Clock balance: 2403 buffers
+
+The collar's one-drive gate fed four tree buffers (0.12 pF, 0.59 ns with a
+0.76 ns slew), and its 20 registers lie along 500 um of the macro's pin
+edge, so the tree under the gate took two levels of sixteen-drive buffers.
+A first change moved small gates to the centre of their registers before
+the tree (not kept): the centre lies inside the macro, the legaliser put the
+gate back beside it, and the balance stayed at 2,635 buffers towards the
+same 3.802 ns. The kept change (da1aa74) treats a collar gate as the trunk
+already treated the large gates: it goes to its register nearest the
+centre, with a sixteen-drive buffer at its output::
+
+   [INFO FLW-1113] 30 clock gates moved to the centre of their registers (a collar's to its register nearest the centre), each with a sixteen-drive buffer at its output
+   [INFO FLW-1035] Clock balance: late pin u_core.u_frame_ctrl/frame_alpha\[0\]$_DFF_PN0_/CLK at 3.538 ns
+   [INFO FLW-1033] Clock balance: 458 buffers
+
+The ECO's clock step then read sinks from 2.636 to 3.257 ns in round 1 and
+from 2.682 to 3.264 ns in round 2 (``FLW-1098``), and raised 26 and 29 pin
+groups.

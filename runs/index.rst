@@ -550,3 +550,21 @@ standard-cell area after the stage, macros and pads aside.
      - n/a
      - 0
      - 855,856
+   * - ``background_grid.rst``, RTL freeze (flow synthesis)
+     - 16d3567
+     - synthesis, 34,261 logic cells
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not recorded
+   * - ``signoff.rst``, run 24 (release 1.6, tree stage on from da1aa74)
+     - 16d3567 (RTL), da1aa74 (flow), 52b8978 (sign-off)
+     - SIGNOFF FAIL on one hold endpoint (-0.012 ns), own checks 9 of 10; 44.17 mW, 458 balance buffers, 145 ECO hold cells
+     - +0.301 (sign-off)
+     - 0
+     - -0.012 (sign-off)
+     - 0
+     - 0
+     - 860,470

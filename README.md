@@ -6,47 +6,42 @@ camera at 1,000 frames per second, shifts its stored background by the
 line-of-sight offset, flags the pixels that rise above a background-scaled
 threshold as lightning events, writes back the updated background and
 estimates the next frame's offset from the same pixels. It is built flat in
-IHP SG13G2 at 88 MHz: about 35,000 logic cells, ten SRAM macros (two
+IHP SG13G2 at 88 MHz: about 34,000 logic cells, ten SRAM macros (two
 ping-pong copies of four 2048x64 banks, and a 1,024-event FIFO in two
 512x64 macros), a 74-pad ring, full scan and a March C- MBIST behind an
 IEEE 1149.1 TAP.
 
-![Routed chip of run 23: copy A banks on top, copy B below, event FIFO at the east end of the central channel](runs/route.png)
+![Routed chip of run 24: copy A banks on top, copy B below, event FIFO at the east end of the central channel](runs/route.png)
 
-**Release 1.5** (tag `v1.5`, commit 849d908) is the chip of closing run 23, laid out at
-commit d36603f and judged by sign-off at 9d1bd4b. It mends the swing of the offset
-loop across the drift on scenes with fine texture (`runs/gradients.rst`).
-Ix and Iy are now central differences of the shifted background, centred on
-the tap at every offset, and the banks hold rows r mod 4, so the four rows
-y0 - 1 to y0 + 2 of a tap come from the four macros of the read copy in one
-cycle. On a scene with a 12 px wave at R = 128 the chip holds o = v = (8, 0)
-from frame 2 to 47 at ALPHA 4, and at ALPHA 6 to frame 37, then leaves it
-for two frames ((10, 0) and (7, 0)) without an event. Release 1.4 lost lock
-on that scene from frame 9, with thousands of events a frame.
+**Release 1.6** is the chip of run 24: the RTL frozen at commit 16d3567,
+laid out with the flow of da1aa74 by `make gds NUM_CORES=8` (20:53 to 23:26 from the tree stage, on the placement of the same RTL), and
+judged by `make signoff RECORD=1 NUM_CORES=12 JOBS=12` in a fresh clone of
+52b8978 beside the lock, with the same build folder (23:26 to 01:01). It mends the
+loss of fine texture under the rated drift (`runs/background_grid.rst`).
+The background is written from each pixel's nearest tap, stepped by
+It >>> alpha, so the stored copy moves by whole pixels and is never
+resampled, and the core keeps the copy's grid phase and reads the next frame
+at the offset plus that phase. The banks are those of release 1.4 again, by
+row and column parity with the four taps from four macros in one cycle. On
+the scenes that release 1.5 failed (fine texture at R = 32 and 128, ALPHA 4
+to 7, with and without the offset written in every frame) the chip holds
+o = v = (8, 0) and raises no event (the six long runs), and the model's
+drift study over 200 frames leaves the 1/32 px target in 2 of 768 runs, for
+one step, with no event anywhere. The testbench and every case's expected
+results are the project's own again, so sign-off judges the release itself.
+The sign-off command printed
 
-The testbench and its cases are locked and hold release 1.4's expected
-offsets, so sign-off's own bench cannot judge the mended datapath. Run 23's
-`make signoff RECORD=1 NUM_CORES=12 JOBS=12` (06:33 to 07:32, on the layout
-that `make gds` built from an empty build folder, 04:49 to 06:03) printed
+    SIGNOFF FAIL nardoo (not signed off): 28 passed; failed: slack; not applicable: frozen, rebuilt, levels, faults, record
 
-    SIGNOFF OPEN nardoo (not signed off): 22 passed; open: bench, coverage, mutants, gatesim, power, ir, goals; not applicable: frozen, rebuilt, levels, faults, record
-    9 passed, 1 failed
+and the own checks `9 passed, 1 failed` (`runs/signoff.rst`, "Run 24"). The one failure is hold at one endpoint: the event FIFO's macro 1 pin A_DIN[59] misses by 0.012 ns at the fast corner and 0.005 ns at the typical one. It now stands in `signoff/pending`, and an ECO delay cell at that pin is the next work. The standard-cell area, 860,470 um2, misses the target below 850,070. Release 1.6 is not signed off and is not tagged.
 
-Every open item stands in `signoff/pending`: four bench runs stop at frame
-1 or 3 on release 1.4's offsets, in the bench and in both netlist
-simulations, and coverage, mutants, power, IR and the bench goals need
-those runs. `scripts/mended_bench.sh` runs the same testbench, patched with
-the texture run, on cases that the mended model writes. The failed own
-check was that script, whose goals check lacked the die area. With
-placement added (d84348d), on run 23's build folder, sign-off's bench,
-coverage, placement, power, ir, gatesim, mutants and goals checks passed in
-the script's copy of the project, and it printed
-
-    MENDED BENCH LISTED MISS: twelve runs: sign-off's design,bench,coverage,mutants,gatesim,power,ir,placement,goals pass; texture run off target at texture_a6:38,39; (signoff/pending)
-
-(`runs/signoff.rst`, "Run 23"). The table below is run 23's. Release 1.5
-misses the standard-cell area target by 5,786 um2 (855,856 um2 against
-850,070). Only SIGNOFF PASS is signed off, so release 1.5 is not.
+**Release 1.5** (tag `v1.5`, commit 849d908) is the chip of closing run
+23 (layout of d36603f, sign-off at 9d1bd4b), with Ix and Iy centred on the
+tap and the banks holding rows r mod 4 (`runs/gradients.rst`). Sign-off
+printed SIGNOFF OPEN, because the locked testbench and cases then held
+release 1.4's offsets. Its datapath still resampled the background every
+frame and lost fine texture at large alpha (`runs/background_grid.rst`), and
+it missed the area target (855,856 um2).
 
 **Release 1.4** (tag `v1.4`, commit e9db56f) is the chip of closing run 22
 at commit d958a0b, which mended four faults at the ports of release 1.3
@@ -109,6 +104,7 @@ signoff/nardoo.toml --release` judges it under the release bars.
 | 1.3 | 92b29f5 | clock gates on the collars and wrapper registers, ECO round 2 inside its guides |
 | 1.4 | e9db56f | four faults at the ports mended in the RTL |
 | 1.5 | 849d908 | Ix and Iy centred on the tap, banks of rows r mod 4; SIGNOFF OPEN on the locked cases |
+| 1.6 (not tagged) | run 24: RTL 16d3567, flow da1aa74, sign-off at 52b8978 | nearest-tap write with a grid phase, parity banking again; SIGNOFF FAIL on one hold endpoint |
 
 A copy without the tags gets them back with
 
@@ -162,70 +158,77 @@ of 3,399.84 x 2,770.74 um (9,420,073 um2).
 
 ## Targets and results
 
-Figures come from closing run 23 (`runs/signoff.rst`, "Run 23": sign-off's
-`report.json` and log at 9d1bd4b on the layout of d36603f, and the own
-checks of that run). The bench, power and IR rows come from
-`scripts/mended_bench.sh` in the same run's build folder at d84348d,
-because sign-off's runs on the locked cases stop on release 1.4's offsets.
+Figures come from run 24 (`runs/signoff.rst`, "Run 24": sign-off's
+`report.json` and log at 52b8978 on the layout of da1aa74, RTL 16d3567, and
+the own checks of that run), and the drift figures from `model/findings.py`
+on the model of 16d3567.
 
 | target | specification | result | from |
 |---|---|---|---|
-| frame rate at R = 128 | at least 1,000 frames/s | 1,459 frames/s (the bus at its minimum gaps) | mended bench `+test=workload`, run 23 |
-| solve time after frame end | at most 1,200 cycles | 205 cycles | mended bench `+test=workload`, run 23 |
-| full MBIST run | under 50,000 cycles | 20,705 cycles (RTL bench); 20,554 to 20,555 on the routed netlist from Update-DR to the scan that reads done, with every macro's flag and first failing address right under 11 injected faults, and the whole result or all zeros in captures at `rst_n` | bench `+test=mbist`; `scripts/mbist_sim.py` on run 23's netlist |
-| size | about 31,000 cells | 35,242 logic cells at N_REGIONS = 8 (114%) | sign-off `size` and `scripts/size_check.py`, run 23 |
-| utilization | 52% over the core, macros included | 54.0% with the routed database's cells (sign-off `report.json`); the placement gate passes | `scripts/floorplan_check.py` and sign-off, run 23 |
-| setup, every mode and corner, 5% OCV | 88 MHz, 0.35 ns uncertainty | met: +0.552 ns at worst (slow corner, func, bist and tap: `motion_est`'s `product[1][0]` into region 3's `total[1][39]`); +1.637 ns in shift and capture | sign-off `slack`, run 23 |
-| MBIST paths | at least 2.5 ns of setup slack, no repair chain over 8 stages | +3.992 ns engine to collars, +7.722 ns collars to pins, +4.458 ns read data to the collar checks, +6.170 ns to the fail flags; deepest BIST chain 6 stages | `scripts/bist_slack.py`, `scripts/net_spans.py`, run 23 |
-| hold, every mode and corner | 0.05 ns uncertainty | met: +0.081 ns at worst (fast corner: bank 1's `data_q[5]` into `A_DIN[37]`) | sign-off `slack`, run 23 |
-| clock insertion and skew | at most 3.5 ns and 0.6 ns | 3.059 ns and 0.500 ns; macro clock pins 2.595 to 2.743 ns | `scripts/clock_check.py` on the routed, extracted database, run 23 |
-| port registers, clock slew | sign-off `clocks` | 43 of 43 | sign-off `clocks`, run 23 |
-| slew and capacitance | Liberty and SDC limits | no pin over, every mode and corner (46 of 46) | sign-off `electrical`, run 23 |
-| static IR drop | 1.6% at the workload's power | 0.26% (3.17 mV) on VDD and 0.25% on VSS, fed at the pads | sign-off `ir` in the mended bench, run 23 |
-| routing, LVS | no open, no short | routing passes (5 of 5, 0 violations); LVS passes (25 of 25) | sign-off `routing` and `lvs`, run 23 |
-| DRC and density | no marker | main, front-end, well and density decks pass (3 of 3) | sign-off `drc`, run 23 |
-| antennas | the kit's rule | sign-off `antenna` passes; the stricter deck was not run on run 23's GDS | sign-off `antenna`, run 23 |
-| equivalence, RTL to netlist | sign-off `rtl`, `equiv` | both pass (6 of 6 each) | sign-off, run 23 |
-| netlist simulations | sign-off `gatesim`; own scan, MBIST and four-state runs | 24 of 24 on the mended cases (16 of 24 on the locked ones, listed); SCAN PASS (8 chains of 706 to 707 flops), MBIST PASS, FOURSTATE PASS | mended bench and own checks, run 23 |
-| bench coverage | 90% of lines and branches | 98.5% of lines and 95.6% of branches on the mended cases | sign-off `coverage` in the mended bench, run 23 |
-| mutants | 85% of all, 70% in control | 86.7% and 90% on the mended cases; survivors in `runs/mutants.rst` | sign-off `mutants` in the mended bench, run 23 |
-| power, since release 1.3 | at most 50.0 mW on the workload, typical corner | 43.11 mW (clock network 15.37, registers 10.80, SRAM macros 7.24, pads 7.03) | sign-off `power` in the mended bench, run 23 |
-| clock and hold cells, since release 1.3 | at most 700 balance buffers, 350 ECO hold cells | 295 balance buffers; 189 ECO hold cells (177 `eco_hold_`, 12 of the resizer) | tree stage and ECO logs, run 23 |
-| standard-cell area, since release 1.3 | below 850,070 um2 | **missed**: 855,856 um2 | sign-off `report.json`, run 23 |
-| hand-off views | each view against the database | not run on run 23 (VIEW CHECK PASS on run 22's database) | `make view_check`, run 22 |
-| drift tracking, 0.25 px per frame | residual below 1/32 px | missed. Coarse texture (four waves of 24 to 64 px): 22 of 96 study runs at R = 32 (worst 3/32 px) and 6 of 96 at R = 128 (worst 2/32 px). Fine texture (twelve waves of 12 to 60 px): 68 of 192 at R = 32 (worst 16/32 px) and 57 of 192 at R = 128 (worst 34/32 px); at alpha 6 and 7, 27 of these runs raise events from frame 4 on | `model/findings.py`, `drift_study` |
-| the issue's fine-texture scene, R = 128 | o = v = (8, 0) from frame 3 | ALPHA 4: on target to frame 47. ALPHA 6: off at frames 38 and 39 ((10, 0), (7, 0)), no event | mended bench `+test=texture`, run 23 |
+| frame rate at R = 128 | at least 1,000 frames/s | 1,459 frames/s (the bus at its minimum gaps) | bench `+test=workload`, run 24 |
+| solve time after frame end | at most 1,200 cycles | 205 cycles | bench `+test=workload`, run 24 |
+| full MBIST run | under 50,000 cycles | 20,705 cycles (RTL bench); MBIST PASS on the routed netlist (`scripts/mbist_sim.py`) | bench `+test=mbist`; `scripts/mbist_sim.py` on run 24's netlist |
+| size | about 31,000 cells | 34,261 logic cells at N_REGIONS = 8 (111%); release 1.4 had 32,945 and release 1.5 35,242 | sign-off `size` and `scripts/size_check.py`, run 24 |
+| utilization | 52% over the core, macros included | 54.1% with the routed database's cells (sign-off `report.json`); the placement gate passes | `scripts/floorplan_check.py` and sign-off, run 24 |
+| setup, every mode and corner, 5% OCV | 88 MHz, 0.35 ns uncertainty | met: +0.301 ns at worst (slow corner, func, bist and tap); +1.685 ns in shift and capture | sign-off `slack`, run 24 |
+| MBIST paths | at least 2.5 ns of setup slack, no repair chain over 8 stages | +5.559 ns collar mismatch to fail flags, +6.431 ns read data to the collar checks; deepest BIST chain 8 stages | `scripts/bist_slack.py`, `scripts/net_spans.py`, run 24 |
+| hold, every mode and corner | 0.05 ns uncertainty | **missed** by 0.012 ns at one endpoint (fast corner, every mode: `u_core.u_event_fifo/din_q[59]` into macro 1's `A_DIN[59]`; 0.005 ns at the typical corner); +0.034 ns at the slow corner | sign-off `slack`, run 24 |
+| clock insertion and skew | at most 3.5 ns and 0.6 ns | 3.117 ns and 0.484 ns; macro clock pins 2.671 to 2.935 ns | `scripts/clock_check.py` on the routed, extracted database, run 24 |
+| port registers, clock slew | sign-off `clocks` | 43 of 43 | sign-off `clocks`, run 24 |
+| slew and capacitance | Liberty and SDC limits | no pin over, every mode and corner (46 of 46) | sign-off `electrical`, run 24 |
+| static IR drop | 1.6% at the workload's power | 0.27% (3.29 mV) on VDD and 0.27% on VSS, fed at the pads | sign-off `ir`, run 24 |
+| routing, LVS | no open, no short | routing passes (5 of 5, 0 violations); LVS passes (25 of 25) | sign-off `routing` and `lvs`, run 24 |
+| DRC and density | no marker | main, front-end, well and density decks pass (3 of 3) | sign-off `drc`, run 24 |
+| antennas | the kit's rule | sign-off `antenna` passes; the stricter deck was not run on run 24's GDS | sign-off `antenna`, run 24 |
+| equivalence, RTL to netlist | sign-off `rtl`, `equiv` | both pass (6 of 6 each) | sign-off, run 24 |
+| netlist simulations | sign-off `gatesim`; own scan, MBIST and four-state runs | 24 of 24 on the synthesized and final netlists; SCAN PASS (8 chains of 717 to 718 flops), MBIST PASS (20,554 cycles on the routed netlist, 11 injected faults found), FOURSTATE PASS | sign-off and own checks, run 24 |
+| bench coverage | 90% of lines and branches | 98.2% of lines and 95.5% of branches | sign-off `coverage`, run 24 |
+| mutants | 85% of all, 70% in control | 86.7% of all and 80% in control | sign-off `mutants`, run 24 |
+| power, since release 1.3 | at most 50.0 mW on the workload, typical corner | 44.17 mW (clock network 16.05, registers 11.22, SRAM macros 7.22, pads 7.03) | sign-off `power`, run 24 |
+| clock and hold cells, since release 1.3 | at most 700 balance buffers, 350 ECO hold cells | 458 balance buffers; 145 ECO hold cells (140 `eco_hold_`, 5 of the resizer) | tree stage and ECO logs, run 24 |
+| standard-cell area, since release 1.3 | below 850,070 um2 | **missed**: 860,470 um2 (release 1.5: 855,856; release 1.4: 832,312) | sign-off `report.json`, run 24 |
+| hand-off views | each view against the database | not run on run 24 (VIEW CHECK PASS on run 22's database) | `make view_check`, run 22 |
+| drift tracking, 0.25 px per frame | residual below 1/32 px | missed in 2 of 768 study runs over 200 frames: fine texture at R = 32, alpha 7, +y and -y, one solved 1/32 px step at frame 121 (worst 2/32 px), back on target at frame 123, no event. Coarse texture and R = 128: no miss. No run raises events from frame 4 on. With 30 counts of noise on a weak texture the offset leaves the target in all 16 runs of `noisy_drift` (worst 15/32 px) | `model/findings.py`, `drift_study` and `noisy_drift` |
+| fine texture under the rated drift (long runs) | o = v = (8, 0) and no event | met in all six: `fine_held_a6` and `fine_held_a7` (OFFSET_X written in every frame, 64 frames, R = 128), `fine_r32` (64 frames), `fine_r128` (32 frames), `texture_a4` and `texture_a6` (48 frames); each fails on release 1.5's RTL | `scripts/long_runs.sh`, run 24 |
+| solve gain on fine texture | below the offset loop's limit of about 4/3 | 0.94 along the drift, 0.94 to 1.00 across it | `model/findings.py`, `solve_gain` |
 
 ## What is closed and what is open
 
 Closed, each with its record in `runs/`:
 
-- the swing of the offset loop across the drift on fine texture
-  (`runs/gradients.rst`, review row D1): Ix and Iy centred on the tap at
-  every offset (RTL d36603f). The texture run (`tests/mended.patch`,
-  `scripts/mended_bench.sh`) fails on release 1.4's RTL from frame 9 at
-  ALPHA 6 and frame 11 at ALPHA 4, and on the mended RTL holds (8, 0) at
-  ALPHA 4 and raises no event at either alpha (its two ALPHA 6 frames are
-  open, below);
-- the review of the change (`doc/design_review.rst`, rows D1 to D4): D2,
-  the saturated and event flags taken only from pixels in the sums, is
-  mended, so every unclamped pixel sets them again; D4 is a correction of
-  the text; D3 stays open (below);
-- release 1.5's figures in run 23, each within its limit: setup +0.552 ns
-  and hold +0.081 ns in every mode and corner, clock insertion 3.059 ns
-  and skew 0.500 ns, 43.11 mW on the workload (at most 50.0), IR 0.26%,
-  295 balance buffers (at most 700), 189 ECO hold cells (at most 350), BIST
-  paths +3.992 ns or more with no chain over 6 stages, eight scan chains of
-  706 to 707 flops, the MBIST run on the routed netlist; the twelve bench
-  runs on the mended model's cases pass in RTL and on both netlists, with
-  98.5% and 95.6% coverage and 86.7% and 90% of the mutants caught;
-- the two mutants that the mended RTL added to the survivors: 12 (the
-  shifter's lowest product bit) is caught by case `edgeflag_lsb` and 96
-  (the held pixel's usable flag) by case `backlog` (`runs/mutants.rst`);
-- CI: `.ci/run` in a fresh clone of 5adf3aa with an empty HOME printed
-  `17 passed, 0 failed` (05:41 to 05:58), with the mended bench as a step
-  of its own, and in a fresh clone of 613932b (release 1.5 and its records)
-  `17 passed, 0 failed` (07:53 to 08:11);
+- the loss of fine texture under the rated drift (`runs/background_grid.rst`,
+  review rows E1 to E3): each pixel writes its nearest tap stepped by
+  It >>> alpha, and the core keeps the copy's grid phase (RTL 16d3567). The
+  scenes that release 1.5 failed are the long runs `fine_held_a6`,
+  `fine_held_a7` (R = 128, OFFSET_X written in every frame, 64 frames),
+  `fine_r32` (64 frames) and `fine_r128` (32 frames), beside `texture_a4`
+  and `texture_a6`. On 16d3567 each holds o = v = (8, 0) with no event; on
+  release 1.5's RTL each fails, at frame 1 on the model's offsets, and the
+  target check itself fails in `texture_a6`, `fine_r32` and `fine_r128`;
+- `drift_study` over 200 frames: no run raises events from frame 4 on and
+  none ends rejected; 2 of 768 runs take one 1/32 px step (listed below);
+  the solve's gain on fine texture is 0.94 to 1.00 (`solve_gain`);
+- the banking by row and column parity, with the four taps of every
+  position from four macros in one cycle (review row E4, `finding_3`);
+- review rows E5, E7 and E8: a resampling frame when a whole-pixel offset
+  would hold the phase (`standing_phase` fails without it), the clamped
+  pixel's write n + It, and the outward edge cell, whose nearest tap rounds
+  ties upward on both sides (16d3567);
+- the testbench and every case's expected results are the project's own
+  again; `tests/mended.patch` and `scripts/mended_bench.sh` are gone, and
+  CI compares the cases with what `model/gen_cases.py` writes;
+- the tree stage on run 24's placement: an MBIST collar's gate goes to its
+  register nearest their centre with a sixteen-drive buffer (da1aa74,
+  `runs/clock.rst`, "Run 24"); the balance step went from 2,403 buffers to
+  458 at the tree stage;
+- CI: `.ci/run` in a fresh clone of 52b8978 with an empty HOME printed
+  `18 passed, 0 failed` (21:50 to 22:25, beside run 24's layout);
+- release 1.6's figures in run 24 that are within their limits: setup
+  +0.301 ns in every mode and corner, clock insertion 3.117 ns and skew
+  0.484 ns, 44.17 mW on the workload, IR 0.27%, 458 balance buffers, 145
+  ECO hold cells, routing, LVS, DRC and antennas, both netlist simulations
+  (24 of 24), coverage 98.2% and 95.5%, mutants 86.7% and 80%, the six long
+  runs, scan, MBIST and four-state on the routed netlist;
 - the sign-off verdict of release 1.4: SIGNOFF PASS in closing run 22 at
   commit d958a0b from an empty build folder in a fresh clone, with the own
   checks 9 of 9 (`runs/signoff.rst`, "Runs 21 and 22"), and SIGNOFF PASS
@@ -324,53 +327,40 @@ Closed, each with its record in `runs/`:
 
 Open:
 
-- release 1.5 is not signed off: SIGNOFF OPEN in run 23. The locked
-  testbench and cases hold the offsets of release 1.4's datapath, so the
-  bench runs `workload`, `drift`, `regions` and `border` stop on the offset
-  registers, in RTL and on both netlists, and sign-off's coverage,
-  mutants, power, IR and bench goals cannot run on them (`signoff/pending`).
-  The mended bench runs those checks on the same testbench with
-  `tests/mended.patch` and the mended model's cases; the lock would need
-  that patch and those cases for sign-off to judge them. The release bars
-  (`signoff run --release`) allow nothing open and were not run;
-- the standard-cell area target is missed: 855,856 um2 against below
-  850,070 (5,786 um2 over). Synthesis puts about 16,700 um2 more in the
-  datapath than release 1.4, most in the shifter's wider products
-  (`runs/gradients.rst`);
-- the texture run at ALPHA 6 leaves o = v = (8, 0) at frames 38 and 39
-  ((10, 0), (7, 0), no event), as the model does (`signoff/pending`, row
-  `mended_bench`): linear resampling damps and delays the 12 px wave in the
-  stored background, and the solve reads that as 1/32 px along the drift;
-- fine texture along the drift still swings at alpha 6 and 7, from the
-  same damping: the gradients come from the damped background and It from
-  the sharp sample, so the solve overstates a shift in fine texture. In the
-  model's twin a 12 px wave along x at ALPHA 6 loses lock from frame 11
-  with thousands of events a frame (release 1.4: from frame 53), and in
-  `drift_study` 27 of the 384 fine-texture runs raise events from frame 4
-  on at alpha 6 and 7, 10 of them ending with every solve rejected; no run
-  at alpha 5 or below does (`runs/gradients.rst`);
-- the drift target in `drift_study` and `drift_long_run` (`signoff/pending`,
-  figures in the table above), so `signoff/pending` has rows of the
-  project's own;
+- release 1.6 is not signed off: run 24 printed SIGNOFF FAIL on one hold
+  endpoint (the event FIFO's macro 1 pin `A_DIN[59]`, -0.012 ns at the fast
+  corner, -0.005 ns at the typical one, in every mode). The item now stands
+  in `signoff/pending`; a delay cell at that pin, as a scripted ECO step, is
+  the next work. Every other check passed, the bench, coverage, mutants,
+  both netlist simulations, power, IR and goals among them;
+- the standard-cell area target is missed: 860,470 um2 against below
+  850,070 (10,400 um2 over). Synthesis puts about 13,300 um2 more into the
+  design than release 1.4 (the edge cell, the nearest tap and the grid
+  phase), and the final database holds 14,555 um2 of antenna cells;
+- the cell count: 34,261 logic cells at synthesis, 111% of the planned
+  31,000, above release 1.4's 32,945 (release 1.5: 35,242). The edge cell,
+  the nearest tap and the grid phase add about 1,300 cells
+  (`runs/background_grid.rst`, "Size");
+- sensor noise (review row E6, `noisy_drift` in `signoff/pending`): with 30
+  counts rms on a weak texture the offset leaves (8, 0) by more than 1/32 px
+  in 2 to 45 of 56 frames in each of 16 runs, worst 15/32 px;
+- review row E9: a diagonal drift over texture with periods down to 4 px at
+  R = 16 leaves the target by up to 29/32 px; not covered by a check;
+- the drift target in `drift_study` (`signoff/pending`): 2 of 768 runs at
+  R = 32, alpha 7, one step of 1/32 px each;
+- a flash on a clamped pixel stays in the background, since the tap keeps it
+  and each frame takes off 2^-alpha of the difference: 9,718 (16-bit) above
+  the scene 18 frames later in `clamped_event`, with the offsets unmoved;
 - review row D3: a frame start inside an enabled frame, after the FIFO has
-  lost a frame end, lets up to six pixels of the lost frame into region 0
-  of the new frame (eight at release 1.4); not mended and not tested;
-- the bench's time: the twelve runs took 25 s in run 23's mended bench, but
-  the texture run takes about 60 s on its own (48 frames at R = 128, twice),
-  against the 40 s that sign-off asks for, so it is kept out of the runs
-  that coverage, mutants and gatesim repeat;
-- not run on run 23: the stricter antenna deck, `scripts/power_split.py`
-  and the hand-off view check (`make view_check`); the stricter deck found
-  no marker on the GDS of runs 18, 20 and 22, so
-  `scripts/antenna_trace.py`'s reading of output pins has not met a real
-  report;
-- the endpoints under exceptions (5,294 in run 23, 5,310 in run 22) were
-  not traced to each exception;
-- the mutants: survivor 13 of the mended bench's draw (bank 6's lane 3
-  write enable stuck at 1, release 1.4's survivor 12) has no test; the
-  others are listed in `runs/mutants.rst`;
-- the tree stage's balance buffers follow the placement (295 in run 23,
-  207 in run 22, 528 in runs 18 to 20) and were not worked further;
+  lost a frame end, lets up to eight pixels of the lost frame into region 0
+  of the new frame; not mended and not tested;
+- the bench's twelve runs took 44 to 66 s on a loaded machine, against the
+  40 s that sign-off asks for; the six long runs (34 to 124 s each) run
+  outside them, in CI and `make signoff`;
+- not run on run 24: the stricter antenna deck, `scripts/power_split.py`,
+  the hand-off view check (`make view_check`) and the release bars
+  (`signoff run --release`);
+- the endpoints under exceptions were not traced to each exception;
 - the kit's extra DRC rules are left out (`[decks] extra_rules = false`,
   as at a release of over 10,000 cells).
 
