@@ -4,12 +4,15 @@
 # sides and miss the VDD pads altogether, so each core VDD and VSS pad gets a
 # strap of its own here. A strap runs on TopMetal2 or TopMetal1, whichever
 # has room across the pad, from the pad's rail to the far edge of its ring,
-# with TopVia2 arrays where it crosses its own net on the other layer.
+# with TopVia2 arrays where it crosses its own net on the other layer (none
+# over a pad pin of its own net on the strap's layer, see below).
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
-set clearance [expr { 3 * $dbu }]
+# 5 um from shapes of the other net: a strap is wider than 5 um and runs more
+# than 50 um, where TM2.bR asks 5 um
+set clearance [expr { 5 * $dbu }]
 set widest [expr { 30 * $dbu }]
 set via_pitch [expr { round(1.96 * $dbu) }]
 set via_inset [expr { round(1.0 * $dbu) }]
@@ -227,11 +230,32 @@ foreach inst [$block getInsts] {
     lassign $strap x0 y0 x1 y1
     odb::dbSBox_create $swire [$tech findLayer $layer] $x0 $y0 $x1 $y1 STRIPE
 
-    # TopVia2 arrays onto the rail and the ring where they lie on the other layer
+    # TopVia2 arrays onto the rail and the ring where they lie on the other layer.
+    # Where the pad has a pin of its own on the strap's layer over its rail, the
+    # pad's layout already joins the two with TopVia2 cuts that its LEF does not
+    # show: the strap joins that pin by overlap, and no cut of ours goes there,
+    # since one would merge with or crowd the pad's own (TV2.a, TV2.b).
     set targets [list [lrange $ring 2 5]]
     if { [lsearch -exact $ring_layers $other] < 0 } { set targets {} }
     set rail [lindex $near 2]
-    if { [lindex $rail 1] eq $other } { lappend targets [lrange $rail 2 5] }
+    if { [lindex $rail 1] eq $other } {
+      lassign [lrange $rail 2 5] rx0 ry0 rx1 ry1
+      set joint [list [expr { max($x0, $rx0) }] [expr { max($y0, $ry0) }] \
+        [expr { min($x1, $rx1) }] [expr { min($y1, $ry1) }]]
+      set pad_joined 0
+      foreach pin $pins {
+        lassign $pin name pin_layer px0 py0 px1 py1
+        if { $name eq $net_name && $pin_layer eq $layer
+             && [overlaps [list $px0 $py0 $px1 $py1] $joint] } {
+          set pad_joined 1
+        }
+      }
+      if { $pad_joined } {
+        utl::info FLW 1006 "[$inst getName]: $net_name strap joins the pad's own $layer pin, no cut on its rail"
+      } else {
+        lappend targets [lrange $rail 2 5]
+      }
+    }
     set vias 0
     foreach target $targets {
       lassign $target tx0 ty0 tx1 ty1

@@ -17,8 +17,11 @@ set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
 # Core grid: ring fed by the twelve core supply pads, top-metal mesh, Metal1 rails.
 # The pad straps of the ring stop short of it on the north and south sides, so
 # pad_straps.tcl joins every core supply pad to the ring after pdngen.
+# The VDD and VSS rings are 10 um wide and run the length of each side, so they
+# lie 5 um apart: TM2.bR asks 5 um beside a TopMetal2 line wider than 5 um over
+# a run of more than 50 um (the north and south rings are on TopMetal2).
 define_pdn_grid -name {core_grid} -voltage_domains {CORE} -pins {TopMetal1 TopMetal2}
-add_pdn_ring -grid {core_grid} -layers {TopMetal1 TopMetal2} -widths {10.0} -spacings {3.0} \
+add_pdn_ring -grid {core_grid} -layers {TopMetal1 TopMetal2} -widths {10.0} -spacings {5.0} \
   -core_offsets {4.5} -connect_to_pads
 add_pdn_stripe -grid {core_grid} -layer {Metal1} -width {0.44} -pitch {7.56} -offset {0} \
   -followpins -extend_to_core_ring
