@@ -55,7 +55,7 @@ ECO_FINAL_INPUTS = $(COMMON_INPUTS) flow/final.mk $(STAMPS)/eco flow/final_timin
 ECO_RESULTS = $(BUILD)/results/ihp-sg13g2/nardoo/eco
 GDS_INPUTS = $(STAMPS)/eco_final flow/gds.mk flow/active_fill.py flow/metal_fill.py
 
-.PHONY: synth floorplan place check_place image core_size size_check floorplan_check ci signoff handoff view_check docs clean antenna_strict \
+.PHONY: synth floorplan place check_place image core_size size_check floorplan_check ci signoff handoff view_check docs clean antenna_strict ring_drc \
   cts grt route final eco eco_final gds clock_check route_image congestion_image
 
 synth: $(SRAM_LIBS)
@@ -199,6 +199,10 @@ docs: eco_final
 # The kit's antenna deck without its diode test, on the final GDS (over half an hour)
 antenna_strict: gds
 	bash scripts/antenna_strict.sh $(ECO_RESULTS)/6_final.gds $(BUILD)/antenna
+
+# The kit's main and extra DRC decks on strips of the pad ring and core ring
+ring_drc: gds
+	python3 scripts/ring_drc.py $(ECO_RESULTS)/6_final.gds $(BUILD)/ring_drc --jobs $(NUM_CORES)
 
 # Sign-off: the signoff command with every group, and our own checks on the
 # final routed netlist and database (RECORD=1 adds the figures to runs/signoff.csv)

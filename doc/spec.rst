@@ -987,6 +987,15 @@ TopMetal1 and TopMetal2 stripes over the core, Metal1 rails, and Metal5
 straps over each macro to its Metal4 VDD, VDDARRAY and VSS pins. Routing uses
 Metal1 to TopMetal2.
 
+The VDD and VSS rings are 10 um wide and 5 um apart, 4.5 um outside the
+core; the north and south sides are on TopMetal2 and the east and west
+sides on TopMetal1. Each core supply pad has a strap of its own from its
+core-side rail to the far edge of its ring, 5 um clear of the other net,
+with TopVia2 cuts where it crosses its own net on the other top metal. Over
+a pad whose own pin on the strap's layer covers the rail (the VDD pads), the
+strap joins that pin by overlap and adds no cut, since the pad's layout
+holds TopVia2 cuts there.
+
 
 Timing budgets
 ==============

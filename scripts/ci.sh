@@ -48,6 +48,7 @@ step docs_interface /usr/bin/python3 -m docutils --halt=warning --report=warning
 step docs_integration /usr/bin/python3 -m docutils --halt=warning --report=warning doc/integration.rst /dev/null
 step docs_review /usr/bin/python3 -m docutils --halt=warning --report=warning doc/design_review.rst /dev/null
 step docs_trunk /usr/bin/python3 -m docutils --halt=warning --report=warning doc/clock_trunk.rst /dev/null
+step ring_drc_selftest python3 scripts/ring_drc_selftest.py build/ci/ring_drc
 step docs_handover bash -c "for f in doc/pinout.rst doc/scan.rst doc/bist.rst; do /usr/bin/python3 -m docutils --halt=warning --report=warning \$f /dev/null || exit 1; done"
 
 # Flow through global placement, with its gate, then the size and floorplan checks

@@ -48,6 +48,7 @@ step utilisation openroad -no_init -exit -python scripts/floorplan_check.py "$BA
 step size python3 scripts/size_check.py "$BASE/1_2_yosys.v"
 step bist_slack python3 scripts/bist_slack.py "$FINAL/6_final.odb" --build "$BUILD" \
   --spef build/signoff/nardoo/parasitics/slow_1p08V_125C.spef
+step ring_drc python3 scripts/ring_drc.py "$FINAL/6_final.gds" "$OUT/ring_drc" --jobs "$JOBS"
 step bist_nets openroad -no_init -exit -threads 1 -python scripts/net_spans.py "$FINAL/6_final.odb" \
   --report "$OUT/net_spans.txt" --max-bist-stages 8
 
