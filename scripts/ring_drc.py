@@ -28,9 +28,11 @@ the recommended and extra rules by themselves. A marker in the top cell or
 in a clipped copy of a cell within CUT_BAND um of a cut line inside the die
 comes from the cut, not the layout, and is listed apart as well; the
 sign-off's full-die DRC covers those places. Every other marker fails the
-check. A
-missing GDS, deck, report or section, a run that did not end, or a line
-that does not parse fails.
+check. Seal.n, an unbroken Passiv ring round the seal ring, can't be
+judged on a strip, which cuts the ring open: its strip markers are listed
+apart, and the kit's sealring table runs on the whole die, where every
+marker fails the check. A missing GDS, deck, report or section, a run that
+did not end, or a line that does not parse fails.
 """
 import argparse
 import concurrent.futures
@@ -46,6 +48,11 @@ import klayout.db as kdb
 CUT_BAND = 1.5  # um
 TRANS = re.compile(r"^(r0|r90|r180|r270|m0|m45|m90|m135)( \*1)? -?[0-9.]+(e-?[0-9]+)?,-?[0-9.]+(e-?[0-9]+)?$")
 KIT_PREFIXES = ("sg13g2_", "RM_IHPSG13_", "bondpad_")
+# Rules that a strip can't judge, with the kit's table that judges them on the
+# whole die instead: Seal.n asks for an unbroken Passiv ring round the seal
+# ring, and a strip cuts the ring open.
+WHOLE_DIE = {"Seal.n": "sealring"}
+TABLE_START = {"sealring": "Starting 6.10 Sealring table"}
 
 
 def kit_cell(name):
@@ -167,7 +174,8 @@ def read_markers(path, top):
     return markers
 
 
-def run_deck(name, gds, top, folder, threads):
+def run_deck(name, gds, top, folder, threads, table=None):
+    """The kit's run_drc.py on a GDS: every table and the extra deck, or one table."""
     kit = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.tech/klayout/tech/drc"
     runner = kit / "run_drc.py"
     for needed in (runner, kit / "ihp-sg13g2.drc", kit / "rule_decks/sg13g2_maximal.drc"):
@@ -179,16 +187,20 @@ def run_deck(name, gds, top, folder, threads):
     python = os.environ.get("PYTHON_EXE", sys.executable)
     command = [python, str(runner), f"--path={gds}", f"--topcell={top}", f"--run_dir={folder}",
                "--mp=1", f"--density_thr={threads}", "--no_density"]
+    if table:
+        command += [f"--table={table}", "--disable_extra_rules"]
     with open(folder / "run.log", "w") as log:
         subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=4 * 3600, check=False)
     text = (folder / "run.log").read_text()
     if "Total DRC Run time" not in text:
         raise RuntimeError(f"{name}: run_drc.py did not finish (see {folder / 'run.log'})")
-    if "sg13g2_maximal" not in text:
+    if table is None and "sg13g2_maximal" not in text:
         raise RuntimeError(f"{name}: the extra deck sg13g2_maximal.drc did not run")
-    reports = sorted(folder.glob("*_full.lyrdb"))
+    if table and TABLE_START[table] not in (folder / f"{Path(gds).stem}_{top}_{table}.log").read_text():
+        raise RuntimeError(f"{name}: the {table} table did not start")
+    reports = sorted(folder.glob("*_full.lyrdb" if table is None else f"*_{table}.lyrdb"))
     if len(reports) != 1:
-        raise RuntimeError(f"{name}: {len(reports)} merged reports in {folder}")
+        raise RuntimeError(f"{name}: {len(reports)} reports in {folder}")
     return reports[0]
 
 
@@ -242,7 +254,9 @@ def classify(boxes, die, results):
         counts = {}
         for rule, cell, local, places in results[(name, "drawn")]:
             key = (rule, cell, place(local))
-            if reference.get(key, 0) > 0:
+            if rule in WHOLE_DIE:
+                kind = "whole"
+            elif reference.get(key, 0) > 0:
                 reference[key] -= 1
                 kind = "kit"
             elif (cell == "" or "$" in cell) and any(near_cut(box, lines) for box in places):
@@ -256,13 +270,14 @@ def classify(boxes, die, results):
             shown = "; ".join(f"({(p[0] + p[2]) / 2:.2f}, {(p[1] + p[3]) / 2:.2f})" + (f" in {c}" if c else "")
                               for c, p in found[:3])
             label = {"fault": "FAULT", "cut": "at a cut line, not counted",
-                     "kit": "the kit cells' own, not counted"}[kind]
+                     "kit": "the kit cells' own, not counted",
+                     "whole": f"judged on the whole die by the {WHOLE_DIE.get(rule)} table, not counted"}[kind]
             print(f"  {rule}: {len(found)} ({label}) at {shown}")
             if kind == "fault":
                 faults += len(found)
             elif kind == "kit":
                 kit_own += len(found)
-            else:
+            elif kind == "cut":
                 at_cut += len(found)
     return faults, at_cut, kit_own
 
@@ -324,8 +339,16 @@ def main():
     results = {}
     errors = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=concurrent_runs) as pool:
-        futures = {pool.submit(run_deck, f"{key[1]} {key[0]}", path, cell, out / f"{key[1]}_{key[0]}", threads): key
-                   for key, (path, cell) in runs.items()}
+        futures = {}
+        for table in sorted(set(WHOLE_DIE.values())):
+            key = ("die", table)
+            runs[key] = (gds, args.top)
+            futures[pool.submit(run_deck, f"whole die {table}", gds, args.top, out / f"die_{table}", threads,
+                                table)] = key
+        for key, (path, cell) in runs.items():
+            if key[0] != "die":
+                futures[pool.submit(run_deck, f"{key[1]} {key[0]}", path, cell, out / f"{key[1]}_{key[0]}",
+                                    threads)] = key
         for future in concurrent.futures.as_completed(futures):
             key = futures[future]
             try:
@@ -334,6 +357,16 @@ def main():
                 errors.append(f"{key[1]} {key[0]}: {error}")
 
     faults, at_cut, kit_own = classify(boxes, die, results)
+    for table in sorted(set(WHOLE_DIE.values())):
+        if ("die", table) not in results:
+            continue
+        markers = results[("die", table)]
+        print(f"ring_drc: whole die, {table} table: {len(markers)} markers")
+        for rule, cell, _, places in markers[:10]:
+            box = places[0]
+            print(f"  {rule}: FAULT at ({(box[0] + box[2]) / 2:.2f}, {(box[1] + box[3]) / 2:.2f})"
+                  + (f" in {cell}" if cell else ""))
+        faults += len(markers)
 
     try:
         shapes, wide, found = tm2_br(layout, top)

@@ -2,10 +2,12 @@
 """Bad and good inputs for ring_drc.py, run by CI.
 
 Draws a small die whose south strip holds two TopVia2 cuts that overlap
-(TV2.a), two that stand 0.5 um apart (TV2.b), and two TopMetal2 lines 10 um
-wide, 3 um apart over 200 um (TM2.bR), each on TopMetal1 and TopMetal2
-pads. ring_drc.py must fail on it and name the three rules. The same die
-with the cuts 2 um apart and the lines 6 um apart must pass.
+(TV2.a), two that stand 0.5 um apart (TV2.b), each on TopMetal1 and
+TopMetal2 pads, two TopMetal2 lines 10 um wide, 3 um apart over 200 um
+(TM2.bR), and inside the core an EdgeSeal shape with no Passiv ring round
+it (Seal.n, which only the whole-die run sees). ring_drc.py must fail on it
+and name the four rules. The same die with the cuts 2 um apart, the lines
+6 um apart and no EdgeSeal shape must pass.
 
     ring_drc_selftest.py OUT_FOLDER
 """
@@ -15,6 +17,7 @@ from pathlib import Path
 
 import klayout.db as kdb
 
+EDGESEAL = (39, 0)
 TOPMETAL1 = (126, 0)
 TOPVIA2 = (133, 0)
 TOPMETAL2 = (134, 0)
@@ -26,6 +29,7 @@ def draw(path, bad):
     top = layout.create_cell("nardoo_chip")
     tm1 = layout.layer(*TOPMETAL1)
     tv2 = layout.layer(*TOPVIA2)
+    seal = layout.layer(*EDGESEAL)
     tm2 = layout.layer(*TOPMETAL2)
 
     def box(layer, x0, y0, x1, y1):
@@ -45,6 +49,10 @@ def draw(path, bad):
     box(tv2, 95.5 if bad else 98.0, 95, 96.4 if bad else 98.9, 95.9)
     box(tv2, 95, 100, 95.9, 100.9)
     box(tv2, 96.4 if bad else 98.0, 100, 97.3 if bad else 98.9, 100.9)
+    # An EdgeSeal shape with no Passiv ring round it, inside the core where
+    # no strip reaches: only the whole-die sealring table sees it (Seal.n)
+    if bad:
+        box(seal, 195, 195, 205, 205)
     layout.write(str(path))
 
 
@@ -70,6 +78,9 @@ def main():
         if not any(line.strip().startswith(f"{rule}:") and "FAULT" in line for line in text.splitlines()):
             print(f"ring_drc_selftest: the bad die's {rule} fault was not reported")
             ok = False
+    if "  Seal.n: FAULT at (200.00, 200.00)" not in text:
+        print("ring_drc_selftest: the bad die's Seal.n fault on the whole die was not reported")
+        ok = False
     if "TM2.bR (rule text, whole die)" not in text or "  TM2.bR: 3.00 um" not in text:
         print("ring_drc_selftest: the bad die's TM2.bR fault was not reported")
         ok = False
