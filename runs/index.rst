@@ -568,3 +568,21 @@ standard-cell area after the stage, macros and pads aside.
      - 0
      - 0
      - 860,470
+   * - ``ring_drc.rst``, floorplan of run 24's flow streamed to GDS (the bad input)
+     - 1d31f64
+     - floorplan
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - 720 TV2.a and 1,624 TV2.b (kit tables); ``ring_drc.py`` FAIL with TV2.a, TV2.b at the six VDD pads and TM2.bR twice
+     - n/a
+   * - ``signoff.rst``, run 25 (release 1.6, pad ring mended, empty build folder)
+     - 16d3567 (RTL), a1dbc59 (flow), 3597ceb (sign-off)
+     - SIGNOFF PASS, own checks 10 of 11 (``ring_drc`` of 3597ceb on Seal.n at its strip cuts); 44.25 mW, 458 balance buffers, 171 ECO hold cells
+     - +0.377 (sign-off)
+     - 0
+     - +0.080 (sign-off)
+     - 0
+     - 0 (sign-off); ``ring_drc.py`` of 8345a34: 0 faults
+     - 861,134

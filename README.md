@@ -11,12 +11,13 @@ ping-pong copies of four 2048x64 banks, and a 1,024-event FIFO in two
 512x64 macros), a 74-pad ring, full scan and a March C- MBIST behind an
 IEEE 1149.1 TAP.
 
-![Routed chip of run 24: copy A banks on top, copy B below, event FIFO at the east end of the central channel](runs/route.png)
+![Routed chip of run 25: copy A banks on top, copy B below, event FIFO at the east end of the central channel](runs/route.png)
 
-**Release 1.6** is the chip of run 24: the RTL frozen at commit 16d3567,
-laid out with the flow of da1aa74 by `make gds NUM_CORES=8` (20:53 to 23:26 from the tree stage, on the placement of the same RTL), and
-judged by `make signoff RECORD=1 NUM_CORES=12 JOBS=12` in a fresh clone of
-52b8978 beside the lock, with the same build folder (23:26 to 01:01). It mends the
+**Release 1.6** is the chip of run 25: the RTL frozen at commit 16d3567,
+laid out with the flow of a1dbc59 from an empty build folder by `make
+signoff RECORD=1 NUM_CORES=12 JOBS=12` in a fresh clone of a1dbc59 (18:48
+to 20:20), and judged by the same command in a fresh clone of 3597ceb
+beside the lock, with the same build folder (20:45 to 21:44). It mends the
 loss of fine texture under the rated drift (`runs/background_grid.rst`).
 The background is written from each pixel's nearest tap, stepped by
 It >>> alpha, so the stored copy moves by whole pixels and is never
@@ -27,13 +28,21 @@ the scenes that release 1.5 failed (fine texture at R = 32 and 128, ALPHA 4
 to 7, with and without the offset written in every frame) the chip holds
 o = v = (8, 0) and raises no event (the six long runs), and the model's
 drift study over 200 frames leaves the 1/32 px target in 2 of 768 runs, for
-one step, with no event anywhere. The testbench and every case's expected
-results are the project's own again, so sign-off judges the release itself.
-The sign-off command printed
+one step, with no event anywhere. The flow of a1dbc59 mends the pad ring of
+run 24's GDS, which broke the kit's rules TV2.a and TV2.b at the six core
+VDD pads and TM2.bR between the core rings, though sign-off passed it
+(`runs/ring_drc.rst`). The sign-off command printed
 
-    SIGNOFF FAIL nardoo (not signed off): 28 passed; failed: slack; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS nardoo: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-and the own checks `9 passed, 1 failed` (`runs/signoff.rst`, "Run 24"). The one failure is hold at one endpoint: the event FIFO's macro 1 pin A_DIN[59] misses by 0.012 ns at the fast corner and 0.005 ns at the typical one. It now stands in `signoff/pending`, and an ECO delay cell at that pin is the next work. The standard-cell area, 860,470 um2, misses the target below 850,070. Release 1.6 is not signed off and is not tagged.
+and the own checks `10 passed, 1 failed` (`runs/signoff.rst`, "Run 25"):
+the failure is the pad-ring DRC step, stopped in the run, whose script
+(3597ceb) had already failed on the same GDS on 44 Seal.n markers that its
+own strip cuts make, and on nothing else. The script of 8345a34 judges
+that rule on the whole die, and on run 25's GDS it passed with no fault
+(`runs/ring_drc.rst`, "Run 25"). The standard-cell area, 861,134 um2,
+misses the target below 850,070. The release bars (`signoff run
+--release`) were not run on run 25, and release 1.6 is not tagged.
 
 **Release 1.5** (tag `v1.5`, commit 849d908) is the chip of closing run
 23 (layout of d36603f, sign-off at 9d1bd4b), with Ix and Iy centred on the
@@ -104,7 +113,7 @@ signoff/nardoo.toml --release` judges it under the release bars.
 | 1.3 | 92b29f5 | clock gates on the collars and wrapper registers, ECO round 2 inside its guides |
 | 1.4 | e9db56f | four faults at the ports mended in the RTL |
 | 1.5 | 849d908 | Ix and Iy centred on the tap, banks of rows r mod 4; SIGNOFF OPEN on the locked cases |
-| 1.6 (not tagged) | run 24: RTL 16d3567, flow da1aa74, sign-off at 52b8978 | nearest-tap write with a grid phase, parity banking again; SIGNOFF FAIL on one hold endpoint |
+| 1.6 (not tagged) | run 25: RTL 16d3567, flow a1dbc59, sign-off at 3597ceb | nearest-tap write with a grid phase, parity banking again, the pad ring mended; SIGNOFF PASS, release bars not run |
 
 A copy without the tags gets them back with
 
@@ -158,44 +167,70 @@ of 3,399.84 x 2,770.74 um (9,420,073 um2).
 
 ## Targets and results
 
-Figures come from run 24 (`runs/signoff.rst`, "Run 24": sign-off's
-`report.json` and log at 52b8978 on the layout of da1aa74, RTL 16d3567, and
-the own checks of that run), and the drift figures from `model/findings.py`
-on the model of 16d3567.
+Figures come from run 25 (`runs/signoff.rst`, "Run 25": sign-off's
+`report.json` and log at 3597ceb on the layout of a1dbc59, RTL 16d3567, and
+the own checks of that run; the pad-ring DRC from `runs/ring_drc.rst`,
+"Run 25"), and the drift figures from `model/findings.py` on the model of
+16d3567.
 
 | target | specification | result | from |
 |---|---|---|---|
-| frame rate at R = 128 | at least 1,000 frames/s | 1,459 frames/s (the bus at its minimum gaps) | bench `+test=workload`, run 24 |
-| solve time after frame end | at most 1,200 cycles | 205 cycles | bench `+test=workload`, run 24 |
-| full MBIST run | under 50,000 cycles | 20,705 cycles (RTL bench); MBIST PASS on the routed netlist (`scripts/mbist_sim.py`) | bench `+test=mbist`; `scripts/mbist_sim.py` on run 24's netlist |
-| size | about 31,000 cells | 34,261 logic cells at N_REGIONS = 8 (111%); release 1.4 had 32,945 and release 1.5 35,242 | sign-off `size` and `scripts/size_check.py`, run 24 |
-| utilization | 52% over the core, macros included | 54.1% with the routed database's cells (sign-off `report.json`); the placement gate passes | `scripts/floorplan_check.py` and sign-off, run 24 |
-| setup, every mode and corner, 5% OCV | 88 MHz, 0.35 ns uncertainty | met: +0.301 ns at worst (slow corner, func, bist and tap); +1.685 ns in shift and capture | sign-off `slack`, run 24 |
-| MBIST paths | at least 2.5 ns of setup slack, no repair chain over 8 stages | +5.559 ns collar mismatch to fail flags, +6.431 ns read data to the collar checks; deepest BIST chain 8 stages | `scripts/bist_slack.py`, `scripts/net_spans.py`, run 24 |
-| hold, every mode and corner | 0.05 ns uncertainty | **missed** by 0.012 ns at one endpoint (fast corner, every mode: `u_core.u_event_fifo/din_q[59]` into macro 1's `A_DIN[59]`; 0.005 ns at the typical corner); +0.034 ns at the slow corner | sign-off `slack`, run 24 |
-| clock insertion and skew | at most 3.5 ns and 0.6 ns | 3.117 ns and 0.484 ns; macro clock pins 2.671 to 2.935 ns | `scripts/clock_check.py` on the routed, extracted database, run 24 |
-| port registers, clock slew | sign-off `clocks` | 43 of 43 | sign-off `clocks`, run 24 |
-| slew and capacitance | Liberty and SDC limits | no pin over, every mode and corner (46 of 46) | sign-off `electrical`, run 24 |
-| static IR drop | 1.6% at the workload's power | 0.27% (3.29 mV) on VDD and 0.27% on VSS, fed at the pads | sign-off `ir`, run 24 |
-| routing, LVS | no open, no short | routing passes (5 of 5, 0 violations); LVS passes (25 of 25) | sign-off `routing` and `lvs`, run 24 |
-| DRC and density | no marker | main, front-end, well and density decks pass (3 of 3) | sign-off `drc`, run 24 |
-| antennas | the kit's rule | sign-off `antenna` passes; the stricter deck was not run on run 24's GDS | sign-off `antenna`, run 24 |
-| equivalence, RTL to netlist | sign-off `rtl`, `equiv` | both pass (6 of 6 each) | sign-off, run 24 |
-| netlist simulations | sign-off `gatesim`; own scan, MBIST and four-state runs | 24 of 24 on the synthesized and final netlists; SCAN PASS (8 chains of 717 to 718 flops), MBIST PASS (20,554 cycles on the routed netlist, 11 injected faults found), FOURSTATE PASS | sign-off and own checks, run 24 |
-| bench coverage | 90% of lines and branches | 98.2% of lines and 95.5% of branches | sign-off `coverage`, run 24 |
-| mutants | 85% of all, 70% in control | 86.7% of all and 80% in control | sign-off `mutants`, run 24 |
-| power, since release 1.3 | at most 50.0 mW on the workload, typical corner | 44.17 mW (clock network 16.05, registers 11.22, SRAM macros 7.22, pads 7.03) | sign-off `power`, run 24 |
-| clock and hold cells, since release 1.3 | at most 700 balance buffers, 350 ECO hold cells | 458 balance buffers; 145 ECO hold cells (140 `eco_hold_`, 5 of the resizer) | tree stage and ECO logs, run 24 |
-| standard-cell area, since release 1.3 | below 850,070 um2 | **missed**: 860,470 um2 (release 1.5: 855,856; release 1.4: 832,312) | sign-off `report.json`, run 24 |
-| hand-off views | each view against the database | not run on run 24 (VIEW CHECK PASS on run 22's database) | `make view_check`, run 22 |
+| frame rate at R = 128 | at least 1,000 frames/s | 1,459 frames/s (the bus at its minimum gaps) | bench `+test=workload`, run 25 |
+| solve time after frame end | at most 1,200 cycles | 205 cycles | bench `+test=workload`, run 25 |
+| full MBIST run | under 50,000 cycles | 20,705 cycles (RTL bench); MBIST PASS on the routed netlist (`scripts/mbist_sim.py`) | bench `+test=mbist`; `scripts/mbist_sim.py` on run 25's netlist |
+| size | about 31,000 cells | 34,261 logic cells at N_REGIONS = 8 (111%); release 1.4 had 32,945 and release 1.5 35,242 | sign-off `size` and `scripts/size_check.py`, run 25 |
+| utilization | 52% over the core, macros included | 54.1% with the routed database's cells (sign-off `report.json`); 52.6% at placement, where the gate passes | `scripts/floorplan_check.py` and sign-off, run 25 |
+| setup, every mode and corner, 5% OCV | 88 MHz, 0.35 ns uncertainty | met: +0.377 ns at worst (slow corner, func, bist and tap); +1.575 ns in shift and capture | sign-off `slack`, run 25 |
+| MBIST paths | at least 2.5 ns of setup slack, no repair chain over 8 stages | +3.690 ns engine to collars, +6.018 ns read data to the collar checks; deepest BIST chain 8 stages | `scripts/bist_slack.py`, `scripts/net_spans.py`, run 25 |
+| hold, every mode and corner | 0.05 ns uncertainty | met: +0.080 ns at worst (fast corner, bist, tap and capture); +0.138 ns at the typical corner, +0.233 ns at the slow one | sign-off `slack`, run 25 |
+| clock insertion and skew | at most 3.5 ns and 0.6 ns | 3.112 ns and 0.510 ns; macro clock pins 2.649 to 2.914 ns | `scripts/clock_check.py` on the routed, extracted database, run 25 |
+| port registers, clock slew | sign-off `clocks` | 43 of 43 | sign-off `clocks`, run 25 |
+| slew and capacitance | Liberty and SDC limits | no pin over, every mode and corner (46 of 46) | sign-off `electrical`, run 25 |
+| static IR drop | 1.6% at the workload's power | 0.27% (3.30 mV), fed at the pads | sign-off `ir`, run 25 |
+| routing, LVS | no open, no short | routing passes (5 of 5, 0 violations); LVS passes (25 of 25) | sign-off `routing` and `lvs`, run 25 |
+| DRC and density | no marker | main, front-end, well and density decks pass (3 of 3) | sign-off `drc`, run 25 |
+| DRC of the pad ring and core ring | no marker of the kit's main and extra decks; TM2.bR by its text | met: no fault in the four strips (327 markers at their cut lines and 10,692 of the kit's cells' own set apart), none of the sealring table on the whole die, no TM2.bR by its text | `scripts/ring_drc.py` of 8345a34 on run 25's GDS |
+| antennas | the kit's rule | sign-off `antenna` passes; the stricter deck was not run on run 25's GDS | sign-off `antenna`, run 25 |
+| equivalence, RTL to netlist | sign-off `rtl`, `equiv` | both pass (6 of 6 each) | sign-off, run 25 |
+| netlist simulations | sign-off `gatesim`; own scan, MBIST and four-state runs | 24 of 24 on the synthesized and final netlists; SCAN PASS (8 chains of 717 to 718 flops), MBIST PASS (20,555 cycles on the routed netlist, 11 injected faults found), FOURSTATE PASS | sign-off and own checks, run 25 |
+| bench coverage | 90% of lines and branches | 98.2% of lines and 95.5% of branches | sign-off `coverage`, run 25 |
+| mutants | 85% of all, 70% in control | 86.7% of all and 80% in control | sign-off `mutants`, run 25 |
+| power, since release 1.3 | at most 50.0 mW on the workload, typical corner | 44.25 mW (clock network 16.13, registers 11.22, SRAM macros 7.22, pads 7.03) | sign-off `power`, run 25 |
+| clock and hold cells, since release 1.3 | at most 700 balance buffers, 350 ECO hold cells | 458 balance buffers; 171 ECO hold cells (164 delay cells at pins, 7 of the resizer) | tree stage and ECO logs, run 25 |
+| standard-cell area, since release 1.3 | below 850,070 um2 | **missed**: 861,134 um2, 14,620 of them antenna cells (release 1.5: 855,856; release 1.4: 832,312) | sign-off `report.json`, run 25 |
+| hand-off views | each view against the database | not run on run 25 (VIEW CHECK PASS on run 22's database) | `make view_check`, run 22 |
 | drift tracking, 0.25 px per frame | residual below 1/32 px | missed in 2 of 768 study runs over 200 frames: fine texture at R = 32, alpha 7, +y and -y, one solved 1/32 px step at frame 121 (worst 2/32 px), back on target at frame 123, no event. Coarse texture and R = 128: no miss. No run raises events from frame 4 on. With 30 counts of noise on a weak texture the offset leaves the target in all 16 runs of `noisy_drift` (worst 15/32 px) | `model/findings.py`, `drift_study` and `noisy_drift` |
-| fine texture under the rated drift (long runs) | o = v = (8, 0) and no event | met in all six: `fine_held_a6` and `fine_held_a7` (OFFSET_X written in every frame, 64 frames, R = 128), `fine_r32` (64 frames), `fine_r128` (32 frames), `texture_a4` and `texture_a6` (48 frames); each fails on release 1.5's RTL | `scripts/long_runs.sh`, run 24 |
+| fine texture under the rated drift (long runs) | o = v = (8, 0) and no event | met in all six: `fine_held_a6` and `fine_held_a7` (OFFSET_X written in every frame, 64 frames, R = 128), `fine_r32` (64 frames), `fine_r128` (32 frames), `texture_a4` and `texture_a6` (48 frames); each fails on release 1.5's RTL | `scripts/long_runs.sh`, run 25 |
 | solve gain on fine texture | below the offset loop's limit of about 4/3 | 0.94 along the drift, 0.94 to 1.00 across it | `model/findings.py`, `solve_gain` |
 
 ## What is closed and what is open
 
 Closed, each with its record in `runs/`:
 
+- the pad ring of run 24's GDS (`runs/ring_drc.rst`): TV2.a and TV2.b at the
+  six core VDD pads, where the pad straps' TopVia2 cuts fell on the pads'
+  own cuts, and TM2.bR between the VDD and VSS rings, 3 um apart on
+  TopMetal2. The flow of a1dbc59 puts the rings 5 um apart, keeps each strap
+  5 um from the other net and places no cut over a pad's own pin on the
+  strap's layer. `scripts/ring_drc.py` (the kit's main and extra decks on
+  strips of the pad ring, TM2.bR by its text, Seal.n on the whole die)
+  failed on the floorplan of 1d31f64 with TV2.a, TV2.b and TM2.bR at the
+  places found, and on run 25's GDS it passed with no fault;
+- release 1.6's sign-off: SIGNOFF PASS in run 25 (layout of a1dbc59 from an
+  empty build folder, sign-off at 3597ceb), with hold met in every mode and
+  corner (+0.080 ns at the fast corner); the hold miss of run 24 at the
+  event FIFO's `A_DIN[59]` is gone in this layout, and its two rows are out
+  of `signoff/pending`;
+- release 1.6's figures in run 25 that are within their limits: setup
+  +0.377 ns, hold +0.080 ns, clock insertion 3.112 ns and skew 0.510 ns,
+  44.25 mW on the workload, IR 0.27%, 458 balance buffers, 171 ECO hold
+  cells, routing, LVS, DRC and antennas, both netlist simulations (24 of
+  24), coverage 98.2% and 95.5%, mutants 86.7% and 80%, the six long runs,
+  scan, MBIST and four-state on the routed netlist;
+- CI: `.ci/run` in a fresh clone of 3597ceb with an empty HOME printed
+  `19 passed, 0 failed` (21:05 to 21:44, beside run 25's sign-off), and
+  in a fresh clone of 8345a34 (the pad-ring DRC script with its whole-die
+  Seal.n) `19 passed, 0 failed` (21:44 to 22:01);
 - the loss of fine texture under the rated drift (`runs/background_grid.rst`,
   review rows E1 to E3): each pixel writes its nearest tap stepped by
   It >>> alpha, and the core keeps the copy's grid phase (RTL 16d3567). The
@@ -223,12 +258,6 @@ Closed, each with its record in `runs/`:
   458 at the tree stage;
 - CI: `.ci/run` in a fresh clone of 52b8978 with an empty HOME printed
   `18 passed, 0 failed` (21:50 to 22:25, beside run 24's layout);
-- release 1.6's figures in run 24 that are within their limits: setup
-  +0.301 ns in every mode and corner, clock insertion 3.117 ns and skew
-  0.484 ns, 44.17 mW on the workload, IR 0.27%, 458 balance buffers, 145
-  ECO hold cells, routing, LVS, DRC and antennas, both netlist simulations
-  (24 of 24), coverage 98.2% and 95.5%, mutants 86.7% and 80%, the six long
-  runs, scan, MBIST and four-state on the routed netlist;
 - the sign-off verdict of release 1.4: SIGNOFF PASS in closing run 22 at
   commit d958a0b from an empty build folder in a fresh clone, with the own
   checks 9 of 9 (`runs/signoff.rst`, "Runs 21 and 22"), and SIGNOFF PASS
@@ -327,16 +356,20 @@ Closed, each with its record in `runs/`:
 
 Open:
 
-- release 1.6 is not signed off: run 24 printed SIGNOFF FAIL on one hold
-  endpoint (the event FIFO's macro 1 pin `A_DIN[59]`, -0.012 ns at the fast
-  corner, -0.005 ns at the typical one, in every mode). The item now stands
-  in `signoff/pending`; a delay cell at that pin, as a scripted ECO step, is
-  the next work. Every other check passed, the bench, coverage, mutants,
-  both netlist simulations, power, IR and goals among them;
-- the standard-cell area target is missed: 860,470 um2 against below
-  850,070 (10,400 um2 over). Synthesis puts about 13,300 um2 more into the
+- release 1.6 is not judged under the release bars (`signoff run
+  --release` was not run on run 25) and is not tagged;
+- the own checks of run 25 printed `10 passed, 1 failed`: the failure is
+  `ring_drc` of 3597ceb, whose strips cut the Passiv ring open and so break
+  Seal.n (44 markers, nothing else); the script of 8345a34 judges Seal.n
+  on the whole die, and its run on the same GDS is the figure above. The own
+  checks were not run again as a whole at 8345a34;
+- a hold miss like run 24's (-0.012 ns at one macro data pin) can come back
+  in another layout: the ECO's hold step that left it was not traced, and
+  no ECO step adds a delay cell at a pin that the step leaves;
+- the standard-cell area target is missed: 861,134 um2 against below
+  850,070 (11,064 um2 over). Synthesis puts about 13,300 um2 more into the
   design than release 1.4 (the edge cell, the nearest tap and the grid
-  phase), and the final database holds 14,555 um2 of antenna cells;
+  phase), and the final database holds 14,620 um2 of antenna cells;
 - the cell count: 34,261 logic cells at synthesis, 111% of the planned
   31,000, above release 1.4's 32,945 (release 1.5: 35,242). The edge cell,
   the nearest tap and the grid phase add about 1,300 cells
@@ -357,12 +390,24 @@ Open:
 - the bench's twelve runs took 44 to 66 s on a loaded machine, against the
   40 s that sign-off asks for; the six long runs (34 to 124 s each) run
   outside them, in CI and `make signoff`;
-- not run on run 24: the stricter antenna deck, `scripts/power_split.py`,
+- not run on run 25: the stricter antenna deck, `scripts/power_split.py`,
   the hand-off view check (`make view_check`) and the release bars
   (`signoff run --release`);
 - the endpoints under exceptions were not traced to each exception;
-- the kit's extra DRC rules are left out (`[decks] extra_rules = false`,
-  as at a release of over 10,000 cells).
+- the kit's extra DRC rules are left out of sign-off's die-wide DRC
+  (`[decks] extra_rules = false`, as at a release of over 10,000 cells);
+  `scripts/ring_drc.py` runs them on the pad-ring strips only, and the
+  core's interior is not checked against them;
+- `scripts/ring_drc.py` sets apart the markers that the kit's cells give
+  alone at the same place (10,692 on run 25's GDS) and those within 1.5 um
+  of its strips' cut lines (327); a fault of the design's own shapes that
+  fell on one of those places would not be seen there;
+- the kit's own TM2.bR (a separation of TopMetal2 from its own wide parts)
+  gave no marker on two 10 um lines 3 um apart, on the chip and on the
+  self-test's die (KLayout 0.30.8); `scripts/ring_drc.py` checks the rule's
+  text beside it, on TopMetal2 only. Sign-off takes the kit's pads and
+  macros as black boxes, so a fault inside a pad's layout reaches no check
+  but `scripts/ring_drc.py`'s strips.
 
 ## Building and testing
 
@@ -379,7 +424,8 @@ The test command is
 which runs sign-off's source groups (lock, design, bench, coverage, mutants),
 the cases that `model/gen_cases.py` writes compared with `tests/cases`, the
 model's checks, the event-link proof, the four-state reset check on the
-RTL, the documents, the flow through global placement with its gate, the
+RTL, the documents, the self-test of the pad-ring DRC script
+(`scripts/ring_drc_selftest.py`), the flow through global placement with its gate, the
 size and floorplan checks, `signoff run --early` on the placed database,
 and the six long runs of the testbench (`scripts/long_runs.sh`, started
 first and judged last). It prints `N passed, N failed`.
@@ -391,8 +437,10 @@ stamped by the content of its inputs) and runs `signoff run
 signoff/nardoo.toml` with every group, then the own checks on the final
 routed netlist and database: scan shift through every chain, MBIST with and
 without injected macro faults, four-state reset, clock, utilization and
-size, from commit 4b5b2b5 the MBIST paths' slack and repair chains, and
-the long runs. Run 23's sign-off and own checks took 59 min at twelve
+size, from commit 4b5b2b5 the MBIST paths' slack and repair chains, the
+long runs, and from bf4d588 the pad-ring DRC (`scripts/ring_drc.py`, also
+`make ring_drc`), which took 47 minutes on run 25's GDS at three threads
+(8345a34). Run 23's sign-off and own checks took 59 min at twelve
 threads after a 75 min layout. Run 15 took 2 h 2 min at twelve threads: 1 h 13 min from an empty folder to the GDS, then 46 min of sign-off and 3 of own checks. `make handoff` writes the
 hand-off views to `build/flow/handoff`, `make view_check` compares them with
 the database, and `make docs` regenerates the pin list and the scan
@@ -413,7 +461,12 @@ each mode from sign-off's timing reports, `runs/worst_paths.rst`),
 `scripts/bist_slack.py` (the MBIST engine, collar and fail-flag paths
 against 2.5 ns of setup slack in func, bist and tap) and
 `scripts/net_spans.py` (buffer chain depth and sink span of every
-broadcast; fails on a BIST chain over eight stages).
+broadcast; fails on a BIST chain over eight stages),
+`scripts/ring_drc.py GDS FOLDER` (the kit's main and extra DRC decks on
+four strips of the pad ring and core ring, each against a reference of the
+kit's cells alone, the sealring table on the whole die and TM2.bR by its
+text; `runs/ring_drc.rst`) and `scripts/gds_picture.py` (a picture of a
+GDS window's top metals, such as `runs/pad_straps.png`).
 `signoff run signoff/nardoo.toml -D variant=NAME --only ...` judges a trial
 flow variant of the build folder.
 
