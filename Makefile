@@ -55,7 +55,7 @@ ECO_FINAL_INPUTS = $(COMMON_INPUTS) flow/final.mk $(STAMPS)/eco flow/final_timin
 ECO_RESULTS = $(BUILD)/results/ihp-sg13g2/nardoo/eco
 GDS_INPUTS = $(STAMPS)/eco_final flow/gds.mk flow/active_fill.py flow/metal_fill.py
 
-.PHONY: synth floorplan place check_place image core_size size_check floorplan_check ci signoff handoff view_check docs clean antenna_strict ring_drc \
+.PHONY: synth floorplan place check_place image core_size size_check size_targets floorplan_check ci signoff handoff view_check docs clean antenna_strict ring_drc \
   cts grt route final eco eco_final gds clock_check route_image congestion_image
 
 synth: $(SRAM_LIBS)
@@ -158,6 +158,11 @@ core_size: synth
 
 size_check: synth
 	$(PYTHON) scripts/size_check.py $(RESULTS)/1_2_yosys.v
+
+# The size targets: logic cells at synthesis and utilization at placement
+# here; sign-off adds the final database's cell area
+size_targets: place
+	openroad -no_init -exit -python scripts/size_targets.py --netlist $(RESULTS)/1_2_yosys.v --placed $(RESULTS)/3_place.odb
 
 floorplan_check: place
 	openroad -no_init -exit -python scripts/floorplan_check.py $(RESULTS)/3_place.odb flow

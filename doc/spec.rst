@@ -64,10 +64,14 @@ Targets
      - sign-off ``power``, split by group with ``scripts/power_split.py``
    * - Outline
      - 52% utilization over the core, macros included, fixed at RTL freeze
-     - utilization script on the placed database
+     - ``scripts/size_targets.py`` on the placed database: at most 52.5%
    * - Size
      - about 31,000 cells
-     - size script on the synthesized netlist
+     - ``scripts/size_targets.py`` on the synthesized netlist: 27,900 to
+       34,100 logic cells
+   * - Standard-cell area
+     - below 850,070 um2 on the routed database, antenna cells included
+     - ``scripts/size_targets.py`` on the final database
 
 Clocks and resets
 =================
@@ -202,7 +206,7 @@ stages at one pixel per core cycle, and events leave on the east side.
    * - ``motion_est``
      - gradient products, N_REGIONS region accumulators and reject flags,
        with the frame-end solve in ``motion_solve``
-     - 4,000 + 1,400 per region
+     - 8,000 + 600 per region
    * - ``event_fifo``
      - 1,024 x 64 in two 512x64 macros, drop count
      - 700
@@ -220,11 +224,15 @@ stages at one pixel per core cycle, and events leave on the east side.
      - reset synchronizers, test clock muxes, ``evt_clk`` divider
      - 100
 
-With N_REGIONS = 8 the estimate is about 28,600 cells, and each pair of
-regions adds about 2,800. N_REGIONS (even, 4 to 12) is set from the cell count
-of the first synthesis, to come nearest 31,000. The sign-off ``size`` bar of
-62,000 cells is a ceiling, because synthesis settings alone move the count by
-half, so our size script compares the logic cell count with 31,000.
+With N_REGIONS = 8 the estimates add up to about 26,200 cells, and each pair
+of regions adds about 1,200. N_REGIONS (even, 4 to 12) was set to 8 from the
+cell count of the first synthesis and is fixed with the outline. The sign-off
+``size`` bar of 62,000 cells is a ceiling, because synthesis settings alone
+move the count by half, so ``scripts/size_targets.py`` holds the logic cells
+of the synthesized netlist to 31,000 +/- 10% (27,900 to 34,100), the
+utilization of the placed core to at most 52.5% (52% to the percent), and the
+standard-cell area of the routed database, antenna cells included, below
+850,070 um2.
 
 The receive FIFO is read, and the counters give the pixel's row r and column
 c. The tap position (r + ty, c + tx), where t is the applied offset plus the
@@ -542,11 +550,14 @@ st = clip(It), the region adds::
 The accumulators are 40-bit signed and cannot overflow (32,768 pixels times
 at most 2^24 each). A region is kept when none of its flags is set.
 
-The products come from a two-stage pipelined multiplier bank. Each region
-register has its own adder and a one-hot load enable decoded a stage earlier,
-so the one-cycle loop holds an adder and a 2:1 hold mux and no N:1 read mux.
-Each region's accumulators sit behind one clock gate whose enable is that
-region's load enable or clear.
+The products come from a two-stage pipelined multiplier bank. One 40-bit
+adder per sum serves all regions. The one-hot load enables, decoded a stage
+earlier, select the pixel's region through an AND-OR read mux, and the adder's
+result goes to every region's register, of which only the loaded region's
+takes it. Each region's accumulators sit behind one clock gate whose enable is
+that region's load enable or clear, and clear writes zero. The one-cycle loop
+is the read mux, the adder and the clear. Five shared adders in place of one
+per sum and region keep the design near its planned size.
 
 Solve
 -----
@@ -1034,9 +1045,9 @@ Timing budgets
        channel's middle, so the farthest wrapper is about 2.3 mm of wire
        away, which leaves the same margin as the MBIST command.
    * - Region loop
-     - a 40-bit add and a 2:1 mux in one 11.36 ns cycle with OCV at the slow
-       corner. A parallel-prefix or carry-save accumulator is chosen at the
-       first placement.
+     - an N:1 AND-OR read mux, a 40-bit add and the clear in one 11.36 ns
+       cycle with OCV at the slow corner. The adder is synthesis's own
+       (``+``), timed for the period, since there are only five.
    * - Pixel input
      - the data are valid from 9 ns after the rising ``pix_clk`` edge at the
        pins to the next edge, which leaves 20 - 9 - 0.35 = 10.65 ns for the

@@ -3,10 +3,11 @@
 // We clip the gradients and the difference of every unclamped pixel of a
 // normal frame, form the five products Ix Ix, Iy Iy, Ix Iy, Ix It and Iy It in
 // a two-stage multiplier bank and add them into the sums of the pixel's
-// region. Every region has its own adders and its own clock gate, so the
-// one-cycle loop is an adder and the frame clear only. A region that sees an
-// edge, saturated or event pixel is dropped, and at frame end motion_solve
-// takes the sums once the pipeline has drained.
+// region. One adder per term serves every region: the region's one-hot load
+// enable selects its sums through an AND-OR read mux, and the new sums go
+// back into that region alone, since only its clock gate opens. A region
+// that sees an edge, saturated or event pixel is dropped, and at frame end
+// motion_solve takes the sums once the pipeline has drained.
 module motion_est #(
   parameter int N_REGIONS = 8
 ) (
@@ -167,32 +168,6 @@ module motion_est #(
     return result;
   endfunction
 
-  // Sum plus signed product: ripple over the product bits, then the upper
-  // bits step up or down by one.
-  function automatic logic [SUM_BITS-1:0] accumulate(input logic [SUM_BITS-1:0] total, input row_t product);
-    logic [SUM_BITS-1:0] result;
-    logic carry;
-    logic up;
-    logic down;
-    logic ones;
-    logic zeros;
-    carry = 1'b0;
-    for (int i = 0; i < PRODUCT_BITS; i++) begin
-      result[i] = total[i] ^ product[i] ^ carry;
-      carry = (total[i] & product[i]) | (carry & (total[i] ^ product[i]));
-    end
-    up = carry & ~product[PRODUCT_BITS-1];
-    down = ~carry & product[PRODUCT_BITS-1];
-    ones = 1'b1;
-    zeros = 1'b1;
-    for (int i = PRODUCT_BITS; i < SUM_BITS; i++) begin
-      result[i] = total[i] ^ ((up & ones) | (down & zeros));
-      ones = ones & total[i];
-      zeros = zeros & ~total[i];
-    end
-    return result;
-  endfunction
-
   // Frame settings. row_count, edge_thresh, det_min and acc_enable come
   // from the frame settings registers, which hold from frame_start until the
   // solve is done, so we use them without a copy of our own.
@@ -296,10 +271,24 @@ module motion_est #(
     product[4] <= completed[4];
   end
 
-  // Region sums
+  // Region sums. The read mux is an AND-OR over the one-hot load enables,
+  // so no region selects when no pixel is loaded, and clear writes zero into
+  // every region. The product is sign-extended, so the sums are exact modulo
+  // 2^40 and cannot overflow (see the specification).
 
   logic [N_REGIONS-1:0]                region_kept;
   logic [N_REGIONS*TERMS*SUM_BITS-1:0] region_sums;
+  logic [SUM_BITS-1:0]                 selected [TERMS];
+  logic [SUM_BITS-1:0]                 next_total [TERMS];
+
+  always_comb
+    for (int j = 0; j < TERMS; j++) begin
+      selected[j] = '0;
+      for (int r = 0; r < N_REGIONS; r++)
+        selected[j] = selected[j] | ({SUM_BITS{load[r]}} & region_sums[(r*TERMS+j)*SUM_BITS +: SUM_BITS]);
+      next_total[j] = clear ? '0
+                            : selected[j] + {{(SUM_BITS-PRODUCT_BITS){product[j][PRODUCT_BITS-1]}}, product[j]};
+    end
 
   for (genvar r = 0; r < N_REGIONS; r++) begin : g_region
     logic                region_clk;
@@ -316,7 +305,7 @@ module motion_est #(
     always_ff @(posedge region_clk) begin
       rejected <= ~clear & (rejected | product_reject);
       for (int j = 0; j < TERMS; j++)
-        total[j] <= clear ? '0 : accumulate(total[j], product[j]);
+        total[j] <= next_total[j];
     end
 
     assign region_kept[r] = ~rejected;

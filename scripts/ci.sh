@@ -48,12 +48,15 @@ step docs_interface /usr/bin/python3 -m docutils --halt=warning --report=warning
 step docs_integration /usr/bin/python3 -m docutils --halt=warning --report=warning doc/integration.rst /dev/null
 step docs_review /usr/bin/python3 -m docutils --halt=warning --report=warning doc/design_review.rst /dev/null
 step docs_trunk /usr/bin/python3 -m docutils --halt=warning --report=warning doc/clock_trunk.rst /dev/null
+step region_miter bash scripts/region_miter.sh build/ci/region_miter
+step region_miter_selftest bash -c "bash scripts/region_miter.sh build/ci/region_miter_bad --bad --seeds 1 > build/ci/region_miter_bad.log 2>&1; grep -q '^MISMATCH' build/ci/region_miter_bad.log && grep -q '^MITERS FAIL' build/ci/region_miter_bad.log"
 step ring_drc_selftest python3 scripts/ring_drc_selftest.py build/ci/ring_drc
 step docs_handover bash -c "for f in doc/pinout.rst doc/scan.rst doc/bist.rst; do /usr/bin/python3 -m docutils --halt=warning --report=warning \$f /dev/null || exit 1; done"
 
 # Flow through global placement, with its gate, then the size and floorplan checks
 step place make place
 step size make size_check
+step size_targets make size_targets
 step signoff_size signoff run signoff/nardoo.toml --only size --out build/ci/size
 step floorplan make floorplan_check
 step scan python3 scripts/scan_shift_sim.py --odb "$PLACED" --build build/ci/scan

@@ -46,6 +46,8 @@ step clock python3 scripts/clock_check.py "$FINAL/6_final.odb" --build "$BUILD" 
   --report "$OUT/clock_sinks.txt"
 step utilisation openroad -no_init -exit -python scripts/floorplan_check.py "$BASE/3_place.odb" flow
 step size python3 scripts/size_check.py "$BASE/1_2_yosys.v"
+step size_targets openroad -no_init -exit -python scripts/size_targets.py --netlist "$BASE/1_2_yosys.v" \
+  --placed "$BASE/3_place.odb" --final "$FINAL/6_final.odb"
 step bist_slack python3 scripts/bist_slack.py "$FINAL/6_final.odb" --build "$BUILD" \
   --spef build/signoff/nardoo/parasitics/slow_1p08V_125C.spef
 step ring_drc python3 scripts/ring_drc.py "$FINAL/6_final.gds" "$OUT/ring_drc" --jobs "$JOBS"
