@@ -7,7 +7,10 @@
 # ends late, or a leaf repeater whose pins do (clock_leaf_repeat.tcl), is
 # fed the same way. A wrapper's gates stay on their macro's buffer. Uses tree_loads from
 # clock_macros_on.tcl. On the channel trunk the climb stops at a tap's net,
-# since loads hung on the trunk itself made every tap behind them later.
+# since loads hung on the trunk itself made every tap behind them later. It
+# also stops at the output of a moved gate's sixteen-drive buffer: a feed
+# hung on the gate's own output, 230 um away, took a FIFO collar's one-drive
+# gate to a 0.5 ns slew and made its registers the latest sinks.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set tap_buffer [$db findMaster sg13g2_buf_8]
@@ -108,7 +111,7 @@ foreach head $heads {
     if { $driver eq "NULL" } break
     set driver_inst [$driver getInst]
     if { ![regexp {^sg13g2_buf_} [[$driver_inst getMaster] getName]] } break
-    if { [regexp {^clk_(tap|trunk)_} [$driver_inst getName]] } break
+    if { [regexp {^clk_(tap|trunk|gate_buffer)_} [$driver_inst getName]] } break
     set driver_input [$driver_inst findITerm A]
     set source [$driver_input getNet]
     if { [tree_loads $source] < 8 } { set roomy $source }
@@ -119,7 +122,7 @@ foreach head $heads {
   while { [tree_loads $source] >= 8 } {
     set driver [$source getFirstOutput]
     if { $driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]] } break
-    if { [regexp {^clk_(tap|trunk)_} [[$driver getInst] getName]] } break
+    if { [regexp {^clk_(tap|trunk|gate_buffer)_} [[$driver getInst] getName]] } break
     set source [[[$driver getInst] findITerm A] getNet]
   }
   set location [$inst getLocation]
