@@ -597,3 +597,27 @@ centre, with a sixteen-drive buffer at its output::
 The ECO's clock step then read sinks from 2.636 to 3.257 ns in round 1 and
 from 2.682 to 3.264 ns in round 2 (``FLW-1098``), and raised 26 and 29 pin
 groups.
+
+Run 26: a feed on a collar gate's output
+----------------------------------------
+
+On run 26's placement (RTL 2fe7d90, whose smaller motion estimator moved
+the placement) the balance step measured the event FIFO's second collar
+as the latest sinks and placed 1,299 buffers::
+
+   [INFO FLW-1035] Clock balance: late pin u_core.u_event_fifo/u_mem1/u_collar.bist_addr\[8\]$_DFF_PN0_/CLK at 3.649 ns
+   [INFO FLW-1032] Clock balance round 1: latest sink 3.649 ns, 575 pin groups below 3.199 ns raised by 961 buffers
+   [INFO FLW-1033] Clock balance: 1299 buffers
+
+In the tree stage's database the collar's one-drive gate drove its
+sixteen-drive buffer 72 um away and ``clock_tap_7``, 230 um away, with
+0.08 pF and a 0.50 ns slew (0.47 ns through the gate). ``clock_taps.tcl``
+had fed a late leaf repeater below that gate from the earliest tree net of
+its climb, and the climb passed the gate's buffer and stopped only at the
+gate itself. From 4e3aab0 the climb stops at the output of a moved gate's
+buffer, as it stops at a trunk tap's net. Run 27, the tree stage again on
+run 26's placement::
+
+   [INFO FLW-1035] Clock balance: late pin u_core.u_event_fifo/u_mem1/u_collar.bist_addr\[8\]$_DFF_PN0_/CLK at 3.417 ns
+   [INFO FLW-1032] Clock balance round 1: latest sink 3.417 ns, 325 pin groups below 2.967 ns raised by 401 buffers
+   [INFO FLW-1033] Clock balance: 458 buffers

@@ -297,3 +297,50 @@ survivors 106 and 108. The survivors of the first draw:
      - as release 1.4's 105 and 110.
 
 These reasons were worked out from the RTL and the logs and were not proved.
+
+Shared region adders (2fe7d90)
+==============================
+
+The RTL of 2fe7d90 (one adder per sum for all regions, ``runs/size.rst``)
+moved sign-off's draw. ``signoff run signoff/nardoo.toml --only
+lock,design,bench,coverage,mutants -j 4`` on 2fe7d90 with the bench of
+ea63ab3 caught 25 of 30 of all mutants (83.3%, bar 85%) and passed the
+control draw. Its survivors of all modules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Change
+     - Status
+   * - 5
+     - ``frame_det_min`` never reset
+     - as before: read only by the solve, which needs a frame start, and
+       the same frame start loads it.
+   * - 12
+     - bank 6's ``lane_q[3]`` stuck at 1
+     - caught by the new short lines of the ``load`` run (below).
+   * - 17
+     - the receive FIFO's ``read_to_write`` first stage never reset
+     - as before.
+   * - 26, 30
+     - MBIST fail flag, the collar's ``read1`` of bank 6
+     - change only what a faulty macro shows; the bench cannot make one
+       (section on survivor 102 above). ``tests/mbist`` covers them.
+
+The bench's ``load`` run now ends with ``short_line_writes``: after a load
+frame and a full frame, five frames in which one line stops after 6
+samples (rows 3, 4, 6 and 5, so both copies and both row parities), each
+followed by a frame that flashes columns 6 and 7 of the cut row. A short
+line leaves the first word of its row written in lanes 0 to 2 only, and
+the interface gives the positions without a sample the old contents of the
+write copy, which the bench model now keeps (``background_before``). The
+flashes are events, so their event words carry the stored b. With lane 3
+written on every write, b there is the value of column 4 or 5 instead. The
+frames check format_error after each short line and the frame count.
+
+With this bench the same command (``--only mutants``, three jobs) caught 26
+of 30 (86.7%): survivor 12 was caught by ``test=load``, and 5, 17, 26 and
+30 stay. The control draw left 103, 105, 110 and 112 (the MBIST read
+command and the collars' read enables, as at release 1.4). These reasons
+were worked out from the RTL and were not proved.
