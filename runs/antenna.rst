@@ -309,3 +309,29 @@ Run 22
 
 There is again no place to trace, and ``scripts/antenna_trace.py`` was not
 run.
+
+Run 27
+------
+
+``scripts/antenna_strict.sh`` ran on run 27's final GDS (RTL 2fe7d90, flow
+4e3aab0) in the layout's clone, from 04:04 to 05:07 beside sign-off, whose
+own ``antenna`` group passed, and printed::
+
+   antenna_strict: 24 markers in /var/cache/nardoo/antenna27/antenna_final.lyrdb
+     Ant.b_Metal2: 4
+     Ant.b_Metal3: 4
+     Ant.b_Metal4: 4
+     Ant.b_Metal5: 4
+     Ant.b_TopMetal1: 4
+     Ant.b_TopMetal2: 4
+
+``scripts/antenna_trace.py`` on that report and run 27's ``eco/6_final.odb``::
+
+   antenna_trace: 24 markers in /var/cache/nardoo/antenna27/antenna_final.lyrdb, 24 over ratio 200, 2 places
+     (1654.93, 2160.20) ratio 201.83 Ant.b Metal2-TopMetal2 (deck per layer: Metal1 2.45, Metal2 199.38), gate polygons 2: u_core.u_mbist/fail_addr\[21\]$_SDFFE_PP0P_ sg13g2_sdfrbpq_2 pin SCD (by cell layout), net u_core.mbist_fail_addr\[20\], driver u_core.u_mbist/fail_addr\[20\]$_SDFFE_PP0P_/Q (sg13g2_sdfrbpq_2), diodes none, routed Metal2 447.1, Metal3 58.6 um
+     (1721.22, 2424.87) ratio 200.80 Ant.b Metal2-TopMetal2 (deck per layer: Metal1 0.83, Metal2 199.97), gate polygons 2: u_core.u_bg_store/_3333_ sg13g2_a22oi_1 pin B2 (by cell layout), net u_core.u_bg_store/net16658, driver u_core.u_bg_store/place16659/X (sg13g2_buf_1), diodes none, routed Metal2 335.8, Metal3 77.7 um
+
+Each place is one gate behind a long Metal2 run, 0.4% and 0.9% over the
+deck's 200. Its two gate polygons are marked on every layer from Metal2
+up, since the deck's figure is cumulative. The kit's deck, with its diode test, passes
+both. No diode or jumper was added; the two places stay open.

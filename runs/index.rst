@@ -586,3 +586,30 @@ standard-cell area after the stage, macros and pads aside.
      - 0
      - 0 (sign-off); ``ring_drc.py`` of 8345a34: 0 faults
      - 861,134
+   * - ``size.rst``, placement of the shared region adders (trial, working tree)
+     - 2fe7d90
+     - placement, 52.00% utilization, 28,866 logic cells
+     - +0.693 (placement gate)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 665,048 (placed)
+   * - ``clock.rst``, run 26 (shared region adders, empty build folder)
+     - 2fe7d90
+     - stopped in global routing: tree stage 1,299 balance buffers (a feed on a collar gate's output)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not recorded
+   * - ``signoff.rst``, run 27 (release 1.7, tree stage on from 4e3aab0 on run 26's placement)
+     - 2fe7d90 (RTL), 4e3aab0 (flow), f71e49f (sign-off)
+     - SIGNOFF PASS, own checks 12 of 12; 45.60 mW, 458 balance buffers, 215 ECO hold cells; stricter antenna deck: 2 places
+     - +0.212 (sign-off)
+     - 0
+     - +0.065 (sign-off)
+     - 0
+     - 0 (sign-off); ``ring_drc.py``: 0 faults
+     - 803,708

@@ -49,9 +49,9 @@ region. The sums are the same modulo 2^40 as before. Five adders stand for
 forty, and the region registers, their gates and the multiplier bank are
 unchanged (``doc/spec.rst``, "Sums and reject flags").
 
-``make synth`` with the flow's settings (run 27's build folder; the same
-netlist as the trial synthesis of the working tree), counted by
-``scripts/size_check.py``:
+``make synth`` with the flow's settings (run 26's synthesis, which run 27
+kept; the trial synthesis of the working tree gave the same counts),
+counted by ``scripts/size_check.py``:
 
 .. list-table::
    :header-rows: 1
@@ -158,4 +158,52 @@ Run 27 is a fresh clone of 4e3aab0 with a copy of run 26's build folder,
 so synthesis, floorplan and placement are run 26's and the stages from
 the tree on ran again (``make cts NUM_CORES=8``, then ``make gds
 NUM_CORES=12``). Its tree stage placed 458 balance buffers towards a
-latest sink of 3.417 ns.
+latest sink of 3.417 ns. Sign-off printed SIGNOFF PASS and the own checks
+12 of 12 (``runs/signoff.rst``, "Run 27"). ``scripts/size_targets.py`` in
+the own checks::
+
+   logic cells 28866 (93.1% of 31000), target 27900 to 34100
+   placed: 39626 cells, 665048 um2, macros 4233274 um2, utilization 52.00% of 9420073 um2 (at most 52.5%)
+   final: 47255 cells, standard-cell area 803708 um2 (below 850070), utilization 53.47%
+   SIZE TARGETS PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 25 (16d3567)
+     - Run 27 (2fe7d90)
+     - Limit
+   * - standard-cell area, of it antenna cells
+     - 861,134 um2, 14,620
+     - 803,708 um2, 14,430
+     - below 850,070 um2
+   * - worst setup, slow corner
+     - +0.377 ns (the solve's accumulator)
+     - +0.212 ns (the region loop)
+     - met
+   * - worst hold, fast corner
+     - +0.080 ns
+     - +0.065 ns
+     - met
+   * - clock insertion, skew
+     - 3.112 ns, 0.510 ns
+     - 3.010 ns, 0.488 ns
+     - 3.5 ns, 0.6 ns
+   * - power on the workload
+     - 44.25 mW
+     - 45.60 mW
+     - 50.0 mW
+   * - balance buffers, ECO hold cells
+     - 458, 171
+     - 458, 215
+     - 700, 350
+   * - wire
+     - 3.974 m
+     - 3.793 m
+     -
+
+Power rose by 1.35 mW although the design is smaller: registers from
+11.22 to 12.06 mW and the clock network from 16.13 to 16.62 mW, within
+the limit. The rise was not traced, and ``scripts/power_split.py`` was not
+run.

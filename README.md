@@ -6,43 +6,48 @@ camera at 1,000 frames per second, shifts its stored background by the
 line-of-sight offset, flags the pixels that rise above a background-scaled
 threshold as lightning events, writes back the updated background and
 estimates the next frame's offset from the same pixels. It is built flat in
-IHP SG13G2 at 88 MHz: about 34,000 logic cells, ten SRAM macros (two
+IHP SG13G2 at 88 MHz: about 29,000 logic cells, ten SRAM macros (two
 ping-pong copies of four 2048x64 banks, and a 1,024-event FIFO in two
 512x64 macros), a 74-pad ring, full scan and a March C- MBIST behind an
 IEEE 1149.1 TAP.
 
-![Routed chip of run 25: copy A banks on top, copy B below, event FIFO at the east end of the central channel](runs/route.png)
+![Routed chip of run 27: copy A banks on top, copy B below, event FIFO at the east end of the central channel](runs/route.png)
 
-**Release 1.6** is the chip of run 25: the RTL frozen at commit 16d3567,
-laid out with the flow of a1dbc59 from an empty build folder by `make
-signoff RECORD=1 NUM_CORES=12 JOBS=12` in a fresh clone of a1dbc59 (18:48
-to 20:20), and judged by the same command in a fresh clone of 3597ceb
-beside the lock, with the same build folder (20:45 to 21:44). It mends the
-loss of fine texture under the rated drift (`runs/background_grid.rst`).
-The background is written from each pixel's nearest tap, stepped by
-It >>> alpha, so the stored copy moves by whole pixels and is never
-resampled, and the core keeps the copy's grid phase and reads the next frame
-at the offset plus that phase. The banks are those of release 1.4 again, by
-row and column parity with the four taps from four macros in one cycle. On
-the scenes that release 1.5 failed (fine texture at R = 32 and 128, ALPHA 4
-to 7, with and without the offset written in every frame) the chip holds
-o = v = (8, 0) and raises no event (the six long runs), and the model's
-drift study over 200 frames leaves the 1/32 px target in 2 of 768 runs, for
-one step, with no event anywhere. The flow of a1dbc59 mends the pad ring of
-run 24's GDS, which broke the kit's rules TV2.a and TV2.b at the six core
-VDD pads and TM2.bR between the core rings, though sign-off passed it
-(`runs/ring_drc.rst`). The sign-off command printed
+**Release 1.7** is the chip of run 27: the RTL frozen at commit 2fe7d90,
+laid out with the flow of 4e3aab0 (`runs/size.rst`) and judged by `make
+signoff RECORD=1 NUM_CORES=12 JOBS=12` in a fresh clone of f71e49f with
+the same build folder (04:03 to 05:39). It meets the size targets that
+release 1.6 missed: one adder per region sum now serves all eight regions
+through an AND-OR read mux, in place of one adder per sum and region, so
+synthesis gives 28,866 logic cells (93% of 31,000; release 1.6 had 34,261),
+the placed core stands at 52.00% (52.65%), and the routed database holds
+803,708 um2 of standard cells (861,134), below the 850,070 of the target.
+The sums, and so the offsets and events at the ports, are those of
+release 1.6: the region miter (`scripts/region_miter.sh`) compares the
+unit with release 1.6's cycle by cycle, and the bench, its cases and the
+six long runs pass as before. `scripts/size_targets.py` holds the three
+size figures; on run 25's netlist and databases it fails on all three.
+Run 27's synthesis, floorplan and placement are those of run 26 (a fresh
+clone of 2fe7d90 from an empty build folder), whose tree stage placed
+1,299 balance buffers and which was stopped in global routing; the stages
+from the tree on were run again with the flow of 4e3aab0 on a copy of its
+build folder. The sign-off command printed
 
     SIGNOFF PASS nardoo: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-and the own checks `10 passed, 1 failed` (`runs/signoff.rst`, "Run 25"):
-the failure is the pad-ring DRC step, stopped in the run, whose script
-(3597ceb) had already failed on the same GDS on 44 Seal.n markers that its
-own strip cuts make, and on nothing else. The script of 8345a34 judges
-that rule on the whole die, and on run 25's GDS it passed with no fault
-(`runs/ring_drc.rst`, "Run 25"). The standard-cell area, 861,134 um2,
-misses the target below 850,070. The release bars (`signoff run
---release`) were not run on run 25, and release 1.6 is not tagged.
+and the own checks `12 passed, 0 failed`. The release bars (`signoff run
+--release`) were not run on run 27, and release 1.7 is not tagged.
+
+**Release 1.6** is the chip of run 25 (RTL 16d3567, flow a1dbc59, sign-off
+at 3597ceb), which mended the loss of fine texture under the rated drift
+(`runs/background_grid.rst`): the background is written from each pixel's
+nearest tap, stepped by It >>> alpha, so the stored copy moves by whole
+pixels and is never resampled, and the core keeps the copy's grid phase.
+Its flow mended the pad ring of run 24's GDS, which broke the kit's rules
+TV2.a and TV2.b at the six core VDD pads and TM2.bR between the core rings
+(`runs/ring_drc.rst`). Sign-off printed SIGNOFF PASS, but release 1.6
+missed the size targets (34,261 logic cells, 861,134 um2). It is not
+tagged.
 
 **Release 1.5** (tag `v1.5`, commit 849d908) is the chip of closing run
 23 (layout of d36603f, sign-off at 9d1bd4b), with Ix and Iy centred on the
@@ -113,7 +118,8 @@ signoff/nardoo.toml --release` judges it under the release bars.
 | 1.3 | 92b29f5 | clock gates on the collars and wrapper registers, ECO round 2 inside its guides |
 | 1.4 | e9db56f | four faults at the ports mended in the RTL |
 | 1.5 | 849d908 | Ix and Iy centred on the tap, banks of rows r mod 4; SIGNOFF OPEN on the locked cases |
-| 1.6 (not tagged) | run 25: RTL 16d3567, flow a1dbc59, sign-off at 3597ceb | nearest-tap write with a grid phase, parity banking again, the pad ring mended; SIGNOFF PASS, release bars not run |
+| 1.6 (not tagged) | run 25: RTL 16d3567, flow a1dbc59, sign-off at 3597ceb | nearest-tap write with a grid phase, parity banking again, the pad ring mended; SIGNOFF PASS, size targets missed |
+| 1.7 (not tagged) | run 27: RTL 2fe7d90, flow 4e3aab0, sign-off at f71e49f | one adder per region sum for all regions; size targets met; SIGNOFF PASS, release bars not run |
 
 A copy without the tags gets them back with
 
@@ -126,13 +132,17 @@ A copy without the tags gets them back with
 
 ## RTL freeze
 
-The RTL is frozen at commit 16d3567. It writes the background from each
+The RTL is frozen at commit 2fe7d90. Its motion estimator adds each
+pixel's products into its region's sums with one adder per sum for all
+regions, selected by the one-hot load enables through an AND-OR read mux
+(`doc/spec.rst`, "Sums and reject flags"; `runs/size.rst`). The freeze
+before it was commit 16d3567, which writes the background from each
 pixel's nearest tap and keeps the grid phase, so the stored copy is never
 resampled, moves a clamped tap's cell outward onto taps extrapolated one
 pixel past the edge, and writes from b once when an offset of whole pixels
 would hold the phase off the grid (`runs/background_grid.rst`, review rows
-E1 to E9). It returns to release 1.4's banking by row and column parity and
-its 2x2 gradients. The freeze before it was commit d36603f (release 1.5),
+E1 to E9), and which returned to release 1.4's banking by row and column
+parity and its 2x2 gradients. Before that came commit d36603f (release 1.5),
 which made Ix and Iy central differences (`runs/gradients.rst`). The freeze
 before that was commit 7f39657, which mends four faults at the ports
 of release 1.3 (`runs/ports.rst`): the bus pins reach the receive FIFO's
@@ -167,46 +177,74 @@ of 3,399.84 x 2,770.74 um (9,420,073 um2).
 
 ## Targets and results
 
-Figures come from run 25 (`runs/signoff.rst`, "Run 25": sign-off's
-`report.json` and log at 3597ceb on the layout of a1dbc59, RTL 16d3567, and
-the own checks of that run; the pad-ring DRC from `runs/ring_drc.rst`,
-"Run 25"), and the drift figures from `model/findings.py` on the model of
-16d3567.
+Figures come from run 27 (`runs/signoff.rst`, "Run 27": sign-off's
+`report.json` and log at f71e49f on the layout of 4e3aab0, RTL 2fe7d90, and
+the own checks of that run), and the drift figures from `model/findings.py`
+on the model, which this change did not touch.
 
 | target | specification | result | from |
 |---|---|---|---|
-| frame rate at R = 128 | at least 1,000 frames/s | 1,459 frames/s (the bus at its minimum gaps) | bench `+test=workload`, run 25 |
-| solve time after frame end | at most 1,200 cycles | 205 cycles | bench `+test=workload`, run 25 |
-| full MBIST run | under 50,000 cycles | 20,705 cycles (RTL bench); MBIST PASS on the routed netlist (`scripts/mbist_sim.py`) | bench `+test=mbist`; `scripts/mbist_sim.py` on run 25's netlist |
-| size | about 31,000 cells | 34,261 logic cells at N_REGIONS = 8 (111%); release 1.4 had 32,945 and release 1.5 35,242 | sign-off `size` and `scripts/size_check.py`, run 25 |
-| utilization | 52% over the core, macros included | 54.1% with the routed database's cells (sign-off `report.json`); 52.6% at placement, where the gate passes | `scripts/floorplan_check.py` and sign-off, run 25 |
-| setup, every mode and corner, 5% OCV | 88 MHz, 0.35 ns uncertainty | met: +0.377 ns at worst (slow corner, func, bist and tap); +1.575 ns in shift and capture | sign-off `slack`, run 25 |
-| MBIST paths | at least 2.5 ns of setup slack, no repair chain over 8 stages | +3.690 ns engine to collars, +6.018 ns read data to the collar checks; deepest BIST chain 8 stages | `scripts/bist_slack.py`, `scripts/net_spans.py`, run 25 |
-| hold, every mode and corner | 0.05 ns uncertainty | met: +0.080 ns at worst (fast corner, bist, tap and capture); +0.138 ns at the typical corner, +0.233 ns at the slow one | sign-off `slack`, run 25 |
-| clock insertion and skew | at most 3.5 ns and 0.6 ns | 3.112 ns and 0.510 ns; macro clock pins 2.649 to 2.914 ns | `scripts/clock_check.py` on the routed, extracted database, run 25 |
-| port registers, clock slew | sign-off `clocks` | 43 of 43 | sign-off `clocks`, run 25 |
-| slew and capacitance | Liberty and SDC limits | no pin over, every mode and corner (46 of 46) | sign-off `electrical`, run 25 |
-| static IR drop | 1.6% at the workload's power | 0.27% (3.30 mV), fed at the pads | sign-off `ir`, run 25 |
-| routing, LVS | no open, no short | routing passes (5 of 5, 0 violations); LVS passes (25 of 25) | sign-off `routing` and `lvs`, run 25 |
-| DRC and density | no marker | main, front-end, well and density decks pass (3 of 3) | sign-off `drc`, run 25 |
-| DRC of the pad ring and core ring | no marker of the kit's main and extra decks; TM2.bR by its text | met: no fault in the four strips (327 markers at their cut lines and 10,692 of the kit's cells' own set apart), none of the sealring table on the whole die, no TM2.bR by its text | `scripts/ring_drc.py` of 8345a34 on run 25's GDS |
-| antennas | the kit's rule | sign-off `antenna` passes; the stricter deck was not run on run 25's GDS | sign-off `antenna`, run 25 |
-| equivalence, RTL to netlist | sign-off `rtl`, `equiv` | both pass (6 of 6 each) | sign-off, run 25 |
-| netlist simulations | sign-off `gatesim`; own scan, MBIST and four-state runs | 24 of 24 on the synthesized and final netlists; SCAN PASS (8 chains of 717 to 718 flops), MBIST PASS (20,555 cycles on the routed netlist, 11 injected faults found), FOURSTATE PASS | sign-off and own checks, run 25 |
-| bench coverage | 90% of lines and branches | 98.2% of lines and 95.5% of branches | sign-off `coverage`, run 25 |
-| mutants | 85% of all, 70% in control | 86.7% of all and 80% in control | sign-off `mutants`, run 25 |
-| power, since release 1.3 | at most 50.0 mW on the workload, typical corner | 44.25 mW (clock network 16.13, registers 11.22, SRAM macros 7.22, pads 7.03) | sign-off `power`, run 25 |
-| clock and hold cells, since release 1.3 | at most 700 balance buffers, 350 ECO hold cells | 458 balance buffers; 171 ECO hold cells (164 delay cells at pins, 7 of the resizer) | tree stage and ECO logs, run 25 |
-| standard-cell area, since release 1.3 | below 850,070 um2 | **missed**: 861,134 um2, 14,620 of them antenna cells (release 1.5: 855,856; release 1.4: 832,312) | sign-off `report.json`, run 25 |
-| hand-off views | each view against the database | not run on run 25 (VIEW CHECK PASS on run 22's database) | `make view_check`, run 22 |
+| frame rate at R = 128 | at least 1,000 frames/s | 1,459 frames/s (the bus at its minimum gaps) | bench `+test=workload`, run 27 |
+| solve time after frame end | at most 1,200 cycles | 205 cycles | bench `+test=workload`, run 27 |
+| full MBIST run | under 50,000 cycles | 20,705 cycles (RTL bench); MBIST PASS on the routed netlist (`scripts/mbist_sim.py`) | bench `+test=mbist`; `scripts/mbist_sim.py` on run 27's netlist |
+| size | about 31,000 cells; `scripts/size_targets.py`: 27,900 to 34,100 logic cells | 28,866 logic cells at N_REGIONS = 8 (93.1%); release 1.6 had 34,261 and release 1.4 32,945 | `scripts/size_targets.py` and sign-off `size`, run 27 |
+| utilization | 52% over the core, macros included; `scripts/size_targets.py`: at most 52.5% placed | 52.00% at placement (release 1.6: 52.65%); 53.47% with the routed database's cells | `scripts/size_targets.py`, sign-off `report.json`, run 27 |
+| setup, every mode and corner, 5% OCV | 88 MHz, 0.35 ns uncertainty | met: +0.212 ns at worst (slow corner, func, bist and tap: a region sum's loop from `load[5]`); +1.030 ns in shift and capture | sign-off `slack`, run 27 |
+| MBIST paths | at least 2.5 ns of setup slack, no repair chain over 8 stages | +4.935 ns engine to collars, +7.762 ns collars to BIST pins, +6.459 ns read data to the collar checks, +6.183 ns to the fail flags; deepest BIST chain 7 stages | `scripts/bist_slack.py`, `scripts/net_spans.py`, run 27 |
+| hold, every mode and corner | 0.05 ns uncertainty | met: +0.065 ns at worst (fast corner, func, tap, shift and capture); +0.135 ns at the typical corner, +0.227 ns at the slow one | sign-off `slack`, run 27 |
+| clock insertion and skew | at most 3.5 ns and 0.6 ns | 3.010 ns and 0.488 ns; macro clock pins 2.606 to 2.684 ns | `scripts/clock_check.py` on the routed, extracted database, run 27 |
+| port registers, clock slew | sign-off `clocks` | 43 of 43 | sign-off `clocks`, run 27 |
+| slew and capacitance | Liberty and SDC limits | no pin over, every mode and corner (46 of 46) | sign-off `electrical`, run 27 |
+| static IR drop | 1.6% at the workload's power | 0.30% (3.59 mV), fed at the pads | sign-off `ir`, run 27 |
+| routing, LVS | no open, no short | routing passes (5 of 5, 0 violations); LVS passes (25 of 25) | sign-off `routing` and `lvs`, run 27 |
+| DRC and density | no marker | main, front-end, well and density decks pass (3 of 3) | sign-off `drc`, run 27 |
+| DRC of the pad ring and core ring | no marker of the kit's main and extra decks; TM2.bR by its text | met: no fault in the four strips (331 markers at their cut lines and 10,799 of the kit's cells' own set apart), none of the sealring table on the whole die, no TM2.bR by its text | `scripts/ring_drc.py` in run 27's own checks |
+| antennas | the kit's rule | sign-off `antenna` passes; the stricter deck (`make antenna_strict`, the kit's deck without its diode test) marks 2 places, at ratios 200.8 and 201.8 (open, below) | sign-off `antenna`, run 27; `make antenna_strict` |
+| equivalence, RTL to netlist | sign-off `rtl`, `equiv` | both pass (6 of 6 each) | sign-off, run 27 |
+| region sums against release 1.6 | the same sums, kept flags and solves in every cycle | MITERS PASS: 4 seeds of 12 frames; fails with the product's sign extension dropped | `scripts/region_miter.sh` (CI) |
+| netlist simulations | sign-off `gatesim`; own scan, MBIST and four-state runs | 24 of 24 on the synthesized and final netlists; SCAN PASS (8 chains of 717 to 718 flops), MBIST PASS (20,555 cycles on the routed netlist, 11 injected faults found), FOURSTATE PASS | sign-off and own checks, run 27 |
+| bench coverage | 90% of lines and branches | 98.2% of lines and 95.5% of branches | sign-off `coverage`, run 27 |
+| mutants | 85% of all, 70% in control | 86.7% of all and 80% in control | sign-off `mutants`, run 27 |
+| power, since release 1.3 | at most 50.0 mW on the workload, typical corner | 45.60 mW (clock network 16.62, registers 12.06, SRAM macros 7.22, pads 7.03); release 1.6 had 44.25 | sign-off `power`, run 27 |
+| clock and hold cells, since release 1.3 | at most 700 balance buffers, 350 ECO hold cells | 458 balance buffers; 215 ECO hold cells (211 delay cells at pins, 4 of the resizer) | tree stage and ECO logs, run 27 |
+| standard-cell area, since release 1.3 | below 850,070 um2 | met: 803,708 um2, 14,430 of them antenna cells (release 1.6: 861,134; release 1.4: 832,312) | `scripts/size_targets.py` and sign-off `report.json`, run 27 |
+| hand-off views | each view against the database | not run on run 27 (VIEW CHECK PASS on run 22's database) | `make view_check`, run 22 |
 | drift tracking, 0.25 px per frame | residual below 1/32 px | missed in 2 of 768 study runs over 200 frames: fine texture at R = 32, alpha 7, +y and -y, one solved 1/32 px step at frame 121 (worst 2/32 px), back on target at frame 123, no event. Coarse texture and R = 128: no miss. No run raises events from frame 4 on. With 30 counts of noise on a weak texture the offset leaves the target in all 16 runs of `noisy_drift` (worst 15/32 px) | `model/findings.py`, `drift_study` and `noisy_drift` |
-| fine texture under the rated drift (long runs) | o = v = (8, 0) and no event | met in all six: `fine_held_a6` and `fine_held_a7` (OFFSET_X written in every frame, 64 frames, R = 128), `fine_r32` (64 frames), `fine_r128` (32 frames), `texture_a4` and `texture_a6` (48 frames); each fails on release 1.5's RTL | `scripts/long_runs.sh`, run 25 |
+| fine texture under the rated drift (long runs) | o = v = (8, 0) and no event | met in all six: `fine_held_a6` and `fine_held_a7` (OFFSET_X written in every frame, 64 frames, R = 128), `fine_r32` (64 frames), `fine_r128` (32 frames), `texture_a4` and `texture_a6` (48 frames); each fails on release 1.5's RTL | `scripts/long_runs.sh`, run 27 |
 | solve gain on fine texture | below the offset loop's limit of about 4/3 | 0.94 along the drift, 0.94 to 1.00 across it | `model/findings.py`, `solve_gain` |
 
 ## What is closed and what is open
 
 Closed, each with its record in `runs/`:
 
+- the size targets (`runs/size.rst`): release 1.6's 34,261 logic cells,
+  52.65% placed utilization and 861,134 um2 of standard cells. The motion
+  estimator's forty region adders are five (RTL 2fe7d90), and run 27 gives
+  28,866 logic cells (93.1% of 31,000), 52.00% placed and 803,708 um2.
+  `scripts/size_targets.py` (CI with the netlist and placement, sign-off
+  with the final database too) failed on run 25's files on all three
+  figures and passed on run 27's;
+- the region sums of the shared adders: `scripts/region_miter.sh` compares
+  the unit with 16d3567's in every cycle of random frames (4 seeds of 12
+  frames pass; with the product's sign extension dropped it fails), and the
+  bench, the cases and the six long runs pass as on release 1.6;
+- release 1.7's sign-off: SIGNOFF PASS in run 27 (layout of 4e3aab0 on run
+  26's placement, sign-off at f71e49f), with setup +0.212 ns, hold
+  +0.065 ns, clock insertion 3.010 ns and skew 0.488 ns, 45.60 mW on the
+  workload, IR 0.30%, 458 balance buffers, 215 ECO hold cells, routing,
+  LVS, DRC and antennas, both netlist simulations (24 of 24), coverage
+  98.2% and 95.5%, mutants 86.7% and 80%, and in the own checks the six
+  long runs, scan, MBIST and four-state on the routed netlist;
+- the tree stage's feed on a collar gate (`runs/clock.rst`, "Run 26"): on
+  run 26's placement a late subtree's feed hung on the FIFO collar gate's
+  own output, and the balance step placed 1,299 buffers; from 4e3aab0 the
+  climb stops at a moved gate's buffer, and run 27 placed 458;
+- bank 6's `lane_q[3]` stuck at 1, a mutant of every draw since release
+  1.3: the bench's `load` run now sends short lines in enabled frames and
+  flashes the positions they leave unwritten (`runs/mutants.rst`, "Shared
+  region adders (2fe7d90)");
+- CI: `.ci/run` in a fresh clone of 4e3aab0 with an empty HOME printed
+  `22 passed, 0 failed` (02:47 to 03:06, beside run 27's layout);
 - the pad ring of run 24's GDS (`runs/ring_drc.rst`): TV2.a and TV2.b at the
   six core VDD pads, where the pad straps' TopVia2 cuts fell on the pads'
   own cuts, and TM2.bR between the VDD and VSS rings, 3 um apart on
@@ -219,14 +257,8 @@ Closed, each with its record in `runs/`:
 - release 1.6's sign-off: SIGNOFF PASS in run 25 (layout of a1dbc59 from an
   empty build folder, sign-off at 3597ceb), with hold met in every mode and
   corner (+0.080 ns at the fast corner); the hold miss of run 24 at the
-  event FIFO's `A_DIN[59]` is gone in this layout, and its two rows are out
+  event FIFO's `A_DIN[59]` is gone in that layout, and its two rows are out
   of `signoff/pending`;
-- release 1.6's figures in run 25 that are within their limits: setup
-  +0.377 ns, hold +0.080 ns, clock insertion 3.112 ns and skew 0.510 ns,
-  44.25 mW on the workload, IR 0.27%, 458 balance buffers, 171 ECO hold
-  cells, routing, LVS, DRC and antennas, both netlist simulations (24 of
-  24), coverage 98.2% and 95.5%, mutants 86.7% and 80%, the six long runs,
-  scan, MBIST and four-state on the routed netlist;
 - CI: `.ci/run` in a fresh clone of 3597ceb with an empty HOME printed
   `19 passed, 0 failed` (21:05 to 21:44, beside run 25's sign-off), and
   in a fresh clone of 8345a34 (the pad-ring DRC script with its whole-die
@@ -356,24 +388,31 @@ Closed, each with its record in `runs/`:
 
 Open:
 
-- release 1.6 is not judged under the release bars (`signoff run
-  --release` was not run on run 25) and is not tagged;
-- the own checks of run 25 printed `10 passed, 1 failed`: the failure is
-  `ring_drc` of 3597ceb, whose strips cut the Passiv ring open and so break
-  Seal.n (44 markers, nothing else); the script of 8345a34 judges Seal.n
-  on the whole die, and its run on the same GDS is the figure above. The own
-  checks were not run again as a whole at 8345a34;
+- release 1.7 is not judged under the release bars (`signoff run
+  --release` was not run on run 27) and is not tagged; neither is release
+  1.6;
 - a hold miss like run 24's (-0.012 ns at one macro data pin) can come back
   in another layout: the ECO's hold step that left it was not traced, and
   no ECO step adds a delay cell at a pin that the step leaves;
-- the standard-cell area target is missed: 861,134 um2 against below
-  850,070 (11,064 um2 over). Synthesis puts about 13,300 um2 more into the
-  design than release 1.4 (the edge cell, the nearest tap and the grid
-  phase), and the final database holds 14,620 um2 of antenna cells;
-- the cell count: 34,261 logic cells at synthesis, 111% of the planned
-  31,000, above release 1.4's 32,945 (release 1.5: 35,242). The edge cell,
-  the nearest tap and the grid phase add about 1,300 cells
-  (`runs/background_grid.rst`, "Size");
+- the region loop is now the worst setup path (+0.212 ns at the slow
+  corner: 2.4 ns of load-enable fan-out and a 40-bit add that ABC maps as a
+  ripple); no faster adder was kept, since ABC remapped the one written in
+  the RTL (`runs/size.rst`, "Placement");
+- the stricter antenna deck (`scripts/antenna_strict.sh`, the kit's deck
+  without its diode test, 63 min) gave 24 markers on run 27's GDS, at 2
+  places (`scripts/antenna_trace.py`): pin SCD of
+  `u_core.u_mbist/fail_addr[21]` on the scan net from `fail_addr[20]`
+  (ratio 201.83, 447 um of Metal2) and pin B2 of `u_core.u_bg_store/_3333_`
+  behind the repair buffer `place16659` (ratio 200.80, 336 um of Metal2),
+  each against the deck's 200. The kit's own rule, which sign-off's
+  `antenna` applies, passes both; runs 18, 20 and 22 had no marker. No
+  ECO was made for them (`runs/antenna.rst`, "Run 27");
+- the region miter compares simulations of random frames; the shared
+  adders' sums are not proved equal to release 1.6's;
+- power rose from 44.25 mW (run 25) to 45.60 mW with the smaller design,
+  within the 50.0 mW limit: registers 12.06 mW (11.22) and the clock
+  network 16.62 mW (16.13). `scripts/power_split.py` was not run, so the
+  rise is not split by unit and its cause was not traced;
 - sensor noise (review row E6, `noisy_drift` in `signoff/pending`): with 30
   counts rms on a weak texture the offset leaves (8, 0) by more than 1/32 px
   in 2 to 45 of 56 frames in each of 16 runs, worst 15/32 px;
@@ -390,17 +429,16 @@ Open:
 - the bench's twelve runs took 44 to 66 s on a loaded machine, against the
   40 s that sign-off asks for; the six long runs (34 to 124 s each) run
   outside them, in CI and `make signoff`;
-- not run on run 25: the stricter antenna deck, `scripts/power_split.py`,
-  the hand-off view check (`make view_check`) and the release bars
-  (`signoff run --release`);
+- not run on run 27: `scripts/power_split.py`, the hand-off view check
+  (`make view_check`) and the release bars (`signoff run --release`);
 - the endpoints under exceptions were not traced to each exception;
 - the kit's extra DRC rules are left out of sign-off's die-wide DRC
   (`[decks] extra_rules = false`, as at a release of over 10,000 cells);
   `scripts/ring_drc.py` runs them on the pad-ring strips only, and the
   core's interior is not checked against them;
 - `scripts/ring_drc.py` sets apart the markers that the kit's cells give
-  alone at the same place (10,692 on run 25's GDS) and those within 1.5 um
-  of its strips' cut lines (327); a fault of the design's own shapes that
+  alone at the same place (10,799 on run 27's GDS) and those within 1.5 um
+  of its strips' cut lines (331); a fault of the design's own shapes that
   fell on one of those places would not be seen there;
 - the kit's own TM2.bR (a separation of TopMetal2 from its own wide parts)
   gave no marker on two 10 um lines 3 um apart, on the chip and on the
@@ -424,9 +462,11 @@ The test command is
 which runs sign-off's source groups (lock, design, bench, coverage, mutants),
 the cases that `model/gen_cases.py` writes compared with `tests/cases`, the
 model's checks, the event-link proof, the four-state reset check on the
-RTL, the documents, the self-test of the pad-ring DRC script
+RTL, the documents, the region miter and its self-test
+(`scripts/region_miter.sh`, also with `--bad`), the self-test of the pad-ring DRC script
 (`scripts/ring_drc_selftest.py`), the flow through global placement with its gate, the
-size and floorplan checks, `signoff run --early` on the placed database,
+size checks (`scripts/size_check.py`, `scripts/size_targets.py` on the netlist and the
+placement, sign-off's `size`), the floorplan check, `signoff run --early` on the placed database,
 and the six long runs of the testbench (`scripts/long_runs.sh`, started
 first and judged last). It prints `N passed, N failed`.
 
@@ -437,7 +477,8 @@ stamped by the content of its inputs) and runs `signoff run
 signoff/nardoo.toml` with every group, then the own checks on the final
 routed netlist and database: scan shift through every chain, MBIST with and
 without injected macro faults, four-state reset, clock, utilization and
-size, from commit 4b5b2b5 the MBIST paths' slack and repair chains, the
+size, the size targets on the netlist, the placement and the final database
+(`scripts/size_targets.py`, from 2fe7d90), from commit 4b5b2b5 the MBIST paths' slack and repair chains, the
 long runs, and from bf4d588 the pad-ring DRC (`scripts/ring_drc.py`, also
 `make ring_drc`), which took 47 minutes on run 25's GDS at three threads
 (8345a34). Run 23's sign-off and own checks took 59 min at twelve
@@ -462,6 +503,11 @@ each mode from sign-off's timing reports, `runs/worst_paths.rst`),
 against 2.5 ns of setup slack in func, bist and tap) and
 `scripts/net_spans.py` (buffer chain depth and sink span of every
 broadcast; fails on a BIST chain over eight stages),
+`scripts/size_targets.py --netlist N --placed P --final F` (logic cells
+31,000 +/- 10%, placed utilization at most 52.5%, routed standard-cell area
+below 850,070 um2; `make size_targets` for the first two),
+`bash scripts/region_miter.sh [FOLDER] [--bad]` (the motion estimator
+against 16d3567's in every cycle of random frames),
 `scripts/ring_drc.py GDS FOLDER` (the kit's main and extra DRC decks on
 four strips of the pad ring and core ring, each against a reference of the
 kit's cells alone, the sealring table on the whole die and TM2.bR by its
