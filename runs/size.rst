@@ -203,7 +203,24 @@ the own checks::
      - 3.793 m
      -
 
-Power rose by 1.35 mW although the design is smaller: registers from
-11.22 to 12.06 mW and the clock network from 16.13 to 16.62 mW, within
-the limit. The rise was not traced, and ``scripts/power_split.py`` was not
-run.
+Power rose by 1.35 mW although the design is smaller, within the limit.
+``scripts/power_split.py --instances .../signoff/nardoo/power/instances.tsv
+--odb .../eco/6_final.odb --netlist .../eco/6_final.v --format text`` on
+the build folders of runs 25 and 27 split it (mW at the typical corner):
+
+==============================================  ==========  ==========
+Group                                           Run 25      Run 27
+==============================================  ==========  ==========
+clock network                                   16.144      16.635
+of it ECO buffers on clock nets (cells)         0.240 (58)  1.060 (207)
+registers                                       11.224      12.057
+of it ``u_core.u_motion_est`` (2,398 each)      3.373       4.270
+combinational logic (cells)                     2.545       2.576
+                                                (40,689)    (34,411)
+total                                           44.255      45.596
+==============================================  ==========  ==========
+
+Two groups hold the rise. The ECO's clock step raised 182 pin groups with
+202 buffers in its first round (``FLW-1099``; run 25: 26 and 29 in its
+two rounds), and the motion estimator's registers, the same 2,398, take
+0.9 mW more of internal power. Neither cause was traced further.

@@ -410,9 +410,10 @@ Open:
 - the region miter compares simulations of random frames; the shared
   adders' sums are not proved equal to release 1.6's;
 - power rose from 44.25 mW (run 25) to 45.60 mW with the smaller design,
-  within the 50.0 mW limit: registers 12.06 mW (11.22) and the clock
-  network 16.62 mW (16.13). `scripts/power_split.py` was not run, so the
-  rise is not split by unit and its cause was not traced;
+  within the 50.0 mW limit. `scripts/power_split.py` puts the rise in the
+  ECO's clock buffers (207 cells, 1.06 mW; 58 and 0.24 mW in run 25) and in
+  the motion estimator's registers (4.27 mW; 3.37 mW), `runs/size.rst`;
+  the causes were not traced further;
 - sensor noise (review row E6, `noisy_drift` in `signoff/pending`): with 30
   counts rms on a weak texture the offset leaves (8, 0) by more than 1/32 px
   in 2 to 45 of 56 frames in each of 16 runs, worst 15/32 px;
@@ -429,8 +430,8 @@ Open:
 - the bench's twelve runs took 44 to 66 s on a loaded machine, against the
   40 s that sign-off asks for; the six long runs (34 to 124 s each) run
   outside them, in CI and `make signoff`;
-- not run on run 27: `scripts/power_split.py`, the hand-off view check
-  (`make view_check`) and the release bars (`signoff run --release`);
+- not run on run 27: the hand-off view check (`make view_check`) and the
+  release bars (`signoff run --release`);
 - the endpoints under exceptions were not traced to each exception;
 - the kit's extra DRC rules are left out of sign-off's die-wide DRC
   (`[decks] extra_rules = false`, as at a release of over 10,000 cells);
