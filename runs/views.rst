@@ -324,3 +324,23 @@ it::
 ``doc/scan_chains.txt`` from run 22's database: the pin list is unchanged
 but for its header; eight chains of 707 flops (the other seven 706) and 80
 lockup latches, 5,649 scan flops.
+
+Run 27
+------
+
+``make view_check NUM_CORES=4`` in run 27's layout clone (flow 4e3aab0,
+05:45 to 05:49), after its sign-off: every stage was kept, the hand-off
+views were written from the final database and compared with it::
+
+   slow: 231 model values against the database under the model's constraints, worst difference 0.0 ps (tolerance 10 ps)
+   slow func: 124 model values against the mode, worst margin to the allowance 15.1 ps; 89 model arcs have no path in the mode
+   typ func: 124 model values against the mode, worst margin to the allowance 13.3 ps; 89 model arcs have no path in the mode
+   fast func: 124 model values against the mode, worst margin to the allowance 12.2 ps; 89 model arcs have no path in the mode
+   netlists: 44688 instances without supply pins, 44688 with them, 89504 supply connections
+   0 failures, 13 notes
+   VIEW CHECK PASS
+
+``make docs`` in the same clone regenerated ``doc/pinout.rst``,
+``doc/scan.rst`` and ``doc/scan_chains.txt`` from run 27's database: the
+pin list is unchanged but for its header; three chains of 718 flops and
+five of 717, 80 lockup latches, 5,739 scan flops, 55 clock gates.

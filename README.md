@@ -208,7 +208,7 @@ on the model, which this change did not touch.
 | power, since release 1.3 | at most 50.0 mW on the workload, typical corner | 45.60 mW (clock network 16.62, registers 12.06, SRAM macros 7.22, pads 7.03); release 1.6 had 44.25 | sign-off `power`, run 27 |
 | clock and hold cells, since release 1.3 | at most 700 balance buffers, 350 ECO hold cells | 458 balance buffers; 215 ECO hold cells (211 delay cells at pins, 4 of the resizer) | tree stage and ECO logs, run 27 |
 | standard-cell area, since release 1.3 | below 850,070 um2 | met: 803,708 um2, 14,430 of them antenna cells (release 1.6: 861,134; release 1.4: 832,312) | `scripts/size_targets.py` and sign-off `report.json`, run 27 |
-| hand-off views | each view against the database | not run on run 27 (VIEW CHECK PASS on run 22's database) | `make view_check`, run 22 |
+| hand-off views | each view against the database | VIEW CHECK PASS (0 failures; model values within 0.0 ps of the database) | `make view_check`, run 27 |
 | drift tracking, 0.25 px per frame | residual below 1/32 px | missed in 2 of 768 study runs over 200 frames: fine texture at R = 32, alpha 7, +y and -y, one solved 1/32 px step at frame 121 (worst 2/32 px), back on target at frame 123, no event. Coarse texture and R = 128: no miss. No run raises events from frame 4 on. With 30 counts of noise on a weak texture the offset leaves the target in all 16 runs of `noisy_drift` (worst 15/32 px) | `model/findings.py`, `drift_study` and `noisy_drift` |
 | fine texture under the rated drift (long runs) | o = v = (8, 0) and no event | met in all six: `fine_held_a6` and `fine_held_a7` (OFFSET_X written in every frame, 64 frames, R = 128), `fine_r32` (64 frames), `fine_r128` (32 frames), `texture_a4` and `texture_a6` (48 frames); each fails on release 1.5's RTL | `scripts/long_runs.sh`, run 27 |
 | solve gain on fine texture | below the offset loop's limit of about 4/3 | 0.94 along the drift, 0.94 to 1.00 across it | `model/findings.py`, `solve_gain` |
@@ -243,6 +243,9 @@ Closed, each with its record in `runs/`:
   1.3: the bench's `load` run now sends short lines in enabled frames and
   flashes the positions they leave unwritten (`runs/mutants.rst`, "Shared
   region adders (2fe7d90)");
+- the hand-off views of run 27's database: VIEW CHECK PASS
+  (`runs/views.rst`, "Run 27"), and the pin list and scan description
+  regenerated from it (`make docs`);
 - CI: `.ci/run` in a fresh clone of 4e3aab0 with an empty HOME printed
   `22 passed, 0 failed` (02:47 to 03:06, beside run 27's layout);
 - the pad ring of run 24's GDS (`runs/ring_drc.rst`): TV2.a and TV2.b at the
@@ -430,8 +433,7 @@ Open:
 - the bench's twelve runs took 44 to 66 s on a loaded machine, against the
   40 s that sign-off asks for; the six long runs (34 to 124 s each) run
   outside them, in CI and `make signoff`;
-- not run on run 27: the hand-off view check (`make view_check`) and the
-  release bars (`signoff run --release`);
+- not run on run 27: the release bars (`signoff run --release`);
 - the endpoints under exceptions were not traced to each exception;
 - the kit's extra DRC rules are left out of sign-off's die-wide DRC
   (`[decks] extra_rules = false`, as at a release of over 10,000 cells);
