@@ -22,10 +22,10 @@ through an AND-OR read mux, in place of one adder per sum and region, so
 synthesis gives 28,866 logic cells (93% of 31,000; release 1.6 had 34,261),
 the placed core stands at 52.00% (52.65%), and the routed database holds
 803,708 um2 of standard cells (861,134), below the 850,070 of the target.
-The sums, and so the offsets and events at the ports, are those of
-release 1.6: the region miter (`scripts/region_miter.sh`) compares the
-unit with release 1.6's cycle by cycle, and the bench, its cases and the
-six long runs pass as before. `scripts/size_targets.py` holds the three
+The sums are meant to equal release 1.6's modulo 2^40: the region miter
+(`scripts/region_miter.sh`) compares the unit with release 1.6's in every
+cycle of random frames and found no difference, and the bench, its cases
+and the six long runs pass as before; the equality is not proved. `scripts/size_targets.py` holds the three
 size figures; on run 25's netlist and databases it fails on all three.
 Run 27's synthesis, floorplan and placement are those of run 26 (a fresh
 clone of 2fe7d90 from an empty build folder), whose tree stage placed
