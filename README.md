@@ -247,7 +247,10 @@ Closed, each with its record in `runs/`:
   (`runs/views.rst`, "Run 27"), and the pin list and scan description
   regenerated from it (`make docs`);
 - CI: `.ci/run` in a fresh clone of 4e3aab0 with an empty HOME printed
-  `22 passed, 0 failed` (02:47 to 03:06, beside run 27's layout);
+  `22 passed, 0 failed` (02:47 to 03:06, beside run 27's layout), and in a
+  fresh clone of d365d07 (run 27's records, regenerated pin list and scan
+  description) `22 passed, 0 failed` (05:43 to 06:04); later commits change
+  only the README and `runs/`;
 - the pad ring of run 24's GDS (`runs/ring_drc.rst`): TV2.a and TV2.b at the
   six core VDD pads, where the pad straps' TopVia2 cuts fell on the pads'
   own cuts, and TM2.bR between the VDD and VSS rings, 3 um apart on
