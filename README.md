@@ -249,7 +249,7 @@ Closed, each with its record in `runs/`:
 - CI: `.ci/run` in a fresh clone of 4e3aab0 with an empty HOME printed
   `22 passed, 0 failed` (02:47 to 03:06, beside run 27's layout), and in a
   fresh clone of d365d07 (run 27's records, regenerated pin list and scan
-  description) `22 passed, 0 failed` (05:43 to 06:04); later commits change
+  description) `22 passed, 0 failed` (05:43 to 06:00); later commits change
   only the README and `runs/`;
 - the pad ring of run 24's GDS (`runs/ring_drc.rst`): TV2.a and TV2.b at the
   six core VDD pads, where the pad straps' TopVia2 cuts fell on the pads'
